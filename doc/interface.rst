@@ -1,0 +1,433 @@
+Pitanga-SDFEC interface specification
+=====================================
+
+This document specifies what is seen at the ports and registers of
+``sdfec`` and ``sdfec_tile``, fully enough to verify the block from it. The
+decoding function itself is given in the specification.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south-west corner
+     - core clock, 1.0 GHz in func, 100 MHz in shift
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south-west corner
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - soft input beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - soft input beat accepted when high with ``in_valid``
+   * - ``in_data``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - four soft symbols, symbol j in bits 16j+15 to 16j
+   * - ``in_last``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - marks the 900th beat of a frame
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - decoded word valid
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - decoded word taken when high with ``out_valid``
+   * - ``out_data``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - four information symbols, symbol j in byte j
+   * - ``out_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - marks the 784th word of a frame
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south-west corner
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south-west corner
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - south-west corner
+     - host byte valid
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ``ring_clk``
+     - south-west corner
+     - host byte accepted when high with ``ring_in_valid``
+   * - ``ring_in_first``
+     - in
+     - 1
+     - ``ring_clk``
+     - south-west corner
+     - marks the header byte of a packet
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - south-west corner
+     - packet byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south-west corner
+     - returned byte valid (no ready)
+   * - ``ring_out_first``
+     - out
+     - 1
+     - ``ring_clk``
+     - south-west corner
+     - marks the returned header
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - south-west corner
+     - returned byte
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south-west corner
+     - scan shift enable, 0 in func
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south-west corner
+     - opens the clock gates, 0 in func
+   * - ``scan_in``
+     - in
+     - 9
+     - ``clk`` (8 is ``ring_clk``)
+     - south-west corner
+     - scan chain inputs, chains 0 to 7 core, 8 ring
+   * - ``scan_out``
+     - out
+     - 9
+     - ``clk`` (8 is ``ring_clk``)
+     - south-west corner
+     - scan chain outputs
+
+The tile ``sdfec_tile`` has the same names, all on its spine-facing edge:
+``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, the load stream ``in_valid``,
+``in_ready``, ``in_data[63:0]``, ``in_last``, the unload stream ``out_valid``,
+``out_ready``, ``out_data[31:0]``, ``out_last``, the ring link
+``ring_in_valid``, ``ring_in_first``, ``ring_in_data[7:0]``,
+``ring_out_valid``, ``ring_out_first``, ``ring_out_data[7:0]`` (no ready),
+``scan_en``, ``test_mode``, ``scan_in[1:0]`` and ``scan_out[1:0]`` (chain 0
+core, chain 1 ring). Until the chains are stitched the scan outputs are 0.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - reference
+   * - ``in_*``
+     - 400 ps each way
+     - mean clock arrival at the block's registers
+   * - ``out_*``
+     - 500 ps each way
+     - mean clock arrival at the block's registers
+   * - ``ring_*``
+     - 5 ns each way
+     - ``ring_clk``
+   * - every port in shift
+     - 5 ns each way
+     - ``clk`` or ``ring_clk``
+
+Outside drivers are ``BUFx4_ASAP7_75t_R``, and loads are 10 fF on ``out_*``
+and 5 fF elsewhere. The stream and ring ports of the tile are registered on
+both sides of the tile edge, and each side has half the period.
+
+The neighbours and the block agree on one clock latency at the stream port
+registers, so that a budget is not met by moving the clock. The boundary
+latency is 500 ps at SS with a tolerance of 60 ps, and 280 ps at FF with a
+tolerance of 60 ps, measured from ``clk`` to the clock pins of the registers
+that capture ``in_*`` and launch ``out_*``.
+
+Soft input stream
+-----------------
+
+A beat transfers when ``in_valid`` and ``in_ready`` are both high at a rising
+edge of ``clk``. Once ``in_valid`` is high, the source holds ``in_data`` and
+``in_last`` until the transfer. A frame is 900 beats in row-major order:
+beat 15r + C carries the symbols F[r][4C] to F[r][4C+3], symbol j in bits
+16j+15 to 16j. The soft symbol format is hard decision (bits 7 to 0), index
+of the least reliable bit (bits 10 to 8) and its reliability (bits 15 to 11,
+unsigned, 31 most reliable).
+
+``in_last`` is high on the 900th beat of a frame and on no other. A frame
+whose ``in_last`` comes early (on beat 1 to 899) ends on that beat; a frame
+whose 900th beat lacks ``in_last`` ends on the next beat that has it. Such a
+frame is discarded: it is never decoded or output, it is counted in
+``FRAMING_ERRORS``, and the next frame goes to the same tile.
+
+Decoded output stream
+---------------------
+
+A word transfers when ``out_valid`` and ``out_ready`` are both high. Once
+``out_valid`` is high, ``out_data`` and ``out_last`` hold until the
+transfer. Each accepted frame returns 784 words, in the order in which the
+frames were accepted: word 14r + C holds the decisions for F[r][4C] to
+F[r][4C+3] (byte j is column 4C+j), for r from 0 to 55 and C from 0 to 13.
+``out_last`` is high on the 784th word. ``out_ready`` may fall at any time
+for any number of cycles, and no word is lost or repeated.
+
+The decisions are those of half-iteration 6 in the specification. A frame
+that is decoded gives the same output whatever the timing of the input and
+output streams.
+
+Throughput and latency
+----------------------
+
+With ``out_ready`` high, the block accepts at least 3,600 coded symbols in
+every 1,000 cycles of sustained input, and a frame's last word leaves at
+most 8,000 cycles after its first beat was accepted.
+
+Register ring
+-------------
+
+A packet is six bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0, header
+     - bits 7 to 4 node count, bit 3 write (1) or read (0), bit 2 zero, bits 1
+       and 0 status
+   * - 1
+     - register address
+   * - 2 to 5
+     - data bits 7 to 0, 15 to 8, 23 to 16, 31 to 24
+
+The host sends the header with ``ring_in_first`` high and status 0, then the
+other five bytes with ``ring_in_first`` low. A byte transfers when
+``ring_in_valid`` and ``ring_in_ready`` are both high. ``ring_in_ready`` is
+high from the end of reset until the sixth byte of a packet has transferred,
+and low from then until the top node has returned that packet's last byte.
+A header received while a packet is incomplete starts a new packet, and the
+incomplete one is dropped. A byte with ``ring_in_first`` low outside a packet
+is dropped.
+
+Nodes are numbered along the ring: 0 is the top node, then 1 to 8 are tiles
+0, 1, 2, 3, 7, 6, 5 and 4. A node that receives a packet with status 0 and
+node count 0 executes it and sets the status. A node that receives a packet
+with status 0 and a node count above 0 forwards it with the count less 1.
+Packets with another status pass unchanged. The packet returns on
+``ring_out_*`` as six bytes on six consecutive cycles of ``ring_clk``, with
+``ring_out_first`` on the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0
+     - no node executed the packet (node count above 8)
+   * - 1
+     - done; a read returns the register in bytes 2 to 5, a write returns the
+       data as sent
+   * - 2
+     - the node's core domain was in reset; nothing was done
+   * - 3
+     - unknown address, or a write to a read-only register; nothing was done
+
+The registers live in the core domain and are 32 bits. A write takes effect
+whole.
+
+Tile registers (nodes 1 to 8)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5DFC0001
+     - identifies a tile
+   * - 0x01
+     - ``ALPHA``
+     - RW
+     - 0x00086432
+     - extrinsic scales a_2 to a_6, 4 bits each from bit 0 (units of 1/8);
+       bits 31 to 20 read 0
+   * - 0x02
+     - ``BETA``
+     - RW
+     - 0x00000018
+     - reliability where no competitor exists, bits 5 to 0; bits 31 to 6 read 0
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 busy (a frame is loading, decoding or unloading)
+   * - 0x04
+     - ``FRAMES``
+     - RW
+     - 0
+     - frames unloaded
+   * - 0x05
+     - ``CW_FAILS``
+     - RW
+     - 0
+     - codewords with no decoding pattern, in every half-iteration
+   * - 0x06
+     - ``FRAME_FAILS``
+     - RW
+     - 0
+     - unloaded frames with at least one word whose failure flag is set
+   * - 0x07
+     - ``CORRECTIONS``
+     - RW
+     - 0
+     - symbols whose written decision differs from the combined decision, in
+       every half-iteration
+
+Top registers (node 0)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5DFC0000
+     - identifies the top
+   * - 0x01
+     - ``FRAMES_IN``
+     - RW
+     - 0
+     - frames accepted with ``in_last`` on their 900th beat
+   * - 0x02
+     - ``FRAMES_OUT``
+     - RW
+     - 0
+     - frames whose last word was output
+   * - 0x03
+     - ``FRAMING_ERRORS``
+     - RW
+     - 0
+     - frames discarded for a misplaced ``in_last``
+
+Counters count modulo 2^32, and a write sets them.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - leaves running
+   * - ``rst_n``
+     - 40 ns (40 cycles of ``clk`` and 4 of ``ring_clk`` in func)
+     - frames in flight, the distributor and collector (both restart at tile
+       0), settings and counters in every node
+     - the ring; a packet that reaches a node in core reset returns status 2
+   * - ``ring_rst_n``
+     - 4 cycles of ``ring_clk``
+     - the packet in flight and every node's ring side
+     - decoding, settings and counters
+
+While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low, and after it
+rises ``in_ready`` stays low for at most 8 cycles. While ``ring_rst_n`` is
+low, ``ring_in_ready`` and ``ring_out_valid`` are low, and ``ring_in_ready``
+rises at most 4 cycles of ``ring_clk`` after it rises. A beat or byte
+offered in the first cycle that ready is high transfers. The resets may be
+asserted at any time, together or alone, and need no order.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - extrinsic read and write on one address in one cycle
+     - never scheduled; the extrinsic wrapper asserts it
+   * - ring write to ``ALPHA`` or ``BETA`` during a frame
+     - a tile latches both when it starts half-iteration 1, so the frame in
+       decode keeps its values and the next frame takes the new ones; a write
+       in the latching cycle takes effect from the next frame
+   * - ring write to a counter in the cycle the counter would count
+     - the written value wins and that count is lost
+   * - ring read of a counter in the cycle it counts
+     - returns the value before the count
+   * - core reset while a packet is being executed at a node
+     - status 1 if the access completed before the node saw the reset, else
+       status 2; in both cases the registers take their reset values
+   * - ring reset while a node's core side is executing
+     - the access completes or does not happen; a register never takes part
+       of a write
+   * - ``in_last`` misplaced after a core reset in mid-frame
+     - the tail of the old frame ends at its ``in_last`` and is discarded and
+       counted; the next frame goes to tile 0

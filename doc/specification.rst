@@ -1,0 +1,368 @@
+Pitanga-SDFEC specification
+===========================
+
+Pitanga-SDFEC is a soft-decision decoder for product frames of the shortened
+Reed-Solomon code RS(60,56) over GF(2^8). It is the line-side forward error
+correction of a 400G coherent DSP, which carries sixteen of these blocks. The
+block takes four soft symbols a cycle, decodes each 60 x 60 frame in six
+half-iterations of Chase decoding, and returns the 56 x 56 information
+symbols in order. It is built on ASAP7 at 1.0 GHz as two levels: eight copies
+of one hardened tile, ``sdfec_tile``, and the top, ``sdfec``, which holds the
+distributor, the collector, the top ring node and the reset roots.
+
+The ports, formats, registers and resets are specified in the interface
+specification. This document gives the function bit-exactly, the
+micro-architecture, the budgets, the clocking and the floorplan. The
+reference model in ``model/`` follows this document; where the two differ,
+this document is right and the model is mended.
+
+Code and frame
+--------------
+
+The field is GF(2^8) with the primitive polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D). The primitive element alpha is 0x02, so
+the byte with only bit w set is alpha^w.
+
+The code is RS(255,251) shortened to 60 symbols, with the generator
+g(x) = (x + alpha)(x + alpha^2)(x + alpha^3)(x + alpha^4). It corrects two
+symbol errors. A codeword of 60 symbols y[0] to y[59] is the polynomial
+y(z) = sum of y[k] z^(59-k), so index 0 is the highest power. Indices 0 to 55
+carry information and 56 to 59 the parity, which is the remainder of
+m(z) z^4 modulo g(z).
+
+A frame is a 60 x 60 array F[r][c] of symbols. Every row and every column is
+a codeword. The information is F[r][c] for r and c below 56. The rows 0 to
+55 are encoded first, which fills the columns 56 to 59, and then every column
+is encoded, which fills the rows 56 to 59. A row codeword has k = c, and a
+column codeword has k = r.
+
+Soft input
+----------
+
+An input symbol is 16 bits: the hard decision h (bits 7 to 0), the index w
+of its least reliable bit (bits 10 to 8) and the reliability q of that bit
+(bits 15 to 11, unsigned, 31 most reliable). The second choice of a symbol is
+its decision with bit w inverted.
+
+Input combination
+-----------------
+
+A half-iteration n (1 to 6) reads each symbol's channel value (h, w, q) and,
+from n = 2 on, its extrinsic word (decision d, reliability e, 6 bits). The
+combined symbol has a decision x, a reliability c of 6 bits and the same
+index w:
+
+* n = 1: x = h and c = q. The extrinsic memory is not read.
+* otherwise s = min(63, (a_n * e) >> 3), where a_n is the 4-bit scale of
+  half-iteration n (``ALPHA`` register, units of 1/8). Then
+
+  * if d = h: x = h and c = min(63, q + s)
+  * if d differs from h and s > q: x = d and c = s - q
+  * otherwise: x = h and c = q - s
+
+Chase decoding of one codeword
+------------------------------
+
+The number of test patterns T is the parameter ``TEST_PATTERNS`` (4 to 16,
+8 in this design). The number of least reliable positions is
+P = ceil(log2 T), so 2 for T = 4, 3 for T = 5 to 8 and 4 for T = 9 to 16.
+
+Least reliable positions
+   The P positions with the smallest c are taken in order of (c, k), so a
+   tie goes to the smaller index. They are p[0] (least reliable) to p[P-1].
+
+Test patterns
+   Pattern masks are the numbers 0 to 2^P - 1 sorted by the count of their
+   set bits and then by value, and patterns 0 to T-1 are the first T masks.
+   For P = 3 the order is 0, 1, 2, 4, 3, 5, 6, 7. Bit i of a mask flips
+   position p[i]: the test vector y_m equals x except at flipped positions,
+   which take their second choice, x[p[i]] with bit w[p[i]] inverted.
+
+Hard decoding of a pattern
+   The syndromes are S_j = y_m(alpha^j) for j = 1 to 4. The Berlekamp-Massey
+   algorithm gives the shortest linear feedback shift register that
+   generates S_1 to S_4, with length L and connection polynomial
+   Lambda(z) = 1 + l1 z + l2 z^2. The pattern decodes when L is at most 2 and
+   Lambda has exactly L roots among alpha^-(59-k) for k = 0 to 59. Each root
+   gives an error position k with the value
+   e_k = Omega(alpha^-(59-k)) / l1, where
+   Omega(z) = S_1 + (S_2 + l1 S_1) z is S(z) Lambda(z) modulo z^2 and
+   S(z) = S_1 + S_2 z + S_3 z^2 + S_4 z^3. Any scaling of Lambda and Omega by
+   the same constant, as an inverse-free Berlekamp-Massey unit gives, leaves
+   e_k unchanged. With L = 0 the pattern decodes with no error positions.
+
+Metric
+   The metric of a decoding pattern m is the sum of c over its flipped
+   positions plus the sum of c over its error positions. A position that is
+   both is counted twice. Its change set C_m is the union of both sets of
+   positions.
+
+Selection
+   The best pattern b is the decoding pattern with the smallest metric, and
+   among equal metrics the smallest pattern index. Its decisions are
+   D[k] = y_b[k] + e_k at its error positions and y_b[k] elsewhere.
+
+Extrinsic reliability
+   For each position k, the competitors are the decoding patterns m other
+   than b for which k lies in exactly one of C_m and C_b. If there is a
+   competitor, R[k] = min(63, M_c - M_b), with M_c the smallest competitor
+   metric. If there is none, R[k] = beta (``BETA`` register, 6 bits).
+
+Failure
+   If no pattern decodes, the codeword fails: D[k] = x[k] and R[k] = 0.
+
+Extrinsic word
+   The 16-bit word written for each position holds D[k] (bits 7 to 0), R[k]
+   (bits 13 to 8), the failure flag of the codeword (bit 14) and 0 (bit 15).
+
+Frame schedule
+--------------
+
+A tile decodes one frame at a time, in phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - load, 900 beats of 4 symbols into the channel memories
+     - 900
+   * - six half-iterations, 900 read cycles and at most 50 to drain each
+     - 5,700 at most
+   * - unload, 784 words of 4 decisions from the extrinsic memories
+     - 784
+   * - handshakes and turnarounds
+     - 100 at most
+   * - frame time of one tile
+     - 7,484 at most, against 8,000
+
+Half-iterations 1, 3 and 5 take the rows in order 0 to 59. Half-iterations
+2, 4 and 6 take the columns lane first: 0, 4, 8 to 56, then 1, 5 to 57, then
+2, 6 to 58, then 3, 7 to 59. A half-iteration reads one codeword every 15
+cycles without a gap, and its last extrinsic write ends before the next
+half-iteration reads, because a column needs every row's result. The
+decisions of half-iteration 6 are the output. The unload reads them in row
+order, rows 0 to 55 and columns 0 to 55.
+
+Every symbol is written exactly D cycles after it was read, with D fixed in
+the design and at most 50, the specification's bound from the last symbol
+read of a row or column to its last extrinsic write. With frames handed to
+the tiles in turn, eight tiles carry 8 x 3,600 symbols in 7,484 cycles, or
+3.85 symbols a cycle, against the required 3.6. The input port is then busy
+7,200 cycles of each 7,484.
+
+Memories and interleaver
+------------------------
+
+A tile holds four channel memories (``u_chan[0]`` to ``u_chan[3]``, 256 x 64
+single-port) and eight extrinsic memories (``u_ext[0]`` to ``u_ext[7]``,
+128 x 64, one read and one write port). Word (r, C) holds the four symbols of
+row r in the columns 4C to 4C+3 (C from 0 to 14), symbol 4C+j in bits 16j+15
+to 16j. It lives in logical bank (r + C) mod 4 at address 4r + floor(C/4),
+which is at most 239. Channel bank b is ``u_chan[b]``. Extrinsic bank b is
+``u_ext[2b]`` for the addresses 0 to 127 and ``u_ext[2b+1]`` for 128 to 255.
+
+Row order reads one word a cycle, from one bank. Column order reads rows 4q
+to 4q+3 of one C in cycle q, which lie in four different banks, and takes
+lane j = c - 4C from each. This is the block interleaver of Design and
+Research of a Wireless Communication System on FPGA, chapter 3, with the
+matrix read at full rate in both directions.
+
+Extrinsic writes follow the reads D cycles later at the same addresses. In
+column order each write sets one 16-bit lane of a word through the write
+mask. A word is read once every 225 cycles in a column half-iteration
+(lane-first order), so with D below 225 no extrinsic word is read and written
+in the same cycle. The memory's result for such a cycle is undefined for the
+whole word, and the extrinsic wrapper asserts that it never happens. With
+natural column order the four lanes of a word would be read 15 cycles apart,
+and a D of 30 or 45 would collide.
+
+Micro-architecture
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ``sdfec_distributor``
+     - top
+     - checks framing on ``in_last``, broadcasts beats on the pipelined spine bus,
+       raises the target tile's load valid and moves to the next tile after a good frame
+   * - ``sdfec_collector``
+     - top
+     - takes whole frames from the tiles in frame order through a pipelined
+       eight-way merge and drives the output stream
+   * - ``sdfec_top_regs``
+     - top
+     - the top node's registers and counters
+   * - ``sdfec_ring_node``
+     - both
+     - one node of the register ring, with its crossing into the core domain
+   * - ``sdfec_reset_sync``
+     - both
+     - asynchronous assertion and synchronous release, one per clock domain
+   * - ``stream_skid``
+     - both
+     - two-entry skid buffer for every registered valid/ready stage
+   * - ``tile_ctrl``
+     - tile
+     - frame schedule, half-iteration turnaround, settings latch at frame start
+   * - ``tile_bank_map``
+     - tile
+     - read and write addresses and the rotation between the four logical banks
+       and the twelve memories
+   * - ``chase_front``
+     - tile
+     - input combination, syndromes, least reliable search, test-pattern syndromes
+       and flip metrics
+   * - ``pattern_decoder``
+     - tile
+     - inverse-free Berlekamp-Massey (two cycles an iteration) and Chien search over
+       the 60 positions, 15 a cycle; one for each test pattern
+   * - ``chase_select``
+     - tile
+     - best pattern, Forney values of the best pattern, competitor metrics,
+       extrinsic formation and write-back
+   * - ``tile_counters``
+     - tile
+     - the tile node's settings and counters
+
+The primitives are wrapped: ``sram_sp_256x64`` (kit macro
+``fakeram_256x64``), ``sram_1r1w_128x64`` (``fakeregfile_128x64``),
+``clock_gate`` (``ICGx1_ASAP7_75t_R``, test enable on ``test_mode``) and
+``sync_2ff``.
+
+Latency from the last read of a codeword to its last write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - memory read and output register
+     - 2
+   * - bank rotation and input combination
+     - 2
+   * - syndromes and least reliable search closed
+     - 2
+   * - test-pattern syndromes
+     - 2
+   * - Berlekamp-Massey, 4 iterations of 2
+     - 8
+   * - Chien search, 15 positions a cycle, and root metric
+     - 6
+   * - metrics and selection
+     - 4
+   * - Forney, extrinsic formation and the write of the last word
+     - 17
+   * - total, against 50
+     - 43
+
+One codeword starts every 15 cycles, so every pattern decoder has 15 cycles
+for each. Combined symbols wait in a flip-flop delay line from their read to
+their write, about three codewords deep. The Forney division is needed only
+for the best pattern, because the metric does not depend on the error
+values, so one inverse table serves the tile. l1 is nonzero for every
+decoding pattern with L of 1 or 2.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - core
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The constraints name the clocks ``clk`` and ``ring_clk``, and the modes
+``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1).
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. Targets hold
+at SS, 0.63 V, 100 C with 5% on-chip variation, and hold is met at FF too.
+The insertion delay from ``clk`` is at most 600 ps. Skew is at most 100 ps
+across the block and 80 ps within a tile.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously into its synchronizer and released synchronously, at
+the top and in every tile. Other flip-flops reset synchronously from the
+synchronizer output, because ASAP7 has no scan flip-flop with an
+asynchronous reset, and datapath flip-flops have no reset. The interface
+specification gives each reset's minimum length and what it does alone.
+
+Register ring
+-------------
+
+The ring is a byte-wide daisy chain on ``ring_clk``. It runs from the top
+node through the tiles 0, 1, 2, 3, 7, 6, 5 and 4 and back into the top node,
+which drives ``ring_out``. A node stores a whole packet and then forwards
+it, and one packet is in flight at a time. Settings and counters live in the
+core domain; a node reaches them by a four-phase request and acknowledge
+through ``sync_2ff``, with held data that has no reset.
+
+Scan
+----
+
+Each tile has one core chain and one ring chain. Top chain j (0 to 7) runs
+through a share of the top's core flip-flops and then tile j. Chain 8 is the
+ring chain: the top node, then the tiles in ring order. Flip-flops are
+swapped to ``SDFHx*`` after the floorplan and stitched by placement after a
+first global placement. Clock gates open on ``test_mode``. No chain ends on a
+synchronizer's first stage. ``scan_en``, ``test_mode``, the clocks and the
+resets are not registered at the tile ports.
+
+Partitions and floorplan
+------------------------
+
+The die is about 1.2:1, with the tiles in two rows of four. South-row tiles
+``u_tile0`` to ``u_tile3`` are placed west to east at R0, and north-row
+tiles ``u_tile4`` to ``u_tile7`` at MX, so every tile's pins face the
+horizontal spine between the rows. Channels between tiles are 6 um (at most
+12). A west strip about 8 um wide carries clock, resets, ring and scan from
+the south-west pins up to the spine. The distributor sits at the spine's
+west end beside the input pins, the collector at its east end beside the
+output pins, and the top ring node and reset roots at the west end.
+
+Utilization is standard-cell area (taps included, fill and decap excluded)
+over core area less macro area, 53% in the routed tile. The macros take
+5,056 um2 a tile (4 x 702.2 and 8 x 280.9). The outline is derived from the
+netlist with scan flip-flops and an allowance for clock and hold buffers,
+checked on the routed tile, and frozen with the RTL.
+
+Every memory has its pins on one side (M4, the side that faces west at R0),
+so the memories stand in four columns whose pin faces open onto two vertical
+streets. From the west: ``u_chan[0]``, ``u_chan[1]`` and ``u_ext[0]`` (MY),
+then ``u_ext[1]`` to ``u_ext[3]`` (R0), back to back with ``u_ext[4]`` to
+``u_ext[6]`` (MY), then ``u_chan[2]``, ``u_chan[3]`` and ``u_ext[7]`` (R0) on
+the east edge. The edge columns are 117.6 um tall and the middle ones
+100.8 um, stacked from the tile's far edge. Banks 0 and 1 open onto the west
+street and banks 2 and 3 onto the east street, each about 19 um wide. The
+decoder core lies in a band about 25 um deep between the memories and the
+spine edge, beside the tile pins.
+
+Tiles route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power
+only. The tile grid has M1/M2 rails with M5 and M6 straps, and M5 straps
+over the memories. Its supply pins are the M6 straps. The top has M8 and M9
+straps, and M7 straps between reserved tracks that drop onto the tiles' M6.
+Static IR drop is shared as 1.0% to the tile and 2.0% to the top.
+
+Manufacturing rules
+-------------------
+
+* Clock trunks, from the root to the last buffer above the leaf clusters,
+  are routed on M5-M6 in a tile and M6-M7 at the top.
+* Every master with five or more signal pins gets one site of padding on
+  each side before every legalization. Every pin that is not a supply
+  counts, the clock included, so the scan flip-flops are padded.
+* M7 tracks are counted from the die's first M7 track, and every fourth one
+  (index 0 mod 4) is held free by routing obstructions, power included.
