@@ -16,7 +16,7 @@ package sdfec_pkg;
   localparam int METRIC_W = 9;
 
   // cycles from a codeword's cw_start to its first write-back beat
-  localparam int SELECT_LATENCY = 24;
+  localparam int SELECT_LATENCY = 22;
 
   // bound from a codeword's last read to its last extrinsic write
   localparam int MAX_DRAIN = 50;
