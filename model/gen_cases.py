@@ -103,7 +103,7 @@ def first_half(result, frame):
     rows = result.halves[0]
     good = all(not res.failed and res.decisions == frame[index] for _, index, _, _, res in rows)
     chase = sum(1 for _, index, _, _, res in rows
-                if res.best.mask != 0 and not (res.patterns[0].decodes and
+                if res.best is not None and res.best.mask != 0 and not (res.patterns[0].decodes and
                                                pattern_decisions(res, res.patterns[0]) == frame[index]))
     return good, chase
 

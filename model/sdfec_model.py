@@ -230,6 +230,19 @@ class Codec:
         point = gf.power(-(N - 1 - position))
         return gf.div(s1 ^ gf.mul(omega1, point), l1)
 
+    def hard_decode(self, word):
+        synd = self.syndromes(word)
+        length, lam = self.berlekamp_massey(synd)
+        if length > 2:
+            return None
+        roots = self.chien(lam[1], lam[2]) if length else []
+        if len(roots) != length:
+            return None
+        out = list(word)
+        for k in roots:
+            out[k] ^= self.forney(synd, lam[1], k)
+        return out
+
     # chase decoding of one codeword
 
     def decode(self, x, w, c, beta=BETA_RESET):
@@ -613,6 +626,7 @@ def main(argv=None):
     p_decode.add_argument("--input", required=True)
     p_decode.add_argument("--output", required=True)
     p_decode.add_argument("--stats")
+    p_decode.add_argument("--info", help="transmitted information, for bit 0 of the flags word")
 
     args = parser.parse_args(argv)
     codec = Codec(patterns=args.patterns)
@@ -638,13 +652,16 @@ def main(argv=None):
     elif args.command == "decode":
         words = []
         stats = []
-        for soft in read_frames(args.input):
+        infos = read_hex(args.info) if args.info else None
+        for f, soft in enumerate(read_frames(args.input)):
             result = decode_frame(soft, args.alpha, args.beta, codec)
             words += result.words
-            stats += stats_words(result)
-        write_hex(args.output, words, 8)
+            info = infos[FRAME_WORDS * f:FRAME_WORDS * (f + 1)] if infos else None
+            stats += stats_words(result, info)
+        settings = "ALPHA 0x%08X BETA 0x%02X" % (args.alpha, args.beta)
+        write_hex(args.output, words, 8, "decoded %s, %s" % (args.input, settings))
         if args.stats:
-            write_hex(args.stats, stats, 8)
+            write_hex(args.stats, stats, 8, "statistics of %s, %s" % (args.input, settings))
     return 0
 
 

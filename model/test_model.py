@@ -1,0 +1,370 @@
+#!/usr/bin/env python3
+import itertools
+import os
+import random
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sdfec_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+BROKEN_POLY = 0x12B
+
+REFERENCE = model.default_codec()
+
+
+# field and code
+
+def check_field(codec):
+    gf = codec.gf
+    assert gf.exp[0] == 1 and gf.exp[1] == 2 and gf.exp[8] == 0x1D
+    for w in range(8):
+        assert gf.power(w) == 1 << w
+    rng = random.Random(1)
+    for _ in range(2000):
+        a, b, c = (rng.randrange(1, 256) for _ in range(3))
+        assert gf.mul(a, gf.mul(b, c)) == gf.mul(gf.mul(a, b), c)
+        assert gf.mul(a, b ^ c) == gf.mul(a, b) ^ gf.mul(a, c)
+        assert gf.mul(gf.div(a, b), b) == a
+
+
+def check_generator(codec):
+    gf = codec.gf
+    for j in range(1, 5):
+        value = 0
+        for coef in codec.generator:
+            value = gf.mul(value, gf.power(j)) ^ coef
+        assert value == 0, "alpha^%d is not a root of g" % j
+    assert codec.generator == [0x01, 0x1E, 0xD8, 0xE7, 0x74]
+
+
+def check_frame_syndromes(codec):
+    rng = random.Random(2)
+    for _ in range(3):
+        frame = codec.encode_frame(model.random_info(rng))
+        for i in range(model.N):
+            assert codec.syndromes(frame[i]) == [0] * 4, "row %d" % i
+            assert codec.syndromes([frame[r][i] for r in range(model.N)]) == [0] * 4, "column %d" % i
+
+
+# hard decoding, checked against words that the reference encoder made
+
+def check_up_to_two(codec):
+    rng = random.Random(3)
+    for trial in range(1500):
+        word = REFERENCE.encode([rng.randrange(256) for _ in range(model.K)])
+        count = trial % 3
+        received = list(word)
+        for k in rng.sample(range(model.N), count):
+            received[k] ^= rng.randrange(1, 256)
+        assert codec.hard_decode(received) == word, "trial %d, %d errors" % (trial, count)
+    word = REFERENCE.encode([rng.randrange(256) for _ in range(model.K)])
+    for k in range(model.N):
+        for value in (1, 0x80, 0xFF):
+            received = list(word)
+            received[k] ^= value
+            assert codec.hard_decode(received) == word, "single error at %d" % k
+
+
+def within_two(codec, word):
+    # true when some pattern of one or two errors explains the syndromes
+    gf = codec.gf
+    synd = codec.syndromes(word)
+    points = [gf.power(model.N - 1 - k) for k in range(model.N)]
+    for i, j in itertools.combinations(range(model.N), 2):
+        xi, xj = points[i], points[j]
+        det = gf.mul(xi, gf.mul(xj, xj)) ^ gf.mul(xj, gf.mul(xi, xi))
+        ei = gf.div(gf.mul(synd[0], gf.mul(xj, xj)) ^ gf.mul(synd[1], xj), det)
+        ej = gf.div(gf.mul(synd[1], xi) ^ gf.mul(synd[0], gf.mul(xi, xi)), det)
+        ok = True
+        for n in (2, 3):
+            total = gf.mul(ei, gf.power((n + 1) * gf.log[xi])) ^ gf.mul(ej, gf.power((n + 1) * gf.log[xj]))
+            if total != synd[n]:
+                ok = False
+                break
+        if ok:
+            return True
+    return False
+
+
+def check_three(codec):
+    rng = random.Random(4)
+    word = REFERENCE.encode([rng.randrange(256) for _ in range(model.K)])
+    word[3] ^= 0x41
+    word[50] ^= 0x07
+    assert within_two(codec, word), "the distance search misses a two-error word"
+    failures = wrong = 0
+    for trial in range(60):
+        word = REFERENCE.encode([rng.randrange(256) for _ in range(model.K)])
+        received = list(word)
+        for k in rng.sample(range(model.N), 3):
+            received[k] ^= rng.randrange(1, 256)
+        result = codec.hard_decode(received)
+        if result is None:
+            failures += 1
+            if trial < 25:
+                assert not within_two(codec, received), "trial %d failed inside distance 2" % trial
+        else:
+            wrong += 1
+            assert result != word
+            assert codec.syndromes(result) == [0] * 4
+            assert sum(a != b for a, b in zip(result, received)) <= 2
+    assert failures > 0
+
+
+def check_chase_three(codec):
+    rng = random.Random(5)
+    for trial in range(40):
+        word = REFERENCE.encode([rng.randrange(256) for _ in range(model.K)])
+        x = list(word)
+        w = [rng.randrange(8) for _ in range(model.N)]
+        c = [rng.randrange(8, 64) for _ in range(model.N)]
+        positions = rng.sample(range(model.N), 3)
+        for k in positions:
+            x[k] ^= 1 << w[k]
+            c[k] = rng.randrange(0, 8)
+        res = codec.decode(x, w, c)
+        assert sorted(res.lrp) == sorted(positions)
+        assert not res.failed and res.decisions == word, "trial %d" % trial
+        assert res.best.mask != 0
+        assert res.best.metric == sum(c[k] for k in positions)
+        assert codec.hard_decode(x) != word
+
+
+def generates(gf, lam, length, synd):
+    for n in range(length, 4):
+        value = synd[n]
+        for i in range(1, length + 1):
+            value ^= gf.mul(lam[i], synd[n - i])
+        if value:
+            return False
+    return True
+
+
+def shortest_length(gf, synd):
+    if not any(synd):
+        return 0
+    for l1 in range(256):
+        if generates(gf, [1, l1], 1, synd):
+            return 1
+    for l1 in range(256):
+        for l2 in range(256):
+            if generates(gf, [1, l1, l2], 2, synd):
+                return 2
+    return 3
+
+
+def check_berlekamp_massey(codec):
+    rng = random.Random(9)
+    for trial in range(40):
+        errors = trial % 4
+        if errors == 3:
+            synd = [rng.randrange(256) for _ in range(4)]
+        else:
+            word = [0] * model.N
+            for k in rng.sample(range(model.N), errors):
+                word[k] = rng.randrange(1, 256)
+            synd = codec.syndromes(word)
+        if trial % 5 == 0:
+            synd[rng.randrange(4)] = 0
+        length, lam = codec.berlekamp_massey(synd)
+        assert generates(codec.gf, lam, length, synd), "trial %d" % trial
+        assert not any(lam[length + 1:])
+        assert min(length, 3) == shortest_length(codec.gf, synd), "trial %d" % trial
+
+
+# input combination, patterns and selection
+
+def check_combine():
+    chan = model.pack_soft(0x5A, 3, 10)
+    assert model.combine(chan, 0xFFFF, None) == (0x5A, 3, 10)
+    assert model.combine(chan, model.pack_ext(0x5A, 20, 0), 4) == (0x5A, 3, 20)
+    assert model.combine(chan, model.pack_ext(0x5A, 63, 0), 15) == (0x5A, 3, 63)
+    assert model.combine(chan, model.pack_ext(0x5B, 40, 0), 4) == (0x5B, 3, 10)
+    assert model.combine(chan, model.pack_ext(0x5B, 20, 0), 4) == (0x5A, 3, 0)
+    assert model.combine(chan, model.pack_ext(0x5B, 12, 0), 4) == (0x5A, 3, 4)
+    assert model.combine(model.pack_soft(1, 0, 0), model.pack_ext(2, 63, 1), 15) == (2, 0, 63)
+    assert [model.alpha_scale(model.ALPHA_RESET, n) for n in range(1, 7)] == [None, 2, 3, 4, 6, 8]
+
+
+def check_patterns():
+    assert model.pattern_masks(8) == [0, 1, 2, 4, 3, 5, 6, 7]
+    assert model.pattern_masks(4) == [0, 1, 2, 3]
+    assert model.pattern_masks(16)[:9] == [0, 1, 2, 4, 8, 3, 5, 6, 9]
+    assert [model.lrp_count(t) for t in (4, 5, 8, 9, 16)] == [2, 3, 3, 4, 4]
+
+
+def check_selection(codec):
+    # one second-choice error at k = 10 and q 31 elsewhere; the tie on c puts 0 and 1 next
+    word = REFERENCE.encode(list(range(model.K)))
+    x = list(word)
+    w = [0] * model.N
+    c = [31] * model.N
+    x[10] ^= 1 << 5
+    w[10] = 5
+    c[10] = 2
+    res = codec.decode(x, w, c, beta=24)
+    assert res.lrp == [10, 0, 1]
+    assert res.best.index == 0 and res.best.metric == 2
+    assert res.patterns[1].decodes and res.patterns[1].metric == 2
+    assert res.decisions == word
+    assert res.patterns[2].metric == 64 and res.patterns[7].metric == 126
+    assert res.reliabilities[0] == 62 and res.reliabilities[1] == 62
+    if not res.patterns[6].decodes:
+        assert all(res.reliabilities[k] == 24 for k in range(2, model.N))
+    assert res.ext[10] == word[10] | 24 << 8
+    assert res.flip == [0] * model.N and res.error[10] == 1 << 5
+
+
+def check_failure(codec):
+    rng = random.Random(6)
+    word = REFERENCE.encode([rng.randrange(256) for _ in range(model.K)])
+    x = list(word)
+    for k in range(0, model.N, 6):
+        x[k] ^= 0x33
+    res = codec.decode(x, [0] * model.N, [40] * model.N)
+    assert res.failed and res.best is None
+    assert res.decisions == x and res.reliabilities == [0] * model.N
+    assert res.ext[0] == (1 << 14) | x[0]
+
+
+# frames
+
+def check_high_snr_frame(codec):
+    rng = random.Random(7)
+    info = model.random_info(rng)
+    soft = model.awgn_frame(REFERENCE.encode_frame(info), 0.30, rng)
+    result = model.decode_frame(soft, codec=codec)
+    assert result.words == model.output_words(info)
+    assert result.frame_fail == 0 and result.cw_fails == 0 and result.corrections > 0
+
+
+def check_stream_formats():
+    rng = random.Random(8)
+    soft = [[rng.randrange(1 << 16) for _ in range(model.N)] for _ in range(model.N)]
+    beats = model.frame_beats(soft)
+    assert len(beats) == model.FRAME_BEATS
+    assert beats[15 * 7 + 3] >> 32 & 0xFFFF == soft[7][14]
+    assert model.soft_from_beats(beats) == soft
+    info = [[(r * 56 + c) & 0xFF for c in range(model.K)] for r in range(model.K)]
+    words = model.output_words(info)
+    assert len(words) == model.FRAME_WORDS
+    assert words[14 * 3 + 2] == info[3][8] | info[3][9] << 8 | info[3][10] << 16 | info[3][11] << 24
+    assert model.unpack_soft(model.pack_soft(0xA5, 6, 29)) == (0xA5, 6, 29)
+
+
+def check_committed_cases():
+    path_in = os.path.join(CASES, "frames_in.hex")
+    frames = model.read_frames(path_in)
+    outputs = model.read_hex(os.path.join(CASES, "frames_out.hex"))
+    stats = model.read_hex(os.path.join(CASES, "frames_stats.hex"))
+    infos = model.read_hex(os.path.join(CASES, "frames_info.hex"))
+    assert len(frames) == 32 and len(outputs) == 32 * 784 and len(stats) == 32 * 4
+    for f in (0, 13, 24, 26, 28, 30):
+        result = model.decode_frame(frames[f])
+        words = outputs[784 * f:784 * (f + 1)]
+        assert result.words == words, "frame %d output" % f
+        info_words = infos[784 * f:784 * (f + 1)]
+        assert model.stats_words(result, info_words) == stats[4 * f:4 * f + 4], "frame %d stats" % f
+
+
+# interleaver
+
+def check_address_map():
+    seen = set()
+    for r in range(model.N):
+        for group in range(15):
+            bank, address = model.bank_of(r, group), model.address_of(r, group)
+            assert bank == (r + group) % 4 and address <= 239
+            assert (bank, address) not in seen
+            seen.add((bank, address))
+            memory, row = model.ext_memory(bank, address)
+            assert memory == 2 * bank + (address >= 128) and row < 128
+    assert max(a for _, a in seen) == 239
+    for group in range(15):
+        for q in range(15):
+            assert len({model.bank_of(4 * q + j, group) for j in range(4)}) == 4
+
+
+def column_reads(order):
+    reads = {}
+    for slot, column in enumerate(order):
+        for q in range(15):
+            for j in range(4):
+                reads.setdefault((4 * q + j, column // 4), []).append(15 * slot + q)
+    return reads
+
+
+def check_read_order():
+    order = [index for _, index in model.codeword_order(2)]
+    assert order[:3] == [0, 4, 8] and order[15:17] == [1, 5] and sorted(order) == list(range(60))
+    for times in column_reads(order).values():
+        assert len(times) == 4
+        assert [b - a for a, b in zip(times, times[1:])] == [225, 225, 225]
+    natural = column_reads(list(range(60)))
+    assert min(b - a for t in natural.values() for a, b in zip(t, t[1:])) == 15
+    rows = [index for _, index in model.codeword_order(1)]
+    assert rows == list(range(60))
+
+
+CHECKS = [
+    ("field", check_field, True),
+    ("generator", check_generator, True),
+    ("frame syndromes", check_frame_syndromes, True),
+    ("hard decoding up to two errors", check_up_to_two, True),
+    ("hard decoding of three errors", check_three, True),
+    ("chase on three least reliable errors", check_chase_three, True),
+    ("berlekamp-massey against a search", check_berlekamp_massey, True),
+    ("input combination", check_combine, False),
+    ("pattern order", check_patterns, False),
+    ("selection and competitors", check_selection, True),
+    ("failure", check_failure, True),
+    ("high-snr frame", check_high_snr_frame, True),
+    ("stream formats", check_stream_formats, False),
+    ("committed cases", check_committed_cases, False),
+    ("address map", check_address_map, False),
+    ("read order", check_read_order, False),
+]
+
+DECODING = ("hard decoding up to two errors", "hard decoding of three errors",
+            "chase on three least reliable errors")
+
+
+def run(name, function, args):
+    try:
+        function(*args)
+    except Exception:
+        return traceback.format_exc().strip().splitlines()[-1]
+    return None
+
+
+def main():
+    passed = failed = 0
+    for name, function, takes_codec in CHECKS:
+        error = run(name, function, (REFERENCE,) if takes_codec else ())
+        if error is None:
+            passed += 1
+            print("ok    %s" % name)
+        else:
+            failed += 1
+            print("FAIL  %s: %s" % (name, error))
+
+    # a decoder on the wrong field must be caught by the decoding checks
+    broken = model.Codec(model.Field(BROKEN_POLY))
+    caught = [name for name, function, takes_codec in CHECKS
+              if name in DECODING and run(name, function, (broken,)) is not None]
+    if caught:
+        passed += 1
+        print("ok    broken decoder (field 0x%X) caught by: %s" % (BROKEN_POLY, ", ".join(caught)))
+    else:
+        failed += 1
+        print("FAIL  broken decoder (field 0x%X) passed every decoding check" % BROKEN_POLY)
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
