@@ -1,0 +1,92 @@
+# clocks
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode pins
+if {$mode eq "func"} {
+  # func: scan shift off and the clock gates under their enables
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # shift: scan shift on and every clock gate open
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# loads and drivers
+set_load 5 [all_outputs]
+set_load 10 [get_ports {out_valid out_data[*] out_last}]
+if {![info exists with_drivers] || $with_drivers} {
+  source [file join [file dirname [info script]] sdfec.drivers.sdc]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# port budgets outside the block, counted from the mean clock arrival
+if {$mode eq "func"} {
+  set input_budget 400
+  set output_budget 500
+  set scan_budget 500
+} else {
+  set input_budget 5000
+  set output_budget 5000
+  set scan_budget 5000
+}
+set ring_budget 5000
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+proc set_budget {direction clock budget ports} {
+  set_${direction}_delay {*}$clock -max $budget $ports
+  set_${direction}_delay {*}$clock -min 0 $ports
+}
+
+# input stream
+set_budget input $core_clock $input_budget [get_ports {in_valid in_data[*] in_last}]
+set_budget output $core_clock $input_budget [get_ports in_ready]
+
+# output stream
+set_budget input $core_clock $output_budget [get_ports out_ready]
+set_budget output $core_clock $output_budget [get_ports {out_valid out_data[*] out_last}]
+
+# ring link
+set_budget input $ring_clock $ring_budget [get_ports {ring_in_valid ring_in_first ring_in_data[*]}]
+set_budget output $ring_clock $ring_budget [get_ports {ring_in_ready ring_out_valid ring_out_first ring_out_data[*]}]
+
+# scan chains, 0 to 7 on clk and 8 on ring_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_budget input $core_clock $scan_budget $core_scan_in
+set_budget output $core_clock $scan_budget $core_scan_out
+set_budget input $ring_clock $ring_budget [get_ports {scan_in[8]}]
+set_budget output $ring_clock $ring_budget [get_ports {scan_out[8]}]
+
+# resets
+# Both resets assert asynchronously into their synchronizers at the top and
+# in every tile, so their paths are bounded instead of timed to a clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# an asynchronous assertion has no hold requirement
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# crossings between clk and ring_clk
+# The two clocks have no phase relation: every path into a synchronizer
+# first stage is bounded to one core period.
+set_max_delay 1000 -ignore_clock_latency -to [get_pins {*u_sync*.meta*/D}]
+# hold has no meaning between unrelated clocks
+set_false_path -hold -to [get_pins {*u_sync*.meta*/D}]
+# The ring node holds its packet bytes while the core side, behind the
+# synchronized request, reads the address and write data.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
+# held data: no hold requirement across the crossing
+set_false_path -hold -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
+# The core side holds its result while the ring side, behind the
+# synchronized acknowledge, copies it into the packet.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]
+# held data: no hold requirement across the crossing
+set_false_path -hold -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]
