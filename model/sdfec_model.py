@@ -140,8 +140,8 @@ class Codec:
         # horner step tables: v * alpha^j
         self.step = [[gf.mul(v, gf.power(j)) for v in range(256)] for j in range(1, PARITY + 1)]
 
-        # log of alpha^(j (59 - k)) for the flip contributions
-        self.flip_log = [[(j * (N - 1 - k)) % 255 for k in range(N)] for j in range(1, PARITY + 1)]
+        # alpha^(j (59 - k)), the weight of position k in S_j
+        self.weight = [[gf.power(j * (N - 1 - k)) for k in range(N)] for j in range(1, PARITY + 1)]
 
     # encoding
 
@@ -253,8 +253,7 @@ class Codec:
 
         contrib = []
         for p in lrp:
-            bit_log = w[p]
-            contrib.append([gf.exp[bit_log + self.flip_log[j][p]] for j in range(PARITY)])
+            contrib.append([gf.mul(1 << w[p], self.weight[j][p]) for j in range(PARITY)])
 
         patterns = []
         for index, mask in enumerate(self.masks):
