@@ -6,7 +6,7 @@ module sdfec_reset_sync (
 
   logic [1:0] stages;
 
-  // the only asynchronous flip-flops: assert at once, release after two edges
+  // the only asynchronous flip-flops, set at once and cleared on the second edge
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       stages <= 2'b11;

@@ -47,6 +47,7 @@ module sdfec_ring_node (
 
   // core side
   logic        request_core;
+  logic        armed;
   logic        ack;
   logic [31:0] result_data;
   logic        result_error;
@@ -204,13 +205,18 @@ module sdfec_ring_node (
   assign reg_addr = packet[1];
   assign reg_wdata = {packet[5], packet[4], packet[3], packet[2]};
 
-  // core side of the handshake
+  // after its reset the core side waits for the request to drop, so that a
+  // request the ring side has abandoned with status 2 never executes late
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      armed <= 1'b0;
       reg_valid <= 1'b0;
       ack <= 1'b0;
     end else begin
-      reg_valid <= request_core & ~reg_valid & ~ack;
+      if (!request_core) begin
+        armed <= 1'b1;
+      end
+      reg_valid <= armed & request_core & ~reg_valid & ~ack;
       if (reg_valid) begin
         ack <= 1'b1;
       end else if (!request_core) begin
