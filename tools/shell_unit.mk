@@ -53,13 +53,13 @@ POPPY := poppy sim --timescale 1ns/1ps --seed $(SEED)
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-ZERODLY -j $(JOBS)
 
 .PHONY: all lint poppy verilator faults clean $(BENCHES:%=poppy-%) $(BENCHES:%=verilator-%) \
-  $(BENCHES:%=fault-%) $(LINT_UNITS:%=lint-%)
+  $(BENCHES:%=fault-%) $(LINT_UNITS:%=lint-%) lint-sdfec
 
 all: lint poppy verilator
 
 poppy: $(BENCHES:%=poppy-%)
 verilator: $(BENCHES:%=verilator-%)
-lint: $(LINT_UNITS:%=lint-%)
+lint: $(LINT_UNITS:%=lint-%) lint-sdfec
 faults: $(BENCHES:%=fault-%)
 
 $(OUT):
@@ -67,7 +67,12 @@ $(OUT):
 
 $(LINT_UNITS:%=lint-%): lint-%: | $(OUT)
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $* $(LINT_FILES)
-	cd $(OUT) && $(POPPY) --lint-only -W all $(LINT_FILES) --top $*
+	cd $(OUT) && $(POPPY) --lint-only --verilator-lints -W all $(LINT_FILES) --top $*
+
+# the top against the tile in the tree, which must exist
+lint-sdfec: | $(OUT)
+	verilator --lint-only -Wno-TICKCOUNT --top-module sdfec $(wildcard $(RTL)/*.sv) $(wildcard $(MODELS)/*.sv)
+	cd $(OUT) && $(POPPY) --lint-only --verilator-lints $(wildcard $(RTL)/*.sv) $(wildcard $(MODELS)/*.sv) --top sdfec
 
 $(BENCHES:%=poppy-%): poppy-%: | $(OUT)
 	cd $(OUT) && $(POPPY) $($*_FILES) --top $* > $*.poppy.log 2>&1; \
