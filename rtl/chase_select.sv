@@ -37,7 +37,6 @@ module chase_select #(
   localparam int WIDTH = 1 << LEVELS;
   localparam int FIRST_LEVELS = (LEVELS + 1) / 2;
   localparam int HALF_WIDTH = WIDTH >> FIRST_LEVELS;
-  localparam logic [6:0] NO_RIVAL = 7'h40;
 
   if (sdfec_pkg::SELECT_LATENCY != LATENCY) begin : g_latency_check
     $error("chase_select delivers its first beat %0d cycles after cw_start", LATENCY);
@@ -285,8 +284,10 @@ module chase_select #(
     end
   end
 
-  // metric gaps to the best, loaded in cycle 19 for beat stage 2
+  // context of beat stage 2, loaded in cycle 19: metric gaps to the best,
+  // and which pattern of each pair has the smaller metric
   logic [TEST_PATTERNS-1:0][5:0] gap;
+  logic [WIDTH/2-1:0]            pair_upper;
 
   always_ff @(posedge clk) begin
     if (started[19]) begin
@@ -294,6 +295,13 @@ module chase_select #(
         logic [9:0] difference;
         difference = metric[m] - best_metric;
         gap[m] <= (difference[9:6] != 4'h0) ? 6'd63 : difference[5:0];
+      end
+      for (int n = 0; n < WIDTH / 2; n++) begin
+        if (2 * n + 1 < TEST_PATTERNS) begin
+          pair_upper[n] <= (metric[(2 * n + 1) % TEST_PATTERNS] < metric[2 * n]);
+        end else begin
+          pair_upper[n] <= 1'b0;
+        end
       end
     end
   end
@@ -315,21 +323,31 @@ module chase_select #(
     end
   end
 
-  logic [3:0][LRP_COUNT-1:0]     flip_hit;
-  logic [3:0][TEST_PATTERNS-1:0] root_hit;
-  logic [3:0][TEST_PATTERNS-1:0] changed;
-  logic [3:0][TEST_PATTERNS-1:0] contest;
-  logic [3:0]                    best_flip;
-  logic [3:0]                    best_root;
+  logic [LRP_COUNT-1:0]             flip_now;
+  logic [TEST_PATTERNS-1:0][1:0]    root_now;
+  logic [3:0][LRP_COUNT-1:0]        flip_hit;
+  logic [3:0][TEST_PATTERNS-1:0]    root_hit;
+  logic [3:0][TEST_PATTERNS-1:0]    changed;
+  logic [3:0][TEST_PATTERNS-1:0]    contest;
+  logic [3:0]                       best_flip;
+  logic [3:0]                       best_root;
 
   always_comb begin
+    for (int p = 0; p < LRP_COUNT; p++) begin
+      flip_now[p] = (ctx_lrp[p][5:2] == beat);
+    end
+    for (int m = 0; m < TEST_PATTERNS; m++) begin
+      for (int r = 0; r < 2; r++) begin
+        root_now[m][r] = ctx_root_valid[m][r] && (ctx_root_pos[m][r][5:2] == beat);
+      end
+    end
     for (int j = 0; j < 4; j++) begin
       for (int p = 0; p < LRP_COUNT; p++) begin
-        flip_hit[j][p] = (ctx_lrp[p] == {beat, 2'(j)});
+        flip_hit[j][p] = flip_now[p] && (ctx_lrp[p][1:0] == 2'(j));
       end
       for (int m = 0; m < TEST_PATTERNS; m++) begin
-        root_hit[j][m] = (ctx_root_valid[m][0] && (ctx_root_pos[m][0] == {beat, 2'(j)}))
-                      || (ctx_root_valid[m][1] && (ctx_root_pos[m][1] == {beat, 2'(j)}));
+        root_hit[j][m] = (root_now[m][0] && (ctx_root_pos[m][0][1:0] == 2'(j)))
+                      || (root_now[m][1] && (ctx_root_pos[m][1][1:0] == 2'(j)));
         changed[j][m] = root_hit[j][m] || ((MASK[m] & flip_hit[j]) != '0);
       end
       best_flip[j] = ((ctx_best_mask & flip_hit[j]) != '0);
@@ -359,20 +377,26 @@ module chase_select #(
     s2_contest <= contest;
   end
 
-  // beat stage 2: smallest rival gap, first levels
-  logic [3:0][WIDTH-1:0][6:0]      candidate;
+  // beat stage 2: smallest rival gap, first levels. A key is {no rival, gap}.
+  // The first level picks within a pair by the stored metric order, so it
+  // needs no comparator per lane.
+  logic [3:0][WIDTH/2-1:0][6:0]    candidate;
   logic [3:0][HALF_WIDTH-1:0][6:0] s3_least;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      for (int m = 0; m < WIDTH; m++) begin
-        if ((m < TEST_PATTERNS) && s2_contest[j][m % TEST_PATTERNS]) begin
-          candidate[j][m] = {1'b0, gap[m % TEST_PATTERNS]};
+      for (int n = 0; n < WIDTH / 2; n++) begin
+        logic lower;
+        logic upper;
+        lower = (2 * n < TEST_PATTERNS) && s2_contest[j][(2 * n) % TEST_PATTERNS];
+        upper = (2 * n + 1 < TEST_PATTERNS) && s2_contest[j][(2 * n + 1) % TEST_PATTERNS];
+        if (upper && (!lower || pair_upper[n])) begin
+          candidate[j][n] = {1'b0, gap[(2 * n + 1) % TEST_PATTERNS]};
         end else begin
-          candidate[j][m] = NO_RIVAL;
+          candidate[j][n] = {!lower, gap[(2 * n) % TEST_PATTERNS]};
         end
       end
-      for (int level = 0; level < FIRST_LEVELS; level++) begin
+      for (int level = 1; level < FIRST_LEVELS; level++) begin
         for (int n = 0; n < (WIDTH >> (level + 1)); n++) begin
           if (candidate[j][2 * n + 1] < candidate[j][2 * n]) begin
             candidate[j][n] = candidate[j][2 * n + 1];

@@ -38,33 +38,25 @@ module pattern_decoder (
   assign s3 = syndrome[23:16];
   assign s4 = syndrome[31:24];
 
-  // schedule, phase 0 is the cw_start cycle and 15 is idle
-  logic       busy;
-  logic [3:0] step;
-  logic [3:0] phase;
+  // schedule, at[n] marks cycle n after cw_start
+  logic [13:1] at;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy <= 1'b0;
-      step <= '0;
-    end else if (cw_start) begin
-      busy <= 1'b1;
-      step <= 4'd1;
-    end else if (busy) begin
-      busy <= (step != 4'd13);
-      step <= step + 4'd1;
+      at <= '0;
+    end else begin
+      at <= {at[12:1], cw_start};
     end
   end
-
-  assign phase = cw_start ? 4'd0 : (busy ? step : 4'd15);
 
   // Berlekamp-Massey over four syndromes in closed form. With
   // det = S1 S3 + S2^2 it gives L = 2 and Lambda = det + (S1 S4 + S2 S3) z +
   // (S2 S4 + S3^2) z^2 when det is nonzero. Otherwise S1 nonzero gives
   // Lambda = S1 + S2 z, with L = 1 only if S1 S4 + S2 S3 is zero, and S1 zero
   // gives L = 0 only if every syndrome is zero. Other cases have L above 2.
-  // The four products take phases 0 to 3 on one multiplier, and Omega takes
-  // phases 5 to 7.
+  // The four products take cycles 0 to 3 on one multiplier, and Omega takes
+  // cycles 5 to 7. Cycle 0 uses the idle operands, so cw_start only enables
+  // the load.
   logic [7:0] term0;
   logic [7:0] term1;
   logic [7:0] term2;
@@ -78,21 +70,18 @@ module pattern_decoder (
   always_comb begin
     mul_a = s1;
     mul_b = s3;
-    case (phase)
-      4'd1: mul_b = s4;
-      4'd2: mul_a = s2;
-      4'd3: begin
-        mul_a = s2;
-        mul_b = s4;
-      end
-      4'd5: mul_b = term0;
-      4'd6: begin
-        mul_a = s2;
-        mul_b = term0;
-      end
-      4'd7: mul_b = lam1;
-      default: ;
-    endcase
+    if (at[2] || at[3] || at[6]) begin
+      mul_a = s2;
+    end
+    if (at[1] || at[3]) begin
+      mul_b = s4;
+    end
+    if (at[5] || at[6]) begin
+      mul_b = term0;
+    end
+    if (at[7]) begin
+      mul_b = lam1;
+    end
   end
 
   gf_mul u_mul (
@@ -144,43 +133,48 @@ module pattern_decoder (
   gf_mul_const #(.EXPONENT(16))  u_step2  (.value(term2), .product(stepped2));
 
   always_ff @(posedge clk) begin
-    case (phase)
-      4'd0: term0 <= product ^ square(s2);
-      4'd1: term1 <= product;
-      4'd2: term1 <= term1 ^ product;
-      4'd3: term2 <= product ^ square(s3);
-      4'd4: begin
-        term0 <= next0;
-        term1 <= start1;
-        term2 <= start2;
-        lam1 <= next1;
-        length <= next_length;
-        invalid <= next_invalid;
-      end
-      4'd5: begin
-        omega0 <= product;
-        term1 <= stepped1;
-        term2 <= stepped2;
-      end
-      4'd6: begin
-        omega1 <= product;
-        term1 <= stepped1;
-        term2 <= stepped2;
-      end
-      4'd7: begin
-        omega1 <= omega1 ^ product;
-        term1 <= stepped1;
-        term2 <= stepped2;
-      end
-      4'd8, 4'd9, 4'd10, 4'd11, 4'd12: begin
-        term1 <= stepped1;
-        term2 <= stepped2;
-      end
-      default: ;
-    endcase
+    if (cw_start) begin
+      term0 <= product ^ square(s2);
+    end else if (at[4]) begin
+      term0 <= next0;
+    end
+
+    if (at[1]) begin
+      term1 <= product;
+    end else if (at[2]) begin
+      term1 <= term1 ^ product;
+    end else if (at[4]) begin
+      term1 <= start1;
+    end else if (at[12:5] != '0) begin
+      term1 <= stepped1;
+    end
+
+    if (at[3]) begin
+      term2 <= product ^ square(s3);
+    end else if (at[4]) begin
+      term2 <= start2;
+    end else if (at[12:5] != '0) begin
+      term2 <= stepped2;
+    end
+
+    if (at[4]) begin
+      lam1 <= next1;
+      length <= next_length;
+      invalid <= next_invalid;
+    end
+
+    if (at[5]) begin
+      omega0 <= product;
+    end
+
+    if (at[6]) begin
+      omega1 <= product;
+    end else if (at[7]) begin
+      omega1 <= omega1 ^ product;
+    end
   end
 
-  // lanes, position 8t + l in phase 5 + t
+  // lanes, position 8t + l in cycle 5 + t
   logic [7:0] zero;
   logic [7:0] hits;
 
@@ -196,10 +190,10 @@ module pattern_decoder (
 
   // positions 60 to 63 lie past the codeword
   always_ff @(posedge clk) begin
-    hits <= zero & ((phase == 4'd12) ? 8'h0f : 8'hff);
+    hits <= zero & (at[12] ? 8'h0f : 8'hff);
   end
 
-  // roots of the previous phase, in increasing position
+  // roots of the previous cycle, in increasing position
   logic [2:0] chien_step;
   logic       tracking;
   logic [1:0] count;
@@ -214,9 +208,9 @@ module pattern_decoder (
   logic [5:0] rel0;
   logic [5:0] rel1;
 
-  assign tracking = (phase >= 4'd6) && (phase <= 4'd13);
-  assign chien_step = 3'(phase - 4'd6);
-  assign count_now = (phase == 4'd6) ? 2'd0 : count;
+  assign tracking = (at[13:6] != '0);
+  assign chien_step = {at[13:10] != '0, (at[13:12] | at[9:8]) != '0, (at[13] | at[11] | at[9] | at[7])};
+  assign count_now = at[6] ? 2'd0 : count;
   assign any_hit = (hits != 8'h00);
   assign two_hits = ((hits & (hits - 8'd1)) != 8'h00);
   assign count_sum = {1'b0, count_now} + {2'b00, any_hit} + {2'b00, two_hits};
@@ -241,10 +235,14 @@ module pattern_decoder (
       if (any_hit && (count_now == 2'd0)) begin
         pos0 <= {chien_step, low};
         rel0 <= lane_rel[low];
+      end else if (at[6]) begin
+        rel0 <= 6'd0;
       end
       if (any_hit && ((count_now != 2'd0) || two_hits)) begin
         pos1 <= {chien_step, high};
         rel1 <= lane_rel[high];
+      end else if (at[6]) begin
+        rel1 <= 6'd0;
       end
       count <= (count_sum > 3'd3) ? 2'd3 : count_sum[1:0];
     end
@@ -253,7 +251,7 @@ module pattern_decoder (
   assign root_valid = {count[1], count != 2'd0};
   assign dec_ok = !invalid && (count == length);
   assign root_pos = {pos1, pos0};
-  assign root_rel = {root_valid[1] ? rel1 : 6'd0, root_valid[0] ? rel0 : 6'd0};
+  assign root_rel = {rel1, rel0};
   assign lambda1 = lam1;
   assign omega = {omega1, omega0};
 
