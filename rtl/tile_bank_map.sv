@@ -1,0 +1,190 @@
+module tile_bank_map (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  // load write, half-iteration read or unload read
+  input  logic                 access_column,
+  input  logic [5:0]           access_row,
+  input  logic [3:0]           access_word,
+  input  logic [1:0]           access_lane,
+  input  logic                 channel_write,
+  input  logic                 channel_read,
+  input  logic                 extrinsic_read,
+  input  logic [63:0]          load_data,
+
+  // extrinsic write-back
+  input  logic                 write_valid,
+  input  logic                 write_column,
+  input  logic [5:0]           write_row,
+  input  logic [3:0]           write_word,
+  input  logic [1:0]           write_lane,
+  input  logic [3:0][15:0]     write_lanes,
+
+  // channel memories
+  output logic [3:0]           chan_enable,
+  output logic [3:0]           chan_write,
+  output logic [3:0][7:0]      chan_address,
+  output logic [63:0]          chan_write_data,
+  input  logic [3:0][63:0]     chan_read_data,
+
+  // extrinsic memories
+  output logic [7:0]           ext_read_enable,
+  output logic [7:0][6:0]      ext_read_address,
+  input  logic [7:0][63:0]     ext_read_data,
+  output logic [7:0]           ext_write_enable,
+  output logic [7:0][6:0]      ext_write_address,
+  output logic [7:0][63:0]     ext_write_data,
+  output logic [7:0][63:0]     ext_write_mask,
+
+  // symbols in codeword order
+  output logic                 lane_valid,
+  output logic [3:0]           lane_beat,
+  output logic [3:0][15:0]     lane_channel,
+  output logic [3:0][14:0]     lane_extrinsic
+);
+
+  // word (r, C) lives in bank (r + C) mod 4 at address 4r + C div 4; a column beat
+  // takes rows 4q to 4q+3 of one C, which lie in four banks
+  function automatic logic [7:0] bank_address(
+    input logic       column,
+    input logic [5:0] row,
+    input logic [3:0] word,
+    input logic [1:0] bank
+  );
+    logic [1:0] row_low;
+    row_low = column ? bank - word[1:0] : row[1:0];
+    return {row[5:2], row_low, word[3:2]};
+  endfunction
+
+  logic [1:0] access_bank;
+  logic [1:0] write_bank;
+  logic [3:0] access_hit;
+  logic [3:0] write_hit;
+  logic [3:0][7:0] access_address;
+  logic [3:0][7:0] write_address;
+
+  assign access_bank = access_row[1:0] + access_word[1:0];
+  assign write_bank = write_row[1:0] + write_word[1:0];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      access_hit[b] = access_column || access_bank == 2'(b);
+      write_hit[b] = write_column || write_bank == 2'(b);
+      access_address[b] = bank_address(access_column, access_row, access_word, 2'(b));
+      write_address[b] = bank_address(write_column, write_row, write_word, 2'(b));
+    end
+  end
+
+  // channel banks
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      chan_enable[b] = (channel_write || channel_read) && access_hit[b];
+      chan_write[b] = channel_write;
+      chan_address[b] = access_address[b];
+    end
+  end
+
+  assign chan_write_data = load_data;
+
+  // extrinsic banks, bank b in memories 2b (addresses 0 to 127) and 2b+1
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int half = 0; half < 2; half++) begin
+        ext_read_enable[2 * b + half] = extrinsic_read && access_hit[b]
+          && access_address[b][7] == 1'(half);
+        ext_read_address[2 * b + half] = access_address[b][6:0];
+        ext_write_enable[2 * b + half] = write_valid && write_hit[b]
+          && write_address[b][7] == 1'(half);
+        ext_write_address[2 * b + half] = write_address[b][6:0];
+      end
+    end
+  end
+
+  // a column write sets the one lane of the column in four words
+  always_comb begin
+    logic [1:0] source;
+    for (int b = 0; b < 4; b++) begin
+      source = 2'(b) - write_word[1:0];
+      for (int half = 0; half < 2; half++) begin
+        for (int l = 0; l < 4; l++) begin
+          if (write_column) begin
+            ext_write_data[2 * b + half][16 * l +: 16] = write_lanes[source];
+            ext_write_mask[2 * b + half][16 * l +: 16] = {16{write_lane == 2'(l)}};
+          end else begin
+            ext_write_data[2 * b + half][16 * l +: 16] = write_lanes[l];
+            ext_write_mask[2 * b + half][16 * l +: 16] = '1;
+          end
+        end
+      end
+    end
+  end
+
+  // read pipeline to the memory output registers
+
+  logic [1:0]      read_valid;
+  logic [1:0]      read_column;
+  logic [1:0][1:0] read_select;
+  logic [1:0][1:0] read_lane;
+  logic [1:0]      read_upper;
+  logic [1:0][3:0] read_beat;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[0], channel_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_column <= {read_column[0], access_column};
+    read_select <= {read_select[0], access_column ? access_word[1:0] : access_bank};
+    read_lane <= {read_lane[0], access_lane};
+    read_upper <= {read_upper[0], access_row[5]};
+    read_beat <= {read_beat[0], access_column ? access_row[5:2] : access_word};
+  end
+
+  // rotation into codeword order: a row takes the four lanes of one bank, a column
+  // takes its lane from four banks, row 4q+m from bank (m + C) mod 4
+
+  logic [3:0][63:0] ext_bank_data;
+  logic [3:0][3:0][15:0] chan_pick;
+  logic [3:0][3:0][15:0] ext_pick;
+  logic [3:0][15:0] lane_channel_next;
+  logic [3:0][14:0] lane_extrinsic_next;
+
+  always_comb begin
+    logic [1:0] source_lane;
+    logic [1:0] source_bank;
+    for (int b = 0; b < 4; b++) begin
+      ext_bank_data[b] = read_upper[1] ? ext_read_data[2 * b + 1] : ext_read_data[2 * b];
+      for (int m = 0; m < 4; m++) begin
+        source_lane = read_column[1] ? read_lane[1] : 2'(m);
+        chan_pick[b][m] = chan_read_data[b][16 * source_lane +: 16];
+        ext_pick[b][m] = ext_bank_data[b][16 * source_lane +: 16];
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      source_bank = read_column[1] ? 2'(m) + read_select[1] : read_select[1];
+      lane_channel_next[m] = chan_pick[source_bank][m];
+      lane_extrinsic_next[m] = ext_pick[source_bank][m][14:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= read_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_beat <= read_beat[1];
+    lane_channel <= lane_channel_next;
+    lane_extrinsic <= lane_extrinsic_next;
+  end
+
+endmodule
