@@ -37,7 +37,8 @@ module stream_skid #(
     end
   end
 
-  // data registers
+  // data registers, the empty skid entry follows the input so that neither
+  // handshake reaches its enable
   always_ff @(posedge clk) begin
     if (load_out) begin
       if (skid_valid) begin
@@ -46,7 +47,7 @@ module stream_skid #(
         out_data <= in_data;
       end
     end
-    if (in_fire & ~load_out) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end

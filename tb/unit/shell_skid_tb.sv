@@ -23,6 +23,7 @@ module shell_skid_tb;
   int               in_rate = 50;
   int               out_rate = 50;
   int               stalls = 0;
+  int               held = 0;
   logic [WIDTH-1:0] expected [$];
 
   always #5 clk = ~clk;
@@ -63,6 +64,25 @@ module shell_skid_tb;
         stalls++;
       end
     end
+  end
+
+  // the buffer shows a beat as soon as it holds one, and takes one while it
+  // has a free entry, from the first cycle after reset on
+  logic settled = 1'b0;
+
+  always @(posedge clk) begin
+    if (settled) begin
+      if (held > 0 && !out_valid) begin
+        $error("out_valid low with %0d beats held", held);
+        errors++;
+      end
+      if (held < 2 && !in_ready) begin
+        $error("in_ready low with %0d beats held", held);
+        errors++;
+      end
+      held = held + ((in_valid && in_ready) ? 1 : 0) - ((out_valid && out_ready) ? 1 : 0);
+    end
+    settled <= ~reset;
   end
 
   // reset keeps both handshakes low

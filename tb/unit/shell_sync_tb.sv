@@ -4,7 +4,7 @@ module shell_sync_tb;
   timeprecision 1ps;
 
   logic       clk = 1'b0;
-  logic       arst_n = 1'b0;
+  logic       arst_n = 1'b1;
   logic       reset;
   logic [3:0] d = '0;
   logic [3:0] q;
