@@ -1,9 +1,4 @@
-# Unit benches of the shell units, the ring and the top's stream blocks,
-# run in Poppy and in Verilator.
-#
-#   make -f tools/shell_unit.mk            every bench in both simulators and the lint
-#   make -f tools/shell_unit.mk faults     each bench against a seeded fault, which must fail
-#   make -f tools/shell_unit.mk SEED=7     another random seed
+# unit benches of the shell units, the ring and the top's stream blocks
 
 REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 OUT ?= $(REPO)/build/shell
