@@ -126,13 +126,16 @@ module chase_select #(
   logic [9:0]                  best_metric;
   logic                        fail;
 
+  logic [WIDTH-1:0][9:0]       metric_wide;
+  logic [WIDTH-1:0]            usable_wide;
+
   always_comb begin
+    metric_wide = '1;
+    metric_wide[TEST_PATTERNS-1:0] = metric;
+    usable_wide = '0;
+    usable_wide[TEST_PATTERNS-1:0] = usable;
     for (int i = 0; i < WIDTH; i++) begin
-      if (i < TEST_PATTERNS) begin
-        leaf_key[i] = {!usable[i], metric[i]};
-      end else begin
-        leaf_key[i] = '1;
-      end
+      leaf_key[i] = {!usable_wide[i], metric_wide[i]};
     end
   end
 
@@ -286,22 +289,23 @@ module chase_select #(
 
   // context of beat stage 2, loaded in cycle 19: metric gaps to the best,
   // and which pattern of each pair has the smaller metric
+  logic [TEST_PATTERNS-1:0][9:0] lead;
   logic [TEST_PATTERNS-1:0][5:0] gap;
   logic [WIDTH/2-1:0]            pair_upper;
+
+  always_comb begin
+    for (int m = 0; m < TEST_PATTERNS; m++) begin
+      lead[m] = metric[m] - best_metric;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (started[19]) begin
       for (int m = 0; m < TEST_PATTERNS; m++) begin
-        logic [9:0] difference;
-        difference = metric[m] - best_metric;
-        gap[m] <= (difference[9:6] != 4'h0) ? 6'd63 : difference[5:0];
+        gap[m] <= (lead[m][9:6] != 4'h0) ? 6'd63 : lead[m][5:0];
       end
       for (int n = 0; n < WIDTH / 2; n++) begin
-        if (2 * n + 1 < TEST_PATTERNS) begin
-          pair_upper[n] <= (metric[(2 * n + 1) % TEST_PATTERNS] < metric[2 * n]);
-        end else begin
-          pair_upper[n] <= 1'b0;
-        end
+        pair_upper[n] <= (metric_wide[2 * n + 1] < metric_wide[2 * n]);
       end
     end
   end
@@ -380,20 +384,22 @@ module chase_select #(
   // beat stage 2: smallest rival gap, first levels. A key is {no rival, gap}.
   // The first level picks within a pair by the stored metric order, so it
   // needs no comparator per lane.
+  logic [3:0][WIDTH-1:0]           rival_wide;
+  logic [WIDTH-1:0][5:0]           gap_wide;
   logic [3:0][WIDTH/2-1:0][6:0]    candidate;
   logic [3:0][HALF_WIDTH-1:0][6:0] s3_least;
 
   always_comb begin
+    gap_wide = '1;
+    gap_wide[TEST_PATTERNS-1:0] = gap;
     for (int j = 0; j < 4; j++) begin
+      rival_wide[j] = '0;
+      rival_wide[j][TEST_PATTERNS-1:0] = s2_contest[j];
       for (int n = 0; n < WIDTH / 2; n++) begin
-        logic lower;
-        logic upper;
-        lower = (2 * n < TEST_PATTERNS) && s2_contest[j][(2 * n) % TEST_PATTERNS];
-        upper = (2 * n + 1 < TEST_PATTERNS) && s2_contest[j][(2 * n + 1) % TEST_PATTERNS];
-        if (upper && (!lower || pair_upper[n])) begin
-          candidate[j][n] = {1'b0, gap[(2 * n + 1) % TEST_PATTERNS]};
+        if (rival_wide[j][2 * n + 1] && (!rival_wide[j][2 * n] || pair_upper[n])) begin
+          candidate[j][n] = {1'b0, gap_wide[2 * n + 1]};
         end else begin
-          candidate[j][n] = {!lower, gap[(2 * n) % TEST_PATTERNS]};
+          candidate[j][n] = {!rival_wide[j][2 * n], gap_wide[2 * n]};
         end
       end
       for (int level = 1; level < FIRST_LEVELS; level++) begin

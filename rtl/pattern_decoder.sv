@@ -209,7 +209,9 @@ module pattern_decoder (
   logic [5:0] rel1;
 
   assign tracking = (at[13:6] != '0);
-  assign chien_step = {at[13:10] != '0, (at[13:12] | at[9:8]) != '0, (at[13] | at[11] | at[9] | at[7])};
+  assign chien_step[2] = (at[13:10] != '0);
+  assign chien_step[1] = ((at[13:12] | at[9:8]) != '0);
+  assign chien_step[0] = at[13] || at[11] || at[9] || at[7];
   assign count_now = at[6] ? 2'd0 : count;
   assign any_hit = (hits != 8'h00);
   assign two_hits = ((hits & (hits - 8'd1)) != 8'h00);

@@ -56,18 +56,47 @@ def scenario(codec, rng, kind):
             c[k] = rng.randrange(64)
     else:
         c = [rng.randrange(10, 64) for _ in range(N)]
+    if kind == "singular":
+        return singular(codec, rng, x, w, c)
     errors = {"clean": 0, "wide": rng.randrange(4)}.get(kind, rng.randrange(5))
     for k in rng.sample(range(N), errors):
-        if rng.random() < 0.5:
+        chance = rng.random()
+        if chance < 0.4:
             x[k] ^= 1 << w[k]
             c[k] = rng.randrange(0, 13)
+        elif chance < 0.55:
+            # the flip fixes one bit and hard decoding the rest
+            x[k] ^= (1 << w[k]) ^ rng.randrange(1, 256)
+            c[k] = rng.randrange(0, 6)
         else:
             x[k] ^= rng.randrange(1, 256)
             c[k] = rng.randrange(64)
     return x, w, c
 
 
-KINDS = ["awgn", "planted", "planted", "ties", "ties", "clean", "wide", "garbage"]
+def singular(codec, rng, x, w, c):
+    # three errors with S1 S3 = S2^2, where Berlekamp-Massey leaves the
+    # two-error form: L comes out 0, 1, 3 or 4
+    gf = codec.gf
+    first = rng.sample(range(N), 2)
+    base = [0] * N
+    for k in first:
+        base[k] = rng.randrange(1, 256)
+    for _ in range(2000):
+        k = rng.choice([i for i in range(N) if i not in first])
+        trial = base[:]
+        trial[k] = rng.randrange(1, 256)
+        s1, s2, s3, _ = codec.syndromes(trial)
+        if gf.mul(s1, s3) == gf.mul(s2, s2):
+            base = trial
+            break
+    for k in range(N):
+        if base[k]:
+            x[k] ^= base[k]
+    return x, w, c
+
+
+KINDS = ["awgn", "planted", "planted", "ties", "ties", "clean", "wide", "garbage", "singular"]
 
 
 def main():
