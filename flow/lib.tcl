@@ -1,0 +1,120 @@
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc save_stage {name} {
+  global out_dir
+  file mkdir $out_dir
+  write_db $out_dir/$name.odb
+  write_def $out_dir/$name.def
+  puts "stage $name saved"
+}
+
+# vt flavours found in a netlist, so that only their views are read
+proc netlist_vts {netlist} {
+  set handle [open $netlist]
+  set text [read $handle]
+  close $handle
+  set vts {}
+  foreach vt {R L SL} {
+    if {[regexp "_ASAP7_75t_${vt}\\M" $text]} {
+      lappend vts $vt
+    }
+  }
+  if {$vts eq {}} {
+    lappend vts R
+  }
+  return $vts
+}
+
+proc read_kit_liberty {vts macros} {
+  global platform_dir
+  set lib_dir $platform_dir/lib/NLDM
+  define_corners ss ff
+  foreach {corner tag} {ss SS ff FF} {
+    foreach vt $vts {
+      foreach group {AO INVBUF OA SIMPLE} {
+        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib.gz]
+        foreach file [lsort $files] {
+          if {[string match *250407* $file]} {
+            continue
+          }
+          read_liberty -corner $corner $file
+        }
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    # the memories ship a typical view only, derated in the constraints
+    foreach macro $macros {
+      read_liberty -corner $corner $macro
+    }
+  }
+}
+
+proc find_insts {master_pattern name_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]
+        && [regexp -- $name_pattern [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set insts {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend insts [lindex $pair 1]
+  }
+  return $insts
+}
+
+proc snap {value step} {
+  return [expr {round(ceil($value / $step - 1e-6)) * $step}]
+}
+
+proc report_stage {name} {
+  global out_dir
+  file mkdir $out_dir/reports
+  set report $out_dir/reports/$name.timing.rpt
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
+  set handle [open $report w]
+  puts $handle [format "setup wns %.1f ps, tns %.1f ps, hold worst slack %.1f ps" $wns $tns $hold]
+  close $handle
+  report_checks -corner ss -path_delay max -sort_by_slack -group_path_count 40 -endpoint_path_count 1 \
+    -format end >> $report
+  report_checks -corner ss -path_delay max -sort_by_slack -group_path_count 8 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+  puts [format "%-12s setup wns %.1f tns %.1f hold %.1f" $name $wns $tns $hold]
+}
+
+# scan flop for a plain flop master, or "" where the kit has none
+proc scan_twin {master_name} {
+  if {![regexp {^DFF([HL])Q(N?)x(\d)_ASAP7_75t_(\w+)$} $master_name -> edge polarity drive vt]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc scan_kept {inst_name} {
+  global scan_keep
+  foreach pattern $scan_keep {
+    if {[regexp -- $pattern $inst_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc master_area {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+}

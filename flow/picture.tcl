@@ -1,0 +1,23 @@
+source flow/lib.tcl
+
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set def_file $::env(PICTURE_DEF)
+set image $::env(PICTURE_PNG)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [split [env_or PICTURE_LEFS "$platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeregfile_128x64.lef"]] {
+  if {$lef ne ""} {
+    read_lef $lef
+  }
+}
+read_def $def_file
+
+set area [env_or PICTURE_AREA ""]
+if {$area eq ""} {
+  save_image -resolution [env_or PICTURE_RESOLUTION 0.1] $image
+} else {
+  save_image -resolution [env_or PICTURE_RESOLUTION 0.1] -area $area $image
+}

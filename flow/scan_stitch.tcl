@@ -1,0 +1,197 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set strip_width [expr {round(6.0 * $dbu)}]
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {port} {
+  global block
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $port"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# a port tied low in the netlist loses its tie so that a chain can drive it
+proc free_output_port {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set inputs {}
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    set tie [string match TIE* [[$driver getMaster] getName]]
+    foreach input $inputs {
+      foreach source [$input getITerms] {
+        if {[$source isOutputSignal] && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+          set tie 1
+        }
+      }
+    }
+    if {!$tie} {
+      error "scan stitch: $port is driven by [$driver getName], which is not a tie"
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      set loads 0
+      foreach source [$input getITerms] {
+        if {![$source isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$input getBTerms]] == 0} {
+        foreach source [$input getITerms] {
+          odb::dbInst_destroy [$source getInst]
+        }
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+  return $net
+}
+
+# serpentine over vertical strips from the north-west corner
+proc order_by_location {insts} {
+  global strip_width
+  set keyed {}
+  foreach inst $insts {
+    lassign [inst_center $inst] x y
+    set strip [expr {$x / $strip_width}]
+    set key [expr {$strip % 2 == 0 ? -$y : $y}]
+    lappend keyed [list $strip $key $x $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $entry 3]
+  }
+  return $ordered
+}
+
+proc place_at_center {inst loads} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [inst_center $load] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set count [llength $loads]
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+# scan_en reaches its pins through a tree of buffers, each near its loads
+proc build_enable_tree {root_net pins group_size} {
+  global block buffer_master
+  set level 0
+  while {[llength $pins] > $group_size} {
+    set drivers {}
+    for {set first 0} {$first < [llength $pins]} {incr first $group_size} {
+      set group [lrange $pins $first [expr {$first + $group_size - 1}]]
+      set name "scan_en_buffer_${level}_[expr {$first / $group_size}]"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set net [odb::dbNet_create $block "scan_en_${level}_[expr {$first / $group_size}]"]
+      [$buffer findITerm Y] connect $net
+      set loads {}
+      foreach pin $group {
+        $pin connect $net
+        lappend loads [$pin getInst]
+      }
+      place_at_center $buffer $loads
+      lappend drivers [$buffer findITerm A]
+    }
+    set pins $drivers
+    incr level
+  }
+  foreach pin $pins {
+    $pin connect $root_net
+  }
+}
+
+set enable_pins {}
+set report {}
+set chained {}
+foreach chain $scan_chains {
+  lassign $chain clock scan_in scan_out
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  if {$flops eq {}} {
+    error "scan stitch: no scan flop on $clock"
+  }
+  set flops [order_by_location $flops]
+
+  set previous [port_net $scan_in]
+  foreach flop $flops {
+    if {[dict exists $chained [$flop getName]]} {
+      error "scan stitch: [$flop getName] is clocked by two chains' clocks"
+    }
+    dict set chained [$flop getName] $clock
+    [$flop findITerm SI] connect $previous
+    lappend enable_pins [$flop findITerm SE]
+    set previous [output_net $flop QN]
+  }
+
+  set port_net [free_output_port $scan_out]
+  set buffer [odb::dbInst_create $block $buffer_master "${clock}_scan_out_buffer"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  place_at_center $buffer [list [lindex $flops end]]
+
+  lappend report "chain $scan_in -> $scan_out clock $clock flops [llength $flops] inverted [expr {[llength $flops] % 2}]"
+  foreach flop $flops {
+    lappend report "  [$flop getName]"
+  }
+}
+
+# every scan flop must sit in a chain
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    error "scan stitch: [$inst getName] is on no chain's clock"
+  }
+}
+
+build_enable_tree [port_net scan_en] $enable_pins 24
+
+file mkdir $out_dir/reports
+set handle [open $out_dir/reports/scan_chains.txt w]
+puts $handle [join $report \n]
+close $handle
+foreach line $report {
+  if {[string match chain* $line]} {
+    puts "scan stitch: $line"
+  }
+}

@@ -1,0 +1,155 @@
+source flow/sdfec_tile/setup.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set site_width 0.054
+set row_height 0.27
+set target_utilization 0.53
+
+# area from the netlist
+set cell_area 0.0
+set scan_area 0.0
+set memory_area 0.0
+set memory_inputs 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set memory_area [expr {$memory_area + [master_area $master]}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"
+          && ![string match *clk [$mterm getName]]} {
+        incr memory_inputs
+      }
+    }
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne "" && ![scan_kept [$inst getName]]} {
+    set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+  }
+}
+
+# clock tree, repair and taps take a tenth; each memory input may need five hold buffers
+set hold_area [expr {5 * $memory_inputs * [master_area [$db findMaster BUFx2_ASAP7_75t_R]]}]
+set growth_area [expr {0.10 * ($cell_area + $scan_area)}]
+set placed_area [expr {$cell_area + $scan_area + $growth_area + $hold_area}]
+set core_target [expr {$placed_area / $target_utilization + $memory_area}]
+
+# memory columns
+set ram_width [snap 16.72 $site_width]
+set regfile_width [snap 8.36 $site_width]
+set ram_height [snap 42.0 $row_height]
+set regfile_height [snap 33.6 $row_height]
+set edge_height [expr {2 * $ram_height + $regfile_height}]
+set columns_width [expr {2 * $ram_width + 2 * $regfile_width}]
+
+# the plan's 88 x 143 um keeps the top near 1.2:1, so the core keeps that shape
+set aspect [expr {88.0 / 143.0}]
+set street [expr {(sqrt($core_target * $aspect) - $columns_width) / 2.0}]
+set street [snap [expr {max($street, 19.0)}] $site_width]
+set core_width [expr {$columns_width + 2 * $street}]
+set core_height [expr {max($core_target / $core_width, $edge_height + 25.0)}]
+set core_height [snap $core_height $row_height]
+set band [expr {$core_height - $edge_height}]
+
+set margin 0.54
+set core_x $margin
+set core_y $margin
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+file mkdir $out_dir/reports
+set handle [open $out_dir/reports/floorplan_sizes.txt w]
+foreach {label value} [list \
+    cell_area_um2 $cell_area scan_area_um2 $scan_area growth_area_um2 $growth_area \
+    memory_inputs $memory_inputs hold_area_um2 $hold_area placed_area_um2 $placed_area \
+    memory_area_um2 $memory_area core_target_um2 $core_target street_um $street \
+    band_um $band core_width_um $core_width core_height_um $core_height \
+    core_area_um2 [expr {$core_width * $core_height}] \
+    die_width_um $die_width die_height_um $die_height] {
+  puts $handle [format "%-18s %10.3f" $label $value]
+  puts [format "%-18s %10.3f" $label $value]
+}
+close $handle
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers
+
+# memory columns, stacked from the south edge with pins onto the streets
+set west_x $core_x
+set middle_x [expr {$core_x + $ram_width + $street}]
+set east_x [expr {$middle_x + 2 * $regfile_width + $street}]
+
+set memory_pattern {u_(chan|ext)[^0-9]{0,3}([0-7])(?![0-9])}
+set rams [find_insts fakeram_256x64 $memory_pattern]
+set regfiles [find_insts fakeregfile_128x64 $memory_pattern]
+if {[llength $rams] != 4 || [llength $regfiles] != 8} {
+  error "expected 4 channel and 8 extrinsic memories, found [llength $rams] and [llength $regfiles]"
+}
+foreach inst [concat $rams $regfiles] {
+  regexp $memory_pattern [$inst getName] -> kind index
+  if {[info exists memory($kind$index)]} {
+    error "two memories match u_$kind\[$index\]"
+  }
+  set memory($kind$index) $inst
+}
+
+proc place_memory {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+place_memory $memory(chan0) $west_x $core_y MY
+place_memory $memory(chan1) $west_x [expr {$core_y + $ram_height}] MY
+place_memory $memory(ext0) [expr {$west_x + $ram_width - $regfile_width}] [expr {$core_y + 2 * $ram_height}] MY
+foreach index {1 2 3} {
+  set y [expr {$core_y + ($index - 1) * $regfile_height}]
+  place_memory $memory(ext$index) $middle_x $y R0
+  place_memory $memory(ext[expr {$index + 3}]) [expr {$middle_x + $regfile_width}] $y MY
+}
+place_memory $memory(chan2) $east_x $core_y R0
+place_memory $memory(chan3) $east_x [expr {$core_y + $ram_height}] R0
+place_memory $memory(ext7) $east_x [expr {$core_y + 2 * $ram_height}] R0
+
+# taps, with rows cut one micron clear of the memories
+set halo 1.0
+tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
+  -tapcell_master TAPCELL_ASAP7_75t_[lindex $cell_vts 0] \
+  -endcap_master TAPCELL_ASAP7_75t_[lindex $cell_vts 0]
+
+# street mouths: the initial placement leaves them to the memory nets, repair may still use them
+set middle_top [expr {$core_y + 3 * $regfile_height}]
+set edge_top [expr {$core_y + $edge_height}]
+foreach street_x [list [expr {$west_x + $ram_width}] [expr {$middle_x + 2 * $regfile_width}]] {
+  create_blockage -region [list $street_x [expr {$middle_top - 6.0}] [expr {$street_x + $street}] [expr {$edge_top + 3.0}]] \
+    -soft
+}
+
+# pins on the spine edge, west to east by interface
+set pin_groups {
+  control {clk rst_n ring_clk ring_rst_n scan_en test_mode scan_in* scan_out*}
+  ring    {ring_in_* ring_out_*}
+  load    {in_valid in_ready in_last in_data*}
+  unload  {out_valid out_ready out_last out_data*}
+}
+set pin_spans {control {0.04 0.1} ring {0.1 0.25} load {0.25 0.68} unload {0.68 0.96}}
+foreach {group patterns} $pin_groups {
+  set ports {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend ports [get_full_name $port]
+    }
+  }
+  lassign [dict get $pin_spans $group] from to
+  set_io_pin_constraint -pin_names $ports \
+    -region top:[format %.3f [expr {$from * $die_width}]]-[format %.3f [expr {$to * $die_width}]]
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+source flow/scan_swap.tcl
+
+save_stage 1_floorplan

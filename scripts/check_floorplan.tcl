@@ -1,0 +1,459 @@
+set failures 0
+set level $::env(CHECK_LEVEL)
+set def_file $::env(CHECK_DEF)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+proc result {ok item detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr failures
+  }
+}
+
+proc finish {} {
+  global failures
+  if {$failures > 0} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+  }
+  puts "check_floorplan: all passed"
+  exit 0
+}
+
+if {![file exists $def_file]} {
+  result 0 input "no placed design at $def_file"
+  finish
+}
+
+# targets
+set limits [dict create \
+  sdfec_tile {top_layer M6 utilization {0.42 0.58} halo 1.0 spine top chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] ring_clk}}} \
+  sdfec {top_layer M7 utilization {0.0 1.0} halo 0.0 spine none chains {}}]
+set target [dict get $limits $level]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+foreach lef [split [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : ""}]] {
+  if {$lef ne ""} {
+    read_lef $lef
+  }
+}
+read_def $def_file
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+proc um {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+set memories {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# utilization: cells and taps over the core less the macros
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set macro_area 0.0
+foreach inst $memories {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+}
+set free_area [expr {double([$core dx]) * [$core dy] - $macro_area}]
+set utilization [expr {$cell_area / $free_area}]
+lassign [dict get $target utilization] low high
+result [expr {$utilization >= $low && $utilization <= $high}] utilization \
+  [format "%.1f%% of %.0f um2, window %.0f%% to %.0f%%" [expr {100 * $utilization}] \
+    [expr {$free_area / $dbu / $dbu}] [expr {100 * $low}] [expr {100 * $high}]]
+
+# every cell placed and on the manufacturing grid
+set grid [$tech getManufacturingGrid]
+set unplaced 0
+set off_grid 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid != 0 || $y % $grid != 0} {
+    incr off_grid
+  }
+}
+result [expr {$unplaced == 0 && $off_grid == 0}] placement "$unplaced unplaced, $off_grid off the manufacturing grid"
+
+# routing layer limit: pins and supply wires
+set top_layer [$tech findLayer [dict get $target top_layer]]
+set top_level [$top_layer getRoutingLevel]
+set high_shapes 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_shapes
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+        incr high_shapes
+      }
+    }
+  }
+}
+set setting_file flow/$level/setup.tcl
+set layers_set ""
+if {[file exists $setting_file]} {
+  set handle [open $setting_file]
+  regexp -line {^set routing_layers (\S+)} [read $handle] -> layers_set
+  close $handle
+}
+result [expr {$high_shapes == 0 && [lindex [split $layers_set -] end] eq [$top_layer getName]}] routing_layers \
+  "flow setting '$layers_set', $high_shapes pin or supply shapes above [$top_layer getName]"
+
+# padding: one free site beside every cell of a master with five or more signal pins
+source flow/padding.tcl
+set padded [dict create]
+foreach name $padded_masters {
+  dict set padded $name 1
+}
+set missing {}
+foreach inst $cells {
+  set master [$inst getMaster]
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$signal_pins >= 5 && ![dict exists $padded [$master getName]]} {
+    lappend missing [$master getName]
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows_of [dict create]
+foreach inst $cells {
+  set box [$inst getBBox]
+  dict lappend rows_of [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set breaches {}
+dict for {y entries} $rows_of {
+  set entries [lsort -integer -index 0 $entries]
+  for {set index 0} {$index < [llength $entries] - 1} {incr index} {
+    lassign [lindex $entries $index] left_x right_x left
+    lassign [lindex $entries [expr {$index + 1}]] next_x next_right right
+    set gap [expr {$next_x - $right_x}]
+    set needed 0
+    if {[dict exists $padded [[$left getMaster] getName]]} {
+      incr needed $site_width
+    }
+    if {[dict exists $padded [[$right getMaster] getName]]} {
+      incr needed $site_width
+    }
+    if {$needed > 0 && $gap < $site_width} {
+      lappend breaches "[$left getName]|[$right getName]"
+    }
+  }
+}
+result [expr {[llength $missing] == 0 && [llength $breaches] == 0}] padding \
+  "[llength $padded_masters] padded masters, [llength [lsort -unique $missing]] unpadded masters with five or more signal pins, [llength $breaches] padded cells without a free site beside them [lrange $breaches 0 2]"
+
+# signal pins on the spine edge
+set spine [dict get $target spine]
+if {$spine ne "none"} {
+  set off_edge {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set on_edge 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {$spine eq "top" && [$box yMax] == [$die yMax]} {
+          set on_edge 1
+        }
+      }
+    }
+    if {!$on_edge} {
+      lappend off_edge [$bterm getName]
+    }
+  }
+  result [expr {[llength $off_edge] == 0}] pins "[llength [$block getBTerms]] ports, [llength $off_edge] signal pins off the $spine edge [lrange $off_edge 0 4]"
+}
+
+# tile memories: four columns, stacked from the far edge, pins onto two streets
+if {$level eq "sdfec_tile"} {
+  set pattern {u_(chan|ext)[^0-9]{0,3}([0-7])(?![0-9])}
+  set placed [dict create]
+  foreach inst $memories {
+    if {[regexp $pattern [$inst getName] -> kind index]} {
+      set expected_master [expr {$kind eq "chan" ? "fakeram_256x64" : "fakeregfile_128x64"}]
+      if {[[$inst getMaster] getName] eq $expected_master} {
+        dict set placed $kind$index $inst
+      }
+    }
+  }
+  set columns {
+    {west   MY {chan0 chan1 ext0} west}
+    {middle R0 {ext1 ext2 ext3} none}
+    {back   MY {ext4 ext5 ext6} none}
+    {east   R0 {chan2 chan3 ext7} east}
+  }
+  set problems {}
+  if {[dict size $placed] != 12 || [llength $memories] != 12} {
+    lappend problems "found [dict size $placed] named memories of [llength $memories] macros"
+  }
+  set column_edges {}
+  foreach column $columns {
+    lassign $column name orientation members edge
+    set below [$core yMin]
+    set faces {}
+    foreach member $members {
+      if {![dict exists $placed $member]} {
+        continue
+      }
+      set inst [dict get $placed $member]
+      set box [$inst getBBox]
+      if {[$inst getOrient] ne $orientation} {
+        lappend problems "$member is [$inst getOrient], not $orientation"
+      }
+      if {[$box yMin] < $below || [$box yMin] - $below > 0.5 * $dbu} {
+        lappend problems "$member is not stacked at [um $below]"
+      }
+      set below [$box yMax]
+      lappend faces [expr {$orientation eq "MY" ? [$box xMax] : [$box xMin]}]
+      if {$edge eq "west" && $member ne "ext0" && [$box xMin] != [$core xMin]} {
+        lappend problems "$member is off the west core edge"
+      }
+      if {$edge eq "east" && $member ne "ext7" && [$box xMax] > [$core xMax]} {
+        lappend problems "$member is outside the east core edge"
+      }
+      if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+        lappend problems "$member is not fixed"
+      }
+    }
+    # the pin faces of a column line up on its street
+    if {[llength [lsort -unique $faces]] > 1 && [expr {[lindex [lsort -integer $faces] end] - [lindex [lsort -integer $faces] 0]}] > 0.05 * $dbu} {
+      lappend problems "$name column pin faces do not line up"
+    }
+    lappend column_edges [lindex [lsort -integer $faces] 0]
+    dict set column_top $name $below
+  }
+  if {[llength $problems] == 0} {
+    lassign $column_edges west_face middle_face back_face east_face
+    set west_street [expr {($middle_face - $west_face) / double($dbu)}]
+    set east_street [expr {($east_face - $back_face) / double($dbu)}]
+    set band [expr {([$core yMax] - [dict get $column_top west]) / double($dbu)}]
+    foreach {label value low} [list west_street $west_street 15.0 east_street $east_street 15.0 band $band 25.0] {
+      if {$value < $low} {
+        lappend problems "$label [format %.1f $value] um, under $low"
+      }
+    }
+    set detail [format "streets %.1f and %.1f um, band %.1f um" $west_street $east_street $band]
+  } else {
+    set detail [join [lrange $problems 0 5] {; }]
+  }
+  result [expr {[llength $problems] == 0}] memories $detail
+}
+
+# keep-outs: no row within the halo of a macro, and soft blockages at the street mouths
+set halo [expr {round([dict get $target halo] * $dbu)}]
+set close_rows 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach inst $memories {
+    set box [$inst getBBox]
+    if {[$row_box xMin] < [$box xMax] + $halo && [$row_box xMax] > [$box xMin] - $halo
+        && [$row_box yMin] < [$box yMax] + $halo && [$row_box yMax] > [$box yMin] - $halo} {
+      incr close_rows
+    }
+  }
+}
+set soft_blockages 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft_blockages
+  }
+}
+set blockages_needed [expr {$level eq "sdfec_tile" ? 2 : 0}]
+result [expr {$close_rows == 0 && $soft_blockages >= $blockages_needed}] keepouts \
+  "$close_rows rows within [um $halo] um of a macro, $soft_blockages soft blockages"
+
+# scan: every flop a scan flop but the synchronizer first stages and the reset synchronizers
+set first_stage {\.meta(\\?\[|\$|$)}
+set plain {}
+set scan_flops [dict create]
+foreach inst $cells {
+  set name [[$inst getMaster] getName]
+  if {[string match SDF* $name]} {
+    dict set scan_flops [$inst getName] $inst
+  } elseif {[string match DFF* $name]} {
+    set async [expr {[$inst findITerm SETN] ne "NULL" || [$inst findITerm RESETN] ne "NULL"}]
+    if {!$async && ![regexp $first_stage [$inst getName]]} {
+      lappend plain [$inst getName]
+    }
+  }
+}
+result [expr {[dict size $scan_flops] > 0 && [llength $plain] == 0}] scan_flops \
+  "[dict size $scan_flops] scan flops, [llength $plain] plain flops outside the synchronizers [lrange $plain 0 4]"
+
+# clock root of a pin, through clock gates, buffers and inverters
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# next link of a chain from a net, through buffers that repair may have added
+proc next_link {net scan_out} {
+  global scan_flops
+  set pending [list $net]
+  set seen [dict create]
+  set port ""
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [dict exists $scan_flops [$inst getName]]} {
+        return [list flop $inst]
+      }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $scan_out} {
+        set port $scan_out
+      }
+    }
+  }
+  if {$port ne ""} {
+    return [list port $port]
+  }
+  return {}
+}
+
+# chains, traced from each scan input through SI to QN
+foreach chain [dict get $target chains] {
+  lassign $chain scan_in scan_out clock
+  set bterm [$block findBTerm $scan_in]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set wrong_clock 0
+  set end ""
+  while {$net ne "NULL"} {
+    lassign [next_link $net $scan_out] kind object
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    if {$kind ne "flop" || [dict get $scan_flops [$object getName]] eq "done"} {
+      break
+    }
+    dict set scan_flops [$object getName] done
+    incr length
+    if {[clock_root [$object findITerm CLK]] ne $clock} {
+      incr wrong_clock
+    }
+    set net [[$object findITerm QN] getNet]
+  }
+  result [expr {$length > 0 && $end eq $scan_out && $wrong_clock == 0}] chain_$scan_in \
+    "$length flops to '$end', $wrong_clock not on $clock"
+}
+if {[llength [dict get $target chains]] > 0} {
+  set unchained {}
+  dict for {name state} $scan_flops {
+    if {$state ne "done"} {
+      lappend unchained $name
+    }
+  }
+  result [expr {[llength $unchained] == 0}] chains_complete "[llength $unchained] scan flops on no chain [lrange $unchained 0 4]"
+
+  # scan_en reaches the enables through buffers, none with a large fanout
+  set worst_fanout 0
+  set direct 0
+  set bterm [$block findBTerm scan_en]
+  set pending [list [$bterm getNet]]
+  set enables 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[$inst getMaster] getName]]} {
+        incr enables
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+    set worst_fanout [expr {max($worst_fanout, $loads)}]
+  }
+  result [expr {$enables == [dict size $scan_flops] && $worst_fanout <= 40}] scan_enable \
+    "$enables of [dict size $scan_flops] enables reached, largest fanout $worst_fanout"
+}
+
+finish
