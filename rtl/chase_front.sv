@@ -1,6 +1,7 @@
-module chase_front
-  import sdfec_pkg::*;
-(
+module chase_front #(
+  parameter int TEST_PATTERNS = sdfec_pkg::TEST_PATTERNS,
+  localparam int LRP_COUNT = (TEST_PATTERNS <= 4) ? 2 : (TEST_PATTERNS <= 8) ? 3 : 4
+) (
   input  logic                             clk,
   input  logic                             reset,
   input  logic [3:0]                       scale,
@@ -18,6 +19,8 @@ module chase_front
   output logic [59:0][5:0]                 sym_rel
 );
 
+  localparam int CW_LEN = sdfec_pkg::CW_LEN;
+  localparam int CW_BEATS = sdfec_pkg::CW_BEATS;
   localparam int LAST_BEAT = CW_BEATS - 1;
   localparam int MASKS = 1 << LRP_COUNT;
 

@@ -330,7 +330,9 @@ module sdfec_tile
     end
   end
 
-  chase_front u_front (
+  chase_front #(
+    .TEST_PATTERNS (TEST_PATTERNS)
+  ) u_front (
     .clk            (core_clk),
     .reset          (reset),
     .scale          (scale),

@@ -110,8 +110,8 @@ module tile_ctrl
   logic        writing;
   logic [19:0] frame_alpha;
   logic        phase_end;
-  logic        unload_issue;
-  logic        unload_issue_end;
+  logic        unload_fetch;
+  logic        unload_fetch_end;
   logic        unload_done;
   logic        squash;
   logic        head_free;
@@ -129,8 +129,8 @@ module tile_ctrl
 
   assign channel_write = beat_fire && state == LOAD;
   assign channel_read = reading;
-  assign extrinsic_read = (reading && use_extrinsic) || unload_issue;
-  assign unload_issue = state == UNLOAD && !unload_issue_end;
+  assign extrinsic_read = (reading && use_extrinsic) || unload_fetch;
+  assign unload_fetch = state == UNLOAD && !unload_fetch_end;
 
   assign read_last = reading
     && (access_column ? access_row == 6'(ROWS - 4) : access_word == 4'(WORDS - 1));
@@ -266,7 +266,7 @@ module tile_ctrl
           end else if (squash) begin
             access_row <= commit_row;
             access_word <= commit_word;
-          end else if (unload_issue) begin
+          end else if (unload_fetch) begin
             if (access_word == 4'(OUT_WORDS - 1)) begin
               access_word <= '0;
               access_row <= access_row + 6'd1;
@@ -307,7 +307,7 @@ module tile_ctrl
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      unload_issue_end <= 1'b0;
+      unload_fetch_end <= 1'b0;
       in_flight <= '0;
       commit_row <= '0;
       commit_word <= '0;
@@ -315,15 +315,15 @@ module tile_ctrl
       unload_fail_seen <= 1'b0;
     end else begin
       if (state != UNLOAD || squash) begin
-        unload_issue_end <= 1'b0;
-      end else if (unload_issue && access_row == 6'(OUT_ROWS - 1) && access_word == 4'(OUT_WORDS - 1)) begin
-        unload_issue_end <= 1'b1;
+        unload_fetch_end <= 1'b0;
+      end else if (unload_fetch && access_row == 6'(OUT_ROWS - 1) && access_word == 4'(OUT_WORDS - 1)) begin
+        unload_fetch_end <= 1'b1;
       end
 
       if (squash) begin
         in_flight <= '0;
       end else begin
-        in_flight <= {in_flight[UNLOAD_LATENCY-2:0], unload_issue};
+        in_flight <= {in_flight[UNLOAD_LATENCY-2:0], unload_fetch};
       end
 
       if (state != UNLOAD) begin
