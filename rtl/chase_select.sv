@@ -115,16 +115,16 @@ module chase_select #(
   end
 
   // best pattern, cycles 15 and 16; a tie keeps the lower index
-  logic [WIDTH-1:0][10:0]     leaf_key;
-  logic [WIDTH-1:0][10:0]     upper_key;
-  logic [WIDTH-1:0][3:0]      upper_index;
-  logic [HALF_WIDTH-1:0][10:0] middle_key;
-  logic [HALF_WIDTH-1:0][3:0]  middle_index;
-  logic [HALF_WIDTH-1:0][10:0] lower_key;
-  logic [HALF_WIDTH-1:0][3:0]  lower_index;
-  logic [3:0]                  best_index;
-  logic [9:0]                  best_metric;
-  logic                        fail;
+  logic [WIDTH-1:0][10:0]                  leaf_key;
+  logic [WIDTH-1:0][10:0]                  upper_key;
+  logic [WIDTH-1:0][LEVELS-1:0]            upper_index;
+  logic [HALF_WIDTH-1:0][10:0]             middle_key;
+  logic [HALF_WIDTH-1:0][FIRST_LEVELS-1:0] middle_index;
+  logic [HALF_WIDTH-1:0][10:0]             lower_key;
+  logic [HALF_WIDTH-1:0][LEVELS-1:0]       lower_index;
+  logic [LEVELS-1:0]                       best_index;
+  logic [9:0]                              best_metric;
+  logic                                    fail;
 
   logic [WIDTH-1:0][9:0]       metric_wide;
   logic [WIDTH-1:0]            usable_wide;
@@ -142,7 +142,7 @@ module chase_select #(
   always_comb begin
     upper_key = leaf_key;
     for (int i = 0; i < WIDTH; i++) begin
-      upper_index[i] = 4'(i);
+      upper_index[i] = LEVELS'(i);
     end
     for (int level = 0; level < FIRST_LEVELS; level++) begin
       for (int n = 0; n < (WIDTH >> (level + 1)); n++) begin
@@ -157,14 +157,19 @@ module chase_select #(
     end
   end
 
+  // a winner's upper index bits are its group, so only the lower ones are kept
   always_ff @(posedge clk) begin
     middle_key <= upper_key[HALF_WIDTH-1:0];
-    middle_index <= upper_index[HALF_WIDTH-1:0];
+    for (int n = 0; n < HALF_WIDTH; n++) begin
+      middle_index[n] <= upper_index[n][FIRST_LEVELS-1:0];
+    end
   end
 
   always_comb begin
     lower_key = middle_key;
-    lower_index = middle_index;
+    for (int n = 0; n < HALF_WIDTH; n++) begin
+      lower_index[n] = LEVELS'((n << FIRST_LEVELS) | int'(middle_index[n]));
+    end
     for (int level = FIRST_LEVELS; level < LEVELS; level++) begin
       for (int n = 0; n < (WIDTH >> (level + 1)); n++) begin
         if (lower_key[2 * n + 1] < lower_key[2 * n]) begin
@@ -188,7 +193,7 @@ module chase_select #(
 
   always_comb begin
     for (int m = 0; m < TEST_PATTERNS; m++) begin
-      best_hot[m] = (best_index == 4'(m));
+      best_hot[m] = (best_index == LEVELS'(m));
     end
   end
 
@@ -304,9 +309,18 @@ module chase_select #(
       for (int m = 0; m < TEST_PATTERNS; m++) begin
         gap[m] <= (lead[m][9:6] != 4'h0) ? 6'd63 : lead[m][5:0];
       end
-      for (int n = 0; n < WIDTH / 2; n++) begin
-        pair_upper[n] <= (metric_wide[2 * n + 1] < metric_wide[2 * n]);
+    end
+  end
+
+  for (genvar n = 0; n < WIDTH / 2; n++) begin : g_pair
+    if (2 * n + 1 < TEST_PATTERNS) begin : g_real
+      always_ff @(posedge clk) begin
+        if (started[19]) begin
+          pair_upper[n] <= (metric[2 * n + 1] < metric[2 * n]);
+        end
       end
+    end else begin : g_padded
+      assign pair_upper[n] = 1'b0;
     end
   end
 
