@@ -20,7 +20,9 @@ CHASE_BENCH := $(CHASE_REPO)/tb/unit/chase_back_tb.sv
 CHASE_GENERATOR := $(CHASE_REPO)/tb/unit/chase_vectors.py
 
 CHASE_POPPY := poppy sim --timescale 1ns/1ps --seed $(CHASE_SEED)
+# Verilator starts every flip-flop at a random value, Poppy at X
 CHASE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(CHASE_JOBS) \
+  --x-initial unique --x-assign unique \
   -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT
 
 # seeded RTL faults: the file and a sed expression each
@@ -66,7 +68,7 @@ $(CHASE_PATTERNS:%=chase-verilator-%): chase-verilator-%: $(CHASE_OUT)/vectors_%
 	$(CHASE_VERILATOR) --top-module chase_back_tb -GTEST_PATTERNS=$* -Mdir $(CHASE_OUT)/vl_$* \
 	  $(CHASE_FILES) $(CHASE_BENCH) > $(CHASE_OUT)/vl_build_$*.log 2>&1 || \
 	  { tail -n 30 $(CHASE_OUT)/vl_build_$*.log; exit 1; }
-	$(CHASE_OUT)/vl_$*/Vchase_back_tb +vectors=$< +verilator+seed+$(CHASE_SEED) \
+	$(CHASE_OUT)/vl_$*/Vchase_back_tb +vectors=$< +verilator+seed+$(CHASE_SEED) +verilator+rand+reset+2 \
 	  > $(CHASE_OUT)/vl_$*.log 2>&1; status=$$?; grep -v '^- ' $(CHASE_OUT)/vl_$*.log | tail -n 5; \
 	  exit $$status
 	grep -q "chase_back_tb: PASS" $(CHASE_OUT)/vl_$*.log
