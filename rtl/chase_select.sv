@@ -294,20 +294,20 @@ module chase_select #(
 
   // context of beat stage 2, loaded in cycle 19: metric gaps to the best,
   // and which pattern of each pair has the smaller metric
-  logic [TEST_PATTERNS-1:0][9:0] lead;
+  logic [TEST_PATTERNS-1:0][9:0] excess;
   logic [TEST_PATTERNS-1:0][5:0] gap;
   logic [WIDTH/2-1:0]            pair_upper;
 
   always_comb begin
     for (int m = 0; m < TEST_PATTERNS; m++) begin
-      lead[m] = metric[m] - best_metric;
+      excess[m] = metric[m] - best_metric;
     end
   end
 
   always_ff @(posedge clk) begin
     if (started[19]) begin
       for (int m = 0; m < TEST_PATTERNS; m++) begin
-        gap[m] <= (lead[m][9:6] != 4'h0) ? 6'd63 : lead[m][5:0];
+        gap[m] <= (excess[m][9:6] != 4'h0) ? 6'd63 : excess[m][5:0];
       end
     end
   end

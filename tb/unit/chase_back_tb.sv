@@ -101,7 +101,7 @@ module chase_back_tb;
   int started_at [MAX_CODEWORDS];
   int cut_at [MAX_CODEWORDS];
   int now = 0;
-  int issued = 0;
+  int launched = 0;
   int next_start = 0;
   int hold_until = 0;
   int reset_at = -1;
@@ -130,7 +130,7 @@ module chase_back_tb;
     end
   endtask
 
-  task automatic issue(int index);
+  task automatic launch(int index);
     logic [47:0] head;
     logic [47:0] lrp_word;
     int          base;
@@ -200,7 +200,7 @@ module chase_back_tb;
     event_due = 1'b0;
     beat_of = 0;
     beat_index = 0;
-    for (int index = (issued > 4) ? issued - 4 : 0; index < issued; index++) begin
+    for (int index = (launched > 4) ? launched - 4 : 0; index < launched; index++) begin
       if (now < cut_at[index]) begin
         if (now == started_at[index] + DECODER_DONE) begin
           check_decoders(index);
@@ -253,7 +253,7 @@ module chase_back_tb;
     reset = 1'b0;
     next_start = 5;
 
-    while (issued < count || now < started_at[count - 1] + LATENCY + 20) begin
+    while (launched < count || now < started_at[count - 1] + LATENCY + 20) begin
       @(negedge clk);
       check_outputs();
 
@@ -262,17 +262,17 @@ module chase_back_tb;
       if (now == reset_at) begin
         reset = 1'b1;
         resets++;
-        for (int index = 0; index < issued; index++) begin
+        for (int index = 0; index < launched; index++) begin
           if (cut_at[index] > now + 1) begin
             cut_at[index] = now + 1;
           end
         end
       end
-      if (issued < count && now == next_start) begin
-        issue(issued);
-        issued++;
-        if (issued < count) begin
-          plan(issued);
+      if (launched < count && now == next_start) begin
+        launch(launched);
+        launched++;
+        if (launched < count) begin
+          plan(launched);
         end
       end else if (now > hold_until) begin
         scramble();
