@@ -1,164 +1,169 @@
-# Unit benches of the tile datapath and control, in Poppy and Verilator.
+# Unit benches of the tile datapath and control, in Poppy and Verilator. Names carry
+# a tile-unit prefix, since the top make file includes every fragment.
 #
-#   make -f tools/tile_unit.mk            lint, the front bench and the tile bench in both simulators
-#   make -f tools/tile_unit.mk faults     seeded RTL faults, each of which must fail a bench
-#   make -f tools/tile_unit.mk SEED=7     another seed for stalls and random fill
+#   make tile-unit                     lint, the front bench and the tile benches in both simulators
+#   make tile-unit-faults              seeded RTL faults, each of which must fail a bench
+#   make tile-unit TILE_UNIT_SEED=7    another seed for stalls and random fill
 
-REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-OUT ?= $(REPO)/build/tile/unit
-SEED ?= 1
-JOBS ?= 4
-PATTERNS := 4 8 16
-FRONT_FRAME ?= 5
+TILE_UNIT_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TILE_UNIT_OUT ?= $(TILE_UNIT_REPO)/build/tile/unit
+TILE_UNIT_SEED ?= 1
+TILE_UNIT_JOBS ?= 4
+TILE_UNIT_PATTERNS := 4 8 16
+TILE_UNIT_FRONT_FRAME ?= 5
 
-RTL := $(REPO)/rtl
-TB := $(REPO)/tb/unit
-MODELS := $(REPO)/tb/models
-CASES := $(REPO)/tests/cases
+TILE_UNIT_RTL := $(TILE_UNIT_REPO)/rtl
+TILE_UNIT_TB := $(TILE_UNIT_REPO)/tb/unit
+TILE_UNIT_MODELS := $(TILE_UNIT_REPO)/tb/models
+TILE_UNIT_CASES := $(TILE_UNIT_REPO)/tests/cases
 
-SHELL_FILES := $(RTL)/sdfec_pkg.sv $(RTL)/sync_2ff.sv $(RTL)/sdfec_reset_sync.sv \
-  $(RTL)/stream_skid.sv $(RTL)/clock_gate.sv $(RTL)/tile_counters.sv $(RTL)/sdfec_ring_node.sv
-TILE_FILES := $(SHELL_FILES) $(RTL)/sram_sp_256x64.sv $(RTL)/sram_1r1w_128x64.sv \
-  $(RTL)/tile_bank_map.sv $(RTL)/tile_ctrl.sv $(RTL)/chase_front.sv $(RTL)/symbol_delay.sv \
-  $(RTL)/gf_mul.sv $(RTL)/gf_mul_const.sv $(RTL)/gf_inv_rom.sv $(RTL)/pattern_decoder.sv \
-  $(RTL)/sdfec_tile.sv
-MODEL_FILES := $(MODELS)/fakeram_256x64.sv $(MODELS)/fakeregfile_128x64.sv \
-  $(MODELS)/ICGx1_ASAP7_75t_R.sv
-REAL_FILES := $(TILE_FILES) $(RTL)/chase_select.sv $(MODEL_FILES) $(TB)/tile_tb.sv
-BYPASS_FILES := $(TILE_FILES) $(TB)/tile_bypass_select.sv $(MODEL_FILES) $(TB)/tile_tb.sv
-FRONT_FILES := $(RTL)/sdfec_pkg.sv $(RTL)/chase_front.sv $(TB)/front_tb.sv
+TILE_UNIT_TILE_FILES := $(addprefix $(TILE_UNIT_RTL)/,sdfec_pkg.sv sync_2ff.sv sdfec_reset_sync.sv \
+  stream_skid.sv clock_gate.sv tile_counters.sv sdfec_ring_node.sv sram_sp_256x64.sv \
+  sram_1r1w_128x64.sv tile_bank_map.sv tile_ctrl.sv chase_front.sv symbol_delay.sv gf_mul.sv \
+  gf_mul_const.sv gf_inv_rom.sv pattern_decoder.sv sdfec_tile.sv)
+TILE_UNIT_MODEL_FILES := $(addprefix $(TILE_UNIT_MODELS)/,fakeram_256x64.sv fakeregfile_128x64.sv \
+  ICGx1_ASAP7_75t_R.sv)
+TILE_UNIT_REAL_FILES := $(TILE_UNIT_TILE_FILES) $(TILE_UNIT_RTL)/chase_select.sv \
+  $(TILE_UNIT_MODEL_FILES) $(TILE_UNIT_TB)/tile_tb.sv
+TILE_UNIT_BYPASS_FILES := $(TILE_UNIT_TILE_FILES) $(TILE_UNIT_TB)/tile_bypass_select.sv \
+  $(TILE_UNIT_MODEL_FILES) $(TILE_UNIT_TB)/tile_tb.sv
+TILE_UNIT_FRONT_FILES := $(TILE_UNIT_RTL)/sdfec_pkg.sv $(TILE_UNIT_RTL)/chase_front.sv \
+  $(TILE_UNIT_TB)/front_tb.sv
 
-POPPY := poppy sim --timescale 1ns/1ps --seed $(SEED)
-VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-ZERODLY -Wno-TICKCOUNT -Wno-INITIALDLY -j $(JOBS)
-LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TICKCOUNT $(REPO)/tools/tile_unit.vlt
+TILE_UNIT_POPPY := poppy sim --timescale 1ns/1ps --seed $(TILE_UNIT_SEED)
+TILE_UNIT_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-ZERODLY -Wno-TICKCOUNT \
+  -Wno-INITIALDLY -j $(TILE_UNIT_JOBS)
+TILE_UNIT_LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TICKCOUNT $(TILE_UNIT_REPO)/tools/tile_unit.vlt
 
 # tile runs: name, then the bench's options
-RUNS := plain stall alt
-plain_ARGS := +frames=32
-stall_ARGS := +frames=32 +stall=1 +framing=1
-alt_ARGS := +in=$(CASES)/frames_alt_in.hex +out=$(CASES)/frames_alt_out.hex \
-  +stats=$(CASES)/frames_alt_stats.hex +alpha=00088888 +beta=3f +frames=2
-BYPASS_FRAMES := 4
-BYPASS_ARGS := +in=$(CASES)/frames_in.hex +out=$(OUT)/bypass_out.hex +stats=$(OUT)/bypass_stats.hex \
-  +frames=$(BYPASS_FRAMES) +stall=1 +framing=1
+TILE_UNIT_RUNS := plain stall alt
+tile_unit_plain_ARGS := +frames=32
+tile_unit_stall_ARGS := +frames=32 +stall=1 +framing=1
+tile_unit_alt_ARGS := +in=$(TILE_UNIT_CASES)/frames_alt_in.hex +out=$(TILE_UNIT_CASES)/frames_alt_out.hex \
+  +stats=$(TILE_UNIT_CASES)/frames_alt_stats.hex +alpha=00088888 +beta=3f +frames=2
+TILE_UNIT_BYPASS_FRAMES := 4
+TILE_UNIT_BYPASS_ARGS := +in=$(TILE_UNIT_CASES)/frames_in.hex +out=$(TILE_UNIT_OUT)/bypass_out.hex \
+  +stats=$(TILE_UNIT_OUT)/bypass_stats.hex +frames=$(TILE_UNIT_BYPASS_FRAMES) +stall=1 +framing=1
 
 # seeded faults: file, bench (front, bypass or stall), the message that must appear, then a
 # sed expression
-FAULTS := rotation write_lane tie squash lane_order delay schedule bound collision
-rotation_FAULT := tile_bank_map.sv|bypass|got|s/access_column ? access_word\[1:0\] : access_bank/access_column ? access_row[1:0] : access_bank/
-write_lane_FAULT := tile_bank_map.sv|bypass|got|s/ - write_word\[1:0\];/ + write_word[1:0];/
-tie_FAULT := chase_front.sv|front|expected|s/if (lrp_list\[i\].rel <= beat_best\[j\].rel)/if (lrp_list[i].rel < beat_best[j].rel)/
-squash_FAULT := tile_ctrl.sv|stall|got|s/ \&\& !head_free;/ \&\& !head_free \&\& reset;/
-lane_order_FAULT := tile_ctrl.sv|stall|got|s/lane_next = lane + 2.d1;/lane_next = lane;/
-delay_FAULT := sdfec_tile.sv|bypass|write-back beat out of the write schedule|s/FRONT_LATENCY + SELECT_LATENCY + 1;/FRONT_LATENCY + SELECT_LATENCY + 2;/
-schedule_FAULT := tile_ctrl.sv|bypass|last write is not|s/if (phase_cycle == 13.(WRITE_DELAY - 1)) begin/if (phase_cycle == 13'(WRITE_DELAY)) begin/
-bound_FAULT := sdfec_tile.sv|bypass|exceeds the drain bound|s/FRONT_LATENCY + SELECT_LATENCY + 1;/FRONT_LATENCY + SELECT_LATENCY + 10;/
-collision_FAULT := sdfec_tile.sv|bypass|extrinsic read and write on address|s/FRONT_LATENCY + SELECT_LATENCY + 1;/FRONT_LATENCY + SELECT_LATENCY + 181;/
+TILE_UNIT_FAULTS := rotation write_lane tie squash lane_order delay schedule bound collision
+tile_unit_rotation_FAULT := tile_bank_map.sv|bypass|got|s/access_column ? access_word\[1:0\] : access_bank/access_column ? access_row[1:0] : access_bank/
+tile_unit_write_lane_FAULT := tile_bank_map.sv|bypass|got|s/ - write_word\[1:0\];/ + write_word[1:0];/
+tile_unit_tie_FAULT := chase_front.sv|front|expected|s/if (lrp_list\[i\].rel <= beat_best\[j\].rel)/if (lrp_list[i].rel < beat_best[j].rel)/
+tile_unit_squash_FAULT := tile_ctrl.sv|stall|got|s/ \&\& !head_free;/ \&\& !head_free \&\& reset;/
+tile_unit_lane_order_FAULT := tile_ctrl.sv|stall|got|s/lane_next = lane + 2.d1;/lane_next = lane;/
+tile_unit_delay_FAULT := sdfec_tile.sv|bypass|write-back beat out of the write schedule|s/FRONT_LATENCY + SELECT_LATENCY + 1;/FRONT_LATENCY + SELECT_LATENCY + 2;/
+tile_unit_schedule_FAULT := tile_ctrl.sv|bypass|last write is not|s/if (phase_cycle == 13.(WRITE_DELAY - 1)) begin/if (phase_cycle == 13'(WRITE_DELAY)) begin/
+tile_unit_bound_FAULT := sdfec_tile.sv|bypass|exceeds the drain bound|s/FRONT_LATENCY + SELECT_LATENCY + 1;/FRONT_LATENCY + SELECT_LATENCY + 10;/
+tile_unit_collision_FAULT := sdfec_tile.sv|bypass|extrinsic read and write on address|s/FRONT_LATENCY + SELECT_LATENCY + 1;/FRONT_LATENCY + SELECT_LATENCY + 181;/
 
-.PHONY: all lint front tile bypass faults clean $(PATTERNS:%=front-poppy-%) \
-  $(PATTERNS:%=front-verilator-%) $(RUNS:%=tile-poppy-%) $(RUNS:%=tile-verilator-%) $(FAULTS:%=fault-%)
+.PHONY: tile-unit tile-unit-lint tile-unit-front tile-unit-tile tile-unit-bypass tile-unit-faults \
+  tile-unit-clean $(TILE_UNIT_PATTERNS:%=tile-unit-front-poppy-%) \
+  $(TILE_UNIT_PATTERNS:%=tile-unit-front-verilator-%) $(TILE_UNIT_RUNS:%=tile-unit-tile-poppy-%) \
+  $(TILE_UNIT_RUNS:%=tile-unit-tile-verilator-%) $(TILE_UNIT_FAULTS:%=tile-unit-fault-%)
 
-all: lint front tile bypass
+tile-unit: tile-unit-lint tile-unit-front tile-unit-tile tile-unit-bypass
 
-$(OUT):
+$(TILE_UNIT_OUT):
 	mkdir -p $@
 
 # lint of each unit, all pattern counts for the front
 
-lint: | $(OUT)
-	$(LINT) --top-module sdfec_tile $(TILE_FILES) $(RTL)/chase_select.sv $(MODEL_FILES)
-	$(LINT) --top-module tile_bank_map $(RTL)/tile_bank_map.sv
-	$(LINT) --top-module tile_ctrl $(RTL)/sdfec_pkg.sv $(RTL)/tile_ctrl.sv
-	$(LINT) --top-module symbol_delay $(RTL)/symbol_delay.sv
-	$(LINT) --top-module sram_sp_256x64 $(RTL)/sram_sp_256x64.sv $(MODELS)/fakeram_256x64.sv
-	$(LINT) --top-module sram_1r1w_128x64 $(RTL)/sram_1r1w_128x64.sv $(MODELS)/fakeregfile_128x64.sv
-	for t in $(PATTERNS); do \
-	  $(LINT) --top-module chase_front -GTEST_PATTERNS=$$t $(RTL)/sdfec_pkg.sv $(RTL)/chase_front.sv || exit 1; \
+tile-unit-lint: | $(TILE_UNIT_OUT)
+	$(TILE_UNIT_LINT) --top-module sdfec_tile $(TILE_UNIT_TILE_FILES) $(TILE_UNIT_RTL)/chase_select.sv $(TILE_UNIT_MODEL_FILES)
+	$(TILE_UNIT_LINT) --top-module tile_bank_map $(TILE_UNIT_RTL)/tile_bank_map.sv
+	$(TILE_UNIT_LINT) --top-module tile_ctrl $(TILE_UNIT_RTL)/sdfec_pkg.sv $(TILE_UNIT_RTL)/tile_ctrl.sv
+	$(TILE_UNIT_LINT) --top-module symbol_delay $(TILE_UNIT_RTL)/symbol_delay.sv
+	$(TILE_UNIT_LINT) --top-module sram_sp_256x64 $(TILE_UNIT_RTL)/sram_sp_256x64.sv $(TILE_UNIT_MODELS)/fakeram_256x64.sv
+	$(TILE_UNIT_LINT) --top-module sram_1r1w_128x64 $(TILE_UNIT_RTL)/sram_1r1w_128x64.sv $(TILE_UNIT_MODELS)/fakeregfile_128x64.sv
+	for t in $(TILE_UNIT_PATTERNS); do \
+	  $(TILE_UNIT_LINT) --top-module chase_front -GTEST_PATTERNS=$$t $(TILE_UNIT_RTL)/sdfec_pkg.sv $(TILE_UNIT_RTL)/chase_front.sv || exit 1; \
 	done
-	cd $(OUT) && $(POPPY) --lint-only -W all $(TILE_FILES) $(RTL)/chase_select.sv $(MODEL_FILES) --top sdfec_tile
+	cd $(TILE_UNIT_OUT) && $(TILE_UNIT_POPPY) --lint-only -W all $(TILE_UNIT_TILE_FILES) $(TILE_UNIT_RTL)/chase_select.sv $(TILE_UNIT_MODEL_FILES) --top sdfec_tile
 
 # chase_front against the model, one frame's six half-iterations
 
-$(OUT)/front_stim_%.hex: $(TB)/front_vectors.py $(REPO)/model/sdfec_model.py | $(OUT)
-	python3 $(TB)/front_vectors.py --input $(CASES)/frames_in.hex --frame $(FRONT_FRAME) --patterns $* \
-	  --stimulus $@ --expected $(OUT)/front_expect_$*.hex
+$(TILE_UNIT_OUT)/front_stim_%.hex: $(TILE_UNIT_TB)/front_vectors.py $(TILE_UNIT_REPO)/model/sdfec_model.py | $(TILE_UNIT_OUT)
+	python3 $(TILE_UNIT_TB)/front_vectors.py --input $(TILE_UNIT_CASES)/frames_in.hex --frame $(TILE_UNIT_FRONT_FRAME) --patterns $* \
+	  --stimulus $@ --expected $(TILE_UNIT_OUT)/front_expect_$*.hex
 
-front: $(PATTERNS:%=front-poppy-%) $(PATTERNS:%=front-verilator-%)
+tile-unit-front: $(TILE_UNIT_PATTERNS:%=tile-unit-front-poppy-%) $(TILE_UNIT_PATTERNS:%=tile-unit-front-verilator-%)
 
-$(PATTERNS:%=front-poppy-%): front-poppy-%: $(OUT)/front_stim_%.hex
-	cd $(OUT) && $(POPPY) $(FRONT_FILES) --top front_tb -G TEST_PATTERNS=$* \
+$(TILE_UNIT_PATTERNS:%=tile-unit-front-poppy-%): tile-unit-front-poppy-%: $(TILE_UNIT_OUT)/front_stim_%.hex
+	cd $(TILE_UNIT_OUT) && $(TILE_UNIT_POPPY) $(TILE_UNIT_FRONT_FILES) --top front_tb -G TEST_PATTERNS=$* \
 	  +stimulus=front_stim_$*.hex +expected=front_expect_$*.hex > front_poppy_$*.log 2>&1; \
 	  status=$$?; tail -n 3 front_poppy_$*.log; exit $$status
-	grep -q "front_tb: PASS" $(OUT)/front_poppy_$*.log
+	grep -q "front_tb: PASS" $(TILE_UNIT_OUT)/front_poppy_$*.log
 
-$(PATTERNS:%=front-verilator-%): front-verilator-%: $(OUT)/front_stim_%.hex
-	$(VERILATOR) --top-module front_tb -GTEST_PATTERNS=$* -Mdir $(OUT)/vl_front_$* $(FRONT_FILES) \
-	  > $(OUT)/front_vl_build_$*.log 2>&1 || { tail -n 30 $(OUT)/front_vl_build_$*.log; exit 1; }
-	cd $(OUT) && vl_front_$*/Vfront_tb +verilator+seed+$(SEED) +stimulus=front_stim_$*.hex \
+$(TILE_UNIT_PATTERNS:%=tile-unit-front-verilator-%): tile-unit-front-verilator-%: $(TILE_UNIT_OUT)/front_stim_%.hex
+	$(TILE_UNIT_VERILATOR) --top-module front_tb -GTEST_PATTERNS=$* -Mdir $(TILE_UNIT_OUT)/vl_front_$* $(TILE_UNIT_FRONT_FILES) \
+	  > $(TILE_UNIT_OUT)/front_vl_build_$*.log 2>&1 || { tail -n 30 $(TILE_UNIT_OUT)/front_vl_build_$*.log; exit 1; }
+	cd $(TILE_UNIT_OUT) && vl_front_$*/Vfront_tb +verilator+seed+$(TILE_UNIT_SEED) +stimulus=front_stim_$*.hex \
 	  +expected=front_expect_$*.hex > front_vl_$*.log 2>&1; \
 	  status=$$?; grep -v '^- ' front_vl_$*.log | tail -n 3; exit $$status
-	grep -q "front_tb: PASS" $(OUT)/front_vl_$*.log
+	grep -q "front_tb: PASS" $(TILE_UNIT_OUT)/front_vl_$*.log
 
 # the tile with the real decoders against the model's case files
 
-tile: $(RUNS:%=tile-poppy-%) $(RUNS:%=tile-verilator-%)
+tile-unit-tile: $(TILE_UNIT_RUNS:%=tile-unit-tile-poppy-%) $(TILE_UNIT_RUNS:%=tile-unit-tile-verilator-%)
 
-$(RUNS:%=tile-poppy-%): tile-poppy-%: | $(OUT)
-	cd $(REPO) && $(POPPY) $(REAL_FILES) --top tile_tb $($*_ARGS) > $(OUT)/tile_poppy_$*.log 2>&1; \
-	  status=$$?; grep -v "^tile_tb: [A-Z_]* = " $(OUT)/tile_poppy_$*.log | tail -n 4; exit $$status
-	grep -q "tile_tb: PASS" $(OUT)/tile_poppy_$*.log
+$(TILE_UNIT_RUNS:%=tile-unit-tile-poppy-%): tile-unit-tile-poppy-%: | $(TILE_UNIT_OUT)
+	cd $(TILE_UNIT_REPO) && $(TILE_UNIT_POPPY) $(TILE_UNIT_REAL_FILES) --top tile_tb $(tile_unit_$*_ARGS) > $(TILE_UNIT_OUT)/tile_poppy_$*.log 2>&1; \
+	  status=$$?; grep -v "^tile_tb: [A-Z_]* = " $(TILE_UNIT_OUT)/tile_poppy_$*.log | tail -n 4; exit $$status
+	grep -q "tile_tb: PASS" $(TILE_UNIT_OUT)/tile_poppy_$*.log
 
-$(OUT)/vl_tile/Vtile_tb: $(REAL_FILES) | $(OUT)
-	$(VERILATOR) --top-module tile_tb -Mdir $(OUT)/vl_tile $(REAL_FILES) > $(OUT)/tile_vl_build.log 2>&1 || \
-	  { tail -n 30 $(OUT)/tile_vl_build.log; exit 1; }
+$(TILE_UNIT_OUT)/vl_tile/Vtile_tb: $(TILE_UNIT_REAL_FILES) | $(TILE_UNIT_OUT)
+	$(TILE_UNIT_VERILATOR) --top-module tile_tb -Mdir $(TILE_UNIT_OUT)/vl_tile $(TILE_UNIT_REAL_FILES) > $(TILE_UNIT_OUT)/tile_vl_build.log 2>&1 || \
+	  { tail -n 30 $(TILE_UNIT_OUT)/tile_vl_build.log; exit 1; }
 
-$(RUNS:%=tile-verilator-%): tile-verilator-%: $(OUT)/vl_tile/Vtile_tb
-	cd $(REPO) && $< +verilator+seed+$(SEED) $($*_ARGS) > $(OUT)/tile_vl_$*.log 2>&1; \
-	  status=$$?; grep -v -e '^- ' -e "^tile_tb: [A-Z_]* = " $(OUT)/tile_vl_$*.log | tail -n 3; exit $$status
-	grep -q "tile_tb: PASS" $(OUT)/tile_vl_$*.log
+$(TILE_UNIT_RUNS:%=tile-unit-tile-verilator-%): tile-unit-tile-verilator-%: $(TILE_UNIT_OUT)/vl_tile/Vtile_tb
+	cd $(TILE_UNIT_REPO) && $< +verilator+seed+$(TILE_UNIT_SEED) $(tile_unit_$*_ARGS) > $(TILE_UNIT_OUT)/tile_vl_$*.log 2>&1; \
+	  status=$$?; grep -v -e '^- ' -e "^tile_tb: [A-Z_]* = " $(TILE_UNIT_OUT)/tile_vl_$*.log | tail -n 3; exit $$status
+	grep -q "tile_tb: PASS" $(TILE_UNIT_OUT)/tile_vl_$*.log
 
 # the tile with a stand-in select, against the bypass model
 
-$(OUT)/bypass_out.hex: $(TB)/tile_bypass_model.py $(REPO)/model/sdfec_model.py | $(OUT)
-	python3 $(TB)/tile_bypass_model.py --input $(CASES)/frames_in.hex --frames $(BYPASS_FRAMES) \
-	  --output $@ --stats $(OUT)/bypass_stats.hex
+$(TILE_UNIT_OUT)/bypass_out.hex: $(TILE_UNIT_TB)/tile_bypass_model.py $(TILE_UNIT_REPO)/model/sdfec_model.py | $(TILE_UNIT_OUT)
+	python3 $(TILE_UNIT_TB)/tile_bypass_model.py --input $(TILE_UNIT_CASES)/frames_in.hex --frames $(TILE_UNIT_BYPASS_FRAMES) \
+	  --output $@ --stats $(TILE_UNIT_OUT)/bypass_stats.hex
 
-bypass: $(OUT)/bypass_out.hex
-	cd $(REPO) && $(POPPY) $(BYPASS_FILES) --top tile_tb $(BYPASS_ARGS) > $(OUT)/bypass_poppy.log 2>&1; \
-	  status=$$?; grep -v "^tile_tb: [A-Z_]* = " $(OUT)/bypass_poppy.log | tail -n 3; exit $$status
-	grep -q "tile_tb: PASS" $(OUT)/bypass_poppy.log
-	$(VERILATOR) --top-module tile_tb -Mdir $(OUT)/vl_bypass $(BYPASS_FILES) > $(OUT)/bypass_vl_build.log 2>&1 || \
-	  { tail -n 30 $(OUT)/bypass_vl_build.log; exit 1; }
-	cd $(REPO) && $(OUT)/vl_bypass/Vtile_tb +verilator+seed+$(SEED) $(BYPASS_ARGS) > $(OUT)/bypass_vl.log 2>&1; \
-	  status=$$?; grep -v -e '^- ' -e "^tile_tb: [A-Z_]* = " $(OUT)/bypass_vl.log | tail -n 3; exit $$status
-	grep -q "tile_tb: PASS" $(OUT)/bypass_vl.log
+tile-unit-bypass: $(TILE_UNIT_OUT)/bypass_out.hex
+	cd $(TILE_UNIT_REPO) && $(TILE_UNIT_POPPY) $(TILE_UNIT_BYPASS_FILES) --top tile_tb $(TILE_UNIT_BYPASS_ARGS) > $(TILE_UNIT_OUT)/bypass_poppy.log 2>&1; \
+	  status=$$?; grep -v "^tile_tb: [A-Z_]* = " $(TILE_UNIT_OUT)/bypass_poppy.log | tail -n 3; exit $$status
+	grep -q "tile_tb: PASS" $(TILE_UNIT_OUT)/bypass_poppy.log
+	$(TILE_UNIT_VERILATOR) --top-module tile_tb -Mdir $(TILE_UNIT_OUT)/vl_bypass $(TILE_UNIT_BYPASS_FILES) > $(TILE_UNIT_OUT)/bypass_vl_build.log 2>&1 || \
+	  { tail -n 30 $(TILE_UNIT_OUT)/bypass_vl_build.log; exit 1; }
+	cd $(TILE_UNIT_REPO) && $(TILE_UNIT_OUT)/vl_bypass/Vtile_tb +verilator+seed+$(TILE_UNIT_SEED) $(TILE_UNIT_BYPASS_ARGS) > $(TILE_UNIT_OUT)/bypass_vl.log 2>&1; \
+	  status=$$?; grep -v -e '^- ' -e "^tile_tb: [A-Z_]* = " $(TILE_UNIT_OUT)/bypass_vl.log | tail -n 3; exit $$status
+	grep -q "tile_tb: PASS" $(TILE_UNIT_OUT)/bypass_vl.log
 
 # each fault must really be in the copy, must make its bench fail, and must be reported as expected
 
-faults: $(FAULTS:%=fault-%)
+tile-unit-faults: $(TILE_UNIT_FAULTS:%=tile-unit-fault-%)
 
-$(FAULTS:%=fault-%): fault-%: $(OUT)/bypass_out.hex $(OUT)/front_stim_8.hex
-	rm -rf $(OUT)/fault_$* && mkdir -p $(OUT)/fault_$*
-	@fault='$(subst ','"'"',$($*_FAULT))'; \
+$(TILE_UNIT_FAULTS:%=tile-unit-fault-%): tile-unit-fault-%: $(TILE_UNIT_OUT)/bypass_out.hex $(TILE_UNIT_OUT)/front_stim_8.hex
+	rm -rf $(TILE_UNIT_OUT)/fault_$* && mkdir -p $(TILE_UNIT_OUT)/fault_$*
+	@fault='$(subst ','"'"',$(tile_unit_$*_FAULT))'; \
 	  file=$$(echo "$$fault" | cut -d'|' -f1); bench=$$(echo "$$fault" | cut -d'|' -f2); \
 	  message=$$(echo "$$fault" | cut -d'|' -f3); edit=$$(echo "$$fault" | cut -d'|' -f4-); \
-	  cp $(RTL)/$$file $(OUT)/fault_$*/$$file; \
-	  sed -i "$$edit" $(OUT)/fault_$*/$$file; \
-	  if cmp -s $(RTL)/$$file $(OUT)/fault_$*/$$file; then echo "$*: fault not applied"; exit 1; fi; \
+	  cp $(TILE_UNIT_RTL)/$$file $(TILE_UNIT_OUT)/fault_$*/$$file; \
+	  sed -i "$$edit" $(TILE_UNIT_OUT)/fault_$*/$$file; \
+	  if cmp -s $(TILE_UNIT_RTL)/$$file $(TILE_UNIT_OUT)/fault_$*/$$file; then echo "$*: fault not applied"; exit 1; fi; \
 	  case $$bench in \
-	    front) files="$(FRONT_FILES)"; \
-	      args="--top front_tb +stimulus=$(OUT)/front_stim_8.hex +expected=$(OUT)/front_expect_8.hex";; \
-	    bypass) files="$(BYPASS_FILES)"; args="--top tile_tb $(BYPASS_ARGS)";; \
-	    *) files="$(REAL_FILES)"; args="--top tile_tb +frames=2 +stall=1";; \
+	    front) files="$(TILE_UNIT_FRONT_FILES)"; \
+	      args="--top front_tb +stimulus=$(TILE_UNIT_OUT)/front_stim_8.hex +expected=$(TILE_UNIT_OUT)/front_expect_8.hex";; \
+	    bypass) files="$(TILE_UNIT_BYPASS_FILES)"; args="--top tile_tb $(TILE_UNIT_BYPASS_ARGS)";; \
+	    *) files="$(TILE_UNIT_REAL_FILES)"; args="--top tile_tb +frames=2 +stall=1";; \
 	  esac; \
-	  files=$$(echo "$$files" | sed "s#$(RTL)/$$file#$(OUT)/fault_$*/$$file#"); \
-	  cd $(REPO) && if $(POPPY) $$files $$args > $(OUT)/fault_$*/run.log 2>&1; then \
+	  files=$$(echo "$$files" | sed "s#$(TILE_UNIT_RTL)/$$file#$(TILE_UNIT_OUT)/fault_$*/$$file#"); \
+	  cd $(TILE_UNIT_REPO) && if $(TILE_UNIT_POPPY) $$files $$args > $(TILE_UNIT_OUT)/fault_$*/run.log 2>&1; then \
 	    echo "$*: seeded fault in $$file passed the $$bench bench"; exit 1; \
-	  elif ! grep -q "$$message" $(OUT)/fault_$*/run.log; then \
+	  elif ! grep -q "$$message" $(TILE_UNIT_OUT)/fault_$*/run.log; then \
 	    echo "$*: seeded fault in $$file failed without \"$$message\""; exit 1; \
 	  else \
-	    grep -m 1 "$$message" $(OUT)/fault_$*/run.log; echo "$*: seeded fault in $$file caught"; \
+	    grep -m 1 "$$message" $(TILE_UNIT_OUT)/fault_$*/run.log; echo "$*: seeded fault in $$file caught"; \
 	  fi
 
-clean:
-	rm -rf $(OUT)
+tile-unit-clean:
+	rm -rf $(TILE_UNIT_OUT)
