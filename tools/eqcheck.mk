@@ -1,0 +1,32 @@
+# The tile netlist against the RTL. EQ_NETLIST may name a placed netlist, with
+# EQ_REMOVE_PORTS listing the outputs that only it drives (scan_out).
+EQ_NETLIST ?= $(TILE_NETLIST)
+EQ_HINTS ?= $(SYNTH_DIR)/sdfec_tile/hints
+EQ_REMOVE_PORTS ?=
+EQ_BUDGET_S ?= 3600
+EQ_THREADS ?= 4
+EQ_TILE_DIR := build/eqcheck/sdfec_tile
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+eq_libs = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SYNTH_LIBS)))
+
+# removed outputs become wires of the netlist copy
+eq_strip = $(foreach port,$(EQ_REMOVE_PORTS),-e 's/^\( *\)output\( .*\)\? $(port);/\1wire\2 $(port);/' \
+	-e '/^module /,/;/{s/\<$(port)\> *, *//;s/ *, *\<$(port)\>//}')
+
+eqcheck-tile: $(EQ_NETLIST)
+	rm -rf $(EQ_TILE_DIR)
+	mkdir -p $(EQ_TILE_DIR)/in
+	gatesyn ref --top sdfec_tile $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
+		-o $(EQ_TILE_DIR)/in/ref.v --findings $(EQ_TILE_DIR)/in/ref.findings $(RTL_FILES) \
+		>$(EQ_TILE_DIR)/ref.log 2>&1 || { tail -20 $(EQ_TILE_DIR)/ref.log; exit 1; }
+	sed -e '' $(eq_strip) $(EQ_NETLIST) >$(EQ_TILE_DIR)/in/net.v
+	cp -r $(EQ_HINTS) $(EQ_TILE_DIR)/in/hints
+	golden_x=free; \
+	grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_TILE_DIR)/in/ref.findings && golden_x=dont_care; \
+	sed -e "s|@TOP@|sdfec_tile|" -e "s|@LIBS@|$(eq_libs)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+		-e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(EQ_THREADS)|" tools/eqcheck.job >$(EQ_TILE_DIR)/job.yaml
+	cd $(realpath $(EQ_TILE_DIR)) && eqcheck --config job.yaml >run.log 2>&1; \
+		status=$$?; tail -1 run.log; exit $$status
