@@ -118,3 +118,11 @@ proc scan_kept {inst_name} {
 proc master_area {master} {
   return [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
 }
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}

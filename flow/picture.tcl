@@ -15,9 +15,11 @@ foreach lef [split [env_or PICTURE_LEFS "$platform_dir/lef/fakeram_256x64.lef $p
 }
 read_def $def_file
 
+# cells and macros only, without the grid and wires
+set options [list -resolution [env_or PICTURE_RESOLUTION 0.15] \
+  -display_option {Layers/* false} -display_option {Instances/* true}]
 set area [env_or PICTURE_AREA ""]
-if {$area eq ""} {
-  save_image -resolution [env_or PICTURE_RESOLUTION 0.1] $image
-} else {
-  save_image -resolution [env_or PICTURE_RESOLUTION 0.1] -area $area $image
+if {$area ne ""} {
+  lappend options -area $area
 }
+save_image {*}$options $image

@@ -137,11 +137,56 @@ proc build_enable_tree {root_net pins group_size} {
   }
 }
 
+proc stitch_chain {clock scan_in scan_out flops onward} {
+  global block buffer_master enable_pins chained report
+  set previous [port_net $scan_in]
+  foreach iterm $onward {
+    $iterm disconnect
+  }
+  foreach flop $flops {
+    if {[dict exists $chained [$flop getName]]} {
+      error "scan stitch: [$flop getName] is on two chains"
+    }
+    dict set chained [$flop getName] $clock
+    [$flop findITerm SI] connect $previous
+    lappend enable_pins [$flop findITerm SE]
+    set previous [output_net $flop QN]
+  }
+
+  if {[llength $onward] > 0} {
+    foreach iterm $onward {
+      $iterm connect $previous
+    }
+    set tail [lmap iterm $onward {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  } else {
+    set port_net [free_output_port $scan_out]
+    set buffer [odb::dbInst_create $block $buffer_master "[string map {[ _ ] _} $scan_out]_buffer"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    place_at_center $buffer [list [lindex $flops end]]
+    set tail $scan_out
+  }
+
+  lappend report "chain $scan_in -> $tail clock $clock flops [llength $flops] inverted [expr {[llength $flops] % 2}]"
+  foreach flop $flops {
+    lappend report "  [$flop getName]"
+  }
+}
+
+proc center_x {box} {
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 set enable_pins {}
 set report {}
-set chained {}
+set chained [dict create]
+set chains_of [dict create]
 foreach chain $scan_chains {
-  lassign $chain clock scan_in scan_out
+  dict lappend chains_of [lindex $chain 0] $chain
+}
+
+# chains on one clock share its flops in turn, from west to east by where each goes on
+dict for {clock chains} $chains_of {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
@@ -154,26 +199,32 @@ foreach chain $scan_chains {
   }
   set flops [order_by_location $flops]
 
-  set previous [port_net $scan_in]
-  foreach flop $flops {
-    if {[dict exists $chained [$flop getName]]} {
-      error "scan stitch: [$flop getName] is clocked by two chains' clocks"
+  set keyed {}
+  foreach chain $chains {
+    lassign $chain clock scan_in scan_out
+    set onward {}
+    foreach iterm [[port_net $scan_in] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend onward $iterm
+      }
     }
-    dict set chained [$flop getName] $clock
-    [$flop findITerm SI] connect $previous
-    lappend enable_pins [$flop findITerm SE]
-    set previous [output_net $flop QN]
+    if {[llength $onward] > 0} {
+      set x [center_x [[lindex $onward 0] getBBox]]
+    } else {
+      set x [center_x [[$block findBTerm $scan_out] getBBox]]
+    }
+    lappend keyed [list $x $chain $onward]
   }
 
-  set port_net [free_output_port $scan_out]
-  set buffer [odb::dbInst_create $block $buffer_master "${clock}_scan_out_buffer"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $port_net
-  place_at_center $buffer [list [lindex $flops end]]
-
-  lappend report "chain $scan_in -> $scan_out clock $clock flops [llength $flops] inverted [expr {[llength $flops] % 2}]"
-  foreach flop $flops {
-    lappend report "  [$flop getName]"
+  set count [llength $keyed]
+  set total [llength $flops]
+  set index 0
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lassign $entry x chain onward
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    stitch_chain {*}$chain [lrange $flops $first $last] $onward
+    incr index
   }
 }
 

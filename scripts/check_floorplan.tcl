@@ -28,10 +28,17 @@ if {![file exists $def_file]} {
   finish
 }
 
-# targets
+# targets; the top's free area is the spine and strip, sized for wires, so its window is low
+set ring_tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile7 u_tile6 u_tile5 u_tile4}
+set top_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend top_chains [list scan_in\[$chain\] scan_out\[$chain\] clk u_tile$chain]
+}
+lappend top_chains [list {scan_in[8]} {scan_out[8]} ring_clk $ring_tiles]
 set limits [dict create \
-  sdfec_tile {top_layer M6 utilization {0.42 0.58} halo 1.0 spine top chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] ring_clk}}} \
-  sdfec {top_layer M7 utilization {0.0 1.0} halo 0.0 spine none chains {}}]
+  sdfec_tile [list top_layer M6 supply_layer M6 utilization {0.42 0.58} halo 1.0 \
+    chains {{scan_in[0] scan_out[0] clk {}} {scan_in[1] scan_out[1] ring_clk {}}}] \
+  sdfec [list top_layer M7 supply_layer M9 utilization {0.03 0.20} halo 0.0 chains $top_chains]]
 set target [dict get $limits $level]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -58,11 +65,11 @@ proc um {value} {
   return [format %.3f [expr {double($value) / $dbu}]]
 }
 
-set memories {}
+set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend memories $inst
+    lappend macros $inst
   } else {
     lappend cells $inst
   }
@@ -78,7 +85,7 @@ foreach inst $cells {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set macro_area 0.0
-foreach inst $memories {
+foreach inst $macros {
   set box [$inst getBBox]
   set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
 }
@@ -104,24 +111,27 @@ foreach inst [$block getInsts] {
 }
 result [expr {$unplaced == 0 && $off_grid == 0}] placement "$unplaced unplaced, $off_grid off the manufacturing grid"
 
-# routing layer limit: pins and supply wires
+# routing layer limits: signal pins, and supply wires and pins
 set top_layer [$tech findLayer [dict get $target top_layer]]
 set top_level [$top_layer getRoutingLevel]
+set supply_level [[$tech findLayer [dict get $target supply_layer]] getRoutingLevel]
 set high_shapes 0
 foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} {
         incr high_shapes
       }
     }
   }
 }
 foreach net [$block getNets] {
+  set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
         incr high_shapes
       }
     }
@@ -135,7 +145,7 @@ if {[file exists $setting_file]} {
   close $handle
 }
 result [expr {$high_shapes == 0 && [lindex [split $layers_set -] end] eq [$top_layer getName]}] routing_layers \
-  "flow setting '$layers_set', $high_shapes pin or supply shapes above [$top_layer getName]"
+  "flow setting '$layers_set', $high_shapes pin or wire shapes above [$top_layer getName] or [dict get $target supply_layer] for supplies"
 
 # padding: one free site beside every cell of a master with five or more signal pins
 source flow/padding.tcl
@@ -184,34 +194,57 @@ dict for {y entries} $rows_of {
 result [expr {[llength $missing] == 0 && [llength $breaches] == 0}] padding \
   "[llength $padded_masters] padded masters, [llength [lsort -unique $missing]] unpadded masters with five or more signal pins, [llength $breaches] padded cells without a free site beside them [lrange $breaches 0 2]"
 
-# signal pins on the spine edge
-set spine [dict get $target spine]
-if {$spine ne "none"} {
-  set off_edge {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set on_edge 0
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {$spine eq "top" && [$box yMax] == [$die yMax]} {
-          set on_edge 1
-        }
-      }
-    }
-    if {!$on_edge} {
-      lappend off_edge [$bterm getName]
+# signal pins: the tile's on its spine edge, the top's streams at the spine's ends and the rest at the south-west corner
+if {$level eq "sdfec_tile"} {
+  set spine_low [$die yMax]
+  set spine_high [$die yMax]
+} else {
+  set tile_boxes {}
+  foreach inst $macros {
+    lappend tile_boxes [$inst getBBox]
+  }
+  set spine_low [$die yMin]
+  set spine_high [$die yMax]
+  foreach box $tile_boxes {
+    if {[$box yMax] < ([$die yMin] + [$die yMax]) / 2} {
+      set spine_low [expr {max($spine_low, [$box yMax])}]
+    } else {
+      set spine_high [expr {min($spine_high, [$box yMin])}]
     }
   }
-  result [expr {[llength $off_edge] == 0}] pins "[llength [$block getBTerms]] ports, [llength $off_edge] signal pins off the $spine edge [lrange $off_edge 0 4]"
 }
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set placed_well 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$level eq "sdfec_tile"} {
+        set placed_well [expr {[$box yMax] == [$die yMax]}]
+      } elseif {[string match in_* $name]} {
+        set placed_well [expr {[$box xMin] == [$die xMin] && $y > $spine_low && $y < $spine_high}]
+      } elseif {[string match out_* $name]} {
+        set placed_well [expr {[$box xMax] == [$die xMax] && $y > $spine_low && $y < $spine_high}]
+      } else {
+        set placed_well [expr {[$box xMin] == [$die xMin] && $y < $spine_low}]
+      }
+    }
+  }
+  if {!$placed_well} {
+    lappend misplaced $name
+  }
+}
+result [expr {[llength $misplaced] == 0}] pins "[llength [$block getBTerms]] ports, [llength $misplaced] signal pins off their edge [lrange $misplaced 0 4]"
 
 # tile memories: four columns, stacked from the far edge, pins onto two streets
 if {$level eq "sdfec_tile"} {
   set pattern {u_(chan|ext)[^0-9]{0,3}([0-7])(?![0-9])}
   set placed [dict create]
-  foreach inst $memories {
+  foreach inst $macros {
     if {[regexp $pattern [$inst getName] -> kind index]} {
       set expected_master [expr {$kind eq "chan" ? "fakeram_256x64" : "fakeregfile_128x64"}]
       if {[[$inst getMaster] getName] eq $expected_master} {
@@ -226,8 +259,8 @@ if {$level eq "sdfec_tile"} {
     {east   R0 {chan2 chan3 ext7} east}
   }
   set problems {}
-  if {[dict size $placed] != 12 || [llength $memories] != 12} {
-    lappend problems "found [dict size $placed] named memories of [llength $memories] macros"
+  if {[dict size $placed] != 12 || [llength $macros] != 12} {
+    lappend problems "found [dict size $placed] named memories of [llength $macros] macros"
   }
   set column_edges {}
   foreach column $columns {
@@ -282,12 +315,117 @@ if {$level eq "sdfec_tile"} {
   result [expr {[llength $problems] == 0}] memories $detail
 }
 
+# top tiles: two rows of four facing the spine, with narrow channels and a west strip
+if {$level eq "sdfec"} {
+  set problems {}
+  set boxes {}
+  for {set index 0} {$index < 8} {incr index} {
+    set inst [$block findInst u_tile$index]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sdfec_tile"} {
+      lappend problems "no tile u_tile$index"
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes $box
+    set north [expr {$index >= 4}]
+    set orientation [expr {$north ? "MX" : "R0"}]
+    if {[$inst getOrient] ne $orientation} {
+      lappend problems "u_tile$index is [$inst getOrient], not $orientation"
+    }
+    if {!$north && [$box yMin] != [$core yMin] || $north && [$box yMax] != [$core yMax]} {
+      lappend problems "u_tile$index is not on its row's core edge"
+    }
+  }
+  if {[llength $problems] == 0} {
+    foreach row {{0 1 2 3} {4 5 6 7}} {
+      foreach left [lrange $row 0 2] right [lrange $row 1 3] {
+        set channel [expr {([[lindex $boxes $right] xMin] - [[lindex $boxes $left] xMax]) / double($dbu)}]
+        if {$channel < 5.9 || $channel > 12.0} {
+          lappend problems "channel u_tile$left to u_tile$right [format %.2f $channel] um"
+        }
+      }
+    }
+    for {set index 0} {$index < 4} {incr index} {
+      if {[[lindex $boxes $index] xMin] != [[lindex $boxes [expr {$index + 4}]] xMin]} {
+        lappend problems "u_tile$index and u_tile[expr {$index + 4}] are not in one column"
+      }
+    }
+    set strip [expr {([[lindex $boxes 0] xMin] - [$die xMin]) / double($dbu)}]
+    set spine [expr {($spine_high - $spine_low) / double($dbu)}]
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    if {$strip < 6.0 || $spine < 20.0 || $spine > 40.0 || $aspect < 1.1 || $aspect > 1.3} {
+      lappend problems [format "strip %.1f um, spine %.1f um, aspect %.2f" $strip $spine $aspect]
+    }
+    set detail [format "strip %.1f um, spine %.1f um, aspect %.3f" $strip $spine $aspect]
+  } else {
+    set detail [join [lrange $problems 0 5] {; }]
+  }
+  result [expr {[llength $problems] == 0}] tiles $detail
+
+  # every fourth M7 track from the die's first is obstructed and free of supply straps
+  set layer [$tech findLayer M7]
+  set grid [$block findTrackGrid $layer]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer} {
+      lappend obstructions [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set obstructions [lsort -integer -index 0 $obstructions]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set reserved 0
+  set open_tracks 0
+  set covered_tracks 0
+  set index 0
+  set tracks [expr {$grid eq "NULL" ? {} : [$grid getGridX]}]
+  foreach x $tracks {
+    if {$index % 4 == 0} {
+      incr reserved
+      set held 0
+      foreach entry $obstructions {
+        lassign $entry x_min x_max y_min y_max
+        if {$x_min <= $x - $half_width && $x_max >= $x + $half_width && $y_min <= [$die yMin] && $y_max >= [$die yMax]} {
+          set held 1
+          break
+        }
+      }
+      if {!$held} {
+        incr open_tracks
+      }
+      foreach strap $straps {
+        lassign $strap x_min x_max
+        if {$x_min < $x + $half_width && $x_max > $x - $half_width} {
+          incr covered_tracks
+          break
+        }
+      }
+    }
+    incr index
+  }
+  result [expr {$reserved > 0 && $open_tracks == 0 && $covered_tracks == 0 && [llength $straps] > 0}] m7_tracks \
+    "$reserved held tracks of [llength $tracks], $open_tracks without an obstruction, $covered_tracks under a supply strap, [llength $straps] M7 strap shapes"
+}
+
 # keep-outs: no row within the halo of a macro, and soft blockages at the street mouths
 set halo [expr {round([dict get $target halo] * $dbu)}]
 set close_rows 0
 foreach row [$block getRows] {
   set row_box [$row getBBox]
-  foreach inst $memories {
+  foreach inst $macros {
     set box [$inst getBBox]
     if {[$row_box xMin] < [$box xMax] + $halo && [$row_box xMax] > [$box xMin] - $halo
         && [$row_box yMin] < [$box yMax] + $halo && [$row_box yMax] > [$box yMin] - $halo} {
@@ -354,7 +492,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# next link of a chain from a net, through buffers that repair may have added
+# next link of a chain from a net, through buffers that repair may have added and through tiles
 proc next_link {net scan_out} {
   global scan_flops
   set pending [list $net]
@@ -369,8 +507,12 @@ proc next_link {net scan_out} {
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI" && [dict exists $scan_flops [$inst getName]]} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [dict exists $scan_flops [$inst getName]]} {
         return [list flop $inst]
+      }
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        return [list block $inst "scan_out\[$bit\]"]
       }
       if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
@@ -388,19 +530,28 @@ proc next_link {net scan_out} {
   return {}
 }
 
-# chains, traced from each scan input through SI to QN
+# chains, traced from each scan input through SI to QN and through the tiles in order
 foreach chain [dict get $target chains] {
-  lassign $chain scan_in scan_out clock
+  lassign $chain scan_in scan_out clock tiles
   set bterm [$block findBTerm $scan_in]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
   set wrong_clock 0
   set end ""
+  set passed {}
   while {$net ne "NULL"} {
-    lassign [next_link $net $scan_out] kind object
+    lassign [next_link $net $scan_out] kind object out_pin
     if {$kind eq "port"} {
       set end $object
       break
+    }
+    if {$kind eq "block"} {
+      if {[lsearch -exact $passed [$object getName]] >= 0} {
+        break
+      }
+      lappend passed [$object getName]
+      set net [[$object findITerm $out_pin] getNet]
+      continue
     }
     if {$kind ne "flop" || [dict get $scan_flops [$object getName]] eq "done"} {
       break
@@ -412,8 +563,8 @@ foreach chain [dict get $target chains] {
     }
     set net [[$object findITerm QN] getNet]
   }
-  result [expr {$length > 0 && $end eq $scan_out && $wrong_clock == 0}] chain_$scan_in \
-    "$length flops to '$end', $wrong_clock not on $clock"
+  set ok [expr {$length > 0 && $end eq $scan_out && $wrong_clock == 0 && $passed eq $tiles}]
+  result $ok chain_$scan_in "$length flops and tiles {$passed} to '$end', $wrong_clock not on $clock"
 }
 if {[llength [dict get $target chains]] > 0} {
   set unchained {}

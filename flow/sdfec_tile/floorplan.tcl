@@ -138,14 +138,8 @@ set pin_groups {
 }
 set pin_spans {control {0.04 0.1} ring {0.1 0.25} load {0.25 0.68} unload {0.68 0.96}}
 foreach {group patterns} $pin_groups {
-  set ports {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend ports [get_full_name $port]
-    }
-  }
   lassign [dict get $pin_spans $group] from to
-  set_io_pin_constraint -pin_names $ports \
+  set_io_pin_constraint -pin_names [port_names $patterns] \
     -region top:[format %.3f [expr {$from * $die_width}]]-[format %.3f [expr {$to * $die_width}]]
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

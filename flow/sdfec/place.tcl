@@ -1,0 +1,32 @@
+source flow/lib.tcl
+
+set step [env_or PLACE_STEP global]
+set ::env(FROM_STAGE) [dict get {global 2_pdn stitch 3_1_global repair 3_2_stitch detail 3_3_repair} $step]
+source flow/sdfec/setup.tcl
+source flow/padding.tcl
+
+switch $step {
+  global {
+    global_placement -timing_driven -routability_driven -density $place_density
+    save_stage 3_1_global
+  }
+  stitch {
+    source flow/scan_stitch.tcl
+    save_stage 3_2_stitch
+  }
+  repair {
+    estimate_parasitics -placement
+    repair_design
+    report_stage 3_3_repair
+    save_stage 3_3_repair
+  }
+  detail {
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_stage 3_4_place
+    save_stage 3_4_place
+    write_verilog -remove_cells {TAPCELL*} $out_dir/3_4_place.v
+  }
+}
