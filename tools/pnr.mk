@@ -17,7 +17,7 @@ pnr_stage = mkdir -p $(@D)/logs && \
 	env $(2) $(PNR_TOOL) -log $(@D)/logs/$(basename $(@F)).log $(1) >/dev/null 2>&1 || \
 	{ grep -v '^read ' $(@D)/logs/$(basename $(@F)).log | tail -20; exit 1; }
 
-picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" \
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" PICTURE_RESOLUTION=$(4) \
 	openroad -exit -no_splash flow/picture.tcl >$(basename $(2)).log 2>&1
 
 .PHONY: place-tile place-top check-floorplan check-floorplan-tile check-floorplan-top
@@ -45,15 +45,15 @@ $(TILE_PNR)/sdfec_tile.lef: $(TILE_PNR)/3_4_place.odb flow/abstract.tcl
 	$(call pnr_stage,flow/abstract.tcl,LEVEL=sdfec_tile STAGE=3_4_place)
 
 $(TILE_PNR)/3_4_place.png: $(TILE_PNR)/3_4_place.odb flow/picture.tcl
-	$(call picture,$(TILE_PNR)/3_4_place.def,$@,)
+	$(call picture,$(TILE_PNR)/3_4_place.def,$@,,0.15)
 
 place-tile: $(TILE_PNR)/3_4_place.odb $(TILE_PNR)/3_4_place.png $(TILE_PNR)/sdfec_tile.lef
 
 # top, on the tile's abstract
-$(TOP_PNR)/1_floorplan.odb: $(PNR_TOP_NETLIST) $(TOP_SETUP) flow/sdfec/floorplan.tcl flow/scan_swap.tcl flow/m7_tracks.tcl
+$(TOP_PNR)/1_floorplan.odb: $(PNR_TOP_NETLIST) $(TOP_SETUP) flow/sdfec/floorplan.tcl flow/scan_swap.tcl
 	$(call pnr_stage,flow/sdfec/floorplan.tcl,NETLIST=$(PNR_TOP_NETLIST))
 
-$(TOP_PNR)/2_pdn.odb: $(TOP_PNR)/1_floorplan.odb flow/sdfec/pdn.tcl
+$(TOP_PNR)/2_pdn.odb: $(TOP_PNR)/1_floorplan.odb flow/sdfec/pdn.tcl flow/m7_tracks.tcl
 	$(call pnr_stage,flow/sdfec/pdn.tcl,NETLIST=$(PNR_TOP_NETLIST))
 
 $(TOP_PNR)/3_1_global.odb: $(TOP_PNR)/2_pdn.odb flow/sdfec/place.tcl
@@ -69,7 +69,7 @@ $(TOP_PNR)/3_4_place.odb: $(TOP_PNR)/3_3_repair.odb
 	$(call pnr_stage,flow/sdfec/place.tcl,NETLIST=$(PNR_TOP_NETLIST) PLACE_STEP=detail)
 
 $(TOP_PNR)/3_4_place.png: $(TOP_PNR)/3_4_place.odb flow/picture.tcl
-	$(call picture,$(TOP_PNR)/3_4_place.def,$@,$(TILE_PNR)/sdfec_tile.lef)
+	$(call picture,$(TOP_PNR)/3_4_place.def,$@,$(TILE_PNR)/sdfec_tile.lef,0.5)
 
 place-top: $(TOP_PNR)/3_4_place.odb $(TOP_PNR)/3_4_place.png
 
