@@ -1,0 +1,92 @@
+# clocks
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode pins
+if {$mode eq "func"} {
+  # func: scan shift off and the clock gates under their enables
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # shift: scan shift on and every clock gate open
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# loads and drivers
+set_load 5 [all_outputs]
+set_load 10 [get_ports {out_valid out_data[*] out_last}]
+if {![info exists with_drivers] || $with_drivers} {
+  source [file join [file dirname [info script]] sdfec_tile.drivers.sdc]
+}
+
+# on-chip variation, doubled on the memories, which have a typical view only
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# Port budgets outside the tile, counted from the mean clock arrival. The
+# stream and ring ports are registered on both sides of the tile edge, and
+# each side has half the period.
+if {$mode eq "func"} {
+  set stream_budget 500
+  set core_scan_budget 500
+} else {
+  set stream_budget 5000
+  set core_scan_budget 5000
+}
+set ring_budget 5000
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+proc set_budget {direction clock budget ports} {
+  set_${direction}_delay {*}$clock -max $budget $ports
+  set_${direction}_delay {*}$clock -min 0 $ports
+}
+
+# load stream
+set_budget input $core_clock $stream_budget [get_ports {in_valid in_data[*] in_last}]
+set_budget output $core_clock $stream_budget [get_ports in_ready]
+
+# unload stream
+set_budget input $core_clock $stream_budget [get_ports out_ready]
+set_budget output $core_clock $stream_budget [get_ports {out_valid out_data[*] out_last}]
+
+# ring link
+set_budget input $ring_clock $ring_budget [get_ports {ring_in_valid ring_in_first ring_in_data[*]}]
+set_budget output $ring_clock $ring_budget [get_ports {ring_out_valid ring_out_first ring_out_data[*]}]
+
+# scan chains, 0 on clk and 1 on ring_clk
+set_budget input $core_clock $core_scan_budget [get_ports {scan_in[0]}]
+set_budget output $core_clock $core_scan_budget [get_ports {scan_out[0]}]
+set_budget input $ring_clock $ring_budget [get_ports {scan_in[1]}]
+set_budget output $ring_clock $ring_budget [get_ports {scan_out[1]}]
+
+# resets
+# Both resets assert asynchronously into the tile's synchronizers, so their
+# paths are bounded instead of timed to a clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# an asynchronous assertion has no hold requirement
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# crossings between clk and ring_clk
+# The two clocks have no phase relation: every path into a synchronizer
+# first stage is bounded to one core period.
+set_max_delay 1000 -ignore_clock_latency -to [get_pins {*u_sync*.meta*/D}]
+# hold has no meaning between unrelated clocks
+set_false_path -hold -to [get_pins {*u_sync*.meta*/D}]
+# The ring node holds its packet bytes while the core side, behind the
+# synchronized request, reads the address and write data.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
+# held data: no hold requirement across the crossing
+set_false_path -hold -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
+# The core side holds its result while the ring side, behind the
+# synchronized acknowledge, copies it into the packet.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]
+# held data: no hold requirement across the crossing
+set_false_path -hold -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]

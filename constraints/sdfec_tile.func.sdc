@@ -1,0 +1,3 @@
+set mode func
+set core_period 1000
+source [file join [file dirname [info script]] sdfec_tile.common.sdc]
