@@ -281,7 +281,9 @@ module chase_front #(
     beat_best <= beat_best_next;
   end
 
-  // merge into the codeword's sorted list; the list holds the smaller positions, so it wins ties
+  // merge into the codeword's sorted list; the list holds the smaller positions, so it wins ties.
+  // Each entry carries alpha^(j (59 - k)) for S1 to S4, looked up as it enters, which keeps
+  // the table off the path to the pattern syndromes.
 
   localparam int RANK_W = $clog2(2 * LRP_COUNT);
 
@@ -289,8 +291,16 @@ module chase_front #(
   candidate_t [LRP_COUNT-1:0] merged;
   logic [LRP_COUNT-1:0][RANK_W-1:0] list_rank;
   logic [LRP_COUNT-1:0][RANK_W-1:0] beat_rank;
+  logic [LRP_COUNT-1:0][3:0][7:0] list_power;
+  logic [LRP_COUNT-1:0][3:0][7:0] beat_power;
+  logic [LRP_COUNT-1:0][3:0][7:0] merged_power;
 
   always_comb begin
+    for (int i = 0; i < LRP_COUNT; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        beat_power[i][j] = FLIP_POWER[j][beat_best[i].pos];
+      end
+    end
     for (int i = 0; i < LRP_COUNT; i++) begin
       list_rank[i] = RANK_W'(i);
       beat_rank[i] = RANK_W'(i);
@@ -305,13 +315,16 @@ module chase_front #(
       end
     end
     merged = '0;
+    merged_power = '0;
     for (int s = 0; s < LRP_COUNT; s++) begin
       for (int i = 0; i < LRP_COUNT; i++) begin
         if (list_rank[i] == RANK_W'(s)) begin
           merged[s] |= lrp_list[i];
+          merged_power[s] |= list_power[i];
         end
         if (beat_rank[i] == RANK_W'(s)) begin
           merged[s] |= beat_best[i];
+          merged_power[s] |= beat_power[i];
         end
       end
     end
@@ -330,6 +343,7 @@ module chase_front #(
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       lrp_list <= beat_first ? beat_best : merged;
+      list_power <= beat_first ? beat_power : merged_power;
     end
   end
 
@@ -350,7 +364,7 @@ module chase_front #(
   always_comb begin
     for (int i = 0; i < LRP_COUNT; i++) begin
       for (int j = 0; j < 4; j++) begin
-        flip_change[i][j] = gf_apply(SHIFT[lrp_list[i].bit_index], FLIP_POWER[j][lrp_list[i].pos]);
+        flip_change[i][j] = gf_apply(SHIFT[lrp_list[i].bit_index], list_power[i][j]);
       end
     end
   end

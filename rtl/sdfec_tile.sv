@@ -418,8 +418,10 @@ module sdfec_tile
 
   // schedule checks
 
+  // a core reset cancels the writes of the reads before it, and the next frame's first
+  // write comes more than WRITE_DELAY cycles after the reset
   write_drain: assert property (@(posedge clk) disable iff (reset)
-    write_last == $past(read_last === 1'b1, WRITE_DELAY))
+    core_enable |-> write_last == $past(read_last === 1'b1, WRITE_DELAY))
     else $error("a codeword's last write is not %0d cycles after its last read", WRITE_DELAY);
 
   drain_bound: assert property (@(posedge clk) WRITE_DELAY <= MAX_DRAIN)

@@ -78,25 +78,38 @@ module tile_tb;
   int          stall;
   int          framing;
   int          back_to_back;
+  int          late_settings;
+  int          reset_beat;
+  int          reset_delay;
+  int          dropped_frame = -1;
   logic [31:0] alpha;
   logic [31:0] beta;
   int          failures = 0;
 
-  // input source: framing garbage first, then the frames; once valid, held to the transfer
+  // input source: framing garbage first (frame -1), then the frames; once valid, a beat is
+  // held to the transfer. A frame's beats wait until `after` frames have left or been lost
+  // to a core reset, so that the frame time is measured on an idle tile; back-to-back runs
+  // set it to 0.
 
-  // a beat waits until `after` frames have left, so that the frame time is measured on
-  // an idle tile; back-to-back runs set it to 0
   typedef struct {
     logic        last;
     logic [63:0] data;
+    int          frame;
+    int          index;
     int          after;
   } beat_t;
 
   beat_t beats [$];
+  int    expected_frames [$];
   int    frames_seen = 0;
   logic  source_enable = 1'b0;
+  logic  reset_request = 1'b0;
+  logic  sink_skip = 1'b0;
+  int    frames_lost = 0;
   int    next_beat = 0;
   int    cycle = 0;
+  int    first_beat_cycle [MAX_FRAMES];
+  int    last_word_cycle [MAX_FRAMES];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -105,12 +118,19 @@ module tile_tb;
   always @(posedge clk) begin
     int upcoming;
     upcoming = next_beat;
-    if (in_valid && in_ready) begin
+    // nothing transfers at an edge where the core reset is asserted
+    if (in_valid && in_ready && rst_n) begin
+      if (beats[upcoming].frame >= 0 && beats[upcoming].index == 0) begin
+        first_beat_cycle[beats[upcoming].frame] = cycle;
+      end
+      if (upcoming == reset_beat) begin
+        reset_request <= 1'b1;
+      end
       upcoming++;
     end
     next_beat <= upcoming;
-    if (!in_valid || in_ready) begin
-      if (source_enable && upcoming < beats.size() && frames_seen >= beats[upcoming].after
+    if (!in_valid || (in_ready && rst_n)) begin
+      if (source_enable && upcoming < beats.size() && frames_seen + frames_lost >= beats[upcoming].after
           && (stall == 0 || $urandom_range(0, 3) != 0)) begin
         in_valid <= 1'b1;
         in_data <= beats[upcoming].data;
@@ -121,13 +141,26 @@ module tile_tb;
     end
   end
 
-  // output sink, word by word against the expected output
+  // a core reset in mid-frame, some cycles after a given beat; the tail of a frame cut in
+  // its load follows the reset and is discarded
+
+  initial begin
+    wait (reset_request);
+    repeat (reset_delay) @(negedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    sink_skip = 1'b1;
+    repeat (SETTLE_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    frames_lost = 1;
+  end
+
+  // output sink, word by word against the frames in order; the frame in the tile at a core
+  // reset is skipped, after whatever part of it had left
 
   int words_seen = 0;
-  int first_beat_cycle [MAX_FRAMES + 2];
-  int last_word_cycle [MAX_FRAMES + 2];
-  int beats_accepted = 0;
-  int garbage_beats = 0;
+  int sink_frame = 0;
+  int sink_word = 0;
 
   always @(posedge clk) begin
     if (stall != 0) begin
@@ -138,32 +171,38 @@ module tile_tb;
   end
 
   always @(posedge clk) begin
-    if (in_valid && in_ready) begin
-      if (beats_accepted >= garbage_beats && (beats_accepted - garbage_beats) % BEATS == 0) begin
-        first_beat_cycle[(beats_accepted - garbage_beats) / BEATS] = cycle;
+    if (sink_skip) begin
+      if (sink_frame == dropped_frame) begin
+        sink_frame++;
+        sink_word = 0;
       end
-      beats_accepted++;
+      sink_skip = 1'b0;
     end
-    if (out_valid && out_ready) begin
-      if (words_seen >= frames * WORDS) begin
+    if (out_valid && out_ready && rst_n) begin
+      if (sink_frame >= frames) begin
         $error("word %0d beyond the expected output", words_seen);
         failures++;
-      end else if (out_data !== frame_out[words_seen][31:0]) begin
+      end else if (out_data !== frame_out[sink_frame * WORDS + sink_word][31:0]) begin
         if (failures < 10) begin
-          $error("frame %0d word %0d: got %08x, expected %08x", words_seen / WORDS,
-                 words_seen % WORDS, out_data, frame_out[words_seen]);
+          $error("frame %0d word %0d: got %08x, expected %08x", sink_frame, sink_word, out_data,
+                 frame_out[sink_frame * WORDS + sink_word][31:0]);
         end
         failures++;
       end
-      if (out_last !== (words_seen % WORDS == WORDS - 1)) begin
-        $error("out_last is %b on word %0d", out_last, words_seen);
+      if (out_last !== (sink_word == WORDS - 1)) begin
+        $error("out_last is %b on word %0d of frame %0d", out_last, sink_word, sink_frame);
         failures++;
       end
-      if (out_last) begin
-        last_word_cycle[frames_seen] = cycle;
-        frames_seen++;
-      end
       words_seen++;
+      sink_word++;
+      if (out_last) begin
+        if (sink_frame < frames) begin
+          last_word_cycle[sink_frame] = cycle;
+        end
+        frames_seen++;
+        sink_frame++;
+        sink_word = 0;
+      end
     end
   end
 
@@ -272,6 +311,9 @@ module tile_tb;
     longint frame_fails;
     longint corrections;
     int worst;
+    int counted;
+    logic [31:0] late_alpha;
+    logic [31:0] late_beta;
 
     if (!$value$plusargs("in=%s", in_file)) in_file = "tests/cases/frames_in.hex";
     if (!$value$plusargs("out=%s", out_file)) out_file = "tests/cases/frames_out.hex";
@@ -280,10 +322,14 @@ module tile_tb;
     if (!$value$plusargs("stall=%d", stall)) stall = 0;
     if (!$value$plusargs("framing=%d", framing)) framing = 0;
     if (!$value$plusargs("back_to_back=%d", back_to_back)) back_to_back = 0;
+    if (!$value$plusargs("late_settings=%d", late_settings)) late_settings = 0;
+    if (!$value$plusargs("reset_beat=%d", reset_beat)) reset_beat = -1;
+    if (!$value$plusargs("reset_delay=%d", reset_delay)) reset_delay = 0;
     if (!$value$plusargs("alpha=%h", alpha)) alpha = 32'h0008_6432;
     if (!$value$plusargs("beta=%h", beta)) beta = 32'h0000_0018;
 
-    if (read_words(in_file, frame_in) < frames * BEATS || read_words(out_file, frame_out) < frames * WORDS
+    if (frames > MAX_FRAMES || read_words(in_file, frame_in) < frames * BEATS
+        || read_words(out_file, frame_out) < frames * WORDS
         || read_words(stats_file, frame_stats) < frames * STAT_WORDS) begin
       $fatal(1, "tile_tb: the case files hold fewer than %0d frames", frames);
     end
@@ -291,17 +337,24 @@ module tile_tb;
     // a frame cut short by in_last, and one whose 900th beat lacks it
     if (framing != 0) begin
       for (int i = 0; i < 137; i++) begin
-        beats.push_back('{last: i == 136, data: frame_in[i] ^ 64'h5555, after: 0});
+        beats.push_back('{last: i == 136, data: frame_in[i] ^ 64'h5555, frame: -1, index: i,
+                          after: 0});
       end
       for (int i = 0; i < BEATS + 21; i++) begin
-        beats.push_back('{last: i == BEATS + 20, data: frame_in[(i + 300) % BEATS], after: 0});
+        beats.push_back('{last: i == BEATS + 20, data: frame_in[(i + 300) % BEATS], frame: -1,
+                          index: i, after: 0});
       end
-      garbage_beats = beats.size();
+    end
+    if (reset_beat >= beats.size()) begin
+      dropped_frame = (reset_beat - beats.size()) / BEATS;
     end
     for (int f = 0; f < frames; f++) begin
       for (int i = 0; i < BEATS; i++) begin
-        beats.push_back('{last: i == BEATS - 1, data: frame_in[f * BEATS + i],
+        beats.push_back('{last: i == BEATS - 1, data: frame_in[f * BEATS + i], frame: f, index: i,
                           after: back_to_back != 0 ? 0 : f});
+      end
+      if (f != dropped_frame) begin
+        expected_frames.push_back(f);
       end
     end
 
@@ -311,7 +364,12 @@ module tile_tb;
     repeat (10) @(posedge clk);
 
     check_register(REG_ID, 32'h5DFC_0001, "ID");
-    if (alpha != 32'h0008_6432 || beta != 32'h0000_0018) begin
+    late_alpha = alpha;
+    late_beta = beta;
+    if (late_settings != 0) begin
+      alpha = 32'h0008_6432;
+      beta = 32'h0000_0018;
+    end else if (alpha != 32'h0008_6432 || beta != 32'h0000_0018) begin
       ring_access(1'b1, REG_ALPHA, alpha, value);
       ring_access(1'b1, REG_BETA, beta, value);
     end
@@ -321,47 +379,66 @@ module tile_tb;
     source_enable = 1'b1;
     fork
       begin
-        wait (frames_seen == frames);
+        wait (frames_seen == expected_frames.size());
       end
       begin
         repeat ((frames + 1) * 9000 + 2000) @(posedge clk);
-        $error("time-out with %0d of %0d frames out", frames_seen, frames);
+        $error("time-out with %0d of %0d frames out", frames_seen, expected_frames.size());
         failures++;
+      end
+      begin
+        // new settings while the first frame decodes take effect from the next frame
+        if (late_settings != 0) begin
+          wait (u_dut.u_ctrl.state == u_dut.u_ctrl.DECODE);
+          repeat (100) @(posedge clk);
+          ring_access(1'b1, REG_ALPHA, late_alpha, value);
+          ring_access(1'b1, REG_BETA, late_beta, value);
+        end
+        wait (1'b0);
       end
     join_any
     disable fork;
     repeat (20) @(posedge clk);
 
-    if (words_seen != frames * WORDS) begin
-      $error("%0d words out, expected %0d", words_seen, frames * WORDS);
+    if (sink_frame != frames || sink_word != 0) begin
+      $error("output ends at word %0d of frame %0d, expected %0d whole frames", sink_word,
+             sink_frame, frames);
       failures++;
     end
 
-    // counters against the model's statistics
+    // counters against the model's statistics, from the frames after any core reset
     cw_fails = 0;
     frame_fails = 0;
     corrections = 0;
-    for (int f = 0; f < frames; f++) begin
-      cw_fails += frame_stats[f * STAT_WORDS];
-      frame_fails += frame_stats[f * STAT_WORDS + 1];
-      corrections += frame_stats[f * STAT_WORDS + 2];
+    counted = 0;
+    foreach (expected_frames[i]) begin
+      int f;
+      f = expected_frames[i];
+      if (f > dropped_frame) begin
+        cw_fails += frame_stats[f * STAT_WORDS];
+        frame_fails += frame_stats[f * STAT_WORDS + 1];
+        corrections += frame_stats[f * STAT_WORDS + 2];
+        counted++;
+      end
     end
     check_register(REG_STATUS, 32'd0, "STATUS");
-    check_register(REG_FRAMES, frames, "FRAMES");
+    check_register(REG_FRAMES, counted, "FRAMES");
     check_register(REG_CW_FAILS, 32'(cw_fails), "CW_FAILS");
     check_register(REG_FRAME_FAILS, 32'(frame_fails), "FRAME_FAILS");
     check_register(REG_CORRECTIONS, 32'(corrections), "CORRECTIONS");
 
     // frame time, first beat accepted to last word taken
     worst = 0;
-    for (int f = 0; f < frames_seen; f++) begin
+    foreach (expected_frames[i]) begin
+      int f;
       int span;
+      f = expected_frames[i];
       span = last_word_cycle[f] - first_beat_cycle[f] + 1;
       if (span > worst) worst = span;
     end
     $display("tile_tb: first frame: load %0d, decode %0d, unload %0d cycles",
-             decode_start - first_beat_cycle[0], unload_start - decode_start,
-             last_word_cycle[0] - unload_start + 1);
+             decode_start - first_beat_cycle[expected_frames[0]], unload_start - decode_start,
+             last_word_cycle[expected_frames[0]] - unload_start + 1);
     $display("tile_tb: frame time %0d cycles at most over %0d frames", worst, frames_seen);
     if (stall == 0 && back_to_back == 0 && worst > FRAME_LIMIT) begin
       $error("frame time %0d exceeds %0d", worst, FRAME_LIMIT);
@@ -369,7 +446,7 @@ module tile_tb;
     end
 
     if (failures == 0) begin
-      $display("tile_tb: PASS (%0d frames, %0d words)", frames, words_seen);
+      $display("tile_tb: PASS (%0d frames, %0d words)", frames_seen, words_seen);
       $finish;
     end else begin
       $fatal(1, "tile_tb: FAIL, %0d errors", failures);
