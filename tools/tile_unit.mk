@@ -35,24 +35,33 @@ TILE_UNIT_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-ZERO
   -Wno-INITIALDLY -j $(TILE_UNIT_JOBS)
 TILE_UNIT_LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TICKCOUNT $(TILE_UNIT_REPO)/tools/tile_unit.vlt
 
-# tile runs: name, then the bench's options
-TILE_UNIT_RUNS := plain stall alt
+# tile runs: name, then the bench's options. late writes the alternative settings while the
+# first frame (at reset settings) decodes; the reset runs pull the core reset while frame 1
+# loads, decodes and unloads.
+TILE_UNIT_RUNS := plain stall alt late reset_load reset_decode reset_unload
 tile_unit_plain_ARGS := +frames=32
 tile_unit_stall_ARGS := +frames=32 +stall=1 +framing=1
 tile_unit_alt_ARGS := +in=$(TILE_UNIT_CASES)/frames_alt_in.hex +out=$(TILE_UNIT_CASES)/frames_alt_out.hex \
   +stats=$(TILE_UNIT_CASES)/frames_alt_stats.hex +alpha=00088888 +beta=3f +frames=2
+tile_unit_late_ARGS := +in=$(TILE_UNIT_OUT)/late_in.hex +out=$(TILE_UNIT_OUT)/late_out.hex \
+  +stats=$(TILE_UNIT_OUT)/late_stats.hex +alpha=00088888 +beta=3f +frames=3 +late_settings=1
+tile_unit_reset_load_ARGS := +frames=4 +reset_beat=1300
+tile_unit_reset_decode_ARGS := +frames=4 +reset_beat=1799 +reset_delay=3000
+tile_unit_reset_unload_ARGS := +frames=4 +reset_beat=1799 +reset_delay=6400 +stall=1
+TILE_UNIT_LATE := $(TILE_UNIT_OUT)/late_in.hex $(TILE_UNIT_OUT)/late_out.hex $(TILE_UNIT_OUT)/late_stats.hex
 TILE_UNIT_BYPASS_FRAMES := 4
 TILE_UNIT_BYPASS_ARGS := +in=$(TILE_UNIT_CASES)/frames_in.hex +out=$(TILE_UNIT_OUT)/bypass_out.hex \
   +stats=$(TILE_UNIT_OUT)/bypass_stats.hex +frames=$(TILE_UNIT_BYPASS_FRAMES) +stall=1 +framing=1
 
-# seeded faults: file, bench (front, bypass or stall), the message that must appear, then a
+# seeded faults: file, bench (front, bypass, late or stall), the message that must appear, then a
 # sed expression
-TILE_UNIT_FAULTS := rotation write_lane tie squash lane_order delay schedule bound collision
+TILE_UNIT_FAULTS := rotation write_lane tie squash lane_order latch delay schedule bound collision
 tile_unit_rotation_FAULT := tile_bank_map.sv|bypass|got|s/access_column ? access_word\[1:0\] : access_bank/access_column ? access_row[1:0] : access_bank/
 tile_unit_write_lane_FAULT := tile_bank_map.sv|bypass|got|s/ - write_word\[1:0\];/ + write_word[1:0];/
 tile_unit_tie_FAULT := chase_front.sv|front|expected|s/if (lrp_list\[i\].rel <= beat_best\[j\].rel)/if (lrp_list[i].rel < beat_best[j].rel)/
 tile_unit_squash_FAULT := tile_ctrl.sv|stall|got|s/ \&\& !head_free;/ \&\& !head_free \&\& reset;/
 tile_unit_lane_order_FAULT := tile_ctrl.sv|stall|got|s/lane_next = lane + 2.d1;/lane_next = lane;/
+tile_unit_latch_FAULT := tile_ctrl.sv|late|reads|s/scale <= frame_alpha\[/scale <= alpha[/
 tile_unit_delay_FAULT := sdfec_tile.sv|bypass|write-back beat out of the write schedule|s/FRONT_LATENCY + SELECT_LATENCY + 1;/FRONT_LATENCY + SELECT_LATENCY + 2;/
 tile_unit_schedule_FAULT := tile_ctrl.sv|bypass|last write is not|s/if (phase_cycle == 13.(WRITE_DELAY - 1)) begin/if (phase_cycle == 13'(WRITE_DELAY)) begin/
 tile_unit_bound_FAULT := sdfec_tile.sv|bypass|exceeds the drain bound|s/FRONT_LATENCY + SELECT_LATENCY + 1;/FRONT_LATENCY + SELECT_LATENCY + 10;/
@@ -106,9 +115,15 @@ $(TILE_UNIT_PATTERNS:%=tile-unit-front-verilator-%): tile-unit-front-verilator-%
 
 # the tile with the real decoders against the model's case files
 
+# frame 0 at reset settings, then the two frames at the alternative settings
+$(TILE_UNIT_OUT)/late_%.hex: $(TILE_UNIT_CASES)/frames_%.hex $(TILE_UNIT_CASES)/frames_alt_%.hex | $(TILE_UNIT_OUT)
+	words=$$(case $* in in) echo 900;; out) echo 784;; *) echo 4;; esac); \
+	  { grep -v '^//' $(TILE_UNIT_CASES)/frames_$*.hex | head -n $$words; \
+	    grep -v '^//' $(TILE_UNIT_CASES)/frames_alt_$*.hex; } > $@
+
 tile-unit-tile: $(TILE_UNIT_RUNS:%=tile-unit-tile-poppy-%) $(TILE_UNIT_RUNS:%=tile-unit-tile-verilator-%)
 
-$(TILE_UNIT_RUNS:%=tile-unit-tile-poppy-%): tile-unit-tile-poppy-%: | $(TILE_UNIT_OUT)
+$(TILE_UNIT_RUNS:%=tile-unit-tile-poppy-%): tile-unit-tile-poppy-%: $(TILE_UNIT_LATE) | $(TILE_UNIT_OUT)
 	cd $(TILE_UNIT_REPO) && $(TILE_UNIT_POPPY) $(TILE_UNIT_REAL_FILES) --top tile_tb $(tile_unit_$*_ARGS) > $(TILE_UNIT_OUT)/tile_poppy_$*.log 2>&1; \
 	  status=$$?; grep -v "^tile_tb: [A-Z_]* = " $(TILE_UNIT_OUT)/tile_poppy_$*.log | tail -n 4; exit $$status
 	grep -q "tile_tb: PASS" $(TILE_UNIT_OUT)/tile_poppy_$*.log
@@ -117,7 +132,8 @@ $(TILE_UNIT_OUT)/vl_tile/Vtile_tb: $(TILE_UNIT_REAL_FILES) | $(TILE_UNIT_OUT)
 	$(TILE_UNIT_VERILATOR) --top-module tile_tb -Mdir $(TILE_UNIT_OUT)/vl_tile $(TILE_UNIT_REAL_FILES) > $(TILE_UNIT_OUT)/tile_vl_build.log 2>&1 || \
 	  { tail -n 30 $(TILE_UNIT_OUT)/tile_vl_build.log; exit 1; }
 
-$(TILE_UNIT_RUNS:%=tile-unit-tile-verilator-%): tile-unit-tile-verilator-%: $(TILE_UNIT_OUT)/vl_tile/Vtile_tb
+$(TILE_UNIT_RUNS:%=tile-unit-tile-verilator-%): tile-unit-tile-verilator-%: $(TILE_UNIT_OUT)/vl_tile/Vtile_tb \
+  $(TILE_UNIT_LATE)
 	cd $(TILE_UNIT_REPO) && $< +verilator+seed+$(TILE_UNIT_SEED) $(tile_unit_$*_ARGS) > $(TILE_UNIT_OUT)/tile_vl_$*.log 2>&1; \
 	  status=$$?; grep -v -e '^- ' -e "^tile_tb: [A-Z_]* = " $(TILE_UNIT_OUT)/tile_vl_$*.log | tail -n 3; exit $$status
 	grep -q "tile_tb: PASS" $(TILE_UNIT_OUT)/tile_vl_$*.log
@@ -142,7 +158,8 @@ tile-unit-bypass: $(TILE_UNIT_OUT)/bypass_out.hex
 
 tile-unit-faults: $(TILE_UNIT_FAULTS:%=tile-unit-fault-%)
 
-$(TILE_UNIT_FAULTS:%=tile-unit-fault-%): tile-unit-fault-%: $(TILE_UNIT_OUT)/bypass_out.hex $(TILE_UNIT_OUT)/front_stim_8.hex
+$(TILE_UNIT_FAULTS:%=tile-unit-fault-%): tile-unit-fault-%: $(TILE_UNIT_OUT)/bypass_out.hex \
+  $(TILE_UNIT_OUT)/front_stim_8.hex $(TILE_UNIT_LATE)
 	rm -rf $(TILE_UNIT_OUT)/fault_$* && mkdir -p $(TILE_UNIT_OUT)/fault_$*
 	@fault='$(subst ','"'"',$(tile_unit_$*_FAULT))'; \
 	  file=$$(echo "$$fault" | cut -d'|' -f1); bench=$$(echo "$$fault" | cut -d'|' -f2); \
@@ -154,6 +171,7 @@ $(TILE_UNIT_FAULTS:%=tile-unit-fault-%): tile-unit-fault-%: $(TILE_UNIT_OUT)/byp
 	    front) files="$(TILE_UNIT_FRONT_FILES)"; \
 	      args="--top front_tb +stimulus=$(TILE_UNIT_OUT)/front_stim_8.hex +expected=$(TILE_UNIT_OUT)/front_expect_8.hex";; \
 	    bypass) files="$(TILE_UNIT_BYPASS_FILES)"; args="--top tile_tb $(TILE_UNIT_BYPASS_ARGS)";; \
+	    late) files="$(TILE_UNIT_REAL_FILES)"; args="--top tile_tb $(tile_unit_late_ARGS)";; \
 	    *) files="$(TILE_UNIT_REAL_FILES)"; args="--top tile_tb +frames=2 +stall=1";; \
 	  esac; \
 	  files=$$(echo "$$files" | sed "s#$(TILE_UNIT_RTL)/$$file#$(TILE_UNIT_OUT)/fault_$*/$$file#"); \
