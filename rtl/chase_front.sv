@@ -281,9 +281,9 @@ module chase_front #(
     beat_best <= beat_best_next;
   end
 
-  // merge into the codeword's sorted list; the list holds the smaller positions, so it wins ties.
-  // Each entry carries alpha^(j (59 - k)) for S1 to S4, looked up as it enters, which keeps
-  // the table off the path to the pattern syndromes.
+  // merge into the codeword's sorted list, which wins ties because it holds the smaller
+  // positions. Each entry carries alpha^(j (59 - k)) for S1 to S4, looked up as it enters,
+  // which keeps the table off the path to the pattern syndromes.
 
   localparam int RANK_W = $clog2(2 * LRP_COUNT);
 
@@ -347,7 +347,7 @@ module chase_front #(
     end
   end
 
-  // reliabilities in position order; beat i sits at stage 15 - i when the list is done
+  // reliabilities in position order, beat i at stage 15 - i when the list is done
 
   localparam int REL_STAGES = CW_BEATS + 1;
 

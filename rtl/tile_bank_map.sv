@@ -43,8 +43,8 @@ module tile_bank_map (
   output logic [3:0][14:0]     lane_extrinsic
 );
 
-  // word (r, C) lives in bank (r + C) mod 4 at address 4r + C div 4; a column beat
-  // takes rows 4q to 4q+3 of one C, which lie in four banks
+  // word (r, C) lives in bank (r + C) mod 4 at address 4r + C div 4, and a column beat
+  // takes rows 4q to 4q+3 of one C from the four banks
   function automatic logic [7:0] bank_address(
     input logic       column,
     input logic [5:0] row,

@@ -67,7 +67,7 @@ module tile_ctrl
   state_t state;
   state_t state_next;
 
-  // row order steps the word, then the row; column order steps four rows, then the
+  // row order steps the word, then the row, and column order steps four rows, then the
   // word, then the lane
   function automatic logic [11:0] advance(
     input logic       column,
@@ -247,7 +247,8 @@ module tile_ctrl
             access_row <= '0;
             access_word <= '0;
           end else if (beat_fire) begin
-            {access_row, access_word, access_lane} <= advance(1'b0, access_row, access_word, 2'd0);
+            {access_row, access_word, access_lane} <=
+              advance(1'b0, access_row, access_word, 2'd0);
           end
         end
         DECODE: begin
@@ -256,7 +257,8 @@ module tile_ctrl
             access_word <= '0;
             access_lane <= '0;
           end else if (reading) begin
-            {access_row, access_word, access_lane} <= advance(access_column, access_row, access_word, access_lane);
+            {access_row, access_word, access_lane} <=
+              advance(access_column, access_row, access_word, access_lane);
           end
         end
         UNLOAD: begin
@@ -291,7 +293,8 @@ module tile_ctrl
       write_word <= '0;
       write_lane <= '0;
     end else if (writing) begin
-      {write_row, write_word, write_lane} <= advance(access_column, write_row, write_word, write_lane);
+      {write_row, write_word, write_lane} <=
+        advance(access_column, write_row, write_word, write_lane);
     end
   end
 
@@ -316,7 +319,8 @@ module tile_ctrl
     end else begin
       if (state != UNLOAD || squash) begin
         unload_fetch_end <= 1'b0;
-      end else if (unload_fetch && access_row == 6'(OUT_ROWS - 1) && access_word == 4'(OUT_WORDS - 1)) begin
+      end else if (unload_fetch && access_row == 6'(OUT_ROWS - 1)
+                   && access_word == 4'(OUT_WORDS - 1)) begin
         unload_fetch_end <= 1'b1;
       end
 
@@ -357,7 +361,8 @@ module tile_ctrl
       for (int l = 0; l < 4; l++) begin
         unload_data[8 * l +: 8] <= unload_lanes[l][7:0];
       end
-      unload_fail <= unload_lanes[0][14] | unload_lanes[1][14] | unload_lanes[2][14] | unload_lanes[3][14];
+      unload_fail <= unload_lanes[0][14] | unload_lanes[1][14] | unload_lanes[2][14]
+        | unload_lanes[3][14];
       unload_last <= commit_row == 6'(OUT_ROWS - 1) && commit_word == 4'(OUT_WORDS - 1);
     end
   end

@@ -1,8 +1,7 @@
-// Stand-in for chase_select in the tile bench's bypass run. It keeps the write-back
-// timing and builds each codeword's result from the front outputs alone:
-// p[0] takes its second choice, p[1] gets S2 of the last pattern as its error value,
-// R = c, and the codeword is marked failed when the last flip metric and p[0] differ
-// in parity.
+// stand-in for chase_select in the bypass run of the tile bench. It keeps the write-back
+// timing and builds each codeword's result from the front outputs alone: p[0] takes its
+// second choice, p[1] gets S2 of the last pattern as its error value, R = c, and the
+// codeword fails when the last flip metric and p[0] differ in parity.
 module chase_select #(
   parameter int TEST_PATTERNS = sdfec_pkg::TEST_PATTERNS,
   localparam int LRP_COUNT = (TEST_PATTERNS <= 4) ? 2 : (TEST_PATTERNS <= 8) ? 3 : 4
