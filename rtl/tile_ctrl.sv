@@ -227,9 +227,16 @@ module tile_ctrl
     end
   end
 
+  // a_n for the next half-iteration n = half + 1
   always_ff @(posedge clk) begin
-    if (phase_end && half != 3'(HALF_ITERATIONS)) begin
-      scale <= frame_alpha[4 * (half - 3'd1) +: 4];
+    if (phase_end) begin
+      case (half)
+        3'd1: scale <= frame_alpha[3:0];
+        3'd2: scale <= frame_alpha[7:4];
+        3'd3: scale <= frame_alpha[11:8];
+        3'd4: scale <= frame_alpha[15:12];
+        default: scale <= frame_alpha[19:16];
+      endcase
     end
   end
 
