@@ -61,7 +61,7 @@ tile_unit_write_lane_FAULT := tile_bank_map.sv|bypass|got|s/ - write_word\[1:0\]
 tile_unit_tie_FAULT := chase_front.sv|front|expected|s/if (lrp_list\[i\].rel <= beat_best\[j\].rel)/if (lrp_list[i].rel < beat_best[j].rel)/
 tile_unit_squash_FAULT := tile_ctrl.sv|stall|got|s/ \&\& !head_free;/ \&\& !head_free \&\& reset;/
 tile_unit_lane_order_FAULT := tile_ctrl.sv|stall|got|s/lane_next = lane + 2.d1;/lane_next = lane;/
-tile_unit_latch_FAULT := tile_ctrl.sv|late|reads|s/scale <= frame_alpha\[/scale <= alpha[/
+tile_unit_latch_FAULT := tile_ctrl.sv|late|reads|s/scale <= frame_alpha\[/scale <= alpha[/g
 tile_unit_delay_FAULT := sdfec_tile.sv|bypass|write-back beat out of the write schedule|s/FRONT_LATENCY + SELECT_LATENCY + 1;/FRONT_LATENCY + SELECT_LATENCY + 2;/
 tile_unit_schedule_FAULT := tile_ctrl.sv|bypass|last write is not|s/if (phase_cycle == 13.(WRITE_DELAY - 1)) begin/if (phase_cycle == 13'(WRITE_DELAY)) begin/
 tile_unit_bound_FAULT := sdfec_tile.sv|bypass|exceeds the drain bound|s/FRONT_LATENCY + SELECT_LATENCY + 1;/FRONT_LATENCY + SELECT_LATENCY + 10;/
