@@ -1,0 +1,47 @@
+Runs
+====
+
+The implementation of ``sdfec_tile`` and ``sdfec`` is recorded here, one row
+for each run of a stage. Setup slack is taken at the slow corner and hold
+slack at the fast corner, both in func mode. Overflow is the global
+router's, and DRC counts the violations that the detailed router leaves.
+Area is the standard-cell area without the memories or tiles. After
+synthesis, slack is the synthesis estimate of the placed design with
+ideal clocks, so hold and the routing columns are empty. The tools that run
+each stage are listed in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - commit
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - tile
+     - synthesis
+     - 807f5c0
+     - +1
+     - 0
+     -
+     -
+     -
+     - 3,442.7
+   * - top
+     - synthesis
+     - 807f5c0
+     - 0
+     - 0
+     -
+     -
+     -
+     - 772.8
+
+Records of single runs:
+
+* ``synth_test_patterns.rst``: the tile's size at 4, 8 and 16 test patterns.
+* ``synth_timing.rst``: the longest paths after synthesis.
