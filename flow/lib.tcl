@@ -126,3 +126,11 @@ proc port_names {patterns} {
   }
   return $names
 }
+
+# a global route to judge congestion at placement; the database is saved before it
+proc report_congestion {name} {
+  global out_dir
+  set_global_routing_layer_adjustment * 0.25
+  global_route -allow_congestion -verbose -congestion_report_file $out_dir/reports/$name.congestion.rpt
+  report_wire_length -net * -summary > $out_dir/reports/$name.wire_length.rpt
+}

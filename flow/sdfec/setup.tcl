@@ -34,6 +34,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set routing_layers M2-M7
+set clock_layers M6-M7
 if {$stage ne ""} {
   set_routing_layers -signal $routing_layers
 }

@@ -121,12 +121,11 @@ tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
   -tapcell_master TAPCELL_ASAP7_75t_[lindex $cell_vts 0] \
   -endcap_master TAPCELL_ASAP7_75t_[lindex $cell_vts 0]
 
-# street mouths: the initial placement leaves them to the memory nets, repair may still use them
-set middle_top [expr {$core_y + 3 * $regfile_height}]
+# street mouths: a thin soft blockage where each street opens into the band
 set edge_top [expr {$core_y + $edge_height}]
 foreach street_x [list [expr {$west_x + $ram_width}] [expr {$middle_x + 2 * $regfile_width}]] {
-  create_blockage -region [list $street_x [expr {$middle_top - 6.0}] [expr {$street_x + $street}] [expr {$edge_top + 3.0}]] \
-    -soft
+  create_blockage -soft \
+    -region [list $street_x [expr {$edge_top - 2.0}] [expr {$street_x + $street}] [expr {$edge_top + 2.0}]]
 }
 
 # pins on the spine edge, west to east by interface

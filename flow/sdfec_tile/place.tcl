@@ -28,5 +28,6 @@ switch $step {
     report_stage 3_4_place
     save_stage 3_4_place
     write_verilog -remove_cells {TAPCELL*} $out_dir/3_4_place.v
+    report_congestion 3_4_place
   }
 }

@@ -40,6 +40,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set routing_layers M2-M6
+set clock_layers M5-M6
 if {$stage ne ""} {
   set_routing_layers -signal $routing_layers
 }
@@ -53,4 +54,4 @@ set scan_chains {
 }
 
 # placement
-set place_density 0.60
+set place_density 0.70
