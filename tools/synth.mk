@@ -1,19 +1,20 @@
 SYNTH_THREADS ?= 4
-SYNTH_INPUTS = tools/synth.tcl flow/synth/settings.mk $(wildcard constraints/*.sdc)
+TILE_LIB ?=
+SYNTH_INPUTS = tools/synth.tcl flow/synth/settings.mk
 
 synth_run = mkdir -p $(@D) && \
 	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=constraints/$(1).func.sdc \
-	SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(3)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(3)" SYNTH_LIBS="$(SYNTH_LIBS) $(4)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	gatesyn tools/synth.tcl >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-$(TILE_NETLIST): $(RTL_FILES) $(SYNTH_INPUTS)
+$(TILE_NETLIST): $(RTL_FILES) $(SYNTH_INPUTS) $(wildcard constraints/sdfec_tile.*.sdc)
 	$(call synth_run,sdfec_tile,$(RTL_FILES),)
 
-# the tile is a black box at the top
-$(TOP_NETLIST): $(RTL_FILES) $(SYNTH_INPUTS)
-	$(call synth_run,sdfec,$(RTL_FILES),sdfec_tile)
+# the tile is a black box at the top, timed by its Liberty view once TILE_LIB names it
+$(TOP_NETLIST): $(RTL_FILES) $(SYNTH_INPUTS) $(wildcard constraints/sdfec.*.sdc) $(TILE_LIB)
+	$(call synth_run,sdfec,$(RTL_FILES),sdfec_tile,$(TILE_LIB))
 
 # the tile with another TEST_PATTERNS, from a copy of the package
 .PRECIOUS: $(SYNTH_DIR)/patterns%/sdfec_pkg.sv
@@ -22,5 +23,6 @@ $(SYNTH_DIR)/patterns%/sdfec_pkg.sv: $(RTL_PACKAGE)
 	sed 's/\(TEST_PATTERNS = \)[0-9]*;/\1$*;/' $< >$@
 	grep -q 'TEST_PATTERNS = $*;' $@
 
-$(SYNTH_DIR)/patterns%/synth.v: $(SYNTH_DIR)/patterns%/sdfec_pkg.sv $(RTL_FILES) $(SYNTH_INPUTS)
+$(SYNTH_DIR)/patterns%/synth.v: $(SYNTH_DIR)/patterns%/sdfec_pkg.sv $(RTL_FILES) $(SYNTH_INPUTS) \
+		$(wildcard constraints/sdfec_tile.*.sdc)
 	$(call synth_run,sdfec_tile,$< $(filter-out $(RTL_PACKAGE),$(RTL_FILES)),)
