@@ -12,9 +12,9 @@ space := $(empty) $(empty)
 comma := ,
 eq_libs = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SYNTH_LIBS)))
 
-# removed outputs become wires of the netlist copy
-eq_strip = $(foreach port,$(EQ_REMOVE_PORTS),-e 's/^\( *\)output\( .*\)\? $(port);/\1wire\2 $(port);/' \
-	-e '/^module /,/;/{s/\<$(port)\> *, *//;s/ *, *\<$(port)\>//}')
+# removed outputs become wires of the netlist copy and leave its port list
+eq_wires = $(foreach port,$(EQ_REMOVE_PORTS),-e 's/^\( *\)output\( .*\)\? $(port);/\1wire\2 $(port);/')
+eq_ports = $(foreach port,$(EQ_REMOVE_PORTS),-e 's/\(module [^;]*[^,[:space:]]\)[[:space:]]*,[[:space:]]*\<$(port)\>/\1/')
 
 eqcheck-tile: $(EQ_NETLIST)
 	rm -rf $(EQ_TILE_DIR)
@@ -22,7 +22,7 @@ eqcheck-tile: $(EQ_NETLIST)
 	gatesyn ref --top sdfec_tile $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
 		-o $(EQ_TILE_DIR)/in/ref.v --findings $(EQ_TILE_DIR)/in/ref.findings $(RTL_FILES) \
 		>$(EQ_TILE_DIR)/ref.log 2>&1 || { tail -20 $(EQ_TILE_DIR)/ref.log; exit 1; }
-	sed -e '' $(eq_strip) $(EQ_NETLIST) >$(EQ_TILE_DIR)/in/net.v
+	sed -e '' $(eq_wires) $(EQ_NETLIST) | sed -z -e '' $(eq_ports) >$(EQ_TILE_DIR)/in/net.v
 	cp -r $(EQ_HINTS) $(EQ_TILE_DIR)/in/hints
 	golden_x=free; \
 	grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_TILE_DIR)/in/ref.findings && golden_x=dont_care; \
