@@ -268,8 +268,14 @@ module sdfec_tile
     .read_data  (chan_read_data)
   );
 
+  // the checks wait for the reset to act, since flip-flops start in any state
+  logic check_reset;
+
+  assign check_reset = reset || !rst_n;
+
   sram_1r1w_128x64 u_ext [7:0] (
     .clk           (clk),
+    .reset         (check_reset),
     .read_enable   (ext_read_enable),
     .read_address  (ext_read_address),
     .read_data     (ext_read_data),
@@ -420,18 +426,18 @@ module sdfec_tile
 
   // a core reset cancels the writes of the reads before it, and the next frame's first
   // write comes more than WRITE_DELAY cycles after the reset
-  write_drain: assert property (@(posedge clk) disable iff (reset)
-    core_enable |-> write_last == $past(read_last === 1'b1, WRITE_DELAY))
+  write_drain: assert property (@(posedge clk) disable iff (check_reset)
+    core_enable |-> write_last == $past(read_last, WRITE_DELAY))
     else $error("a codeword's last write is not %0d cycles after its last read", WRITE_DELAY);
 
   drain_bound: assert property (@(posedge clk) WRITE_DELAY <= MAX_DRAIN)
     else $error("write delay %0d exceeds the drain bound %0d", WRITE_DELAY, MAX_DRAIN);
 
-  write_beats: assert property (@(posedge clk) disable iff (reset)
+  write_beats: assert property (@(posedge clk) disable iff (check_reset)
     write_valid == $past(wb_valid && core_fresh))
     else $error("write-back beat out of the write schedule");
 
-  front_schedule: assert property (@(posedge clk) disable iff (reset)
+  front_schedule: assert property (@(posedge clk) disable iff (check_reset)
     cw_start == $past(read_last, FRONT_LATENCY - CW_BEATS + 1))
     else $error("cw_start is not %0d cycles after the codeword's first read", FRONT_LATENCY);
 

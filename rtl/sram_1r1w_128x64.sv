@@ -1,5 +1,6 @@
 module sram_1r1w_128x64 (
   input  logic        clk,
+  input  logic        reset,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -28,8 +29,8 @@ module sram_1r1w_128x64 (
   end
 
   // the macro leaves the whole word undefined when a read meets a write
-  read_write_apart: assert property (@(posedge clk)
-    !(read_enable === 1'b1 && write_enable === 1'b1 && read_address === write_address))
+  read_write_apart: assert property (@(posedge clk) disable iff (reset)
+    !(read_enable && write_enable && read_address == write_address))
     else $error("extrinsic read and write on address %0d in one cycle", read_address);
 
 endmodule

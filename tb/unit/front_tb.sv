@@ -91,7 +91,7 @@ module front_tb #(
 
   // expected x and w two cycles after each beat
 
-  logic [SYMBOL_LATENCY:1]         beat_pending;
+  logic [SYMBOL_LATENCY:1]         beat_pending = '0;
   int                              beat_symbol [SYMBOL_LATENCY:1];
   int                              beat_index = 0;
 
@@ -131,7 +131,7 @@ module front_tb #(
     if (lane_valid && lane_beat == 4'd0) begin
       start_cycle.push_back(cycle);
     end
-    if (cw_start) begin
+    if (cw_start && !reset) begin
       int base;
       base = cw_seen * EXPECT_WORDS;
       if (start_cycle.size() == 0) begin
@@ -169,7 +169,7 @@ module front_tb #(
       end
       cw_seen++;
     end
-    if (cw_seen > 0 && cycle - last_start > 0 && cycle - last_start < BEATS) begin
+    if (!reset && cw_seen > 0 && cycle - last_start > 0 && cycle - last_start < BEATS) begin
       if (tp_syndrome !== held_syndrome || flip_metric !== held_metric || lrp_pos !== held_lrp
           || sym_rel !== held_rel) begin
         fail($sformatf("outputs of codeword %0d changed %0d cycles after cw_start", cw_seen - 1,
