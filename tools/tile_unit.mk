@@ -32,7 +32,9 @@ TILE_UNIT_FRONT_FILES := $(TILE_UNIT_RTL)/sdfec_pkg.sv $(TILE_UNIT_RTL)/chase_fr
 
 TILE_UNIT_POPPY := poppy sim --timescale 1ns/1ps --seed $(TILE_UNIT_SEED)
 TILE_UNIT_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-ZERODLY -Wno-TICKCOUNT \
-  -Wno-INITIALDLY -j $(TILE_UNIT_JOBS)
+  -Wno-INITIALDLY --x-initial unique --x-assign unique -j $(TILE_UNIT_JOBS)
+# flip-flops and memories start from random values
+TILE_UNIT_VL_RUN := +verilator+seed+$(TILE_UNIT_SEED) +verilator+rand+reset+2
 TILE_UNIT_LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TICKCOUNT $(TILE_UNIT_REPO)/tools/tile_unit.vlt
 
 # tile runs: name, then the bench's options. late writes the alternative settings while the
@@ -108,7 +110,7 @@ $(TILE_UNIT_PATTERNS:%=tile-unit-front-poppy-%): tile-unit-front-poppy-%: $(TILE
 $(TILE_UNIT_PATTERNS:%=tile-unit-front-verilator-%): tile-unit-front-verilator-%: $(TILE_UNIT_OUT)/front_stim_%.hex
 	$(TILE_UNIT_VERILATOR) --top-module front_tb -GTEST_PATTERNS=$* -Mdir $(TILE_UNIT_OUT)/vl_front_$* $(TILE_UNIT_FRONT_FILES) \
 	  > $(TILE_UNIT_OUT)/front_vl_build_$*.log 2>&1 || { tail -n 30 $(TILE_UNIT_OUT)/front_vl_build_$*.log; exit 1; }
-	cd $(TILE_UNIT_OUT) && vl_front_$*/Vfront_tb +verilator+seed+$(TILE_UNIT_SEED) +stimulus=front_stim_$*.hex \
+	cd $(TILE_UNIT_OUT) && vl_front_$*/Vfront_tb $(TILE_UNIT_VL_RUN) +stimulus=front_stim_$*.hex \
 	  +expected=front_expect_$*.hex > front_vl_$*.log 2>&1; \
 	  status=$$?; grep -v '^- ' front_vl_$*.log | tail -n 3; exit $$status
 	grep -q "front_tb: PASS" $(TILE_UNIT_OUT)/front_vl_$*.log
@@ -134,7 +136,7 @@ $(TILE_UNIT_OUT)/vl_tile/Vtile_tb: $(TILE_UNIT_REAL_FILES) | $(TILE_UNIT_OUT)
 
 $(TILE_UNIT_RUNS:%=tile-unit-tile-verilator-%): tile-unit-tile-verilator-%: $(TILE_UNIT_OUT)/vl_tile/Vtile_tb \
   $(TILE_UNIT_LATE)
-	cd $(TILE_UNIT_REPO) && $< +verilator+seed+$(TILE_UNIT_SEED) $(tile_unit_$*_ARGS) > $(TILE_UNIT_OUT)/tile_vl_$*.log 2>&1; \
+	cd $(TILE_UNIT_REPO) && $< $(TILE_UNIT_VL_RUN) $(tile_unit_$*_ARGS) > $(TILE_UNIT_OUT)/tile_vl_$*.log 2>&1; \
 	  status=$$?; grep -v -e '^- ' -e "^tile_tb: [A-Z_]* = " $(TILE_UNIT_OUT)/tile_vl_$*.log | tail -n 3; exit $$status
 	grep -q "tile_tb: PASS" $(TILE_UNIT_OUT)/tile_vl_$*.log
 
@@ -150,7 +152,7 @@ tile-unit-bypass: $(TILE_UNIT_OUT)/bypass_out.hex
 	grep -q "tile_tb: PASS" $(TILE_UNIT_OUT)/bypass_poppy.log
 	$(TILE_UNIT_VERILATOR) --top-module tile_tb -Mdir $(TILE_UNIT_OUT)/vl_bypass $(TILE_UNIT_BYPASS_FILES) > $(TILE_UNIT_OUT)/bypass_vl_build.log 2>&1 || \
 	  { tail -n 30 $(TILE_UNIT_OUT)/bypass_vl_build.log; exit 1; }
-	cd $(TILE_UNIT_REPO) && $(TILE_UNIT_OUT)/vl_bypass/Vtile_tb +verilator+seed+$(TILE_UNIT_SEED) $(TILE_UNIT_BYPASS_ARGS) > $(TILE_UNIT_OUT)/bypass_vl.log 2>&1; \
+	cd $(TILE_UNIT_REPO) && $(TILE_UNIT_OUT)/vl_bypass/Vtile_tb $(TILE_UNIT_VL_RUN) $(TILE_UNIT_BYPASS_ARGS) > $(TILE_UNIT_OUT)/bypass_vl.log 2>&1; \
 	  status=$$?; grep -v -e '^- ' -e "^tile_tb: [A-Z_]* = " $(TILE_UNIT_OUT)/bypass_vl.log | tail -n 3; exit $$status
 	grep -q "tile_tb: PASS" $(TILE_UNIT_OUT)/bypass_vl.log
 
