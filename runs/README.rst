@@ -40,8 +40,28 @@ each stage are listed in ``tools/README.rst``.
      -
      -
      - 772.8
+   * - tile
+     - placement
+     - f161f29
+     - +63.7
+     - 0
+     - -9.2
+     - 58
+     -
+     - 4,156.4
+   * - top
+     - placement
+     - f161f29
+     - +18.7
+     - 0
+     - -6.2
+     - 2
+     -
+     - 1,049.6
 
 Records of single runs:
 
 * ``synth_test_patterns.rst``: the tile's size at 4, 8 and 16 test patterns.
 * ``synth_timing.rst``: the longest paths after synthesis.
+* ``placement.rst``: floorplan derivation of both levels, results at placement
+  and the worst paths.

@@ -93,8 +93,8 @@ set free_area [expr {double([$core dx]) * [$core dy] - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
 lassign [dict get $target utilization] low high
 result [expr {$utilization >= $low && $utilization <= $high}] utilization \
-  [format "%.1f%% of %.0f um2, window %.0f%% to %.0f%%" [expr {100 * $utilization}] \
-    [expr {$free_area / $dbu / $dbu}] [expr {100 * $low}] [expr {100 * $high}]]
+  [format "%.1f%%, %.1f um2 of cells and taps in %.1f um2, window %.0f%% to %.0f%%" [expr {100 * $utilization}] \
+    [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] [expr {100 * $low}] [expr {100 * $high}]]
 
 # every cell placed and on the manufacturing grid
 set grid [$tech getManufacturingGrid]
