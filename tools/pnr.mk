@@ -45,7 +45,7 @@ $(TILE_PNR)/sdfec_tile.lef: $(TILE_PNR)/3_4_place.odb flow/abstract.tcl
 	$(call pnr_stage,flow/abstract.tcl,LEVEL=sdfec_tile STAGE=3_4_place)
 
 $(TILE_PNR)/3_4_place.png: $(TILE_PNR)/3_4_place.odb flow/picture.tcl
-	$(call picture,$(TILE_PNR)/3_4_place.def,$@,,0.15)
+	$(call picture,$(TILE_PNR)/3_4_place.def,$@,,0.27)
 
 place-tile: $(TILE_PNR)/3_4_place.odb $(TILE_PNR)/3_4_place.png $(TILE_PNR)/sdfec_tile.lef
 
