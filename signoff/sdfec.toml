@@ -1,0 +1,45 @@
+include = "signoff/sdfec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/sdfec/synth.v"
+def = "build/pnr/sdfec/final.def"
+gds = "build/pnr/sdfec/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdfec.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdfec.shift.sdc"]
+
+[[macro]]
+name = "sdfec_tile"
+lef = "build/pnr/sdfec_tile/sdfec_tile.lef"
+gds = "build/pnr/sdfec_tile/final.gds"
+lib = { slow = "build/pnr/sdfec_tile/sdfec_tile_slow.lib", fast = "build/pnr/sdfec_tile/sdfec_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets assert asynchronously into the top's reset synchronizers and pass raw to the tiles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_host.*"]
+reason = "four-phase request and acknowledge between the top node's two sides, each through sync_2ff"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
