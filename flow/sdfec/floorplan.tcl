@@ -106,6 +106,38 @@ set_io_pin_constraint \
   -region left:[format "%.3f-%.3f" [expr {$core_y + 2.0}] [expr {$core_y + 60.0}]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# constraints on the swapped flops' pins drop from this session with the old
+# cells; later stages read the constraints afresh
 source flow/scan_swap.tcl
+
+# The reset roots and the top ring node stay at the spine's west end, beside
+# the strip; regions follow the swap, which makes the flops anew. The collector
+# has no region: held to the spine's east end it missed by 610 ps.
+proc keep_in_region {name boxes patterns} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}] \
+      [expr {round($x2 * 1000)}] [expr {round($y2 * 1000)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "region $name: $count instances"
+}
+keep_in_region west_end \
+  [list [list $core_x $spine_y [expr {$tiles_x + 40.0}] $north_y] \
+    [list $core_x $core_y $tiles_x [expr {$core_y + $core_height}]]] \
+  {u_core_reset.* u_ring_reset.* u_ring_node.*}
 
 save_stage 1_floorplan

@@ -143,6 +143,8 @@ foreach {group patterns} $pin_groups {
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# constraints on the swapped flops' pins drop from this session with the old
+# cells; later stages read the constraints afresh
 source flow/scan_swap.tcl
 
 save_stage 1_floorplan

@@ -2,7 +2,7 @@ source flow/lib.tcl
 
 set design sdfec_tile
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
-set out_dir [env_or PNR_DIR build/pnr/$design]
+set out_dir [env_or LAYOUT_DIR build/pnr/$design]
 set netlist [env_or NETLIST build/synth/$design/synth.v]
 set sdc_file [env_or SDC constraints/$design.func.sdc]
 set threads [env_or PNR_THREADS 4]
