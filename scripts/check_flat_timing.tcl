@@ -1,0 +1,92 @@
+source [file join [file dirname [info script]] check_load.tcl]
+
+set figures_file [check_env CHECK_FIGURES]
+set judge [check_env CHECK_JUDGE 1]
+
+# worst setup and hold slack of each tile copy and of the rest, in ps
+set worst {}
+set unconstrained 0
+set endpoints [concat [all_registers -data_pins] [all_outputs]]
+if {[llength $endpoints] == 0} {
+  error "check: no timing endpoint"
+}
+foreach pin $endpoints {
+  set name [get_full_name $pin]
+  if {!$check_flat} {
+    set group $check_design
+  } elseif {[regexp {^(u_tile\d+)/} $name -> tile]} {
+    set group $tile
+  } else {
+    set group top
+  }
+  set constrained 0
+  foreach {check property} {setup slack_max hold slack_min} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      continue
+    }
+    set constrained 1
+    if {![dict exists $worst $group $check] || $slack < [dict get $worst $group $check]} {
+      dict set worst $group $check $slack
+    }
+  }
+  if {!$constrained} {
+    incr unconstrained
+  }
+}
+puts "$unconstrained of [llength $endpoints] endpoints are unconstrained"
+
+# each level's own figures, from its own run
+set level_figures {}
+if {[info exists ::env(CHECK_LEVEL_FIGURES)]} {
+  foreach path [split $::env(CHECK_LEVEL_FIGURES)] {
+    set handle [open [check_file $path]]
+    foreach line [split [read $handle] \n] {
+      if {[llength $line] == 0} {
+        continue
+      }
+      if {[llength $line] != 6} {
+        error "check: figures line not understood in $path: $line"
+      }
+      lassign $line design corner mode group setup hold
+      if {$corner eq $check_corner && $mode eq $check_mode} {
+        dict set level_figures $design [list $setup $hold]
+      }
+    }
+    close $handle
+  }
+}
+
+set handle [open $figures_file w]
+set failed 0
+puts [format "%-12s %10s %10s %12s %12s" group setup hold "own setup" "own hold"]
+foreach group [lsort -dictionary [dict keys $worst]] {
+  set setup [expr {[dict exists $worst $group setup] ? [dict get $worst $group setup] : "-"}]
+  set hold [expr {[dict exists $worst $group hold] ? [dict get $worst $group hold] : "-"}]
+  puts $handle [list $check_design $check_corner $check_mode $group $setup $hold]
+  set level [expr {[string match u_tile* $group] ? "sdfec_tile" : $group eq "top" ? "sdfec" : ""}]
+  set own {- -}
+  if {[dict exists $level_figures $level]} {
+    set own [dict get $level_figures $level]
+  }
+  set row [list $setup $hold {*}$own]
+  puts [format "%-12s %10s %10s %12s %12s" $group {*}[lmap value $row {
+    expr {[string is double -strict $value] ? [format %.1f $value] : $value}
+  }]]
+  foreach value [list $setup $hold] {
+    if {[string is double -strict $value] && $value < 0.0} {
+      set failed 1
+    }
+  }
+}
+close $handle
+report_tns -max
+report_worst_slack -max
+report_worst_slack -min
+
+if {!$judge} {
+  puts "flat timing: figures of $check_design written to $figures_file"
+  exit 0
+}
+puts "flat timing: [expr {$failed ? "FAIL" : "PASS"}] ($check_corner, $check_mode, parasitics $check_parasitics)"
+exit $failed

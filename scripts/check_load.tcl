@@ -1,0 +1,163 @@
+proc check_env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "check: $name is not set"
+  }
+  return $default
+}
+
+proc check_file {path} {
+  if {![file isfile $path]} {
+    error "check: no file $path"
+  }
+  return $path
+}
+
+set check_corner [check_env CHECK_CORNER]
+set check_mode [check_env CHECK_MODE func]
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set memory_masters {fakeram_256x64 fakeregfile_128x64}
+
+# libraries of one corner
+if {[lsearch {ss ff} $check_corner] < 0} {
+  error "check: corner $check_corner is neither ss nor ff"
+}
+set tag [string toupper $check_corner]
+foreach vt {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set files [glob -nocomplain $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib*]
+    # the newer SIMPLE view exists at FF alone
+    set files [lsearch -all -inline -not $files *250407*]
+    if {[llength $files] != 1} {
+      error "check: expected one $group $vt $tag library, found [llength $files]"
+    }
+    read_liberty [lindex $files 0]
+  }
+  read_liberty [check_file $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib]
+}
+foreach master $memory_masters {
+  read_liberty [check_file $kit_dir/lib/NLDM/$master.lib]
+}
+
+# design
+if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+  read_lef [check_file $kit_dir/lef/asap7_tech_1x_201209.lef]
+  foreach vt {R L SL} {
+    read_lef [check_file $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  foreach master $memory_masters {
+    read_lef [check_file $kit_dir/lef/$master.lef]
+  }
+  foreach lef [split [check_env CHECK_LEFS none]] {
+    if {$lef ne "none"} {
+      read_lef [check_file $lef]
+    }
+  }
+  read_def [check_file $::env(CHECK_DEF)]
+  set check_design [[ord::get_db_block] getName]
+  set check_flat 0
+} elseif {[info exists ::env(CHECK_NETLIST)] && $::env(CHECK_NETLIST) ne ""} {
+  read_verilog [check_file $::env(CHECK_NETLIST)]
+  set check_design [check_env CHECK_DESIGN]
+  link_design $check_design
+  set check_flat 0
+} else {
+  read_verilog [check_file [check_env CHECK_TOP_NETLIST]]
+  read_verilog [check_file [check_env CHECK_TILE_NETLIST]]
+  link_design sdfec
+  set check_design sdfec
+  set check_flat 1
+}
+
+# constraints, with the clock tree taken as built
+set ::clock_tree_built 1
+read_sdc [check_file [check_env CHECK_SDC constraints/$check_design.$check_mode.sdc]]
+set_propagated_clock [all_clocks]
+
+# parasitics
+set check_tiles [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name == sdfec_tile" *] {get_full_name $cell}]]
+if {!$check_flat} {
+  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef [check_file $::env(CHECK_SPEF)]
+    set check_parasitics "from [file tail $::env(CHECK_SPEF)]"
+  } elseif {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+    source $kit_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    if {[info exists ::env(CHECK_WRITE_SPEF)] && $::env(CHECK_WRITE_SPEF) ne ""} {
+      estimate_parasitics -placement -spef_file $::env(CHECK_WRITE_SPEF)
+    } else {
+      estimate_parasitics -placement
+    }
+    set check_parasitics "estimated from placement"
+  } else {
+    error "check: a netlist alone needs CHECK_SPEF"
+  }
+} else {
+  if {[llength $check_tiles] == 0} {
+    error "check: the top holds no sdfec_tile"
+  }
+  # The top's constraints name the top's pins alone, so the tile's own
+  # exceptions on internal pins are applied again inside every copy.
+  set exceptions {}
+  foreach path [lsort -unique [list constraints/sdfec_tile.common.sdc constraints/sdfec_tile.$check_mode.sdc]] {
+    set handle [open [check_file $path]]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path) .*get_(pins|cells)} $line]
+          && ![string match *get_ports* $line]} {
+        lappend exceptions $line
+      }
+    }
+    close $handle
+  }
+  foreach tile $check_tiles {
+    current_instance $tile
+    foreach line $exceptions {
+      eval $line
+    }
+    current_instance
+  }
+  puts "check: [llength $exceptions] exceptions of the tile applied in each of [llength $check_tiles] copies"
+
+  set top_spef [check_env CHECK_TOP_SPEF]
+  if {$top_spef eq "none"} {
+    set check_parasitics "tiles' own, none for the top"
+  } else {
+    read_spef [check_file $top_spef]
+    set check_parasitics "extracted at both levels"
+  }
+  set tile_spef [check_file [check_env CHECK_TILE_SPEF]]
+  foreach tile $check_tiles {
+    read_spef -path $tile $tile_spef
+  }
+}
+
+# a driver with loads but no parasitics means a SPEF that missed its instance
+if {$check_parasitics ne "estimated from placement"} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set missing {}
+  foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    if {$check_flat && $top_spef eq "none" && ![regexp {^u_tile\d+/} $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "check: [llength $missing] drivers with loads have no parasitics, such as [lrange $missing 0 4]"
+  }
+}
+
+puts "check: $check_design, corner $check_corner, mode $check_mode, parasitics $check_parasitics"
