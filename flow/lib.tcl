@@ -30,11 +30,11 @@ proc netlist_vts {netlist} {
   return $vts
 }
 
-proc read_kit_liberty {vts macros} {
+proc read_kit_liberty {vts macros {corners {ss SS ff FF}}} {
   global platform_dir
   set lib_dir $platform_dir/lib/NLDM
-  define_corners ss ff
-  foreach {corner tag} {ss SS ff FF} {
+  define_corners {*}[dict keys $corners]
+  foreach {corner tag} $corners {
     foreach vt $vts {
       foreach group {AO INVBUF OA SIMPLE} {
         set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib.gz]

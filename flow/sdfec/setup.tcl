@@ -12,8 +12,11 @@ set_thread_count $threads
 
 set cell_vts [netlist_vts $netlist]
 
-# libraries; the tiles have no timing view yet, so paths into them are not timed
+# libraries, and the tile's view of each corner from its placed layout
 read_kit_liberty $cell_vts {}
+set tile_dir [file dirname $tile_lef]
+read_liberty -corner ss $tile_dir/sdfec_tile_ss.lib
+read_liberty -corner ff $tile_dir/sdfec_tile_ff.lib
 
 # design
 set stage [env_or FROM_STAGE ""]
