@@ -10,7 +10,8 @@ TILE_SETUP := $(PNR_COMMON) flow/sdfec_tile/setup.tcl constraints/sdfec_tile.fun
 	constraints/sdfec_tile.common.sdc constraints/sdfec_tile.drivers.sdc
 TOP_PNR := $(PNR_DIR)/sdfec
 TOP_SETUP := $(PNR_COMMON) flow/sdfec/setup.tcl constraints/sdfec.func.sdc \
-	constraints/sdfec.common.sdc constraints/sdfec.drivers.sdc $(TILE_PNR)/sdfec_tile.lef
+	constraints/sdfec.common.sdc constraints/sdfec.drivers.sdc $(TILE_PNR)/sdfec_tile.lef \
+	$(TILE_PNR)/sdfec_tile_ss.lib $(TILE_PNR)/sdfec_tile_ff.lib
 
 # one stage a call, logged beside its database
 pnr_stage = mkdir -p $(@D)/logs && \
@@ -44,10 +45,15 @@ $(TILE_PNR)/3_4_place.odb: $(TILE_PNR)/3_3_repair.odb
 $(TILE_PNR)/sdfec_tile.lef: $(TILE_PNR)/3_4_place.odb flow/abstract.tcl
 	$(call pnr_stage,flow/abstract.tcl,LEVEL=sdfec_tile STAGE=3_4_place)
 
+# timing views, one corner a session
+$(TILE_PNR)/sdfec_tile_%.lib: $(TILE_PNR)/3_4_place.odb flow/timing_view.tcl
+	$(call pnr_stage,flow/timing_view.tcl,VIEW_CORNER=$*)
+
 $(TILE_PNR)/3_4_place.png: $(TILE_PNR)/3_4_place.odb flow/picture.tcl
 	$(call picture,$(TILE_PNR)/3_4_place.def,$@,,0.27)
 
-place-tile: $(TILE_PNR)/3_4_place.odb $(TILE_PNR)/3_4_place.png $(TILE_PNR)/sdfec_tile.lef
+place-tile: $(TILE_PNR)/3_4_place.odb $(TILE_PNR)/3_4_place.png $(TILE_PNR)/sdfec_tile.lef \
+	$(TILE_PNR)/sdfec_tile_ss.lib $(TILE_PNR)/sdfec_tile_ff.lib
 
 # top, on the tile's abstract
 $(TOP_PNR)/1_floorplan.odb: $(PNR_TOP_NETLIST) $(TOP_SETUP) flow/sdfec/floorplan.tcl flow/scan_swap.tcl
