@@ -362,6 +362,27 @@ if {$level eq "sdfec"} {
   }
   result [expr {[llength $problems] == 0}] tiles $detail
 
+  # the distributor, the reset roots and the top ring node at the spine's west end
+  set west_limit [expr {[[lindex $boxes 0] xMin] + round(45 * $dbu)}]
+  set far {}
+  set distributor_x 0.0
+  set distributor_cells 0
+  foreach inst $cells {
+    set name [$inst getName]
+    set x [[$inst getBBox] xMax]
+    if {[regexp {^u_(core_reset|ring_reset|ring_node)\.} $name] && $x > $west_limit} {
+      lappend far $name
+    }
+    if {[string match u_distributor.* $name]} {
+      set distributor_x [expr {$distributor_x + $x}]
+      incr distributor_cells
+    }
+  }
+  set distributor_x [expr {$distributor_cells > 0 ? $distributor_x / $distributor_cells / $dbu : -1}]
+  result [expr {[llength $far] == 0 && $distributor_cells > 0 && $distributor_x < [$die dx] / 4.0 / $dbu}] west_end \
+    [format "%d reset or ring node cells east of %.1f um, distributor centred at x = %.1f um" \
+      [llength $far] [expr {$west_limit / double($dbu)}] $distributor_x]
+
   # every fourth M7 track from the die's first is obstructed and free of supply straps
   set layer [$tech findLayer M7]
   set grid [$block findTrackGrid $layer]
