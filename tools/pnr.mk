@@ -21,7 +21,7 @@ pnr_stage = mkdir -p $(@D)/logs && \
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" PICTURE_RESOLUTION=$(4) \
 	openroad -exit -no_splash flow/picture.tcl >$(basename $(2)).log 2>&1
 
-.PHONY: place-tile place-top check-floorplan check-floorplan-tile check-floorplan-top
+.PHONY: place-tile place-top check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-fault
 
 # tile
 $(TILE_PNR)/1_floorplan.odb: $(PNR_TILE_NETLIST) $(TILE_SETUP) flow/sdfec_tile/floorplan.tcl flow/scan_swap.tcl
@@ -82,13 +82,22 @@ place-top: $(TOP_PNR)/3_4_place.odb $(TOP_PNR)/3_4_place.png
 # floorplan and scan targets on the placed designs; a missing design fails
 check_floorplan = mkdir -p $(PNR_DIR) && \
 	CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
-	$(PNR_TOOL) scripts/check_floorplan.tcl >$(PNR_DIR)/check_floorplan_$(1).log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(PNR_DIR)/check_floorplan_$(1).log; exit $$status
+	$(PNR_TOOL) scripts/check_floorplan.tcl >$(PNR_DIR)/$(4).log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(PNR_DIR)/$(4).log; exit $$status
 
 check-floorplan-tile:
-	$(call check_floorplan,sdfec_tile,$(TILE_PNR)/3_4_place.def,)
+	$(call check_floorplan,sdfec_tile,$(TILE_PNR)/3_4_place.def,,check_floorplan_tile)
 
 check-floorplan-top:
-	$(call check_floorplan,sdfec,$(TOP_PNR)/3_4_place.def,$(TILE_PNR)/sdfec_tile.lef)
+	$(call check_floorplan,sdfec,$(TOP_PNR)/3_4_place.def,$(TILE_PNR)/sdfec_tile.lef,check_floorplan_top)
 
 check-floorplan: check-floorplan-tile check-floorplan-top
+
+# the check must fail on the placed tile with its first memory turned
+check-floorplan-fault:
+	mkdir -p $(PNR_DIR)
+	CHECK_DEF=$(TILE_PNR)/3_4_place.def FAULT_DEF=$(PNR_DIR)/fault_turned.def \
+	$(PNR_TOOL) scripts/floorplan_fault.tcl >$(PNR_DIR)/floorplan_fault.log 2>&1
+	( $(call check_floorplan,sdfec_tile,$(PNR_DIR)/fault_turned.def,,check_floorplan_fault) ) && \
+	{ echo "check_floorplan passed a turned memory"; exit 1; } || \
+	grep '^FAIL memories' $(PNR_DIR)/check_floorplan_fault.log
