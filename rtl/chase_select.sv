@@ -11,7 +11,7 @@ module chase_select #(
   input  logic [5:0]                          beta,
 
   // Chien lane window, shared by the decoders
-  output logic [7:0][5:0]                     lane_rel,
+  output logic [14:0][5:0]                    lane_rel,
 
   // from the decoders
   input  logic [TEST_PATTERNS-1:0]            dec_ok,
@@ -77,25 +77,11 @@ module chase_select #(
     end
   end
 
-  // lane window of Chien step t, registered in cycle 5 + t
-  logic [2:0]       window;
-  logic [63:0][5:0] rel_padded;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      window <= '0;
-    end else if (started[4]) begin
-      window <= '0;
-    end else begin
-      window <= window + 3'd1;
-    end
-  end
-
-  assign rel_padded = {24'h000000, sym_rel};
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 8; l++) begin
-      lane_rel[l] <= rel_padded[{window, 3'(l)}];
+  // lane window of Chien step t, in cycle 10 + t
+  always_comb begin
+    for (int l = 0; l < 15; l++) begin
+      lane_rel[l] = ({6{started[10]}} & sym_rel[l]) | ({6{started[11]}} & sym_rel[15 + l])
+                  | ({6{started[12]}} & sym_rel[30 + l]) | ({6{started[13]}} & sym_rel[45 + l]);
     end
   end
 

@@ -317,7 +317,7 @@ module sdfec_tile
   logic [TEST_PATTERNS-1:0][8:0]        flip_metric;
   logic [LRP_COUNT-1:0][5:0]            lrp_pos;
   logic [59:0][5:0]                     sym_rel;
-  logic [7:0][5:0]                      lane_rel;
+  logic [14:0][5:0]                     lane_rel;
   logic [TEST_PATTERNS-1:0]             dec_ok;
   logic [TEST_PATTERNS-1:0][1:0]        root_valid;
   logic [TEST_PATTERNS-1:0][1:0][5:0]   root_pos;

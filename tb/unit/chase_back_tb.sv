@@ -22,13 +22,14 @@ module chase_back_tb;
   logic [59:0][5:0]               sym_rel;
   logic [5:0]                     beta = 6'h18;
 
-  logic [7:0][5:0]                    lane_rel;
+  logic [14:0][5:0]                   lane_rel;
   logic [TEST_PATTERNS-1:0]           dec_ok;
   logic [TEST_PATTERNS-1:0][1:0]      root_valid;
   logic [TEST_PATTERNS-1:0][1:0][5:0] root_pos;
   logic [TEST_PATTERNS-1:0][1:0][5:0] root_rel;
   logic [TEST_PATTERNS-1:0][7:0]      lambda1;
   logic [TEST_PATTERNS-1:0][1:0][7:0] omega;
+  logic [TEST_PATTERNS-1:0][2:0]      decoder_length;
 
   logic           wb_valid;
   logic [3:0]     wb_flip;
@@ -53,6 +54,8 @@ module chase_back_tb;
       .lambda1    (lambda1[m]),
       .omega      (omega[m])
     );
+
+    assign decoder_length[m] = u_decoder.length;
   end
 
   chase_select #(
@@ -109,6 +112,8 @@ module chase_back_tb;
   int beats = 0;
   int fail_events = 0;
   int resets = 0;
+  int length_count [5] = '{default: 0};
+  int undecoded_roots = 0;
 
   task automatic report(string text);
     errors++;
@@ -166,15 +171,25 @@ module chase_back_tb;
     end
   endtask
 
+  // the length L of every pattern, and the roots of those with L up to 2,
+  // whether they decode or not
   task automatic check_decoders(int index);
     logic [47:0] word;
     logic [1:0]  roots;
+    logic [2:0]  length;
     for (int m = 0; m < TEST_PATTERNS; m++) begin
       word = pattern_word(index, m);
       roots = word[2:1];
+      length = word[25:23];
+      length_count[length]++;
+      undecoded_roots += int'(!word[0] && roots != 2'd0);
+      if (decoder_length[m] !== length) begin
+        report($sformatf("codeword %0d pattern %0d: length %0d, expected %0d", index, m,
+                         decoder_length[m], length));
+      end
       if (dec_ok[m] !== word[0]) begin
         report($sformatf("codeword %0d pattern %0d: decodes %b, expected %b", index, m, dec_ok[m], word[0]));
-      end else if (word[0]) begin
+      end else if (length <= 3'd2) begin
         if (root_valid[m] !== {roots == 2'd2, roots != 2'd0}) begin
           report($sformatf("codeword %0d pattern %0d: root flags %b, expected %0d roots", index, m,
                            root_valid[m], roots));
@@ -282,8 +297,19 @@ module chase_back_tb;
 
     $display("chase_back_tb: T = %0d, %0d codewords, %0d beats, %0d failure events, %0d resets",
              TEST_PATTERNS, count, beats, fail_events, resets);
+    $display("chase_back_tb: patterns of L = 0 to 4: %0d %0d %0d %0d %0d, %0d with roots not decoding",
+             length_count[0], length_count[1], length_count[2], length_count[3], length_count[4],
+             undecoded_roots);
     if (beats < 15 * (count - 3 * resets)) begin
       report($sformatf("only %0d beats checked", beats));
+    end
+    for (int length = 0; length < 5; length++) begin
+      if (length_count[length] == 0) begin
+        report($sformatf("no pattern of length %0d checked", length));
+      end
+    end
+    if (undecoded_roots == 0) begin
+      report("no roots checked of a pattern that does not decode");
     end
     if (errors != 0) begin
       $fatal(1, "chase_back_tb: FAIL, %0d errors", errors);

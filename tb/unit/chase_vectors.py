@@ -11,7 +11,9 @@ expects. Words are 48 bits, one a line, after a first line with the count.
   words 2 to T+1    flip metric (bits 40 to 32) and syndromes {S4,S3,S2,S1}
   next T words      decodes (bit 0), root count (bits 2 to 1), root 0
                     (bits 8 to 3), root 1 (bits 14 to 9), root metric
-                    (bits 22 to 15) of each pattern
+                    (bits 22 to 15) and length L (bits 25 to 23) of each
+                    pattern, with the roots of every pattern whose L is
+                    at most 2
   next 60 words     c[k]
   next 60 words     R (bits 5 to 0), error value (bits 13 to 6), flip
                     (bit 14) and failure flag (bit 15) of position k
@@ -58,6 +60,8 @@ def scenario(codec, rng, kind):
         c = [rng.randrange(10, 64) for _ in range(N)]
     if kind == "singular":
         return singular(codec, rng, x, w, c)
+    if kind == "hidden":
+        return hidden(codec, rng, x, w, c)
     errors = {"clean": 0, "wide": rng.randrange(4)}.get(kind, rng.randrange(5))
     for k in rng.sample(range(N), errors):
         chance = rng.random()
@@ -96,7 +100,23 @@ def singular(codec, rng, x, w, c):
     return x, w, c
 
 
-KINDS = ["awgn", "planted", "planted", "ties", "ties", "clean", "wide", "garbage", "singular"]
+def hidden(codec, rng, x, w, c):
+    # four errors v z^j (z + alpha)(z + alpha^2)(z + alpha^3) leave S1 to S3
+    # zero and S4 not, where Berlekamp-Massey ends with L = 4
+    gf = codec.gf
+    factor = [1]
+    for j in range(1, 4):
+        root = gf.power(j)
+        factor = [a ^ gf.mul(b, root) for a, b in zip(factor + [0], [0] + factor)]
+    shift = rng.randrange(N - 3)
+    value = rng.randrange(1, 256)
+    for i, coef in enumerate(factor):
+        x[N - 4 - shift + i] ^= gf.mul(value, coef)
+    return x, w, c
+
+
+KINDS = ["awgn", "planted", "planted", "ties", "ties", "clean", "wide", "garbage", "singular",
+         "hidden"]
 
 
 def main():
@@ -104,8 +124,9 @@ def main():
     parser.add_argument("--patterns", type=int, default=model.TEST_PATTERNS)
     parser.add_argument("--count", type=int, default=300)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--fault", action="store_true",
-                        help="corrupt one expected reliability, to see the testbench fail")
+    parser.add_argument("--fault", choices=["reliability", "length", "root"],
+                        help="corrupt one expected reliability, one length above 2 or one "
+                        "root of a pattern that does not decode, to see the testbench fail")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--trace", help="trace of every codeword, for reading mismatches")
     args = parser.parse_args()
@@ -116,6 +137,7 @@ def main():
     beta = model.BETA_RESET
     trace = open(args.trace, "w") if args.trace else None
     stats = {"failed": 0, "beta": 0, "saturated": 0, "ties": 0, "two roots": 0}
+    lengths = [0] * 5
 
     for index in range(args.count):
         # codewords come back to back in groups, and beta changes only when
@@ -148,11 +170,9 @@ def main():
             words.append((pat.flip_metric << 32) | (s[3] << 24) | (s[2] << 16) | (s[1] << 8) | s[0])
         for pat in res.patterns:
             roots = pat.roots + [0] * (2 - len(pat.roots))
-            if pat.decodes:
-                words.append(1 | (len(pat.roots) << 1) | (roots[0] << 3) | (roots[1] << 9)
-                             | (pat.root_metric << 15))
-            else:
-                words.append(0)
+            words.append(int(pat.decodes) | (len(pat.roots) << 1) | (roots[0] << 3)
+                         | (roots[1] << 9) | (pat.root_metric << 15) | (pat.length << 23))
+            lengths[pat.length] += 1
         words.extend(c)
         for k in range(N):
             words.append((int(res.failed) << 15) | (res.flip[k] << 14) | (res.error[k] << 6)
@@ -171,16 +191,36 @@ def main():
         record = 2 * args.patterns + 122
         resets = [(words[1 + i * record] >> 24) & 1 for i in range(args.count)] + [0, 0, 0]
         kept = [i for i in range(args.count) if not any(resets[i + 1:i + 4])]
-        target = 1 + rng.choice(kept) * record + 2 * args.patterns + 62 + rng.randrange(N)
-        words[target] ^= 1
+        if args.fault == "reliability":
+            targets = [1 + i * record + 2 * args.patterns + 62 + k for i in kept for k in range(N)]
+            flip = 1
+        else:
+            targets = []
+            for i in kept:
+                for m in range(args.patterns):
+                    word = words[1 + i * record + 2 + args.patterns + m]
+                    length = (word >> 23) & 7
+                    if args.fault == "length" and length > 2:
+                        # 3 and 4 swap, which only the length check can see
+                        targets.append((1 + i * record + 2 + args.patterns + m, 7 << 23))
+                    if args.fault == "root" and length <= 2 and not word & 1 and (word >> 1) & 3:
+                        targets.append((1 + i * record + 2 + args.patterns + m, 1 << 3))
+            if not targets:
+                print("no pattern fits the %s fault" % args.fault, file=sys.stderr)
+                return 1
+            targets, flips = zip(*targets)
+            flip = None
+        pick = rng.randrange(len(targets))
+        words[targets[pick]] ^= flip if flip else flips[pick]
 
     with open(args.output, "w") as handle:
         for word in words:
             handle.write("%012x\n" % word)
     if trace:
         trace.close()
-    print("%d codewords, T = %d: %s" % (args.count, args.patterns,
-                                        ", ".join("%s %d" % item for item in stats.items())))
+    print("%d codewords, T = %d: %s; patterns of L = 0 to 4: %s" % (
+        args.count, args.patterns, ", ".join("%s %d" % item for item in stats.items()),
+        " ".join(str(n) for n in lengths)))
     return 0
 
 
