@@ -26,17 +26,28 @@ CHASE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(CHASE_JO
   -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT
 
 # seeded RTL faults: the file and a sed expression each
-CHASE_FAULTS := tie tail length
+CHASE_FAULTS := tie length lane window omega
 chase_tie_FILE := chase_select.sv
 chase_tie_SED := s/if (upper_key\[2 \* n + 1\] < upper_key\[2 \* n\])/if (upper_key[2 * n + 1] <= upper_key[2 * n])/
-chase_tail_FILE := pattern_decoder.sv
-chase_tail_SED := s/(at\[12\] ? 8'h0f : 8'hff)/8'hff/
 chase_length_FILE := pattern_decoder.sv
-chase_length_SED := s/next_invalid = (term1 != 8'h00);/next_invalid = 1'b0;/
+chase_length_SED := s/((at\[4\] || at\[6\]) \&\& (length <= 3'd1))/(at[6] \&\& (length <= 3'd1))/
+chase_lane_FILE := pattern_decoder.sv
+chase_lane_SED := s/(248 + l) % 255/(249 + l) % 255/
+chase_window_FILE := chase_select.sv
+chase_window_SED := s/sym_rel\[30 + l\]/sym_rel[29 + l]/
+chase_omega_FILE := pattern_decoder.sv
+chase_omega_SED := s/if (at\[9\]) begin/if (at[8]) begin/
+
+# corrupted vectors, and the bench message that must report each
+CHASE_VECTOR_FAULTS := reliability length root
+chase_reliability_MESSAGE := codeword [0-9]* k [0-9]*: fail
+chase_length_MESSAGE := codeword [0-9]* pattern [0-9]*: length
+chase_root_MESSAGE := codeword [0-9]* pattern [0-9]*: roots
 
 .PHONY: chase-unit chase-lint chase-poppy chase-verilator chase-faults chase-clean \
   $(CHASE_PATTERNS:%=chase-lint-%) $(CHASE_PATTERNS:%=chase-poppy-%) \
-  $(CHASE_PATTERNS:%=chase-verilator-%) $(CHASE_FAULTS:%=chase-fault-%) chase-fault-vectors
+  $(CHASE_PATTERNS:%=chase-verilator-%) $(CHASE_FAULTS:%=chase-fault-%) chase-fault-vectors \
+  $(CHASE_VECTOR_FAULTS:%=chase-fault-vectors-%)
 
 chase-unit: chase-lint chase-poppy chase-verilator
 
@@ -73,16 +84,21 @@ $(CHASE_PATTERNS:%=chase-verilator-%): chase-verilator-%: $(CHASE_OUT)/vectors_%
 	  exit $$status
 	grep -q "chase_back_tb: PASS" $(CHASE_OUT)/vl_$*.log
 
-# one expected reliability flipped must fail the bench
-chase-fault-vectors:
-	mkdir -p $(CHASE_OUT)/fault_vectors
+chase-fault-vectors: $(CHASE_VECTOR_FAULTS:%=chase-fault-vectors-%)
+
+# one expected reliability, length or root flipped must fail the bench with its own message
+$(CHASE_VECTOR_FAULTS:%=chase-fault-vectors-%): chase-fault-vectors-%:
+	rm -rf $(CHASE_OUT)/fault_vectors_$* && mkdir -p $(CHASE_OUT)/fault_vectors_$*
 	python3 $(CHASE_GENERATOR) --patterns 8 --count $(CHASE_CODEWORDS) --seed $(CHASE_SEED) \
-	  --fault -o $(CHASE_OUT)/fault_vectors/vectors.hex
-	cd $(CHASE_OUT)/fault_vectors && if $(CHASE_POPPY) $(CHASE_FILES) $(CHASE_BENCH) \
+	  --fault $* -o $(CHASE_OUT)/fault_vectors_$*/vectors.hex
+	cd $(CHASE_OUT)/fault_vectors_$* && if $(CHASE_POPPY) $(CHASE_FILES) $(CHASE_BENCH) \
 	    --top chase_back_tb +vectors=vectors.hex > run.log 2>&1; then \
-	  echo "corrupted vectors passed the bench"; exit 1; \
+	  echo "vectors with a corrupted $* passed the bench"; exit 1; \
+	elif grep -q "chase_back_tb: cycle [0-9]*: $(chase_$*_MESSAGE)" run.log \
+	    && grep -q "chase_back_tb: FAIL" run.log; then \
+	  grep -m 2 "chase_back_tb:" run.log; echo "corrupted $* caught"; \
 	else \
-	  grep -m 2 "chase_back_tb:" run.log; echo "corrupted vectors caught"; \
+	  tail -n 5 run.log; echo "the bench failed without reporting the corrupted $*"; exit 1; \
 	fi
 
 # the fault must make the bench fail, and must really be in the copy
@@ -96,8 +112,10 @@ $(CHASE_FAULTS:%=chase-fault-%): chase-fault-%: $(CHASE_OUT)/vectors_8.hex
 	    $(subst $(CHASE_RTL)/$(chase_$*_FILE),$(CHASE_OUT)/fault_$*/$(chase_$*_FILE),$(CHASE_FILES)) \
 	    $(CHASE_BENCH) --top chase_back_tb +vectors=$(CHASE_OUT)/vectors_8.hex > run.log 2>&1; then \
 	  echo "seeded fault $* in $(chase_$*_FILE) passed the bench"; exit 1; \
-	else \
+	elif grep -q "chase_back_tb: FAIL" run.log; then \
 	  grep -m 2 "chase_back_tb:" run.log; echo "seeded fault $* in $(chase_$*_FILE) caught"; \
+	else \
+	  tail -n 5 run.log; echo "the bench failed to run with seeded fault $*"; exit 1; \
 	fi
 
 chase-clean:
