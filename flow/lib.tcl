@@ -36,14 +36,8 @@ proc read_kit_liberty {vts macros {corners {ss SS ff FF}}} {
   define_corners {*}[dict keys $corners]
   foreach {corner tag} $corners {
     foreach vt $vts {
-      foreach group {AO INVBUF OA SIMPLE} {
-        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib.gz]
-        foreach file [lsort $files] {
-          if {[string match *250407* $file]} {
-            continue
-          }
-          read_liberty -corner $corner $file
-        }
+      foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release.lib.gz
       }
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
     }

@@ -38,13 +38,12 @@ foreach inst [$block getInsts] {
 set placed_area [expr {1.1 * ($cell_area + $scan_area)}]
 
 # the spine holds the top's cells at half density under the wires along it:
-# the broadcast load bus, the eight unload streams and the ring, on M4 and M6
-# at half their tracks
+# the broadcast load bus with the tiles' readies, the eight unload streams and
+# the ring, on M4 and M6 at half their tracks
 set margin 0.54
-set strip [snap 8.0 $tile_step]
 set channel [expr {[snap [expr {$tile_width + 6.0}] $tile_step] - $tile_width}]
 set row_width [expr {4 * $tile_width + 3 * $channel}]
-set spine_wires [expr {66 + 8 * 34 + 20}]
+set spine_wires [expr {66 + 8 + 8 * 35 + 20}]
 set spine_tracks_per_um [expr {0.5 * (1.0 / 0.048 + 1.0 / 0.064)}]
 set spine_for_wires [expr {$spine_wires / $spine_tracks_per_um}]
 set spine_for_cells [expr {$placed_area / 0.5 / $row_width}]
@@ -52,7 +51,8 @@ set spine [snap [expr {max(27.0, $spine_for_wires + $spine_for_cells)}] $row_hei
 
 set core_x $margin
 set core_y $margin
-set tiles_x [expr {[snap [expr {$core_x + $strip}] $tile_step]}]
+set tiles_x [snap [expr {$core_x + 8.0}] $tile_step]
+set strip [expr {$tiles_x - $core_x}]
 set core_width [expr {$tiles_x - $core_x + $row_width}]
 set core_height [expr {2 * $tile_height + $spine}]
 set die_width [expr {$core_width + 2 * $margin}]

@@ -36,11 +36,13 @@ set growth_area [expr {0.10 * ($cell_area + $scan_area)}]
 set placed_area [expr {$cell_area + $scan_area + $growth_area + $hold_area}]
 set core_target [expr {$placed_area / $target_utilization + $memory_area}]
 
-# memory columns
-set ram_width [snap 16.72 $site_width]
-set regfile_width [snap 8.36 $site_width]
-set ram_height [snap 42.0 $row_height]
-set regfile_height [snap 33.6 $row_height]
+# memory columns, each memory rounded up to whole sites and rows
+set ram [$db findMaster fakeram_256x64]
+set regfile [$db findMaster fakeregfile_128x64]
+set ram_width [snap [expr {[$ram getWidth] / 1000.0}] $site_width]
+set regfile_width [snap [expr {[$regfile getWidth] / 1000.0}] $site_width]
+set ram_height [snap [expr {[$ram getHeight] / 1000.0}] $row_height]
+set regfile_height [snap [expr {[$regfile getHeight] / 1000.0}] $row_height]
 set edge_height [expr {2 * $ram_height + $regfile_height}]
 set columns_width [expr {2 * $ram_width + 2 * $regfile_width}]
 
