@@ -6,16 +6,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode pins
 if {$mode eq "func"} {
-  # func: scan shift off and the clock gates under their enables
+  # in func mode scan shift is off and clock gates follow their enables
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-  # shift: scan shift on and every clock gate open
+  # in shift mode scan shift is on and every clock gate is open
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
 # loads and drivers
 set_load 5 [all_outputs]
 set_load 10 [get_ports {out_valid out_data[*] out_last}]
+# Timing views are written with with_drivers set to 0, because a driving
+# cell on the clock port would be counted into every arc of the view.
 if {![info exists with_drivers] || $with_drivers} {
   source [file join [file dirname [info script]] sdfec_tile.drivers.sdc]
 }
@@ -75,18 +77,18 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
-# The two clocks have no phase relation: every path into a synchronizer
-# first stage is bounded to one core period.
+# Because the two clocks have no phase relation, every path into the first
+# stage of a synchronizer is bounded to one core period.
 set_max_delay 1000 -ignore_clock_latency -to [get_pins {*u_sync*.meta*/D}]
 # hold has no meaning between unrelated clocks
 set_false_path -hold -to [get_pins {*u_sync*.meta*/D}]
 # The ring node holds its packet bytes while the core side, behind the
 # synchronized request, reads the address and write data.
 set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
-# held data: no hold requirement across the crossing
+# held data has no hold requirement across the crossing
 set_false_path -hold -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
 # The core side holds its result while the ring side, behind the
 # synchronized acknowledge, copies it into the packet.
 set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]
-# held data: no hold requirement across the crossing
+# held data has no hold requirement across the crossing
 set_false_path -hold -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]
