@@ -13,7 +13,7 @@ module chase_select #(
   input  logic [LRP_COUNT-1:0][5:0]           lrp_pos,
   input  logic [59:0][5:0]                    sym_rel,
   input  logic [5:0]                          beta,
-  output logic [7:0][5:0]                     lane_rel,
+  output logic [14:0][5:0]                    lane_rel,
   input  logic [TEST_PATTERNS-1:0]            dec_ok,
   input  logic [TEST_PATTERNS-1:0][1:0]       root_valid,
   input  logic [TEST_PATTERNS-1:0][1:0][5:0]  root_pos,
