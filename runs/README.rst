@@ -6,8 +6,8 @@ for each run of a stage. Setup slack is taken at the slow corner and hold
 slack at the fast corner, both in func mode. Overflow is the global
 router's, and DRC counts the violations that the detailed router leaves.
 Area is the standard-cell area without the memories or tiles. After
-synthesis, slack is the synthesis estimate of the placed design with
-ideal clocks, so hold and the routing columns are empty. The tools that run
+synthesis only the worst slack of the synthesis estimate is known, with
+ideal clocks, so the other columns are empty. The tools that run
 each stage are listed in ``tools/README.rst``.
 
 .. list-table::
@@ -26,7 +26,7 @@ each stage are listed in ``tools/README.rst``.
      - synthesis
      - 807f5c0
      - +1
-     - 0
+     -
      -
      -
      -
@@ -35,7 +35,25 @@ each stage are listed in ``tools/README.rst``.
      - synthesis
      - 807f5c0
      - 0
+     -
+     -
+     -
+     -
+     - 772.8
+   * - tile
+     - synthesis
+     - 631b555
+     - -2
+     -
+     -
+     -
+     -
+     - 4,026.9
+   * - top
+     - synthesis
+     - 631b555
      - 0
+     -
      -
      -
      -
@@ -63,5 +81,6 @@ Records of single runs:
 
 * ``synth_test_patterns.rst``: the tile's size at 4, 8 and 16 test patterns.
 * ``synth_timing.rst``: the longest paths after synthesis.
+* ``placement.rst``: floorplan and placement of both levels.
 * ``placement.rst``: floorplan derivation of both levels, results at placement
   and the worst paths.
