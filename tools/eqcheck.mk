@@ -28,5 +28,5 @@ eqcheck-tile: $(EQ_NETLIST)
 	grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_TILE_DIR)/in/ref.findings && golden_x=dont_care; \
 	sed -e "s|@TOP@|sdfec_tile|" -e "s|@LIBS@|$(eq_libs)|" -e "s|@GOLDEN_X@|$$golden_x|" \
 		-e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(EQ_THREADS)|" tools/eqcheck.job >$(EQ_TILE_DIR)/job.yaml
-	cd $(realpath $(EQ_TILE_DIR)) && eqcheck --config job.yaml >run.log 2>&1; \
+	cd -P $(EQ_TILE_DIR) && eqcheck --config job.yaml >run.log 2>&1; \
 		status=$$?; tail -1 run.log; exit $$status
