@@ -10,14 +10,16 @@ import sdfec_model as model
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-# 20 of the 24 workload frames decode to the information at this noise, and
+# 23 of the 24 workload frames decode to the information at this noise, and
 # every half-iteration still corrects symbols
-WORKLOAD_SIGMA = 0.42
+WORKLOAD_SIGMA = 0.41
 NOISY_SIGMA = 0.60
+ALT_SIGMA = 0.42
 ALT_ALPHA = 0x00088888
 ALT_BETA = 0x3F
-# the first decodes only with the alternative settings and the second only with the reset values
-ALT_SEEDS = (1134, 1109)
+# the first decodes only with the alternative settings and the second only with the reset values;
+# both are workload frames at a higher noise
+ALT_SEEDS = (1145, 1116)
 SEED_BASE = 1000
 
 
@@ -96,7 +98,7 @@ def default_frames(codec):
 
 
 def alt_frames(codec):
-    return [("alt", workload(seed, WORKLOAD_SIGMA, codec)) for seed in ALT_SEEDS]
+    return [("alt", workload(seed, ALT_SIGMA, codec)) for seed in ALT_SEEDS]
 
 
 def first_half(result, frame):

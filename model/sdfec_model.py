@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import random
+import re
 import sys
 
 POLY = 0x11D
@@ -12,7 +14,19 @@ OUT_WORDS_PER_ROW = 14
 FRAME_BEATS = 900
 FRAME_WORDS = 784
 HALF_ITERATIONS = 6
-TEST_PATTERNS = 8
+
+
+def package_patterns():
+    # the RTL package is the one place that sets the pattern count
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "sdfec_pkg.sv")
+    with open(path) as package:
+        found = re.search(r"localparam\s+int\s+TEST_PATTERNS\s*=\s*(\d+)\s*;", package.read())
+    if not found:
+        raise RuntimeError("TEST_PATTERNS not found in " + path)
+    return int(found.group(1))
+
+
+TEST_PATTERNS = package_patterns()
 ALPHA_RESET = 0x00086432
 BETA_RESET = 0x18
 REL_MAX = 63

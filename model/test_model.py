@@ -115,6 +115,8 @@ def check_three(codec):
 
 
 def check_chase_three(codec):
+    # three least reliable positions need eight patterns, whatever the design's count
+    codec = model.Codec(codec.gf, patterns=8)
     rng = random.Random(5)
     for trial in range(40):
         word = REFERENCE.encode([rng.randrange(256) for _ in range(model.K)])
@@ -197,6 +199,7 @@ def check_patterns():
 
 
 def check_selection(codec):
+    codec = model.Codec(codec.gf, patterns=8)
     # one second-choice error at k = 10 and q 31 elsewhere; the tie on c puts 0 and 1 next
     word = REFERENCE.encode(list(range(model.K)))
     x = list(word)

@@ -1,7 +1,7 @@
 package sdfec_pkg;
 
   // sizing
-  localparam int TEST_PATTERNS = 8;
+  localparam int TEST_PATTERNS = 4;
   localparam int LRP_COUNT = (TEST_PATTERNS <= 4) ? 2 : (TEST_PATTERNS <= 8) ? 3 : 4;
 
   // frame geometry
