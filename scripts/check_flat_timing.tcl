@@ -34,7 +34,7 @@ foreach pin $endpoints {
     incr unconstrained
   }
 }
-puts "$unconstrained of [llength $endpoints] endpoints are unconstrained"
+puts "$unconstrained of [llength $endpoints] endpoints have no timing check in this mode"
 
 # each level's own figures, from its own run
 set level_figures {}

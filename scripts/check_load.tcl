@@ -125,7 +125,7 @@ if {!$check_flat} {
     set check_parasitics "tiles' own, none for the top"
   } else {
     read_spef [check_file $top_spef]
-    set check_parasitics "extracted at both levels"
+    set check_parasitics "from SPEF at both levels"
   }
   set tile_spef [check_file [check_env CHECK_TILE_SPEF]]
   foreach tile $check_tiles {
