@@ -124,11 +124,11 @@ module tile_bank_map (
   // read pipeline to the memory output registers
 
   logic [1:0]      read_valid;
-  logic [1:0]      read_column;
-  logic [1:0][1:0] read_select;
-  logic [1:0][1:0] read_lane;
-  logic [1:0]      read_upper;
   logic [1:0][3:0] read_beat;
+  logic            read_column;
+  logic [1:0]      read_select;
+  logic [1:0]      read_lane;
+  logic            read_upper;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -139,37 +139,63 @@ module tile_bank_map (
   end
 
   always_ff @(posedge clk) begin
-    read_column <= {read_column[0], access_column};
-    read_select <= {read_select[0], access_column ? access_word[1:0] : access_bank};
-    read_lane <= {read_lane[0], access_lane};
-    read_upper <= {read_upper[0], access_row[5]};
     read_beat <= {read_beat[0], access_column ? access_row[5:2] : access_word};
+    read_column <= access_column;
+    read_select <= access_column ? access_word[1:0] : access_bank;
+    read_lane <= access_lane;
+    read_upper <= access_row[5];
   end
 
   // rotation into codeword order: a row takes the four lanes of one bank, a column
-  // takes its lane from four banks, row 4q+m from bank (m + C) mod 4
+  // takes its lane from four banks, row 4q+m from bank (m + C) mod 4. The choice is
+  // decoded a cycle ahead into one flip-flop for each output lane, bank and lane, so
+  // that no select drives the whole rotation.
+
+  logic [3:0][3:0][3:0] route;
+  logic [3:0][3:0][3:0] route_next;
+  logic [3:0]           route_upper;
+
+  always_comb begin
+    logic bank_hit;
+    logic lane_hit;
+    for (int m = 0; m < 4; m++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int l = 0; l < 4; l++) begin
+          if (read_column) begin
+            bank_hit = 2'(b) == 2'(m) + read_select;
+            lane_hit = 2'(l) == read_lane;
+          end else begin
+            bank_hit = 2'(b) == read_select;
+            lane_hit = l == m;
+          end
+          route_next[m][b][l] = bank_hit && lane_hit;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    route <= route_next;
+    route_upper <= {4{read_upper}};
+  end
 
   logic [3:0][63:0] ext_bank_data;
-  logic [3:0][3:0][15:0] chan_pick;
-  logic [3:0][3:0][15:0] ext_pick;
   logic [3:0][15:0] lane_channel_next;
   logic [3:0][14:0] lane_extrinsic_next;
 
   always_comb begin
-    logic [1:0] source_lane;
-    logic [1:0] source_bank;
     for (int b = 0; b < 4; b++) begin
-      ext_bank_data[b] = read_upper[1] ? ext_read_data[2 * b + 1] : ext_read_data[2 * b];
-      for (int m = 0; m < 4; m++) begin
-        source_lane = read_column[1] ? read_lane[1] : 2'(m);
-        chan_pick[b][m] = chan_read_data[b][16 * source_lane +: 16];
-        ext_pick[b][m] = ext_bank_data[b][16 * source_lane +: 16];
-      end
+      ext_bank_data[b] = route_upper[b] ? ext_read_data[2 * b + 1] : ext_read_data[2 * b];
     end
     for (int m = 0; m < 4; m++) begin
-      source_bank = read_column[1] ? 2'(m) + read_select[1] : read_select[1];
-      lane_channel_next[m] = chan_pick[source_bank][m];
-      lane_extrinsic_next[m] = ext_pick[source_bank][m][14:0];
+      lane_channel_next[m] = '0;
+      lane_extrinsic_next[m] = '0;
+      for (int b = 0; b < 4; b++) begin
+        for (int l = 0; l < 4; l++) begin
+          lane_channel_next[m] |= {16{route[m][b][l]}} & chan_read_data[b][16 * l +: 16];
+          lane_extrinsic_next[m] |= {15{route[m][b][l]}} & ext_bank_data[b][16 * l +: 15];
+        end
+      end
     end
   end
 
