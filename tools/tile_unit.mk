@@ -171,7 +171,7 @@ $(TILE_UNIT_FAULTS:%=tile-unit-fault-%): tile-unit-fault-%: $(TILE_UNIT_OUT)/byp
 	  if cmp -s $(TILE_UNIT_RTL)/$$file $(TILE_UNIT_OUT)/fault_$*/$$file; then echo "$*: fault not applied"; exit 1; fi; \
 	  case $$bench in \
 	    front) files="$(TILE_UNIT_FRONT_FILES)"; \
-	      args="--top front_tb +stimulus=$(TILE_UNIT_OUT)/front_stim_8.hex +expected=$(TILE_UNIT_OUT)/front_expect_8.hex";; \
+	      args="--top front_tb -G TEST_PATTERNS=8 +stimulus=$(TILE_UNIT_OUT)/front_stim_8.hex +expected=$(TILE_UNIT_OUT)/front_expect_8.hex";; \
 	    bypass) files="$(TILE_UNIT_BYPASS_FILES)"; args="--top tile_tb $(TILE_UNIT_BYPASS_ARGS)";; \
 	    late) files="$(TILE_UNIT_REAL_FILES)"; args="--top tile_tb $(tile_unit_late_ARGS)";; \
 	    *) files="$(TILE_UNIT_REAL_FILES)"; args="--top tile_tb +frames=2 +stall=1";; \
