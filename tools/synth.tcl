@@ -31,6 +31,31 @@ synthesize -stages $out/stages
 write_hints $out/hints
 write_netlist $out/synth.v
 
+# Inferred clock gates come with their test enable tied low. They are wired
+# to test_mode, as the instantiated gates are, so that every gate opens in
+# shift mode, and a tie cell left without a load is dropped.
+set handle [open $out/synth.v]
+set netlist [read $handle]
+close $handle
+set gate_pattern {(ICGx1_ASAP7_75t_R clockgate\$_\d+ \([^;]*?\.SE\()([^)]*)\)}
+set tied {}
+foreach {match head net} [regexp -all -inline $gate_pattern $netlist] {
+  lappend tied $net
+}
+regsub -all $gate_pattern $netlist {\1test_mode)} netlist
+foreach net [lsort -unique $tied] {
+  if {[llength [regexp -all -inline "\\($net\\)" $netlist]] == 1} {
+    regsub "\n  TIE(LO|HI)x1_ASAP7_75t_\\w+ \\S+ \\(\\s*\\.\[LH\]\\($net\\)\\s*\\);" $netlist {} netlist
+    regsub "\n  wire $net;" $netlist {} netlist
+  }
+}
+if {[regexp {ICGx1_ASAP7_75t_R \S+\s+\([^;]*?\.SE\((?!test_mode\))} $netlist]} {
+  error "a clock gate's test enable is not on test_mode"
+}
+set handle [open $out/synth.v w]
+puts -nonewline $handle $netlist
+close $handle
+
 # reports, at the sign-off derate
 set_timing_derate -late 1.05 -cell_delay
 report_results > $out/results.txt
