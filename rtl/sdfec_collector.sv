@@ -81,7 +81,8 @@ module sdfec_collector (
   assign ready[1] = out_ready;
   assign out_valid = root_valid & ~reset;
   assign out_data = word[1][31:0];
-  assign out_last = word[1][32];
+  // the skid data has no reset, so last is qualified to be known after reset
+  assign out_last = root_valid & word[1][32];
 
   always_ff @(posedge clk) begin
     if (reset) begin

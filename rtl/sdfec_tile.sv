@@ -133,6 +133,8 @@ module sdfec_tile
     .out_data  ({load_last, load_data})
   );
 
+  logic held_last;
+
   stream_skid #(
     .WIDTH (33)
   ) u_out_skid (
@@ -143,8 +145,11 @@ module sdfec_tile
     .in_data   ({unload_last, unload_data}),
     .out_valid (out_valid),
     .out_ready (out_ready),
-    .out_data  ({out_last, out_data})
+    .out_data  ({held_last, out_data})
   );
+
+  // the skid data has no reset, so last is qualified to be known after reset
+  assign out_last = out_valid & held_last;
 
   // frame control and memory map
 
