@@ -64,7 +64,7 @@ Chase decoding of one codeword
 ------------------------------
 
 The number of test patterns T is the parameter ``TEST_PATTERNS`` (4 to 16,
-8 in this design). The number of least reliable positions is
+4 in this design). The number of least reliable positions is
 P = ceil(log2 T), so 2 for T = 4, 3 for T = 5 to 8 and 4 for T = 9 to 16.
 
 Least reliable positions
@@ -124,17 +124,26 @@ A tile decodes one frame at a time, in phases:
    :header-rows: 1
 
    * - phase
-     - cycles
+     - budget (cycles)
+     - as built (cycles)
    * - load, 900 beats of 4 symbols into the channel memories
      - 900
-   * - six half-iterations, 900 read cycles and at most 50 to drain each
-     - 5,700 at most
+     - 901
+   * - six half-iterations, 900 read cycles and the drain of each
+     - 5,700
+     - 5,670 (6 x 945)
    * - unload, 784 words of 4 decisions from the extrinsic memories
      - 784
+     - 789
    * - handshakes and turnarounds
-     - 100 at most
-   * - frame time of one tile
-     - 7,484 at most, against 8,000
+     - 100
+     - included above
+   * - frame time of one tile, first beat to last word
+     - 7,484, against 8,000
+     - 7,360
+
+The figures as built come from the tile's unit testbench on an idle tile
+with no backpressure.
 
 Half-iterations 1, 3 and 5 take the rows in order 0 to 59. Half-iterations
 2, 4 and 6 take the columns lane first: 0, 4, 8 to 56, then 1, 5 to 57, then
@@ -234,7 +243,7 @@ The primitives are wrapped: ``sram_sp_256x64`` (kit macro
 ``clock_gate`` (``ICGx1_ASAP7_75t_R``, test enable on ``test_mode``) and
 ``sync_2ff``.
 
-Latency from the last read of a codeword to its last write:
+Latency from the last read of a codeword to its last write, as built:
 
 .. list-table::
    :header-rows: 1
@@ -243,29 +252,53 @@ Latency from the last read of a codeword to its last write:
      - cycles
    * - memory read and output register
      - 2
-   * - bank rotation and input combination
-     - 2
-   * - syndromes and least reliable search closed
-     - 2
-   * - test-pattern syndromes
-     - 2
+   * - bank rotation, extrinsic scaling and input combination
+     - 3
+   * - syndromes and least reliable lists closed, test-pattern syndromes
+     - 3
    * - Berlekamp-Massey, 4 iterations of 2
      - 8
-   * - Chien search, 15 positions a cycle, and root metric
-     - 6
-   * - metrics and selection
+   * - Omega and the Chien start values
+     - 1
+   * - Chien search, 15 positions a cycle
      - 4
-   * - Forney, extrinsic formation and the write of the last word
-     - 17
+   * - metrics and selection of the best pattern
+     - 4
+   * - Forney values, competitors and extrinsic formation
+     - 5
+   * - 15 write beats and the memory write register
+     - 15
    * - total, against 50
-     - 43
+     - 45
 
-One codeword starts every 15 cycles, so every pattern decoder has 15 cycles
-for each. Combined symbols wait in a flip-flop delay line from their read to
-their write, about three codewords deep. The Forney division is needed only
-for the best pattern, because the metric does not depend on the error
-values, so one inverse table serves the tile. l1 is nonzero for every
-decoding pattern with L of 1 or 2.
+So D = 45 for every symbol: a codeword's first read comes 22 cycles before
+its ``cw_start``, and its first write 23 cycles after. One codeword starts
+every 15 cycles, and every pattern decoder finishes a codeword in 13 cycles,
+so the decoders need no pipelining between codewords. Combined decisions and
+weakest-bit indices wait in a flip-flop delay line from their combination to
+their write. The Forney division is needed only for the best pattern,
+because the metric does not depend on the error values, so one inverse table
+serves the tile. l1 is nonzero for every decoding pattern with L of 1 or 2.
+The reliabilities of a codeword are held once in ``chase_select``, which
+hands the 15 values of each Chien cycle to every decoder.
+
+The number of test patterns sets the size of the tile. The first synthesis
+of the complete tile at the slow corner gave the counts below (every cell,
+the 12 memories included, before scan flip-flops, the clock tree and hold
+buffers). Four patterns come nearest the planned 22,000 cells a tile, so
+``TEST_PATTERNS`` is 4 and two least reliable positions are taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TEST_PATTERNS``
+     - cells of the tile
+   * - 4
+     - 22,095
+   * - 8
+     - about 31,000
+   * - 16
+     - about 48,000
 
 Clocks, resets and modes
 ------------------------
