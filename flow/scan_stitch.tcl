@@ -173,6 +173,11 @@ proc stitch_chain {clock scan_in scan_out flops onward} {
   }
 }
 
+proc distance {inst x y} {
+  lassign [inst_center $inst] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
 proc center_x {box} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
@@ -209,21 +214,31 @@ dict for {clock chains} $chains_of {
       }
     }
     if {[llength $onward] > 0} {
-      set x [center_x [[lindex $onward 0] getBBox]]
+      set box [[lindex $onward 0] getBBox]
     } else {
-      set x [center_x [[$block findBTerm $scan_out] getBBox]]
+      set box [[$block findBTerm $scan_out] getBBox]
     }
-    lappend keyed [list $x $chain $onward]
+    set x [center_x $box]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend keyed [list $x $chain $onward [list $x $y]]
   }
 
   set count [llength $keyed]
   set total [llength $flops]
   set index 0
   foreach entry [lsort -integer -index 0 $keyed] {
-    lassign $entry x chain onward
+    lassign $entry x chain onward tail
     set first [expr {$index * $total / $count}]
     set last [expr {($index + 1) * $total / $count - 1}]
-    stitch_chain {*}$chain [lrange $flops $first $last] $onward
+    set share [lrange $flops $first $last]
+    # a chain ends at the end of its share nearer to where it goes on, which
+    # keeps the long wire on the way in, away from the scan output
+    lassign $tail tail_x tail_y
+    if {[llength $share] > 1
+        && [distance [lindex $share 0] $tail_x $tail_y] < [distance [lindex $share end] $tail_x $tail_y]} {
+      set share [lreverse $share]
+    }
+    stitch_chain {*}$chain $share $onward
     incr index
   }
 }

@@ -23,6 +23,7 @@ switch $step {
   detail {
     detailed_placement
     optimize_mirroring
+    improve_placement
     check_placement -verbose
     estimate_parasitics -placement
     report_stage 3_4_place

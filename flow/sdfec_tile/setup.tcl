@@ -54,4 +54,4 @@ set scan_chains {
 }
 
 # placement
-set place_density 0.70
+set place_density 0.65
