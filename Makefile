@@ -17,7 +17,7 @@ synth-top: $(TOP_NETLIST)
 # the tile at 4, 8 and 16 test patterns
 synth-patterns: $(foreach count,4 8 16,$(SYNTH_DIR)/patterns$(count)/synth.v)
 
-# constraints and structure of each level before layout
+# constraints of each level, checked before layout
 early-tile: $(TILE_NETLIST)
 	signoff run signoff/sdfec_tile.toml --early $<
 
