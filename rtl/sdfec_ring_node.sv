@@ -196,8 +196,22 @@ module sdfec_ring_node (
     end
   end
 
+  // only 0 to 5 occur, but a plain index would read past the packet for 6 and 7
+  logic [7:0] send_byte;
+
+  always_comb begin
+    case (index)
+      3'd0: send_byte = packet[0];
+      3'd1: send_byte = packet[1];
+      3'd2: send_byte = packet[2];
+      3'd3: send_byte = packet[3];
+      3'd4: send_byte = packet[4];
+      default: send_byte = packet[5];
+    endcase
+  end
+
   always_ff @(posedge ring_clk) begin
-    link_out_data <= packet[index];
+    link_out_data <= send_byte;
   end
 
   // register access, held ring-side data sampled while the request is high
