@@ -53,7 +53,7 @@ $(TILE_PNR)/3_4_place.png: $(TILE_PNR)/3_4_place.odb flow/picture.tcl
 	$(call picture,$(TILE_PNR)/3_4_place.def,$@,,0.27)
 
 place-tile: $(TILE_PNR)/3_4_place.odb $(TILE_PNR)/3_4_place.png $(TILE_PNR)/sdfec_tile.lef \
-	$(TILE_PNR)/sdfec_tile_ss.lib $(TILE_PNR)/sdfec_tile_ff.lib
+	$(foreach corner,ss tt ff,$(TILE_PNR)/sdfec_tile_$(corner).lib)
 
 # top, on the tile's abstract
 $(TOP_PNR)/1_floorplan.odb: $(PNR_TOP_NETLIST) $(TOP_SETUP) flow/sdfec/floorplan.tcl flow/scan_swap.tcl
