@@ -66,7 +66,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=backpressure",
       "+test=framing",
       "+test=ring",

@@ -67,7 +67,8 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=backpressure",
       "+test=framing",
       "+test=ring",

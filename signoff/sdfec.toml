@@ -18,7 +18,7 @@ sdc = ["constraints/sdfec.shift.sdc"]
 name = "sdfec_tile"
 lef = "build/pnr/sdfec_tile/sdfec_tile.lef"
 gds = "build/pnr/sdfec_tile/final.gds"
-lib = { slow = "build/pnr/sdfec_tile/sdfec_tile_slow.lib", fast = "build/pnr/sdfec_tile/sdfec_tile_fast.lib" }
+lib = { slow = "build/pnr/sdfec_tile/sdfec_tile_ss.lib", typical = "build/pnr/sdfec_tile/sdfec_tile_tt.lib", fast = "build/pnr/sdfec_tile/sdfec_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -35,7 +35,7 @@ reason = "both resets assert asynchronously into the top's reset synchronizers a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_host.*"]
+from = ["u_ring_node.*"]
 reason = "four-phase request and acknowledge between the top node's two sides, each through sync_2ff"
 
 [[inserted]]
