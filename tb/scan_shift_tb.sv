@@ -1,8 +1,14 @@
 `timescale 1ns/1ps
 
-module scan_shift_tb;
+// the tile by default; the top with +define+SCAN_DUT=sdfec and CHAINS = 9
+`ifndef SCAN_DUT
+`define SCAN_DUT sdfec_tile
+`endif
 
-  localparam int CHAINS = 2;
+module scan_shift_tb #(
+  parameter int CHAINS = 2
+);
+
   localparam real PERIOD_NS = 10.0;
   localparam int PATTERN_EXTRA = 64;
 
@@ -11,7 +17,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_out;
 
   // the netlist's scan ports; every other input is held at a known value
-  sdfec_tile dut (
+  `SCAN_DUT dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .ring_clk       (clk),
