@@ -22,6 +22,8 @@ CHECKS_TILE_SPEF ?= $(call checks_last,$(CHECKS_TILE_PNR)/*.spef)
 CHECKS_TOP_SPEF ?= $(call checks_last,$(CHECKS_TOP_PNR)/*.spef)
 CHECKS_SCAN_NETLIST ?= $(call checks_last,$(CHECKS_TILE_PNR)/[0-9]*.v)
 CHECKS_SCAN_MAP ?= $(CHECKS_TILE_PNR)/reports/scan_chains.txt
+CHECKS_TOP_SCAN_NETLIST ?= $(call checks_last,$(CHECKS_TOP_PNR)/[0-9]*.v)
+CHECKS_TOP_SCAN_MAP ?= $(CHECKS_TOP_PNR)/reports/scan_chains.txt
 
 # a named input that is missing fails the check
 checks_need = @for file in $(1); do test -f "$$file" || { echo "checks: missing input '$$file'"; exit 1; }; done; \
@@ -33,10 +35,10 @@ checks_must_fail = if $(1) > $(2) 2>&1; then echo "checks: $(3) passed a bad inp
   echo "checks: $(3) failed as it should on $(5)"
 
 .PHONY: checks four-state slvt utilization utilization-tile utilization-top rules rules-tile \
-  rules-top clock clock-flat scan-shift flat-timing flat-timing-placed checks-fail-once four-state-fail slvt-fail \
-  utilization-fail rules-fail clock-fail scan-shift-fail flat-timing-fail checks-fixtures
+  rules-top clock clock-flat scan-shift scan-shift-top flat-timing flat-timing-placed checks-fail-once four-state-fail slvt-fail \
+  utilization-fail rules-fail clock-fail scan-shift-fail scan-shift-top-fail flat-timing-fail checks-fixtures
 
-checks: four-state slvt utilization rules clock scan-shift flat-timing
+checks: four-state slvt utilization rules clock scan-shift scan-shift-top flat-timing
 
 # four-state run of the RTL from X
 
@@ -209,6 +211,30 @@ scan-shift-fail: $(CHECKS_CELL_MODELS)
 	! cmp -s $(CHECKS_SCAN_NETLIST) $(CHECKS_OUT)/scan_shift/broken.v
 	cd $(CHECKS_OUT)/scan_shift && $(call checks_must_fail,$(call checks_scan,broken.v),broken.log,scan-shift,never passed a one,a netlist with one chain link tied low)
 
+# scan shift through the top and its eight tiles, against the two levels' maps combined
+
+checks_scan_top = $(CHECKS_POPPY) -nospecify +define+SCAN_DUT=sdfec -G CHAINS=9 $(CHECKS_SCAN_MODELS) $(1) \
+  $(abspath $(CHECKS_SCAN_NETLIST)) $(CHECKS_ROOT)/tb/scan_shift_tb.sv --top scan_shift_tb +seed=$(CHECKS_SEED) \
+  +max_length=$$(( $$(grep -c 'SDF[HL]x' $(1)) + 8 * $$(grep -c 'SDF[HL]x' $(abspath $(CHECKS_SCAN_NETLIST))) + 16 )) \
+  +map=$(CHECKS_OUT)/scan_shift/top_map.txt
+
+$(CHECKS_OUT)/scan_shift/top_map.txt: $(CHECKS_TOP_SCAN_MAP) $(CHECKS_SCAN_MAP)
+	mkdir -p $(@D)
+	python3 $(CHECKS_ROOT)/scripts/check_scan_map.py --top-map $(CHECKS_TOP_SCAN_MAP) --tile-map $(CHECKS_SCAN_MAP) --out $@
+
+scan-shift-top: $(CHECKS_CELL_MODELS) $(CHECKS_OUT)/scan_shift/top_map.txt
+	$(call checks_need,$(CHECKS_TOP_SCAN_NETLIST) $(CHECKS_SCAN_NETLIST))
+	cd $(CHECKS_OUT)/scan_shift && $(call checks_scan_top,$(abspath $(CHECKS_TOP_SCAN_NETLIST))) > top.log 2>&1; \
+	  status=$$?; grep "scan_shift_tb:" top.log; exit $$status
+	grep -q "scan_shift_tb: PASS" $(CHECKS_OUT)/scan_shift/top.log
+
+# the top's first scan flip-flop's scan input is tied low
+scan-shift-top-fail: $(CHECKS_CELL_MODELS) $(CHECKS_OUT)/scan_shift/top_map.txt
+	$(call checks_need,$(CHECKS_TOP_SCAN_NETLIST) $(CHECKS_SCAN_NETLIST))
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(CHECKS_TOP_SCAN_NETLIST) > $(CHECKS_OUT)/scan_shift/top_broken.v
+	! cmp -s $(CHECKS_TOP_SCAN_NETLIST) $(CHECKS_OUT)/scan_shift/top_broken.v
+	cd $(CHECKS_OUT)/scan_shift && $(call checks_must_fail,$(call checks_scan_top,top_broken.v),top_broken.log,scan-shift-top,never passed a one,a top netlist with one chain link tied low)
+
 # flat timing of the whole block against each level's own
 
 CHECKS_MODES := func shift
@@ -257,5 +283,6 @@ flat-timing-fail: $(CHECKS_FAIL_SPEF)
 	  CHECK_SPEF=$(CHECKS_OUT)/flat/partial.spef CHECK_FIGURES=$(CHECKS_OUT)/flat/partial.txt \
 	  $(CHECKS_STA) $(CHECKS_ROOT)/scripts/check_flat_timing.tcl,$(CHECKS_OUT)/flat/partial.log,flat-timing,have no parasitics,a tile SPEF with 200 nets left out)
 
-checks-fail-once: four-state-fail slvt-fail utilization-fail rules-fail clock-fail scan-shift-fail flat-timing-fail
+checks-fail-once: four-state-fail slvt-fail utilization-fail rules-fail clock-fail scan-shift-fail \
+  scan-shift-top-fail flat-timing-fail
 	@echo "checks: every check failed on its bad input"
