@@ -52,11 +52,11 @@ Checks
      - insertion 600 ps at SS, skew 80 ps in a tile and 100 ps across the
        block, boundary latency 500 ps at SS and 280 ps at FF, each within
        60 ps
-   * - ``scan-shift``
+   * - ``scan-shift``, ``scan-shift-top``
      - ``tb/scan_shift_tb.sv``
      - length, inversion and contents of every scan chain of the stitched
-       tile netlist
-     - the chain map that the layout flow writes
+       tile netlist, and of the top's nine chains through the eight tiles
+     - the chain maps that the layout flow writes
    * - ``flat-timing``
      - ``scripts/check_flat_timing.tcl``
      - setup and hold of the whole block read flat, in both modes at SS
@@ -146,9 +146,12 @@ Scan shift
    which fixes each chain's steady output and so its inversion, then ones
    until each output turns, which gives its length, then a random pattern
    of the longest length plus 64 bits, each bit checked as it leaves. The
-   lengths and inversions must equal the chain map. The kit's cell models
-   are RVT only, so run-time copies named for LVT and SLVT are made under
-   ``build/checks/cells``.
+   lengths and inversions must equal the chain map. At the top the bench
+   runs the top's netlist with the tile's, and the expected map is the
+   top's map with each core chain extended by tile chain 0 and the ring
+   chain by eight tile chains 1 (``scripts/check_scan_map.py``). The kit's
+   cell models are RVT only, so run-time copies named for LVT and SLVT are
+   made under ``build/checks/cells``.
 
 Flat timing
    sta reads both levels' netlists and links the top, reads the top's SPEF
@@ -190,9 +193,9 @@ Seen to fail
    * - clock
      - the placed tile, before its tree
      - no clock tree
-   * - scan-shift
-     - the stitched tile netlist with the first flip-flop's scan input tied
-       low
+   * - scan-shift, scan-shift-top
+     - the stitched tile netlist, and the top's, with the first flip-flop's
+       scan input tied low
      - the chain never passes a one
    * - flat-timing
      - the tile's SPEF with 200 nets left out
@@ -229,6 +232,8 @@ command line.
      - parasitics for clock and flat timing
    * - ``CHECKS_SCAN_NETLIST``, ``CHECKS_SCAN_MAP``
      - the stitched tile netlist and its chain map
+   * - ``CHECKS_TOP_SCAN_NETLIST``, ``CHECKS_TOP_SCAN_MAP``
+     - the stitched top netlist and its chain map
    * - ``CHECKS_TILE_PLACED_DEF``, ``CHECKS_TOP_PLACED_DEF``
      - placed layouts, for the clock check's bad input and for
        ``flat-timing-placed``
