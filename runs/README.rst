@@ -76,6 +76,24 @@ each stage are listed in ``tools/README.rst``.
      - 2
      -
      - 1,049.6
+   * - tile
+     - placement
+     - 3afc0c5
+     - +99.8
+     - 0
+     - -7.8
+     - 35
+     -
+     - 3,650.1
+   * - top
+     - placement
+     - 3afc0c5
+     - -2.3
+     - -2.3
+     - -4.9
+     - 1
+     -
+     - 1,106.9
 
 Records of single runs:
 

@@ -1,12 +1,13 @@
 Floorplan and placement of both levels
 ======================================
 
-The tile netlist of commit 807f5c0 (25,201 cells, 6,277 flops) was
-floorplanned, given its grid, swapped to scan flops, placed, stitched and
-repaired, and the top netlist of the same commit was placed on the abstract
-of that tile. Both runs used four threads, and a repeated run gave the same
-slack to the picosecond. ``make place-tile place-top`` runs them and
-``make check-floorplan`` checks them.
+The latest run placed the tile netlist synthesized from commit 972ee24
+(four test patterns, 22,095 cells, 5,670 flops) and the top netlist of the
+same commit on the abstract and timing views of that tile. Both levels ran
+on four threads, and a repeated run gave the same slack to the picosecond.
+``make place-tile place-top`` runs them, and ``make check-floorplan`` checks
+them. The trials further down were run on earlier netlists, as each
+section says.
 
 Tile floorplan
 --------------
@@ -15,8 +16,8 @@ The floorplan script derives the outline from the netlist and writes the
 numbers below to ``build/pnr/sdfec_tile/reports/floorplan_sizes.txt``. The
 scan term is the area that the swap to ``SDFH`` flops adds. A tenth of the
 cell and scan area is left for the clock tree, repair and taps, and five
-``BUFx2`` are allowed for each of the 1,448 memory inputs, whose hold
-needs about 50 ps at every corner.
+``BUFx2`` are allowed for each of the 1,448 memory inputs, whose hold needs
+about 50 ps at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -24,21 +25,21 @@ needs about 50 ps at every corner.
    * - term
      - value
    * - cell area of the netlist
-     - 3,442.7 um2
+     - 3,031.9 um2
    * - scan flops over plain flops
-     - 457.1 um2
+     - 412.8 um2
    * - clock tree, repair and taps (10%)
-     - 390.0 um2
+     - 344.5 um2
    * - memory hold buffers (5 x 1,448 x 0.0729 um2)
      - 527.8 um2
    * - area to place
-     - 4,817.6 um2
+     - 4,317.0 um2
    * - core at 53%, plus 5,056.1 um2 of memories
-     - 14,146.0 um2
+     - 13,201.4 um2
 
 The core keeps the plan's shape of 88 by 143 um, because that shape puts
-the top near 1.2:1. The four memory columns take 50.22 um of width
-(two 16.74 um memory columns and two 8.37 um register-file columns, each
+the top near 1.2:1. The four memory columns take 50.22 um of width (two
+16.74 um memory columns and two 8.37 um register-file columns, each memory
 rounded up to whole sites), and the streets take the rest.
 
 .. list-table::
@@ -47,29 +48,29 @@ rounded up to whole sites), and the streets take the rest.
    * - dimension
      - value
    * - core
-     - 93.312 x 151.740 um (14,159 um2)
+     - 90.180 x 146.610 um (13,221 um2)
    * - die, with a 0.54 um margin
-     - 94.392 x 152.820 um
+     - 91.260 x 147.690 um
    * - each street
-     - 21.546 um
+     - 19.98 um
    * - edge columns and middle columns
      - 118.0 um and 101.25 um, stacked on whole rows from the south edge
    * - decoder band
-     - 33.75 um
+     - 28.62 um
 
-Rows stop 1.0 um from every memory. Every row piece ends in a tap cell,
-so the short rows beside ``u_ext[0]`` and ``u_ext[7]`` are tapped too.
+Rows stop 1.0 um from every memory. Every row piece ends in a tap cell, so
+the short rows beside ``u_ext[0]`` and ``u_ext[7]`` are tapped too.
 
 Top floorplan
 -------------
 
-The spine is sized for the wires along it and the top's cells. About 358
-wires cross it at the collector end (the 66-bit load bus, eight unload
-streams of 34 bits and the ring), and M4 and M6 at half their tracks give
-18.2 tracks a micron, so the wires need 19.6 um. The top's 988 um2 of cells
-(with scan flops and a tenth for the tree and repair) at half density along
-the 390 um row add 5.0 um. The sum is under the plan's 27 um, which was
-kept.
+The spine is sized for the wires along it and the top's cells. About 374
+wires cross it at the collector end (the 66-bit load bus with the eight
+tiles' readies, eight unload streams of 35 wires and the ring), and M4 and
+M6 at half their tracks give 18.2 tracks a micron, so the wires need
+20.5 um. The top's 989 um2 of cells (with scan flops and a tenth for the
+tree and repair) at half density along the row of tiles add 5.1 um. The sum
+is under the plan's 27 um, which was kept.
 
 .. list-table::
    :header-rows: 1
@@ -77,35 +78,42 @@ kept.
    * - dimension
      - value
    * - tile, from its abstract
-     - 94.392 x 152.820 um
-   * - west strip
-     - 8.208 um
+     - 91.260 x 147.690 um
+   * - west strip, from the core edge
+     - 8.100 um
    * - channels
-     - 6.264 um (tiles on a 0.432 um step, common to sites and the M4 and M5 tracks)
+     - 6.372 um (tiles on a 0.432 um step, common to sites and the M4 and M5 tracks)
    * - spine
      - 27.0 um
    * - die
-     - 405.972 x 333.720 um, 1.217:1
+     - 393.336 x 323.460 um, 1.216:1
 
-Every fourth M7 track from the die's first holds an obstruction (1,580 of
-6,318 tracks). The M7 straps are 0.16 um wide on tracks 2 mod 4, with VDD
-and VSS four tracks apart and a pair every 5.12 um. The first grid put
-every strap on a held track, because the grid generator counts a strap's
-offset to its centre line. The floorplan check caught it:
+Every fourth M7 track from the die's first holds an obstruction. The M7
+straps are 0.16 um wide on tracks 2 mod 4, with VDD and VSS four tracks
+apart and a pair every 5.12 um. The first grid put every strap on a held
+track, because the grid generator counts a strap's offset to its centre
+line. The floorplan check caught it:
 
 ::
 
    FAIL m7_tracks: 1580 held tracks of 6318, 0 without an obstruction, 158 under a supply strap, 158 M7 strap shapes
 
+The reset synchronizers and the top ring node are held at the spine's west
+end by a region. A region for the collector at the spine's east end was
+tried and dropped: on the netlist of 807f5c0 the top then missed by 610 ps
+(``u_collector.g_node[1].u_skid.in_ready``), with 3.7% of the die above
+routing capacity. Left free, the collector spreads over x = 170 to 300 um,
+near the tiles that feed it.
+
 Street mouths
 -------------
 
-The first floorplan kept soft blockages over the whole opening of each
-street, 26 um tall, which left 1,100 um2 empty. Global routing after
-placement showed no congestion at the mouths. The few overfull edges lie
-on M6 beside the pin face of ``u_ext[1]`` to ``u_ext[3]``, about x = 36 to
-41 um and y = 42 to 55 um. The blockages were cut to 4 um at each opening
-and the target density raised from 0.60 to 0.70.
+On the netlist of 807f5c0 the first floorplan kept soft blockages over the
+whole opening of each street, 26 um tall, which left 1,100 um2 empty.
+Global routing after placement showed no congestion at the mouths. The few
+overfull edges lie on M6 beside the pin face of ``u_ext[1]`` to
+``u_ext[3]``, about x = 35 to 41 um and y = 42 to 55 um, and they are
+still there. The blockages were cut to 4 um at each opening.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +154,44 @@ and the target density raised from 0.60 to 0.70.
      - 58
      - 333,416
 
-Routing uses about a quarter of the capacity in every case, and under 0.3%
-of the die is above 100%, so the spread of the overfull edges is noise.
+Routing used about a quarter of the capacity in every case, and under 0.3%
+of the die was above 100%, so the spread of the overfull edges is noise.
+
+Legalization
+------------
+
+On the netlist of 631b555 (eight test patterns, 30,615 cells) detailed
+placement at a density of 0.70 took the tile from +95.8 ps after repair to
++33.6 ps. A lower density and a placement improvement pass after
+legalization, which keeps the padding, removed the loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - density
+     - improvement pass
+     - WNS after repair (ps)
+     - WNS placed (ps)
+   * - 0.70
+     - no
+     - +95.8
+     - +33.6
+   * - 0.70
+     - yes
+     - +95.8
+     - +58.4
+   * - 0.60
+     - no
+     - +74.3
+     - +67.3
+   * - 0.65
+     - no
+     - +81.5
+     - +76.2
+   * - 0.65 (kept)
+     - yes
+     - +81.5
+     - +101.9
 
 Results at placement
 --------------------
@@ -168,79 +212,79 @@ is not repaired yet.
      - overfull edges
      - run time
    * - tile
-     - +63.7
+     - +99.8
      - 0
-     - -9.2
-     - 45.7%
-     - 29,648
-     - 58 (M6)
-     - 30 s
+     - -7.8
+     - 44.7%
+     - 26,133
+     - 35 (M6)
+     - 23 s
    * - top
-     - +18.7
-     - 0
-     - -6.2
-     - 5.4%
-     - 8,873
-     - 2 (M6)
-     - 25 s
+     - -2.3
+     - -2.3
+     - -4.9
+     - 5.9%
+     - 9,155
+     - 1
+     - 23 s
 
-The tile's utilization is taken over the core less the memories. The clock
-tree and the memory hold buffers will take it to about 53%. The top's is
-low because its free area is the spine and strip, sized for wires.
+The tile's utilization is taken over the core less the memories (3,650 um2
+of cells and taps in 8,165 um2). The clock tree and the memory hold buffers
+will take it to about 53%. The top's is low because its free area is the
+spine and strip, sized for wires. Both placed designs pass the early
+sign-off run (constraints and the tap rule).
 
-The tile's scan chains hold 6,194 flops on ``clk`` and 76 on ``ring_clk``.
-The top's eight core chains hold 203 or 204 top flops each before their
-tile, and the ring chain holds 94 before it runs through the tiles in ring
-order. Seven flops stay plain in each level: the first stages of the three
+The tile's scan chains hold 5,587 flops on ``clk`` and 76 on ``ring_clk``.
+The top's eight core chains hold 204 top flops each before their tile, and
+the ring chain holds 94 before it runs through the tiles in ring order.
+Seven flops stay plain in each level: the first stages of the three
 ``sync_2ff`` and the four flops of the two reset synchronizers.
 
 Worst paths
 -----------
 
-Tile, all in the decoder core:
+Tile, none under +99 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - endpoint
      - slack (ps)
-     - cells
-   * - ``u_select.s2_contest[11]`` from ``u_select.beat[2]``
-     - +63.7
-     - 15
-   * - ``u_front.tp_syndrome[250]``
-     - +79.8
-     -
-   * - ``u_decoder[6].term2[3]``
-     - +82.8
-     -
-   * - ``u_front.lrp_list[38]``
-     - +89.1
-     -
+   * - ``u_counters.frames[31]``, the 32-bit frame counter
+     - +99.8
+   * - ``u_select.gap[18]``
+     - +108.2
+   * - ``u_decoder[2].omega[5]`` and ``delta[5]``
+     - +121.4
+   * - ``u_counters.frame_fails[31]``
+     - +123.4
 
-The ``s2_contest`` path leaves ``beat[2]`` through an inverter that drives
-17 loads behind a repair buffer, then ten levels of AOI, OAI and NAND
-logic. The scan flop's setup time is 62.7 ps at SS.
+On the netlist of 631b555 the worst tile path ran from
+``u_bank_map.read_upper[1]`` through four buffer levels to 89 loads, a
+select shared by every lane of the bank rotation. Commit 972ee24 decodes
+that select a cycle ahead, one flop per lane, and the path is gone.
 
-Top: the three worst endpoints are ``SI`` pins of collector flops, reached
-from ``scan_in[3]``, ``scan_in[6]`` and ``scan_in[7]`` at the south-west
-corner across the die (+18.7 to +20.4 ps against the 500 ps scan budget
-of func mode). The worst path of real logic is the 32-bit counter
-``u_top_regs.frames_out`` (+40.8 ps).
+Top: the worst endpoints are the scan outputs of the eastern tiles, which
+run from the tile's pin at the spine to the south-west corner across the
+die (``scan_out[3]`` -2.3 ps, ``scan_out[6]`` +10.7 ps against the 500 ps
+scan budget of func mode). They matter only in shift mode. The worst path
+of the top's own logic is ``out_valid`` (+56.4 ps), which the collector
+gates with the core reset synchronizer's output, so it runs from the
+spine's west end to the east edge.
 
 Open
 ----
 
-* The top has no timing view of the tile yet, so paths into and out of the
-  tiles are not timed at the top.
 * The clock tree is not built, so hold, skew and the trunk layers of
-  ``flow/clock_layers.tcl`` are unchecked. A trial tree on this tile put
+  ``flow/clock_layers.tcl`` are unchecked. A trial tree on the tile put
   trunk guides on M5 and M6, with lower layers at the pins.
-* The top's worst paths are scan-in paths that matter only in shift
-  mode. Cutting the scan ports in func mode, which the limits allow, would
-  show the top's own logic first.
-* The RTL is still changing, and each new netlist resizes the tile; the
-  top then moves with it.
+* The tile's timing views come from the placed tile with ideal clocks. They
+  must be written again from the routed tile.
+* Cutting the scan ports in func mode, which the limits allow, would show
+  the top's own logic first. Otherwise repair must buffer the 400 um
+  scan-out wires.
+* Registering ``out_valid`` after its reset gate would remove the top's
+  longest path of real logic.
 
 Pictures: ``placement_tile.png`` and ``placement_top.png`` show the placed
 cells and macros of each level.
