@@ -28,7 +28,9 @@ if {![file exists $def_file]} {
   finish
 }
 
-# targets; the top's free area is the spine and strip, sized for wires, so its window is low
+# Targets. The placed tile sits below its routed 53% by the clock tree and
+# hold buffers still to come. The top's free area is the spine and the strip,
+# sized for wires, so its window is low.
 set ring_tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile7 u_tile6 u_tile5 u_tile4}
 set top_chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
