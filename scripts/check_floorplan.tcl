@@ -67,6 +67,14 @@ proc um {value} {
   return [format %.3f [expr {double($value) / $dbu}]]
 }
 
+# a macro's corner on the site and row grid of the core
+set site [[lindex [$block getRows] 0] getSite]
+proc on_rows {box} {
+  global core site
+  return [expr {([$box xMin] - [$core xMin]) % [$site getWidth] == 0
+    && ([$box yMin] - [$core yMin]) % [$site getHeight] == 0}]
+}
+
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -168,7 +176,7 @@ foreach inst $cells {
     lappend missing [$master getName]
   }
 }
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set site_width [$site getWidth]
 set rows_of [dict create]
 foreach inst $cells {
   set box [$inst getBBox]
@@ -278,6 +286,9 @@ if {$level eq "sdfec_tile"} {
       if {[$inst getOrient] ne $orientation} {
         lappend problems "$member is [$inst getOrient], not $orientation"
       }
+      if {![on_rows $box]} {
+        lappend problems "$member is off the rows"
+      }
       if {[$box yMin] < $below || [$box yMin] - $below > 0.5 * $dbu} {
         lappend problems "$member is not stacked at [um $below]"
       }
@@ -333,6 +344,9 @@ if {$level eq "sdfec"} {
     set orientation [expr {$north ? "MX" : "R0"}]
     if {[$inst getOrient] ne $orientation} {
       lappend problems "u_tile$index is [$inst getOrient], not $orientation"
+    }
+    if {![on_rows $box]} {
+      lappend problems "u_tile$index is off the rows"
     }
     if {!$north && [$box yMin] != [$core yMin] || $north && [$box yMax] != [$core yMax]} {
       lappend problems "u_tile$index is not on its row's core edge"
