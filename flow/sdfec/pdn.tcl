@@ -30,8 +30,8 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_group -
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # the M7 straps drop onto the tiles' M6 supply pins
