@@ -87,13 +87,13 @@ each stage are listed in ``tools/README.rst``.
      - 3,650.1
    * - top
      - placement
-     - 3afc0c5
-     - -2.3
-     - -2.3
-     - -4.9
-     - 1
+     - ae68af1
+     - -63.9
+     - -63.9
+     - -5.0
+     - 0
      -
-     - 1,106.9
+     - 1,106.8
 
 Records of single runs:
 

@@ -220,12 +220,12 @@ is not repaired yet.
      - 35 (M6)
      - 23 s
    * - top
-     - -2.3
-     - -2.3
-     - -4.9
+     - -63.9
+     - -63.9
+     - -5.0
      - 5.9%
-     - 9,155
-     - 1
+     - 9,153
+     - 0
      - 23 s
 
 The tile's utilization is taken over the core less the memories (3,650 um2
@@ -266,11 +266,14 @@ that select a cycle ahead, one flop per lane, and the path is gone.
 
 Top: the worst endpoints are the scan outputs of the eastern tiles, which
 run from the tile's pin at the spine to the south-west corner across the
-die (``scan_out[3]`` -2.3 ps, ``scan_out[6]`` +10.7 ps against the 500 ps
-scan budget of func mode). They matter only in shift mode. The worst path
-of the top's own logic is ``out_valid`` (+56.4 ps), which the collector
-gates with the core reset synchronizer's output, so it runs from the
-spine's west end to the east edge.
+die, about 420 um (``scan_out[3]`` -63.9 ps, ``scan_out[6]`` +4.8 ps
+against the 500 ps scan budget of func mode). They matter only in shift
+mode, and they move by tens of picoseconds from run to run with the repair
+buffers on those wires: a run that differed only in the grid's vias gave
+-2.3 ps. Everything else meets by +38 ps or more. The worst path of the
+top's own logic is ``out_valid`` (+55.4 ps), which the collector gates with
+the core reset synchronizer's output, so it runs from the spine's west end
+to the east edge.
 
 Open
 ----
