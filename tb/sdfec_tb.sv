@@ -130,7 +130,6 @@ module sdfec_tb;
   int seed = 1;
   string step = "start";
   longint cycle = 0;
-  longint ring_cycle = 0;
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s (%s, %0t): %s", test_name, step, $realtime, message);
@@ -153,7 +152,6 @@ module sdfec_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
-  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   // case access
   function automatic logic [63:0] beat_of(input int set, input int index, input int beat);
@@ -255,8 +253,6 @@ module sdfec_tb;
   int source_beat = 0;
   int source_gap_percent = 0;
   int source_gap_max = 0;
-  int good_frames_sent = 0;
-  int bad_frames_sent = 0;
 
   task automatic queue_frame(input int set, input int index);
     source_job_t job;
@@ -322,10 +318,6 @@ module sdfec_tb;
         end
         @(negedge clk);
       end
-      if (job.good)
-        good_frames_sent++;
-      else
-        bad_frames_sent++;
       in_valid = 1'b0;
     end
   end
@@ -518,7 +510,6 @@ module sdfec_tb;
   bit ring_armed = 1'b0;
   bit ring_release_pending = 1'b0;
   int ring_release_edges = 0;
-  realtime ring_header_time = 0.0;
   realtime ring_sent_time = 0.0;
   int ring_packets_sent = 0;
 
@@ -576,7 +567,6 @@ module sdfec_tb;
         if (transfer) begin
           if (ring_in_first) begin
             ring_host_bytes = 1;
-            ring_header_time = $realtime;
           end else if (ring_host_bytes >= 1 && ring_host_bytes <= 5) begin
             ring_host_bytes++;
           end
@@ -855,7 +845,6 @@ module sdfec_tb;
 
   task automatic run_random();
     int order[8];
-    int pending;
     source_gap_percent = 20 + $urandom_range(30);
     source_gap_max = 1 + $urandom_range(7);
     ready_mode = READY_RANDOM;
@@ -958,7 +947,6 @@ module sdfec_tb;
   task automatic run_ring();
     ring_request_t request;
     ring_reply_t reply;
-    longint last_beat_cycle;
 
     step = "refused";
     expect_status(0, 1'b1, REG_ID, ST_REFUSED);
@@ -1038,7 +1026,6 @@ module sdfec_tb;
       queue_frame(ALT, frame % 2);
     while (first_beat_cycles.size() < 2)
       @(posedge clk);
-    last_beat_cycle = cycle;
     // past the first half-iteration's start
     wait_cycles(150);
     step = "write during a frame";
@@ -1055,6 +1042,7 @@ module sdfec_tb;
     expect_reg(tile_node(0), REG_FRAMES, 32'h1);
     expect_reg(0, REG_FRAMES_OUT, 32'hFFFF_FFF9);
     expect_reg(0, REG_FRAMES_IN, 32'd9);
+    expect_tile_counters(1, 1, ALT, 0);
   endtask
 
   task automatic run_ring_reset();
