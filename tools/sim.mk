@@ -5,7 +5,7 @@
 #   make bench-verilator           every run in Verilator, with the CPU time of each
 #   make bench-random-start        reset_min with the flip-flops of sdfec drawn at random
 #   make bench-faults              a wrong expected word and seeded RTL faults, each of which must fail
-#   make bench-verilator-ring      one run (any name of BENCH_RUNS, either simulator)
+#   make bench-run-ring            one run in Poppy (any name of BENCH_RUNS), bench-verilator-ring in Verilator
 
 BENCH_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BENCH_OUT ?= $(BENCH_REPO)/build/tb/top
@@ -45,9 +45,9 @@ grep -v -e '^- ' -e '^ *$$' -e '^FIGURE ' $(1) | tail -n 1 | grep -qx 'BENCH PAS
 endef
 
 .PHONY: bench bench-verilator bench-random-start bench-faults bench-clean \
-  $(BENCH_RUNS:%=bench-poppy-%) $(BENCH_RUNS:%=bench-verilator-%)
+  $(BENCH_RUNS:%=bench-run-%) $(BENCH_RUNS:%=bench-verilator-%)
 
-bench: $(BENCH_RUNS:%=bench-poppy-%)
+bench: $(BENCH_RUNS:%=bench-run-%)
 
 bench-verilator: $(BENCH_RUNS:%=bench-verilator-%)
 	@for run in $(BENCH_RUNS); do \
@@ -57,7 +57,7 @@ bench-verilator: $(BENCH_RUNS:%=bench-verilator-%)
 $(BENCH_OUT)/poppy $(BENCH_OUT)/verilator $(BENCH_OUT)/faults:
 	mkdir -p $@
 
-$(BENCH_RUNS:%=bench-poppy-%): bench-poppy-%: | $(BENCH_OUT)/poppy
+$(BENCH_RUNS:%=bench-run-%): bench-run-%: | $(BENCH_OUT)/poppy
 	cd $(BENCH_REPO) && $(BENCH_POPPY) $(BENCH_FILES) $(bench_$*_ARGS) +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(BENCH_OUT)/poppy/$*.log 2>&1 || true
 	@$(call bench_verdict,$(BENCH_OUT)/poppy/$*.log)
