@@ -1212,87 +1212,138 @@ module sdfec_tb;
     expect_top_counters(1, 1, 0);
   endtask
 
-  // resets of minimum length at many phases across one access to the top node
+  // one packet, and a reset of minimum length a given time after its sixth byte
+  task automatic reset_after_send(input int node, input bit write, input logic [7:0] address,
+                                  input logic [31:0] data, input realtime offset, input int kind);
+    ring_post(node, write, address, data);
+    while (!ring_awaiting)
+      @(posedge ring_clk);
+    #(offset);
+    case (kind)
+      0: pulse_core_reset(core_reset_ns);
+      1: begin
+        assert_ring_reset();
+        ring_flush();
+        #(RING_RESET_MIN_NS);
+        ring_rst_n = 1'b1;
+      end
+      default: begin
+        assert_ring_reset();
+        rst_n = 1'b0;
+        ring_flush();
+        #(core_reset_ns);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic read_reg(input int node, input logic [7:0] address, output logic [31:0] value);
+    ring_reply_t reply;
+    ring_access(node, 1'b0, address, 32'h0, reply);
+    if (reply.lost || reply.status != ST_DONE)
+      fail($sformatf("read of node %0d address %h after a reset returned status %0d",
+                     node, address, reply.status));
+    value = reply.data;
+  endtask
+
+  // resets of minimum length at many phases: core resets across the access at
+  // every node, ring resets across a whole round trip, both across the access
+  // at the top node
   task automatic run_reset_min();
     ring_reply_t reply;
     ring_request_t request;
     logic [31:0] value;
     logic [31:0] written;
+    logic [31:0] reset_value;
     logic [31:0] previous;
+    logic [7:0] address;
+    realtime round_trip;
+    realtime hop;
     realtime offset;
-    realtime sent;
-    int kind;
-    int episodes;
     int in_reset;
     int done_before;
     int done_after;
-    int status;
 
-    episodes = 48;
-    in_reset = 0;
-    done_before = 0;
-    done_after = 0;
-    step = "first read";
-    expect_reg(0, REG_ID, TOP_ID);
-    previous = 32'h0;
-    for (int episode = 0; episode < episodes; episode++) begin
-      kind = episode % 3;
-      step = $sformatf("episode %0d (%s)", episode, kind == 0 ? "core" : kind == 1 ? "ring" : "both");
-      offset = 3.1 * real'(episode) + 0.27;
-      written = 32'h1020_3040 + 32'h0101_0101 * episode;
-      ring_post(0, 1'b1, REG_FRAMES_IN, written);
-      while (!(ring_in_valid === 1'b1 && ring_in_ready === 1'b1 && ring_in_first === 1'b1))
-        @(posedge ring_clk);
-      sent = $realtime;
-      #(offset);
-      if (kind == 0) begin
-        pulse_core_reset(core_reset_ns);
-      end else begin
-        assert_ring_reset();
-        if (kind == 2)
-          rst_n = 1'b0;
-        ring_flush();
-        #(RING_RESET_MIN_NS);
-        rst_n = 1'b1;
-        ring_rst_n = 1'b1;
-      end
+    step = "round trip";
+    ring_access(0, 1'b0, REG_ID, 32'h0, reply);
+    if (reply.status != ST_DONE || reply.data !== TOP_ID)
+      fail("first read of the top node");
+    round_trip = reply.time_ns - ring_sent_time;
+    hop = round_trip / 9.6;
 
-      status = -1;
-      if (kind == 0) begin
+    // a status 2 leaves the reset value; status 1 means the write was done
+    // before the reset (reset value) or after it. Each node's sweep moves the
+    // reset later until it comes after a completed write.
+    for (int node = 0; node <= 8; node++) begin
+      in_reset = 0;
+      done_before = 0;
+      done_after = 0;
+      address = node == 0 ? REG_FRAMES_IN : REG_ALPHA;
+      reset_value = node == 0 ? 32'h0 : ALPHA_RESET;
+      for (int point = 0; point < 20 && done_before == 0; point++) begin
+        step = $sformatf("core reset %0d at node %0d", point, node);
+        offset = real'(node) * hop + 9.7 * real'(point) - 70.0 + 0.13 * real'(node);
+        if (offset < 0.3)
+          offset = 0.3 + 0.11 * real'(point);
+        written = 32'h000A_5C3E ^ (32'(node) << 12) ^ (32'(point) << 4);
+        reset_after_send(node, 1'b1, address, written, offset, 0);
         ring_collect(request, reply);
         if (reply.lost)
           fail("packet lost in a core reset");
-        status = reply.status;
-        if (status == ST_IN_RESET)
+        read_reg(node, address, value);
+        if (reply.status == ST_IN_RESET) begin
           in_reset++;
-        else if (status != ST_DONE)
-          fail($sformatf("write around a core reset returned status %0d", status));
-      end
-      ring_access(0, 1'b0, REG_FRAMES_IN, 32'h0, reply);
-      if (reply.lost || reply.status != ST_DONE)
-        fail($sformatf("read after the reset returned status %0d", reply.status));
-      value = reply.data;
-      case (kind)
-        0: begin
-          if (value === written && status == ST_DONE)
-            done_after++;
-          else if (value === 32'h0 && status == ST_DONE)
+          if (value !== reset_value)
+            fail($sformatf("node %0d address %h reads %h after status 2 for a write of %h",
+                           node, address, value, written));
+        end else if (reply.status == ST_DONE) begin
+          if (value === reset_value)
             done_before++;
-          else if (value !== 32'h0)
-            fail($sformatf("FRAMES_IN reads %h after a core reset around its write of %h (status %0d)",
-                           value, written, status));
+          else if (value === written)
+            done_after++;
+          else
+            fail($sformatf("node %0d address %h reads %h after a core reset around its write of %h",
+                           node, address, value, written));
+        end else begin
+          fail($sformatf("write around a core reset returned status %0d", reply.status));
         end
-        1: begin
-          if (value !== previous && value !== written)
-            fail($sformatf("FRAMES_IN reads %h after a ring reset around its write of %h (was %h)",
-                           value, written, previous));
-        end
-        default: begin
-          if (value !== 32'h0 && value !== written)
-            fail($sformatf("FRAMES_IN reads %h after both resets around its write of %h", value, written));
-        end
-      endcase
-      previous = value;
+      end
+      $display("reset_min: node %0d: write done before the reset %0d, in reset %0d, after %0d",
+               node, done_before, in_reset, done_after);
+      // the sweep must straddle the access, or it tested less than it claims
+      if (done_before == 0 || in_reset == 0)
+        fail($sformatf("the core resets did not straddle the access at node %0d", node));
+    end
+
+    // ring resets across the access at every node, which lands whole or not at all
+    for (int node = 0; node <= 8; node++) begin
+      address = node == 0 ? REG_FRAMES_IN : REG_ALPHA;
+      read_reg(node, address, previous);
+      for (int point = 0; point < 4; point++) begin
+        step = $sformatf("ring reset %0d at node %0d", point, node);
+        offset = real'(node) * hop + 12.3 * real'(point) - 10.0 + 0.17;
+        if (offset < 0.3)
+          offset = 0.3 + 0.11 * real'(point);
+        written = 32'h0005_4321 ^ (32'(node) << 12) ^ (32'(point) << 4);
+        reset_after_send(node, 1'b1, address, written, offset, 1);
+        read_reg(node, address, value);
+        if (value !== previous && value !== written)
+          fail($sformatf("node %0d address %h reads %h after a ring reset around its write of %h (was %h)",
+                         node, address, value, written, previous));
+        previous = value;
+      end
+    end
+
+    // both resets across the access at the top node
+    for (int point = 0; point < 16; point++) begin
+      step = $sformatf("both resets %0d", point);
+      offset = 7.3 * real'(point) + 0.21;
+      written = 32'h1020_3040 + 32'h0101_0101 * point;
+      reset_after_send(0, 1'b1, REG_FRAMES_IN, written, offset, 2);
+      read_reg(0, REG_FRAMES_IN, value);
+      if (value !== 32'h0 && value !== written)
+        fail($sformatf("FRAMES_IN reads %h after both resets around its write of %h", value, written));
     end
 
     // both resets once more, with a frame offered during them
@@ -1308,11 +1359,6 @@ module sdfec_tb;
     wait_frames_done();
     if (frames_checked != 1)
       fail($sformatf("%0d frames checked", frames_checked));
-    $display("reset_min: %0d core resets: write done before %0d, in reset %0d, after %0d",
-             episodes / 3, done_before, in_reset, done_after);
-    // the sweep must straddle the access, or it tested less than it claims
-    if (done_before == 0 || in_reset == 0)
-      fail("the core resets did not straddle the access at the top node");
   endtask
 
   // main
@@ -1337,7 +1383,7 @@ module sdfec_tb;
       "ring": watchdog_ns = 200000.0;
       "ring_reset": watchdog_ns = 100000.0;
       "core_reset": watchdog_ns = 100000.0;
-      "reset_min": watchdog_ns = 200000.0;
+      "reset_min": watchdog_ns = 400000.0;
       default: begin
         watchdog_ns = 1.0;
         fail($sformatf("unknown test %s", test_name));
