@@ -6,7 +6,8 @@ set judge [check_env CHECK_JUDGE 1]
 # worst setup and hold slack of each tile copy and of the rest, in ps
 set worst {}
 set unconstrained 0
-set endpoints [concat [all_registers -data_pins] [all_outputs]]
+# every pin with a timing check: register and memory inputs, clock gate enables and outputs
+set endpoints [sta::endpoints]
 if {[llength $endpoints] == 0} {
   error "check: no timing endpoint"
 }

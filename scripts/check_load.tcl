@@ -40,6 +40,10 @@ foreach vt {R L SL} {
 foreach master $memory_masters {
   read_liberty [check_file $kit_dir/lib/NLDM/$master.lib]
 }
+# the tile's own timing view, for the top alone
+if {[info exists ::env(CHECK_TILE_VIEWS)] && $::env(CHECK_TILE_VIEWS) ne ""} {
+  read_liberty [check_file $::env(CHECK_TILE_VIEWS)/sdfec_tile_$check_corner.lib]
+}
 
 # design
 if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
