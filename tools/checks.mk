@@ -19,6 +19,7 @@ CHECKS_TILE_PLACED_DEF ?= $(CHECKS_TILE_PNR)/3_4_place.def
 CHECKS_TILE_NETLIST ?= $(or $(call checks_last,$(CHECKS_TILE_PNR)/[0-9]*.v),$(CHECKS_ROOT)/build/synth/sdfec_tile/synth.v)
 CHECKS_TOP_NETLIST ?= $(or $(call checks_last,$(CHECKS_TOP_PNR)/[0-9]*.v),$(CHECKS_ROOT)/build/synth/sdfec/synth.v)
 CHECKS_TILE_SPEF ?= $(call checks_last,$(CHECKS_TILE_PNR)/*.spef)
+CHECKS_TILE_VIEWS ?= $(CHECKS_TILE_PNR)
 CHECKS_TOP_SPEF ?= $(call checks_last,$(CHECKS_TOP_PNR)/*.spef)
 CHECKS_SCAN_NETLIST ?= $(call checks_last,$(CHECKS_TILE_PNR)/[0-9]*.v)
 CHECKS_SCAN_MAP ?= $(CHECKS_TILE_PNR)/reports/scan_chains.txt
@@ -247,11 +248,20 @@ flat-timing:
 	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_NETLIST=$(CHECKS_TILE_NETLIST) CHECK_DESIGN=sdfec_tile \
 	  CHECK_SPEF=$(CHECKS_TILE_SPEF) CHECK_JUDGE=0 CHECK_FIGURES=$(CHECKS_OUT)/flat/tile_$${corner}_$$mode.txt \
 	    $(CHECKS_STA) $(CHECKS_ROOT)/scripts/check_flat_timing.tcl > $(CHECKS_OUT)/flat/tile_$${corner}_$$mode.log 2>&1 \
-	    || { echo "tile alone, $$corner $$mode: see $(CHECKS_OUT)/flat/tile_$${corner}_$$mode.log"; status=1; continue; }; \
+	    || { echo "tile alone, $$corner $$mode: see $(CHECKS_OUT)/flat/tile_$${corner}_$$mode.log"; \
+	         grep -m 1 "^Error" $(CHECKS_OUT)/flat/tile_$${corner}_$$mode.log; status=1; continue; }; \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_DESIGN=sdfec \
+	  CHECK_SPEF=$(CHECKS_TOP_SPEF) CHECK_TILE_VIEWS=$(CHECKS_TILE_VIEWS) CHECK_JUDGE=0 \
+	  CHECK_FIGURES=$(CHECKS_OUT)/flat/top_$${corner}_$$mode.txt \
+	    $(CHECKS_STA) $(CHECKS_ROOT)/scripts/check_flat_timing.tcl > $(CHECKS_OUT)/flat/top_$${corner}_$$mode.log 2>&1 \
+	    || { echo "top alone, $$corner $$mode: see $(CHECKS_OUT)/flat/top_$${corner}_$$mode.log"; \
+	         grep -m 1 "^Error" $(CHECKS_OUT)/flat/top_$${corner}_$$mode.log; status=1; continue; }; \
 	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
 	  CHECK_TILE_NETLIST=$(CHECKS_TILE_NETLIST) CHECK_TOP_SPEF=$(CHECKS_TOP_SPEF) CHECK_TILE_SPEF=$(CHECKS_TILE_SPEF) \
-	  CHECK_LEVEL_FIGURES=$(CHECKS_OUT)/flat/tile_$${corner}_$$mode.txt CHECK_FIGURES=$(CHECKS_OUT)/flat/flat_$${corner}_$$mode.txt \
+	  CHECK_LEVEL_FIGURES="$(CHECKS_OUT)/flat/tile_$${corner}_$$mode.txt $(CHECKS_OUT)/flat/top_$${corner}_$$mode.txt" \
+	  CHECK_FIGURES=$(CHECKS_OUT)/flat/flat_$${corner}_$$mode.txt \
 	    $(CHECKS_STA) $(CHECKS_ROOT)/scripts/check_flat_timing.tcl > $(CHECKS_OUT)/flat/flat_$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -m 1 "^Error" $(CHECKS_OUT)/flat/flat_$${corner}_$$mode.log; \
 	  sed -n '/^check: sdfec,/,$$p' $(CHECKS_OUT)/flat/flat_$${corner}_$$mode.log | grep -v "^Warning"; \
 	done; done; exit $$status
 
