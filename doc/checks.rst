@@ -131,7 +131,9 @@ Clock insertion and skew
    ``clk``. The arrival at each is the late arrival of the rising edge,
    with propagated clocks and the SDC's derates, from one session a corner.
    Skew is the latest arrival less the earliest, within each tile and
-   across the block. A layout where more than half the sinks are driven by
+   across the block, whether or not the two registers share a path. It is
+   therefore larger than the skew that the tree builder reports between
+   launching and capturing registers. A layout where more than half the sinks are driven by
    no buffer or inverter has no tree and fails. At the top the registers
    that capture ``in_valid``, ``in_data``, ``in_last`` and ``out_ready``
    and that launch ``out_valid``, ``out_data``, ``out_last`` and
@@ -159,10 +161,13 @@ Flat timing
    the top's SDC of the mode. The top's SDC names only the top's pins, so
    the tile's own exceptions on internal pins (``set_max_delay``,
    ``set_false_path`` and the like on ``get_pins``) are applied again in
-   each copy. The worst setup and hold slack are reported for each tile copy
-   and for the top's own endpoints, beside the figures of the tile alone
-   from the same netlist and SPEF. A driver with loads that the SPEF files
-   left without parasitics fails the run.
+   each copy. The worst setup and hold slack over every timing endpoint
+   (register and memory inputs, clock gate enables and outputs) are
+   reported for each tile copy and for the top's own endpoints. Beside them
+   stand the level's own figures: the tile alone from the same netlist and
+   SPEF, and the top alone with the tile's timing view of the corner
+   (``sdfec_tile_ss.lib`` or ``sdfec_tile_ff.lib``). A driver with loads
+   that the SPEF files left without parasitics fails the run.
 
 Seen to fail
 ------------
@@ -230,6 +235,8 @@ command line.
      - netlists for the SLVT share and flat timing
    * - ``CHECKS_TILE_SPEF``, ``CHECKS_TOP_SPEF``
      - parasitics for clock and flat timing
+   * - ``CHECKS_TILE_VIEWS``
+     - the folder of the tile's timing views, for the top alone
    * - ``CHECKS_SCAN_NETLIST``, ``CHECKS_SCAN_MAP``
      - the stitched tile netlist and its chain map
    * - ``CHECKS_TOP_SCAN_NETLIST``, ``CHECKS_TOP_SCAN_MAP``
