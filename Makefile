@@ -5,10 +5,12 @@ include flow/synth/settings.mk
 -include tools/*.mk
 -include flow/*.mk
 
-.PHONY: help synth-tile synth-top synth-patterns eqcheck-tile early-tile early-top test
+.PHONY: help synth-tile synth-top synth-patterns eqcheck-tile early-tile early-top test ci \
+	model-test function-tile function-top eqcheck-placed-tile early-placed-tile
 
 help:
-	@echo "targets: synth-tile synth-top synth-patterns eqcheck-tile early-tile early-top test"
+	@echo "targets: ci synth-tile synth-top synth-patterns eqcheck-tile early-tile early-top place-tile place-top check-floorplan"
+
 
 synth-tile: $(TILE_NETLIST)
 
@@ -24,6 +26,26 @@ early-tile: $(TILE_NETLIST)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/sdfec.toml --early $<
 
-test:
-	@echo "no tests yet"
-	@exit 1
+# continuous integration: model, bench and mutants at both levels, the tile
+# through placement with its equivalence, early sign-off of both levels and
+# the floorplan targets
+CI_STEPS := model-test four-state function-tile function-top synth-tile place-tile eqcheck-placed-tile \
+	early-placed-tile synth-top early-top check-floorplan-tile check-floorplan-fault
+
+ci test:
+	scripts/run_steps.sh $(CI_STEPS)
+
+model-test:
+	python3 model/test_model.py
+
+function-tile:
+	signoff run signoff/sdfec_tile.toml --only lock,design,bench,mutants --out build/signoff/function_sdfec_tile
+
+function-top:
+	signoff run signoff/sdfec.toml --only lock,design,bench,mutants --out build/signoff/function_sdfec
+
+eqcheck-placed-tile: build/pnr/sdfec_tile/3_4_place.odb
+	$(MAKE) --no-print-directory eqcheck-tile EQ_NETLIST=build/pnr/sdfec_tile/3_4_place.v EQ_REMOVE_PORTS=scan_out
+
+early-placed-tile: build/pnr/sdfec_tile/3_4_place.odb
+	signoff run signoff/sdfec_tile.toml --early build/pnr/sdfec_tile/3_4_place.def
