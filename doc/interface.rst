@@ -222,8 +222,9 @@ A word transfers when ``out_valid`` and ``out_ready`` are both high. Once
 transfer. Each accepted frame returns 784 words, in the order in which the
 frames were accepted: word 14r + C holds the decisions for F[r][4C] to
 F[r][4C+3] (byte j is column 4C+j), for r from 0 to 55 and C from 0 to 13.
-``out_last`` is high on the 784th word. ``out_ready`` may fall at any time
-for any number of cycles, and no word is lost or repeated.
+``out_last`` is high on the 784th word and low whenever ``out_valid`` is
+low. ``out_ready`` may fall at any time for any number of cycles, and no
+word is lost or repeated. ``in_ready`` does not depend on ``in_valid``.
 
 The decisions are those of half-iteration 6 in the specification. A frame
 that is decoded gives the same output whatever the timing of the input and
@@ -232,9 +233,10 @@ output streams.
 Throughput and latency
 ----------------------
 
-With ``out_ready`` high, the block accepts at least 3,600 coded symbols in
-every 1,000 cycles of sustained input, and a frame's last word leaves at
-most 8,000 cycles after its first beat was accepted.
+With ``out_ready`` high and the input offered in every cycle, the block
+accepts at least 3,600 coded symbols in every 1,000 cycles, and a frame's
+last word leaves at most 8,000 cycles after its first beat was accepted.
+Frames go to the tiles in the order of their index, 0 to 7.
 
 Register ring
 -------------
@@ -259,17 +261,21 @@ other five bytes with ``ring_in_first`` low. A byte transfers when
 ``ring_in_valid`` and ``ring_in_ready`` are both high. ``ring_in_ready`` is
 high from the end of reset until the sixth byte of a packet has transferred,
 and low from then until the top node has returned that packet's last byte.
-A header received while a packet is incomplete starts a new packet, and the
-incomplete one is dropped. A byte with ``ring_in_first`` low outside a packet
-is dropped.
+``ring_in_ready`` rises again at most 2 cycles after the last returned
+byte. A header received while a packet is incomplete starts a new packet,
+and the incomplete one is dropped. A byte with ``ring_in_first`` low outside
+a packet is dropped. Bit 2 of the header is not used by the nodes and
+returns as sent.
 
 Nodes are numbered along the ring: 0 is the top node, then 1 to 8 are tiles
 0, 1, 2, 3, 7, 6, 5 and 4. A node that receives a packet with status 0 and
 node count 0 executes it and sets the status. A node that receives a packet
 with status 0 and a node count above 0 forwards it with the count less 1.
-Packets with another status pass unchanged. The packet returns on
-``ring_out_*`` as six bytes on six consecutive cycles of ``ring_clk``, with
-``ring_out_first`` on the header.
+Packets with another status pass unchanged, and the top node does not
+execute a packet on its way back, so a packet that no node executed returns
+with its count less 9. The packet returns on ``ring_out_*`` as six bytes on
+six consecutive cycles of ``ring_clk``, with ``ring_out_first`` on the
+header and low whenever ``ring_out_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +288,11 @@ Packets with another status pass unchanged. The packet returns on
      - done; a read returns the register in bytes 2 to 5, a write returns the
        data as sent
    * - 2
-     - the node's core domain was in reset; nothing was done
+     - the node's core domain was in reset, or left it less than 3 cycles of
+       ``ring_clk`` before; nothing was done, and the data returns as sent
    * - 3
-     - unknown address, or a write to a read-only register; nothing was done
+     - unknown address, or a write to a read-only register; nothing was done,
+       and the data returns as sent
 
 The registers live in the core domain and are 32 bits. A write takes effect
 whole.
@@ -320,7 +328,8 @@ Tile registers (nodes 1 to 8)
      - ``STATUS``
      - RO
      - 0
-     - bit 0 busy (a frame is loading, decoding or unloading)
+     - bit 0 busy (a frame is loading, decoding or unloading); bits 31 to 1
+       read 0
    * - 0x04
      - ``FRAMES``
      - RW
@@ -397,10 +406,11 @@ Resets
      - the packet in flight and every node's ring side
      - decoding, settings and counters
 
-While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low, and after it
-rises ``in_ready`` stays low for at most 8 cycles. While ``ring_rst_n`` is
-low, ``ring_in_ready`` and ``ring_out_valid`` are low, and ``ring_in_ready``
-rises at most 4 cycles of ``ring_clk`` after it rises. A beat or byte
+While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low, and
+``in_ready`` is high again by the 8th rising edge of ``clk`` after ``rst_n``
+rises. While ``ring_rst_n`` is low, ``ring_in_ready`` and
+``ring_out_valid`` are low, and ``ring_in_ready`` is high again by the 4th
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A beat or byte
 offered in the first cycle that ready is high transfers. The resets may be
 asserted at any time, together or alone, and need no order.
 
