@@ -407,9 +407,9 @@ Resets
      - decoding, settings and counters
 
 While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low, and
-``in_ready`` is high again by the 8th rising edge of ``clk`` after ``rst_n``
+``in_ready`` is high again by the 9th rising edge of ``clk`` after ``rst_n``
 rises. While ``ring_rst_n`` is low, ``ring_in_ready`` and
-``ring_out_valid`` are low, and ``ring_in_ready`` is high again by the 4th
+``ring_out_valid`` are low, and ``ring_in_ready`` is high again by the 5th
 rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A beat or byte
 offered in the first cycle that ready is high transfers. The resets may be
 asserted at any time, together or alone, and need no order.
