@@ -68,6 +68,11 @@ set_budget input $core_clock $scan_budget $core_scan_in
 set_budget output $core_clock $scan_budget $core_scan_out
 set_budget input $ring_clock $ring_budget [get_ports {scan_in[8]}]
 set_budget output $ring_clock $ring_budget [get_ports {scan_out[8]}]
+if {$mode eq "func"} {
+  # With scan_en held at 0 in func mode the scan outputs carry no data, so
+  # their paths are cut here and timed in shift mode alone.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # resets
 # Both resets assert asynchronously into their synchronizers at the top and

@@ -68,6 +68,11 @@ set_budget input $core_clock $core_scan_budget [get_ports {scan_in[0]}]
 set_budget output $core_clock $core_scan_budget [get_ports {scan_out[0]}]
 set_budget input $ring_clock $ring_budget [get_ports {scan_in[1]}]
 set_budget output $ring_clock $ring_budget [get_ports {scan_out[1]}]
+if {$mode eq "func"} {
+  # With scan_en held at 0 in func mode the scan outputs carry no data, so
+  # their paths are cut here and timed in shift mode alone.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # resets
 # Both resets assert asynchronously into the tile's synchronizers, so their
