@@ -6,7 +6,7 @@ include flow/synth/settings.mk
 -include flow/*.mk
 
 .PHONY: help synth-tile synth-top synth-patterns eqcheck-tile early-tile early-top test ci \
-	model-test function-tile function-top eqcheck-placed-tile early-placed-tile
+	model-test function-tile function-top eqcheck-placed-tile early-placed-tile patterns-bench
 
 help:
 	@echo "targets: ci synth-tile synth-top synth-patterns eqcheck-tile early-tile early-top place-tile place-top check-floorplan"
@@ -46,6 +46,11 @@ function-top:
 
 eqcheck-placed-tile: build/pnr/sdfec_tile/3_4_place.odb
 	$(MAKE) --no-print-directory eqcheck-tile EQ_NETLIST=build/pnr/sdfec_tile/3_4_place.v EQ_REMOVE_PORTS=scan_out
+
+# the bench on copies of the design at other pattern counts
+patterns-bench:
+	scripts/patterns_bench.sh 16
+	scripts/patterns_bench.sh 8
 
 early-placed-tile: build/pnr/sdfec_tile/3_4_place.odb
 	signoff run signoff/sdfec_tile.toml --early build/pnr/sdfec_tile/3_4_place.def

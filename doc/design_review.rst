@@ -26,8 +26,8 @@ not exist yet, the entry says so.
      - Columns are taken lane first, so a word is read once every 225
        cycles. The extrinsic wrapper asserts that no read and write meet on
        one address.
-     - the wrapper assertion in every bench run; a bench run with
-       ``TEST_PATTERNS`` = 16 (not run yet)
+     - the wrapper assertion in every bench run; the workload and random
+       runs at ``TEST_PATTERNS`` = 16 and 8 (``make patterns-bench``)
    * - 2
      - Middle memory columns of four extrinsic memories were 134.4 um tall,
        taller than the tile, and left no band for the decoder core at the
