@@ -121,6 +121,78 @@ proc port_names {patterns} {
   return $names
 }
 
+# Clock nets from the clock ports down to the last buffers above the leaf
+# clusters: none of their sinks is a flip-flop or a memory. A partition's
+# clock pin ends a trunk without making it a leaf.
+proc clock_trunk_nets {ports {partitions {}}} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  set trunks {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    set sinks 0
+    set tree_cells {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        continue
+      }
+      incr sinks
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] in $partitions} {
+        continue
+      }
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+        set leaf 1
+      } else {
+        lappend tree_cells $inst
+      }
+    }
+    if {$sinks > 0 && !$leaf} {
+      lappend trunks $net
+    }
+    foreach inst $tree_cells {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $trunks
+}
+
+# Trunks keep to their layers with twice the spacing, and on the trunk
+# layers with the least width of the layer's width table above its own:
+# ASAP7 allows no wire of twice the width (0.12 um on M5, 0.16 um on M6 and
+# M7 are the next ones).
+proc rule_clock_trunks {ports layers {partitions {}}} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -spacing *2 -width [env_or TRUNK_WIDTHS {M5 0.12 M6 0.16 M7 0.16}]
+  }
+  set trunks [clock_trunk_nets $ports $partitions]
+  foreach net $trunks {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  set_net_routing -layers $layers [lmap net $trunks {$net getName}]
+  puts "clock trunks: [llength $trunks] nets on $layers with twice the width and spacing"
+  return $trunks
+}
+
 # a global route to judge congestion at placement; the database is saved before it
 proc report_congestion {name} {
   global out_dir

@@ -15,9 +15,9 @@ foreach lef [split [env_or PICTURE_LEFS "$platform_dir/lef/fakeram_256x64.lef $p
 }
 read_def $def_file
 
-# cells and macros only, without the grid and wires
+# cells and macros, and the wires of a routed layout where asked
 set options [list -resolution [env_or PICTURE_RESOLUTION 0.15] \
-  -display_option {Layers/* false} -display_option {Instances/* true}]
+  -display_option [list Layers/* [env_or PICTURE_WIRES false]] -display_option {Instances/* true}]
 set area [env_or PICTURE_AREA ""]
 if {$area ne ""} {
   lappend options -area $area

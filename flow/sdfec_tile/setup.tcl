@@ -34,11 +34,23 @@ if {$stage eq ""} {
 } else {
   read_db $out_dir/$stage.odb
 }
+
+# port budgets follow the tree once it stands
+if {[regexp {^[4-6]_} $stage]} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  # Scan enable and test mode are left free from the tree on, so that one
+  # pass times func paths and the chains alike and hold repair sees both.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 
 # wires and layers
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+# estimates foretell the extraction from its rules, clock trunks by their layers
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set routing_layers M2-M6
 set clock_layers M5-M6
 if {$stage ne ""} {
@@ -55,3 +67,11 @@ set scan_chains {
 
 # placement
 set place_density 0.65
+
+# fill and decap, in every flavour that the rows hold
+set fill_cells {}
+foreach vt $cell_vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
