@@ -1,4 +1,4 @@
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PNR_TOOL := laypnr -threads $(PNR_THREADS) -exit -no_splash
 PNR_DIR := build/pnr
 PNR_TILE_NETLIST ?= build/synth/sdfec_tile/synth.v
@@ -11,17 +11,27 @@ TILE_SETUP := $(PNR_COMMON) flow/sdfec_tile/setup.tcl constraints/sdfec_tile.fun
 TOP_PNR := $(PNR_DIR)/sdfec
 TOP_SETUP := $(PNR_COMMON) flow/sdfec/setup.tcl constraints/sdfec.func.sdc \
 	constraints/sdfec.common.sdc constraints/sdfec.drivers.sdc $(TILE_PNR)/sdfec_tile.lef \
-	$(TILE_PNR)/sdfec_tile_ss.lib $(TILE_PNR)/sdfec_tile_ff.lib
+	$(TILE_PNR)/sdfec_tile_ss.lib $(TILE_PNR)/sdfec_tile_tt.lib $(TILE_PNR)/sdfec_tile_ff.lib
 
 # one stage a call, logged beside its database
 pnr_stage = mkdir -p $(@D)/logs && \
-	env $(2) $(PNR_TOOL) -log $(@D)/logs/$(basename $(@F)).log $(1) >/dev/null 2>&1 || \
+	env PNR_THREADS=$(PNR_THREADS) $(2) $(PNR_TOOL) -log $(@D)/logs/$(basename $(@F)).log $(1) >/dev/null 2>&1 || \
 	{ grep -v '^read ' $(@D)/logs/$(basename $(@F)).log | tail -20; exit 1; }
 
+# cell layouts merged under the routed DEF; the memories ship no layout
+PNR_KIT := $(FLOW_HOME)/platforms/asap7
+PNR_LEFS := $(PNR_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PNR_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PNR_MEMORY_LEFS := $(PNR_KIT)/lef/fakeram_256x64.lef $(PNR_KIT)/lef/fakeregfile_128x64.lef
+PNR_CELL_GDS := $(foreach vt,R L SL,$(PNR_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_merge = $(or $(PYTHON_EXE),python3) flow/gds_merge.py --def $(1) --tech $(PNR_KIT)/KLayout/asap7.lyt \
+	--lef $(2) --gds $(3) --allow-empty 'fake(ram|regfile)_.*' --out $@ >$(basename $@).gds.log 2>&1 || \
+	{ tail -5 $(basename $@).gds.log; exit 1; }
+
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" PICTURE_RESOLUTION=$(4) \
+	PICTURE_WIRES=$(or $(5),false) \
 	openroad -exit -no_splash flow/picture.tcl >$(basename $(2)).log 2>&1
 
-.PHONY: place-tile place-top check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-fault
+.PHONY: place-tile place-top cts-tile route-tile gds-tile views-tile cts-top route-top gds-top check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-fault
 
 # tile
 $(TILE_PNR)/1_floorplan.odb: $(PNR_TILE_NETLIST) $(TILE_SETUP) flow/sdfec_tile/floorplan.tcl flow/scan_swap.tcl
@@ -42,18 +52,41 @@ $(TILE_PNR)/3_3_repair.odb: $(TILE_PNR)/3_2_stitch.odb
 $(TILE_PNR)/3_4_place.odb: $(TILE_PNR)/3_3_repair.odb
 	$(call pnr_stage,flow/sdfec_tile/place.tcl,NETLIST=$(PNR_TILE_NETLIST) PLACE_STEP=detail)
 
-$(TILE_PNR)/sdfec_tile.lef: $(TILE_PNR)/3_4_place.odb flow/abstract.tcl
-	$(call pnr_stage,flow/abstract.tcl,LEVEL=sdfec_tile STAGE=3_4_place)
-
-# timing views, one corner a session
-$(TILE_PNR)/sdfec_tile_%.lib: $(TILE_PNR)/3_4_place.odb flow/timing_view.tcl
-	$(call pnr_stage,flow/timing_view.tcl,VIEW_CORNER=$*)
-
 $(TILE_PNR)/3_4_place.png: $(TILE_PNR)/3_4_place.odb flow/picture.tcl
 	$(call picture,$(TILE_PNR)/3_4_place.def,$@,,0.27)
 
-place-tile: $(TILE_PNR)/3_4_place.odb $(TILE_PNR)/3_4_place.png $(TILE_PNR)/sdfec_tile.lef \
-	$(foreach corner,ss tt ff,$(TILE_PNR)/sdfec_tile_$(corner).lib)
+place-tile: $(TILE_PNR)/3_4_place.odb $(TILE_PNR)/3_4_place.png
+
+# clock tree, routes and the tile's views for the top
+$(TILE_PNR)/4_1_cts.odb: $(TILE_PNR)/3_4_place.odb flow/sdfec_tile/cts.tcl
+	$(call pnr_stage,flow/sdfec_tile/cts.tcl,NETLIST=$(PNR_TILE_NETLIST))
+
+$(TILE_PNR)/5_1_grt.odb: $(TILE_PNR)/4_1_cts.odb flow/sdfec_tile/route.tcl flow/clock_layers.tcl
+	$(call pnr_stage,flow/sdfec_tile/route.tcl,NETLIST=$(PNR_TILE_NETLIST) ROUTE_STEP=global)
+
+$(TILE_PNR)/5_2_route.odb: $(TILE_PNR)/5_1_grt.odb
+	$(call pnr_stage,flow/sdfec_tile/route.tcl,NETLIST=$(PNR_TILE_NETLIST) ROUTE_STEP=detail)
+
+$(TILE_PNR)/6_final.odb: $(TILE_PNR)/5_2_route.odb flow/sdfec_tile/final.tcl
+	$(call pnr_stage,flow/sdfec_tile/final.tcl,NETLIST=$(PNR_TILE_NETLIST))
+
+$(TILE_PNR)/6_final.gds: $(TILE_PNR)/6_final.odb flow/gds_merge.py
+	$(call gds_merge,$(TILE_PNR)/6_final.def,$(PNR_LEFS) $(PNR_MEMORY_LEFS),$(PNR_CELL_GDS))
+
+$(TILE_PNR)/sdfec_tile.lef: $(TILE_PNR)/6_final.odb flow/abstract.tcl
+	$(call pnr_stage,flow/abstract.tcl,LEVEL=sdfec_tile STAGE=6_final)
+
+# timing views, one corner a session
+$(TILE_PNR)/sdfec_tile_%.lib: $(TILE_PNR)/6_final.odb flow/timing_view.tcl
+	$(call pnr_stage,flow/timing_view.tcl,VIEW_CORNER=$* STAGE=6_final)
+
+$(TILE_PNR)/6_final.png: $(TILE_PNR)/6_final.odb flow/picture.tcl
+	$(call picture,$(TILE_PNR)/6_final.def,$@,,0.27,true)
+
+cts-tile: $(TILE_PNR)/4_1_cts.odb
+route-tile: $(TILE_PNR)/6_final.odb $(TILE_PNR)/6_final.png
+gds-tile: $(TILE_PNR)/6_final.gds
+views-tile: $(TILE_PNR)/sdfec_tile.lef $(foreach corner,ss tt ff,$(TILE_PNR)/sdfec_tile_$(corner).lib)
 
 # top, on the tile's abstract
 $(TOP_PNR)/1_floorplan.odb: $(PNR_TOP_NETLIST) $(TOP_SETUP) flow/sdfec/floorplan.tcl flow/scan_swap.tcl
@@ -78,6 +111,29 @@ $(TOP_PNR)/3_4_place.png: $(TOP_PNR)/3_4_place.odb flow/picture.tcl
 	$(call picture,$(TOP_PNR)/3_4_place.def,$@,$(TILE_PNR)/sdfec_tile.lef,0.5)
 
 place-top: $(TOP_PNR)/3_4_place.odb $(TOP_PNR)/3_4_place.png
+
+# clock tree and routes of the top, on the routed tile's views
+$(TOP_PNR)/4_1_cts.odb: $(TOP_PNR)/3_4_place.odb flow/sdfec/cts.tcl
+	$(call pnr_stage,flow/sdfec/cts.tcl,NETLIST=$(PNR_TOP_NETLIST))
+
+$(TOP_PNR)/5_1_grt.odb: $(TOP_PNR)/4_1_cts.odb flow/sdfec/route.tcl flow/clock_layers.tcl
+	$(call pnr_stage,flow/sdfec/route.tcl,NETLIST=$(PNR_TOP_NETLIST) ROUTE_STEP=global)
+
+$(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_1_grt.odb
+	$(call pnr_stage,flow/sdfec/route.tcl,NETLIST=$(PNR_TOP_NETLIST) ROUTE_STEP=detail)
+
+$(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_2_route.odb flow/sdfec/final.tcl
+	$(call pnr_stage,flow/sdfec/final.tcl,NETLIST=$(PNR_TOP_NETLIST))
+
+$(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(TILE_PNR)/6_final.gds flow/gds_merge.py
+	$(call gds_merge,$(TOP_PNR)/6_final.def,$(PNR_LEFS) $(TILE_PNR)/sdfec_tile.lef,$(PNR_CELL_GDS) $(TILE_PNR)/6_final.gds)
+
+$(TOP_PNR)/6_final.png: $(TOP_PNR)/6_final.odb flow/picture.tcl
+	$(call picture,$(TOP_PNR)/6_final.def,$@,$(TILE_PNR)/sdfec_tile.lef,0.5,true)
+
+cts-top: $(TOP_PNR)/4_1_cts.odb
+route-top: $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.png
+gds-top: $(TOP_PNR)/6_final.gds
 
 # floorplan and scan targets on the placed designs; a missing design fails
 check_floorplan = mkdir -p $(PNR_DIR) && \
