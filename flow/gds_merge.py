@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -19,7 +20,8 @@ def main():
     tech.load(args.tech)
     options = tech.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    # the reader takes relative LEF paths from the DEF's folder
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     # cells stay as empty placeholders, to be filled from the GDS files
     config.macro_resolution_mode = 2

@@ -175,21 +175,24 @@ proc clock_trunk_nets {ports {partitions {}}} {
   return $trunks
 }
 
-# Trunks keep to their layers with twice the spacing, and on the trunk
-# layers with the least width of the layer's width table above its own:
-# ASAP7 allows no wire of twice the width (0.12 um on M5, 0.16 um on M6 and
-# M7 are the next ones).
-proc rule_clock_trunks {ports layers {partitions {}}} {
+# Trunks keep to their layers with twice the spacing, and with the wider
+# widths given for their layers. ASAP7's width tables allow no wire of twice
+# the width: the next ones are 0.12 um on M5 and 0.16 um on M6 and M7.
+proc rule_clock_trunks {ports layers widths {partitions {}}} {
   set block [ord::get_db_block]
   if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk -spacing *2 -width [env_or TRUNK_WIDTHS {M5 0.12 M6 0.16 M7 0.16}]
+    if {$widths eq {}} {
+      create_ndr -name clock_trunk -spacing *2
+    } else {
+      create_ndr -name clock_trunk -spacing *2 -width $widths
+    }
   }
   set trunks [clock_trunk_nets $ports $partitions]
   foreach net $trunks {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
   set_net_routing -layers $layers [lmap net $trunks {$net getName}]
-  puts "clock trunks: [llength $trunks] nets on $layers with twice the width and spacing"
+  puts "clock trunks: [llength $trunks] nets on $layers with twice the spacing, widths [expr {$widths eq {} ? {least} : $widths}]"
   return $trunks
 }
 

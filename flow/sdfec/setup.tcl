@@ -12,7 +12,7 @@ set_thread_count $threads
 
 set cell_vts [netlist_vts $netlist]
 
-# libraries, and the tile's view of each corner from its placed layout
+# libraries, and the tile's view of each corner from its routed layout
 read_kit_liberty $cell_vts {}
 set tile_dir [file dirname $tile_lef]
 read_liberty -corner ss $tile_dir/sdfec_tile_ss.lib
@@ -31,13 +31,31 @@ if {$stage eq ""} {
 } else {
   read_db $out_dir/$stage.odb
 }
+
+# port budgets follow the tree once it stands
+if {[regexp {^[4-6]_} $stage]} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  # Scan enable and test mode are left free from the tree on, so that one
+  # pass times func paths and the chains alike and hold repair sees both.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 
 # wires and layers
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+# estimates foretell the extraction from its rules, clock trunks by their layers
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+# the platform gives the supply layers no resistance
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set routing_layers M2-M7
 set clock_layers M6-M7
+# Along the spine the M6 trunk crosses the grid's via stacks at every M7
+# strap and row, between which only a wire of the least width passes.
+set trunk_widths {}
 if {$stage ne ""} {
   set_routing_layers -signal $routing_layers
 }
@@ -53,3 +71,11 @@ lappend scan_chains {ring_clk scan_in[8] scan_out[8]}
 
 # placement
 set place_density 0.55
+
+# fill and decap, in every flavour that the rows hold
+set fill_cells {}
+foreach vt $cell_vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -53,6 +53,7 @@ source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set routing_layers M2-M6
 set clock_layers M5-M6
+set trunk_widths {M5 0.12 M6 0.16}
 if {$stage ne ""} {
   set_routing_layers -signal $routing_layers
 }

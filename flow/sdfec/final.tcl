@@ -1,0 +1,15 @@
+set ::env(FROM_STAGE) 5_2_route
+source flow/sdfec/setup.tcl
+
+# the database and DEF go out before extraction, which drops the router's patches
+save_stage 6_final
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/6_final.v
+
+# timed from the written parasitics, as sign-off reads them
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+read_spef $out_dir/6_final.spef
+report_stage 6_final
+report_clock_latency -clock clk > $out_dir/reports/6_final.clock.rpt
+report_clock_skew >> $out_dir/reports/6_final.clock.rpt
+report_wire_length -net * -summary > $out_dir/reports/6_final.wire_length.rpt
