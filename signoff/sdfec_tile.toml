@@ -3,8 +3,8 @@ design = "designs/sdfec_tile.json"
 
 [files]
 synth = "build/synth/sdfec_tile/synth.v"
-def = "build/pnr/sdfec_tile/final.def"
-gds = "build/pnr/sdfec_tile/final.gds"
+def = "build/pnr/sdfec_tile/6_final.def"
+gds = "build/pnr/sdfec_tile/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -64,8 +64,18 @@ reason = "both resets assert asynchronously into the tile's reset synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.*"]
-reason = "four-phase request and acknowledge between the ring node's two sides, each through sync_2ff"
+from = ["u_ring_node.request", "u_ring_node.ack", "u_core_reset.stages*"]
+reason = "the ring node's request and acknowledge, and the core reset seen by the ring side, each cross through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.packet*"]
+reason = "address and write data are held in the packet while the core side acts on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.result_*"]
+reason = "the core side's result is held while the ring side copies it on the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
