@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sdfec/synth.v"
-def = "build/pnr/sdfec/final.def"
-gds = "build/pnr/sdfec/final.gds"
+def = "build/pnr/sdfec/6_final.def"
+gds = "build/pnr/sdfec/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,7 +17,7 @@ sdc = ["constraints/sdfec.shift.sdc"]
 [[macro]]
 name = "sdfec_tile"
 lef = "build/pnr/sdfec_tile/sdfec_tile.lef"
-gds = "build/pnr/sdfec_tile/final.gds"
+gds = "build/pnr/sdfec_tile/6_final.gds"
 lib = { slow = "build/pnr/sdfec_tile/sdfec_tile_ss.lib", typical = "build/pnr/sdfec_tile/sdfec_tile_tt.lib", fast = "build/pnr/sdfec_tile/sdfec_tile_ff.lib" }
 
 [[macro]]
@@ -35,8 +35,18 @@ reason = "both resets assert asynchronously into the top's reset synchronizers a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.*"]
-reason = "four-phase request and acknowledge between the top node's two sides, each through sync_2ff"
+from = ["u_ring_node.request", "u_ring_node.ack", "u_core_reset.stages*"]
+reason = "the top node's request and acknowledge, and the core reset seen by the ring side, each cross through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.packet*"]
+reason = "address and write data are held in the packet while the core side acts on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.result_*"]
+reason = "the core side's result is held while the ring side copies it on the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
