@@ -21,6 +21,8 @@ ALT_BETA = 0x3F
 # both are workload frames at a higher noise
 ALT_SEEDS = (1145, 1116)
 SEED_BASE = 1000
+DIRECTED_SEEDS = (1032, 1033)
+GAP_SEED = 1146
 
 
 def workload(seed, sigma, codec):
@@ -82,6 +84,153 @@ def full_reliability(seed, codec):
     return info, frame, model.clean_frame(frame, rng=rng)
 
 
+# directed rows: each plants errors in one row and returns (r, c, value, bit, q) entries
+
+def solve(gf, matrix, rhs):
+    size = len(rhs)
+    rows = [row[:] + [value] for row, value in zip(matrix, rhs)]
+    for col in range(size):
+        pivot = next(r for r in range(col, size) if rows[r][col])
+        rows[col], rows[pivot] = rows[pivot], rows[col]
+        inverse = gf.div(1, rows[col][col])
+        rows[col] = [gf.mul(v, inverse) for v in rows[col]]
+        for r in range(size):
+            if r != col and rows[r][col]:
+                factor = rows[r][col]
+                rows[r] = [v ^ gf.mul(factor, u) for v, u in zip(rows[r], rows[col])]
+    return [rows[r][size] for r in range(size)]
+
+
+def weight_five(codec, support, anchor, value):
+    # the codeword that is nonzero on exactly five positions, scaled to value at anchor
+    gf = codec.gf
+    matrix = [[gf.power(j * (model.N - 1 - k)) for k in support[:4]] for j in range(1, 5)]
+    rhs = [gf.power(j * (model.N - 1 - support[4])) for j in range(1, 5)]
+    values = solve(gf, matrix, rhs) + [1]
+    factor = gf.div(value, values[support.index(anchor)])
+    word = [0] * model.N
+    for k, v in zip(support, values):
+        word[k] = gf.mul(v, factor)
+    return word
+
+
+def single_bit(value):
+    return value != 0 and value & (value - 1) == 0
+
+
+def flip_pair_row(rng, r, a, b):
+    # second choices on the two least reliable positions, hard errors at a and b
+    p0, p1 = rng.sample([k for k in range(model.N) if k not in (a, b)], 2)
+    w0, w1 = rng.randrange(8), rng.randrange(8)
+    q0 = rng.randrange(4)
+    q1 = rng.randrange(q0, 5)
+    errors = [(r, p0, 1 << w0, w0, q0), (r, p1, 1 << w1, w1, q1)]
+    for k in (a, b):
+        errors.append((r, k, rng.randrange(1, 256), rng.randrange(8), rng.randrange(q1 + 1, 16)))
+    return errors
+
+
+def odd_first(qa, qb, a, b, odd):
+    # sets the parity of the reliability at the lower root
+    if a < b and qa % 2 != odd:
+        qa += 1
+    elif b < a and qb % 2 != odd:
+        qb += 1
+    return qa, qb
+
+
+def tie_both_row(codec, rng, r, odd):
+    # both flips and two roots give the transmitted row; pattern 0 reaches another
+    # codeword with one root, one metric above
+    while True:
+        p0, p1, a, b, d = rng.sample(range(model.N), 5)
+        w0 = rng.randrange(8)
+        z = weight_five(codec, [p0, p1, a, b, d], p0, 1 << w0)
+        if single_bit(z[p1]):
+            break
+    w1 = z[p1].bit_length() - 1
+    q0 = rng.randrange(1, 3)
+    q1 = rng.randrange(q0, 4)
+    qa, qb = odd_first(rng.randrange(4, 9), rng.randrange(4, 9), a, b, odd)
+    qd = q0 + q1 + qa + qb + 1
+    return [(r, p0, z[p0], w0, q0), (r, p1, z[p1], w1, q1), (r, a, z[a], rng.randrange(8), qa),
+            (r, b, z[b], rng.randrange(8), qb), (r, d, 0, rng.randrange(8), qd)]
+
+
+def tie_second_row(codec, rng, r, odd):
+    # the second flip and two roots give the transmitted row; pattern 0 reaches
+    # another codeword with two roots, one metric above
+    p0, p1, a, b, d1, d2 = rng.sample(range(model.N), 6)
+    w1 = rng.randrange(8)
+    z = weight_five(codec, [p1, a, b, d1, d2], p1, 1 << w1)
+    q0 = rng.randrange(2)
+    q1 = rng.randrange(q0 + 1, 4)
+    qa, qb = odd_first(rng.randrange(4, 9), rng.randrange(4, 9), a, b, odd)
+    total = q1 + qa + qb + 1
+    return [(r, p0, 0, rng.randrange(8), q0), (r, p1, z[p1], w1, q1), (r, a, z[a], rng.randrange(8), qa),
+            (r, b, z[b], rng.randrange(8), qb), (r, d1, 0, rng.randrange(8), total // 2),
+            (r, d2, 0, rng.randrange(8), total - total // 2)]
+
+
+def gap_row(codec, rng, r, k, gap):
+    # pattern 0 corrects k and j; every flip pattern reaches another codeword at an odd
+    # metric gap, and k has q = gap - 1, so the next half-iteration's combination at k
+    # sits one step above s = q
+    while True:
+        p0, p1, j, t = rng.sample([c for c in range(model.N) if c != k], 4)
+        w0 = rng.randrange(8)
+        z = weight_five(codec, [p0, p1, k, j, t], p0, 1 << w0)
+        qj = rng.randrange(gap, 12)
+        q0 = rng.randrange(gap - 1)
+        qt = gap + (gap - 1) + qj - 2 * q0
+        if single_bit(z[p1]) and qt <= model.Q_MAX:
+            break
+    w1 = z[p1].bit_length() - 1
+    return [(r, p0, 0, w0, q0), (r, p1, 0, w1, q0), (r, k, z[k], rng.randrange(8), gap - 1),
+            (r, j, z[j], rng.randrange(8), qj), (r, t, 0, rng.randrange(8), qt)]
+
+
+def planted(seed, codec, rows):
+    rng = random.Random(seed)
+    info = model.random_info(rng)
+    frame = codec.encode_frame(info)
+    soft = model.clean_frame(frame, rng=rng)
+    errors = []
+    for make in rows:
+        errors += make(rng)
+    return info, frame, model.plant_errors(soft, frame, errors)
+
+
+def chien_lanes(seed, codec):
+    # roots on every position: consecutive pairs, which share a Chien step except 14 and 15
+    # and 44 and 45, then pairs mirrored about the row's middle, which reach 29 and 30
+    rows = []
+    for r in range(30):
+        rows.append(lambda rng, r=r: flip_pair_row(rng, r, 2 * r, 2 * r + 1))
+    for i in range(26):
+        rows.append(lambda rng, r=30 + i, a=4 + i: flip_pair_row(rng, r, a, model.N - 1 - a))
+    return planted(seed, codec, rows)
+
+
+def near_ties(seed, codec):
+    rows = []
+    for r in range(model.K):
+        if r % 4 < 2:
+            rows.append(lambda rng, r=r: tie_both_row(codec, rng, r, r % 2))
+        else:
+            rows.append(lambda rng, r=r: tie_second_row(codec, rng, r, r % 2))
+    return planted(seed, codec, rows)
+
+
+def odd_gaps(seed, codec):
+    # k in every lane of a beat and in varied words, gaps of 3, 5 and 7
+    rows = []
+    for r in range(model.K):
+        k = 4 * ((7 * r) % 15) + r % 4
+        rows.append(lambda rng, r=r, k=k: gap_row(codec, rng, r, k, 3 + 2 * (r % 3)))
+    return planted(seed, codec, rows)
+
+
 def default_frames(codec):
     frames = []
     for f in range(24):
@@ -98,7 +247,14 @@ def default_frames(codec):
 
 
 def alt_frames(codec):
-    return [("alt", workload(seed, ALT_SIGMA, codec)) for seed in ALT_SEEDS]
+    frames = [("alt", workload(seed, ALT_SIGMA, codec)) for seed in ALT_SEEDS]
+    frames.append(("gaps", odd_gaps(GAP_SEED, codec)))
+    return frames
+
+
+def directed_frames(codec):
+    return [("lanes", chien_lanes(DIRECTED_SEEDS[0], codec)),
+            ("ties", near_ties(DIRECTED_SEEDS[1], codec))]
 
 
 def first_half(result, frame):
@@ -133,7 +289,41 @@ def check(kind, result, frame, words, other):
         return good and words[0] == 0 and words[2] == 0
     if kind == "alt":
         return result.words != other.words
+    if kind in ("lanes", "ties", "gaps"):
+        rows = [res for _, index, _, _, res in result.halves[0] if index < model.K]
+        # the rows are built for two least reliable positions
+        if len(rows[0].lrp) != 2:
+            return good
+        return good and planted_rows(kind, rows, frame)
     return True
+
+
+def planted_rows(kind, rows, frame):
+    shown = set()
+    for r, res in enumerate(rows):
+        if res.failed or res.decisions != frame[r]:
+            return False
+        best = res.best
+        if kind == "lanes":
+            if best.mask != 3 or len(best.roots) != 2:
+                return False
+            shown.update(best.roots)
+        elif kind == "ties":
+            rival = res.patterns[0]
+            if best.mask != (3 if r % 4 < 2 else 2) or not rival.decodes:
+                return False
+            if rival.metric != best.metric + 1 or pattern_decisions(res, rival) == frame[r]:
+                return False
+            shown.add((best.mask, res.c[best.roots[0]] % 2))
+        else:
+            edges = [k for k in range(model.N) if res.decisions[k] != res.x[k]
+                     and res.reliabilities[k] % 2 == 1 and res.reliabilities[k] == res.c[k] + 1]
+            if best.mask != 0 or not edges:
+                return False
+            shown.update(k % 4 for k in edges)
+    wanted = {"lanes": set(range(model.N)), "ties": {(3, 0), (3, 1), (2, 0), (2, 1)},
+              "gaps": set(range(4))}
+    return shown == wanted[kind]
 
 
 def build_set(prefix, frames, alpha, beta, codec, with_info):
@@ -189,9 +379,11 @@ def main(argv=None):
                                model.BETA_RESET, codec, True)
     alt_files, alt_summary = build_set("frames_alt", alt_frames(codec), ALT_ALPHA, ALT_BETA,
                                        codec, False)
-    for name, words, digits, comment in files + alt_files:
+    directed_files, directed_summary = build_set("frames_directed", directed_frames(codec),
+                                                 model.ALPHA_RESET, model.BETA_RESET, codec, True)
+    for name, words, digits, comment in files + alt_files + directed_files:
         model.write_hex(os.path.join(args.out, name), words, digits, comment)
-    summary += alt_summary
+    summary += alt_summary + directed_summary
     if not args.quiet:
         print("\n".join(summary))
     return 0
