@@ -84,7 +84,7 @@ bench-random-start: | $(BENCH_OUT)/poppy
 # words its failure must print and a sed expression. The word fault changes every digit of word
 # 100 of frame 13 (line 1 is a comment) in both the expected output and the information, so
 # that the flags still agree with them and only the comparison with the output can see it.
-BENCH_FAULTS := word last_beat framing_count skid
+BENCH_FAULTS := word last_beat framing_count skid tile_sums ring_phase
 bench_fault_word_FILE := tests/cases/frames_out.hex tests/cases/frames_info.hex
 bench_fault_word_RUN := workload
 bench_fault_word_SAYS := frame 13 word 100
@@ -101,6 +101,15 @@ bench_fault_skid_FILE := rtl/stream_skid.sv
 bench_fault_skid_RUN := backpressure
 bench_fault_skid_SAYS := changed while stalled
 bench_fault_skid_EDIT := s/assign load_out = ~out_valid | out_ready;/assign load_out = 1'b1;/
+bench_fault_tile_sums_FILE := rtl/tile_counters.sv
+bench_fault_tile_sums_RUN := workload
+bench_fault_tile_sums_SAYS := tile 0 counters
+bench_fault_tile_sums_EDIT := s/cw_fails <= cw_fails + 32'd1;/cw_fails <= cw_fails + 32'd2;/
+# the held error flag toggles between accesses, which only a crossing at another phase shows
+bench_fault_ring_phase_FILE := rtl/sdfec_ring_node.sv
+bench_fault_ring_phase_RUN := ring
+bench_fault_ring_phase_SAYS := phases
+bench_fault_ring_phase_EDIT := s/^      result_error <= reg_error;/&\n    end else begin\n      result_error <= ~result_error;/
 
 bench_quote = '$(subst ','\'',$(1))'
 
