@@ -7,12 +7,18 @@ module sdfec_tb;
   localparam int WORDS = 784;
   localparam int SYMBOLS_PER_FRAME = 3600;
   localparam int CASE_FRAMES = 32;
-  localparam int ALT_FRAMES = 2;
+  localparam int ALT_FRAMES = 3;
+  localparam int DIRECTED_FRAMES = 2;
   localparam int STAT_WORDS = 4;
 
   // case sets
   localparam int NORMAL = 0;
   localparam int ALT = 1;
+  localparam int DIRECTED = 2;
+
+  // directed frames
+  localparam int LANES = 0;
+  localparam int TIES = 1;
 
   // ring registers
   localparam logic [7:0] REG_ID = 8'h00;
@@ -125,6 +131,10 @@ module sdfec_tb;
   logic [63:0] alt_in [0:ALT_FRAMES*BEATS-1];
   logic [31:0] alt_out [0:ALT_FRAMES*WORDS-1];
   logic [31:0] alt_stats [0:ALT_FRAMES*STAT_WORDS-1];
+  logic [63:0] directed_in [0:DIRECTED_FRAMES*BEATS-1];
+  logic [31:0] directed_out [0:DIRECTED_FRAMES*WORDS-1];
+  logic [31:0] directed_info [0:DIRECTED_FRAMES*WORDS-1];
+  logic [31:0] directed_stats [0:DIRECTED_FRAMES*STAT_WORDS-1];
 
   string test_name = "";
   int seed = 1;
@@ -146,12 +156,21 @@ module sdfec_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  real ring_period_ns = RING_PERIOD_NS;
+  realtime ring_edge_ns = 0.0;
+  longint ring_cycle = 0;
+
   initial begin
     #(RING_PHASE_NS);
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+      ring_edge_ns = $realtime;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   // case access
   function automatic logic [63:0] beat_of(input int set, input int index, input int beat);
@@ -160,6 +179,10 @@ module sdfec_tb;
       position = (index * BEATS + beat) % (ALT_FRAMES * BEATS);
       return alt_in[position];
     end
+    if (set == DIRECTED) begin
+      position = (index * BEATS + beat) % (DIRECTED_FRAMES * BEATS);
+      return directed_in[position];
+    end
     position = (index * BEATS + beat) % (CASE_FRAMES * BEATS);
     return frames_in[position];
   endfunction
@@ -167,17 +190,21 @@ module sdfec_tb;
   function automatic logic [31:0] word_of(input int set, input int index, input int word);
     if (set == ALT)
       return alt_out[index * WORDS + word];
+    if (set == DIRECTED)
+      return directed_out[index * WORDS + word];
     return frames_out[index * WORDS + word];
   endfunction
 
   function automatic logic [31:0] stat_of(input int set, input int index, input int field);
     if (set == ALT)
       return alt_stats[index * STAT_WORDS + field];
+    if (set == DIRECTED)
+      return directed_stats[index * STAT_WORDS + field];
     return frames_stats[index * STAT_WORDS + field];
   endfunction
 
   function automatic string frame_name(input int set, input int index);
-    return $sformatf("%s%0d", set == ALT ? "alt " : "frame ", index);
+    return $sformatf("%s%0d", set == ALT ? "alt " : set == DIRECTED ? "directed " : "frame ", index);
   endfunction
 
   // count the data lines of a case file, so that a short or missing file fails
@@ -210,6 +237,10 @@ module sdfec_tb;
     check_lines("tests/cases/frames_alt_in.hex", ALT_FRAMES * BEATS);
     check_lines("tests/cases/frames_alt_out.hex", ALT_FRAMES * WORDS);
     check_lines("tests/cases/frames_alt_stats.hex", ALT_FRAMES * STAT_WORDS);
+    check_lines("tests/cases/frames_directed_in.hex", DIRECTED_FRAMES * BEATS);
+    check_lines("tests/cases/frames_directed_out.hex", DIRECTED_FRAMES * WORDS);
+    check_lines("tests/cases/frames_directed_info.hex", DIRECTED_FRAMES * WORDS);
+    check_lines("tests/cases/frames_directed_stats.hex", DIRECTED_FRAMES * STAT_WORDS);
     $readmemh("tests/cases/frames_in.hex", frames_in);
     $readmemh("tests/cases/frames_out.hex", frames_out);
     $readmemh("tests/cases/frames_info.hex", frames_info);
@@ -217,6 +248,10 @@ module sdfec_tb;
     $readmemh("tests/cases/frames_alt_in.hex", alt_in);
     $readmemh("tests/cases/frames_alt_out.hex", alt_out);
     $readmemh("tests/cases/frames_alt_stats.hex", alt_stats);
+    $readmemh("tests/cases/frames_directed_in.hex", directed_in);
+    $readmemh("tests/cases/frames_directed_out.hex", directed_out);
+    $readmemh("tests/cases/frames_directed_info.hex", directed_info);
+    $readmemh("tests/cases/frames_directed_stats.hex", directed_stats);
 
     // flag bit 0 must agree with the information file
     for (int frame = 0; frame < CASE_FRAMES; frame++) begin
@@ -226,6 +261,14 @@ module sdfec_tb;
           same = 1'b0;
       if (same != frames_stats[frame * STAT_WORDS + 3][0])
         fail($sformatf("case files disagree on frame %0d", frame));
+    end
+    for (int frame = 0; frame < DIRECTED_FRAMES; frame++) begin
+      same = 1'b1;
+      for (int word = 0; word < WORDS; word++)
+        if (directed_out[frame * WORDS + word] !== directed_info[frame * WORDS + word])
+          same = 1'b0;
+      if (same != directed_stats[frame * STAT_WORDS + 3][0])
+        fail($sformatf("case files disagree on directed frame %0d", frame));
     end
   endtask
 
@@ -758,9 +801,8 @@ module sdfec_tb;
     for (int attempt = 0; attempt < 4; attempt++) begin
       phase = $realtime - half * $floor($realtime / half);
       if (phase > 0.03 && phase < half - 0.03) begin
-        phase = $realtime - RING_PHASE_NS;
-        phase = phase - 5.0 * $floor(phase / 5.0);
-        if (phase > 0.03 && phase < 4.97)
+        phase = $realtime - ring_edge_ns;
+        if (phase > 0.03 && phase < ring_period_ns / 2.0 - 0.03)
           break;
       end
       #(0.07);
@@ -814,6 +856,24 @@ module sdfec_tb;
     expect_reg(node, REG_CORRECTIONS, frames == 0 ? 0 : stat_of(set, index, 2));
   endtask
 
+  // counters of each tile summed over the frames it decoded since reset
+  logic [31:0] tile_sums [8][STAT_WORDS];
+
+  task automatic count_frame(input int tile, input int set, input int index);
+    tile_sums[tile][0] += 1;
+    for (int field = 0; field < 3; field++)
+      tile_sums[tile][field + 1] += stat_of(set, index, field);
+  endtask
+
+  task automatic expect_tile_sums(input int tile);
+    int node;
+    node = tile_node(tile);
+    expect_reg(node, REG_FRAMES, tile_sums[tile][0]);
+    expect_reg(node, REG_CW_FAILS, tile_sums[tile][1]);
+    expect_reg(node, REG_FRAME_FAILS, tile_sums[tile][2]);
+    expect_reg(node, REG_CORRECTIONS, tile_sums[tile][3]);
+  endtask
+
   task automatic expect_top_counters(input logic [31:0] frames_in_count, input logic [31:0] frames_out_count,
                                      input logic [31:0] framing_errors);
     expect_reg(0, REG_FRAMES_IN, frames_in_count);
@@ -824,14 +884,26 @@ module sdfec_tb;
   task automatic run_workload();
     longint span;
     longint rate;
+    int position;
+    int index;
     step = "frames";
     latency_check = 1'b1;
-    for (int frame = 0; frame < 24; frame++)
+    for (int frame = 0; frame < 24; frame++) begin
       queue_frame(NORMAL, frame);
+      count_frame(frame % 8, NORMAL, frame);
+    end
     // one more frame marks the end of the sixteenth measured frame
     queue_frame(NORMAL, 0);
+    count_frame(0, NORMAL, 0);
+
+    // then both directed frames on every tile, lanes on the odd tiles first
+    for (position = 25; position < 41; position++) begin
+      index = ((position % 2) ^ ((position - 25) / 8)) != 0 ? LANES : TIES;
+      queue_frame(DIRECTED, index);
+      count_frame(position % 8, DIRECTED, index);
+    end
     wait_frames_done();
-    if (frames_checked != 25)
+    if (frames_checked != 41)
       fail($sformatf("%0d frames checked", frames_checked));
     span = first_beat_cycles[24] - first_beat_cycles[8];
     rate = (longint'(16 * SYMBOLS_PER_FRAME) * 1000) / span;
@@ -840,7 +912,11 @@ module sdfec_tb;
     if (rate < SYMBOL_RATE_LIMIT)
       fail($sformatf("%0d coded symbols per 1,000 cycles", rate));
     step = "counters";
-    expect_top_counters(25, 25, 0);
+    expect_top_counters(41, 41, 0);
+    for (int tile = 0; tile < 8; tile++) begin
+      step = $sformatf("tile %0d counters", tile);
+      expect_tile_sums(tile);
+    end
   endtask
 
   task automatic run_random();
@@ -1014,6 +1090,7 @@ module sdfec_tb;
 
     // counters wrap
     write_reg(tile_node(0), REG_FRAMES, 32'hFFFF_FFFF);
+    tile_sums[0][0] = 32'hFFFF_FFFF;
     write_reg(0, REG_FRAMES_OUT, 32'hFFFF_FFF0);
     expect_reg(tile_node(0), REG_FRAMES, 32'hFFFF_FFFF);
 
@@ -1022,8 +1099,11 @@ module sdfec_tb;
     step = "frames";
     latency_check = 1'b1;
     queue_frame(NORMAL, 24);
-    for (int frame = 0; frame < 8; frame++)
-      queue_frame(ALT, frame % 2);
+    count_frame(0, NORMAL, 24);
+    for (int frame = 0; frame < 8; frame++) begin
+      queue_frame(ALT, frame % ALT_FRAMES);
+      count_frame((frame + 1) % 8, ALT, frame % ALT_FRAMES);
+    end
     while (first_beat_cycles.size() < 2)
       @(posedge clk);
     // past the first half-iteration's start
@@ -1039,10 +1119,23 @@ module sdfec_tb;
     if (frames_checked != 9)
       fail($sformatf("%0d frames checked", frames_checked));
     step = "counters";
-    expect_reg(tile_node(0), REG_FRAMES, 32'h1);
     expect_reg(0, REG_FRAMES_OUT, 32'hFFFF_FFF9);
     expect_reg(0, REG_FRAMES_IN, 32'd9);
-    expect_tile_counters(1, 1, ALT, 0);
+    for (int tile = 0; tile < 8; tile++)
+      expect_tile_sums(tile);
+
+    // every node at eight phases of the crossing: the ring clock runs 62 ps long
+    // here, so that its edges walk across the core clock's by 1 ns in 16 cycles
+    step = "phases";
+    ring_period_ns = RING_PERIOD_NS + 0.062;
+    for (int node = 0; node <= 8; node++) begin
+      for (int phase = 0; phase < 16; phase += 2) begin
+        while (ring_cycle % 16 != phase)
+          @(posedge ring_clk);
+        expect_reg(node, REG_ID, node == 0 ? TOP_ID : TILE_ID);
+      end
+    end
+    ring_period_ns = RING_PERIOD_NS;
   endtask
 
   task automatic run_ring_reset();
@@ -1371,12 +1464,15 @@ module sdfec_tb;
       seed = 1;
     void'($urandom(seed));
     load_cases();
+    for (int tile = 0; tile < 8; tile++)
+      for (int field = 0; field < STAT_WORDS; field++)
+        tile_sums[tile][field] = '0;
     core_reset_ns = RESET_MIN_NS;
     if (40.0 * period_ns > core_reset_ns)
       core_reset_ns = 40.0 * period_ns;
 
     case (test_name)
-      "workload": watchdog_ns = 60000.0;
+      "workload": watchdog_ns = 90000.0;
       "random": watchdog_ns = 120000.0;
       "backpressure": watchdog_ns = 60000.0;
       "framing": watchdog_ns = 60000.0;
