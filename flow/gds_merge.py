@@ -54,7 +54,11 @@ def main():
     for name in extra:
         layout.delete_cell_rec(layout.cell(name).cell_index())
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout always gives the same file
+    save = db.SaveLayoutOptions()
+    save.write_context_info = False
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds merge: {top.name} with {layout.cells()} cells written to {args.out}")
 
 

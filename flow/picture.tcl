@@ -18,6 +18,10 @@ read_def $def_file
 # cells and macros, and the wires of a routed layout where asked
 set options [list -resolution [env_or PICTURE_RESOLUTION 0.15] \
   -display_option [list Layers/* [env_or PICTURE_WIRES false]] -display_option {Instances/* true}]
+# the supply grid would hide the signal wires
+foreach nets {Nets/Power Nets/Ground} {
+  lappend options -display_option [list $nets false]
+}
 set area [env_or PICTURE_AREA ""]
 if {$area ne ""} {
   lappend options -area $area

@@ -78,7 +78,14 @@ set middle_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0}]
 set west_half_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}]
 set east_half_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]
 
-set corner_net [new_buffer clk_strip BUFx16f_ASAP7_75t_SL $strip_x $spine_y $root_net]
+# A few buffers at the root delay the tiles and the top's registers alike,
+# so that the tiles' registers come no earlier than the top's by more than
+# the block's skew allows.
+set net $root_net
+for {set index 0} {$index < [env_or TRUNK_DELAY 2]} {incr index} {
+  set net [new_buffer clk_delay$index BUFx12f_ASAP7_75t_SL $strip_x [expr {$port_y + 2.0 + $index}] $net]
+}
+set corner_net [new_buffer clk_strip BUFx16f_ASAP7_75t_SL $strip_x $spine_y $net]
 set net $corner_net
 set repeat [env_or TRUNK_REPEAT 120.0]
 set steps [expr {int(ceil(($middle_x - $strip_x) / $repeat))}]
@@ -163,11 +170,12 @@ foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
 }
 
 # Buffers go into the chain until the top's registers meet the tiles'
-# registers, and the boundary latency that the stream ports are budgeted
-# against (500 ps at SS, within 60 ps). The aim of 480 ps keeps the top's
-# registers close enough to the tiles' that hold from tile to top at FF
-# needs no padding.
-set boundary_latency [env_or BOUNDARY_LATENCY 480.0]
+# registers and the boundary latency of the stream ports, 500 ps at SS and
+# 280 ps at FF, each within 60 ps. This tree's FF arrival is 0.65 of its SS
+# arrival, so about 475 ps at SS keeps both windows. The estimates here read
+# the top's registers about 25 ps later than the routed layout, hence the
+# aim of 500 ps.
+set boundary_latency [env_or BOUNDARY_LATENCY 500.0]
 set chain_length 1
 while {1} {
   set tile_arrival [expr {[mean_arrival $tile_clock_pins] + $tile_insertion}]
@@ -216,6 +224,8 @@ report_stage 4_1_tree
 
 repair_timing -setup -setup_margin [env_or SETUP_MARGIN 10]
 repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10]
+# hold buffers on wide nets can leave slow edges
+repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

@@ -125,7 +125,11 @@ dict for {name pins} $memory_pins {
   foreach iterm $pins {
     $iterm connect $net
   }
-  $buffer setLocation $pin_x $pin_y
+  # A few microns into the street the buffer sits on rails that a strap
+  # feeds close by; at the row's end beside the memory it dropped 1.1%.
+  set orient [[[lindex $pins 0] getInst] getOrient]
+  set outward [expr {$orient in {MY R180} ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x + $outward * round(4.0 * [$block getDbUnitsPerMicron])}] $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s, %.1f um from its nearest load" $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
@@ -146,6 +150,8 @@ report_stage 4_1_tree
 
 repair_timing -setup -setup_margin [env_or SETUP_MARGIN 10]
 repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10]
+# hold buffers on wide nets can leave slow edges
+repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

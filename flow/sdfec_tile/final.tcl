@@ -1,4 +1,4 @@
-set ::env(FROM_STAGE) 5_2_route
+set ::env(FROM_STAGE) 5_3_eco
 source flow/sdfec_tile/setup.tcl
 
 # the database and DEF go out before extraction, which drops the router's patches

@@ -15,6 +15,8 @@ switch $step {
     save_stage 3_2_stitch
   }
   repair {
+    # every port that switches meets a buffer of its own
+    buffer_ports
     estimate_parasitics -placement
     repair_design
     report_stage 3_3_repair

@@ -1,7 +1,7 @@
 source flow/lib.tcl
 
 set step [env_or ROUTE_STEP global]
-set ::env(FROM_STAGE) [dict get {global 4_1_cts detail 5_1_grt} $step]
+set ::env(FROM_STAGE) [dict get {global 4_1_cts detail 5_1_grt eco 5_2_route} $step]
 source flow/sdfec_tile/setup.tcl
 source flow/padding.tcl
 source flow/clock_layers.tcl
@@ -17,6 +17,8 @@ switch $step {
     # repair on the global routes, then the routes follow the moved cells
     repair_timing -setup -setup_margin [env_or SETUP_MARGIN 10]
     repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10]
+    # hold buffers on wide nets can leave slow edges
+    repair_design -slew_margin 10
     detailed_placement
     check_placement -verbose
     global_route -congestion_report_file $out_dir/reports/5_1_grt.congestion.rpt
@@ -35,5 +37,18 @@ switch $step {
     detailed_route -output_drc $out_dir/reports/5_2_route.drc.rpt -verbose 1
     save_stage 5_2_route
     check_antennas -report_file $out_dir/reports/5_2_route.antenna.rpt
+  }
+  eco {
+    # Extracted wires leave a few slow edges and hold ends that the estimates
+    # missed. The fill makes way for the repair and comes back after it, and
+    # a last route mends what the fill touches.
+    remove_fillers
+    repair_routed_timing -setup_margin [env_or SETUP_MARGIN 10] -hold_margin [env_or ROUTED_HOLD_MARGIN 5] \
+      -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $out_dir/reports/5_3_eco.drc.rpt -verbose 1
+    save_stage 5_3_eco
   }
 }
