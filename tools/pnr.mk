@@ -67,7 +67,10 @@ $(TILE_PNR)/5_1_grt.odb: $(TILE_PNR)/4_1_cts.odb flow/sdfec_tile/route.tcl flow/
 $(TILE_PNR)/5_2_route.odb: $(TILE_PNR)/5_1_grt.odb
 	$(call pnr_stage,flow/sdfec_tile/route.tcl,NETLIST=$(PNR_TILE_NETLIST) ROUTE_STEP=detail)
 
-$(TILE_PNR)/6_final.odb: $(TILE_PNR)/5_2_route.odb flow/sdfec_tile/final.tcl
+$(TILE_PNR)/5_3_eco.odb: $(TILE_PNR)/5_2_route.odb
+	$(call pnr_stage,flow/sdfec_tile/route.tcl,NETLIST=$(PNR_TILE_NETLIST) ROUTE_STEP=eco)
+
+$(TILE_PNR)/6_final.odb: $(TILE_PNR)/5_3_eco.odb flow/sdfec_tile/final.tcl
 	$(call pnr_stage,flow/sdfec_tile/final.tcl,NETLIST=$(PNR_TILE_NETLIST))
 
 $(TILE_PNR)/6_final.gds: $(TILE_PNR)/6_final.odb flow/gds_merge.py
@@ -122,7 +125,10 @@ $(TOP_PNR)/5_1_grt.odb: $(TOP_PNR)/4_1_cts.odb flow/sdfec/route.tcl flow/clock_l
 $(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_1_grt.odb
 	$(call pnr_stage,flow/sdfec/route.tcl,NETLIST=$(PNR_TOP_NETLIST) ROUTE_STEP=detail)
 
-$(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_2_route.odb flow/sdfec/final.tcl
+$(TOP_PNR)/5_3_eco.odb: $(TOP_PNR)/5_2_route.odb
+	$(call pnr_stage,flow/sdfec/route.tcl,NETLIST=$(PNR_TOP_NETLIST) ROUTE_STEP=eco)
+
+$(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_3_eco.odb flow/sdfec/final.tcl
 	$(call pnr_stage,flow/sdfec/final.tcl,NETLIST=$(PNR_TOP_NETLIST))
 
 $(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(TILE_PNR)/6_final.gds flow/gds_merge.py
