@@ -196,6 +196,72 @@ proc rule_clock_trunks {ports layers widths {partitions {}}} {
   return $trunks
 }
 
+# routing layer names from a range such as M5-M6
+proc layer_range {range} {
+  lassign [split $range -] first last
+  set tech [[ord::get_db] getTech]
+  set low [[$tech findLayer $first] getRoutingLevel]
+  set high [[$tech findLayer $last] getRoutingLevel]
+  set names {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $low && $level <= $high} {
+      lappend names [$layer getName]
+    }
+  }
+  return $names
+}
+
+# wire segments of a net off the given layers and longer than the limit, in microns
+proc off_layer_wires {net layers limit} {
+  set found {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $found
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [$shape getTechLayer]
+    set length [expr {(max([$shape getDX], [$shape getDY]) - [$layer getWidth]) / 1000.0}]
+    if {[$layer getName] ni $layers && $length > $limit} {
+      lappend found [list [$layer getName] $length]
+    }
+  }
+  return $found
+}
+
+# A trunk that its wide rule drove off the trunk layers for more than a pin's
+# reach is routed again at the least width, until none is left.
+proc reroute_trunk_detours {ports range {partitions {}} {limit 0.9}} {
+  set layers [layer_range $range]
+  for {set round 0} {$round < 3} {incr round} {
+    set detours {}
+    foreach net [clock_trunk_nets $ports $partitions] {
+      set wires [off_layer_wires $net $layers $limit]
+      if {$wires ne {}} {
+        lappend detours $net
+        puts "trunk detour: [$net getName] $wires"
+      }
+    }
+    if {$detours eq {}} {
+      return
+    }
+    global_route -start_incremental
+    foreach net $detours {
+      odb::dbWire_destroy [$net getWire]
+      $net setNonDefaultRule NULL
+    }
+    global_route -end_incremental
+    detailed_route -verbose 1
+  }
+  error "trunk detours left after three rounds"
+}
+
 # a global route to judge congestion at placement; the database is saved before it
 proc report_congestion {name} {
   global out_dir

@@ -21,12 +21,18 @@ while {$m7_offset < 0.5} {
   set m7_offset [expr {$m7_offset + $m7_group}]
 }
 
+# A tile's current enters its M6 supply pins at the tile's middle, and from
+# there runs along M6 to the nearest M7 strap. With a pair every 20 groups
+# (5.12 um) those two microns of M6 made most of a 4.5% drop; a pair every
+# four groups keeps the run under half a micron.
+set m7_pair_groups 4
+
 # cell rails, M7 straps, and M8 and M9 straps with the supply pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] \
-  -pitch [expr {20 * $m7_group}] -offset $m7_offset
+  -pitch [expr {$m7_pair_groups * $m7_group}] -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -49,6 +49,7 @@ switch $step {
     global_connect
     check_placement -verbose
     detailed_route -output_drc $out_dir/reports/5_3_eco.drc.rpt -verbose 1
+    reroute_trunk_detours {clk ring_clk} $clock_layers sdfec_tile
     save_stage 5_3_eco
   }
 }
