@@ -29,6 +29,12 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tile*"]
+reason = "both resets pass raw to the tiles, and each tile synchronizes them itself; the tile's own sign-off checks those synchronizers"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "both resets assert asynchronously into the top's reset synchronizers and pass raw to the tiles"
