@@ -39,10 +39,10 @@ model-test:
 	python3 model/test_model.py
 
 function-tile:
-	signoff run signoff/sdfec_tile.toml --only lock,design,bench,mutants --out build/signoff/function_sdfec_tile
+	signoff run signoff/sdfec_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_sdfec_tile
 
 function-top:
-	signoff run signoff/sdfec.toml --only lock,design,bench,mutants --out build/signoff/function_sdfec
+	signoff run signoff/sdfec.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_sdfec
 
 eqcheck-placed-tile: build/pnr/sdfec_tile/3_4_place.odb
 	$(MAKE) --no-print-directory eqcheck-tile EQ_NETLIST=build/pnr/sdfec_tile/3_4_place.v EQ_REMOVE_PORTS=scan_out
