@@ -4,8 +4,7 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below
 was shown with a failing case, and the plan was changed as stated. The last
-column names the test or run that covers the finding; where that test does
-not exist yet, the entry says so.
+column names the test or run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -80,28 +79,31 @@ not exist yet, the entry says so.
      - moderate
      - Clocks, resets, ``scan_en``, ``test_mode`` and the scan ports are not
        registered.
-     - the scan shift simulation through every chain (not written yet)
+     - the scan shift simulation through every chain of the routed tile and
+       top (``make scan-shift scan-shift-top``)
    * - 8
      - A padding query that counts only pins of use SIGNAL sees four pins on
        the scan flip-flop, whose clock pin has use CLOCK, so the scan
        flip-flops would get no padding.
      - moderate
      - Every pin that is not a supply counts, the clock included.
-     - the padding set-up script, and the rules report seen to fail once on
-       a padding breach (not written yet)
+     - the padding set-up script, and the rules report (``make rules``), seen
+       to fail once on a layout with a padding breach
    * - 9
      - Swapping flip-flops to scan flip-flops after the outline is fixed
        raises the utilization from about 51% to 57%.
      - moderate
      - The outline is derived from the netlist with scan flip-flops.
-     - the utilization check on the placed tile in CI
+     - the floorplan check on the placed tile in CI and the utilization
+       check on the routed tile (46%, listed as pending)
    * - 10
      - An even split of 1.5% IR drop to each level left the top short,
        because the memories alone draw 224 mW and the top's M7 straps are
        cut by the reserved tracks.
      - moderate
      - The drop is shared as 1.0% to the tile and 2.0% to the top.
-     - ``signoff run`` ir at each level (not run yet)
+     - ``signoff run`` ir at each level: the tile passes, the top is over its
+       2.0% and listed as pending
    * - 11
      - A core reset in mid-frame leaves the source sending the old frame's
        tail, so ``in_last`` arrives on beat 400. The plan left the outcome of
@@ -129,5 +131,5 @@ not exist yet, the entry says so.
      - One boundary latency at the stream port registers is agreed with the
        neighbours (500 ps at SS and 280 ps at FF, each within 60 ps) and
        stated in the interface specification and the integration notes.
-     - a clock-arrival check at the port registers on the routed top (not
-       written yet; the top is not routed)
+     - the clock check on the routed top (``make clock-flat``): 487 ps at SS
+       and 319 ps at FF
