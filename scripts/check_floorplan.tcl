@@ -289,7 +289,8 @@ if {$level eq "sdfec_tile"} {
       if {![on_rows $box]} {
         lappend problems "$member is off the rows"
       }
-      if {[$box yMin] < $below || [$box yMin] - $below > 0.5 * $dbu} {
+      # memories stand on rows whose M4 tracks meet their pins, every eight rows (2.16 um)
+      if {[$box yMin] < $below || [$box yMin] - $below > 2.2 * $dbu} {
         lappend problems "$member is not stacked at [um $below]"
       }
       set below [$box yMax]
