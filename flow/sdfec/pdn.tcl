@@ -33,8 +33,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] \
   -pitch [expr {$m7_pair_groups * $m7_group}] -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+# With pairs every 20 um the currents of a tile's middle ran up to ten
+# microns along M8 to the next M9 strap, and the top still dropped 2.5%.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
