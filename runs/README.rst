@@ -94,6 +94,51 @@ each stage are listed in ``tools/README.rst``.
      - 0
      -
      - 1,106.8
+   * - tile
+     - clock tree
+     - eda7490
+     - +120.6
+     - 0
+     - +10.0
+     -
+     -
+     - 3,760
+   * - tile
+     - routing
+     - eda7490
+     - +141.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,799.9
+   * - tile
+     - sign-off
+     - eda7490
+     - +151.2
+     - 0
+     - +2.6
+     -
+     - 0
+     - 3,799.9
+   * - top
+     - clock tree
+     - 14ac146
+     - +98.9
+     - 0
+     - +10.0
+     -
+     -
+     - 1,128
+   * - top
+     - routing
+     - 14ac146
+     - +112.3
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 1,222
 
 Records of single runs:
 
@@ -102,3 +147,7 @@ Records of single runs:
 * ``placement.rst``: floorplan and placement of both levels.
 * ``placement.rst``: floorplan derivation of both levels, results at placement
   and the worst paths.
+* ``route_tile.rst`` and ``route_top.rst``: clock trees, routing, fill and
+  GDS of each level, with the faults that the first runs met.
+* ``signoff_tile.rst`` and ``signoff_top.rst``: the full sign-off runs.
+* ``signoff.csv``: the main figures of the last recorded sign-off runs.
