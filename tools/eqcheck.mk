@@ -30,3 +30,7 @@ eqcheck-tile: $(EQ_NETLIST)
 		-e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(EQ_THREADS)|" tools/eqcheck.job >$(EQ_TILE_DIR)/job.yaml
 	cd -P $(EQ_TILE_DIR) && eqcheck --config job.yaml >run.log 2>&1; \
 		status=$$?; tail -1 run.log; exit $$status
+
+# tool-neutral name used by the top make file
+.PHONY: equivalence-tile
+equivalence-tile: eqcheck-tile
