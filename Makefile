@@ -5,11 +5,11 @@ include flow/synth/settings.mk
 -include tools/*.mk
 -include flow/*.mk
 
-.PHONY: help synth-tile synth-top synth-patterns eqcheck-tile early-tile early-top test ci \
-	model-test function-tile function-top eqcheck-placed-tile early-placed-tile patterns-bench
+.PHONY: help synth-tile synth-top synth-patterns equivalence-tile early-tile early-top test ci \
+	model-test function-tile function-top equivalence-placed-tile early-placed-tile patterns-bench
 
 help:
-	@echo "targets: ci synth-tile synth-top synth-patterns eqcheck-tile early-tile early-top place-tile place-top check-floorplan"
+	@echo "targets: ci synth-tile synth-top synth-patterns equivalence-tile early-tile early-top place-tile place-top check-floorplan"
 
 
 synth-tile: $(TILE_NETLIST)
@@ -29,7 +29,7 @@ early-top: $(TOP_NETLIST)
 # continuous integration: model, bench and mutants at both levels, the tile
 # through placement with its equivalence, early sign-off of both levels and
 # the floorplan targets
-CI_STEPS := model-test four-state function-tile function-top synth-tile place-tile eqcheck-placed-tile \
+CI_STEPS := model-test four-state function-tile function-top synth-tile place-tile equivalence-placed-tile \
 	early-placed-tile synth-top early-top check-floorplan-tile check-floorplan-fault
 
 ci test:
@@ -44,8 +44,8 @@ function-tile:
 function-top:
 	signoff run signoff/sdfec.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_sdfec
 
-eqcheck-placed-tile: build/pnr/sdfec_tile/3_4_place.odb
-	$(MAKE) --no-print-directory eqcheck-tile EQ_NETLIST=build/pnr/sdfec_tile/3_4_place.v EQ_REMOVE_PORTS=scan_out
+equivalence-placed-tile: build/pnr/sdfec_tile/3_4_place.odb
+	$(MAKE) --no-print-directory equivalence-tile EQ_NETLIST=build/pnr/sdfec_tile/3_4_place.v EQ_REMOVE_PORTS=scan_out
 
 # the bench on copies of the design at other pattern counts
 patterns-bench:
