@@ -151,16 +151,22 @@ proc mean_arrival {pins} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
-# the tile's own insertion, from its slow view
+# The tile's own insertion, from its slow view: midway between its earliest
+# and latest sinks, since the latest are the register files.
 set handle [open $tile_dir/sdfec_tile_ss.lib]
 set view [read $handle]
 close $handle
 set clock_pin [string first {pin("clk")} $view]
-set tree_path [string first {max_clock_tree_path} $view $clock_pin]
-if {$clock_pin < 0 || $tree_path < 0
-    || ![regexp {values\("([0-9.]+)} [string range $view $tree_path end] -> tile_insertion]} {
-  error "cts: no clock tree path on clk in the tile's slow view"
+set tree_paths {}
+foreach side {min max} {
+  set tree_path [string first ${side}_clock_tree_path $view $clock_pin]
+  if {$clock_pin < 0 || $tree_path < 0
+      || ![regexp {values\("([0-9.]+)} [string range $view $tree_path end] -> delay]} {
+    error "cts: no $side clock tree path on clk in the tile's slow view"
+  }
+  lappend tree_paths $delay
 }
+set tile_insertion [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
 set tile_clock_pins [lmap iterm $tile_pins {get_pins [[$iterm getInst] getName]/clk}]
 set register_pins {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
@@ -173,9 +179,9 @@ foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
 # registers and the boundary latency of the stream ports, 500 ps at SS and
 # 280 ps at FF, each within 60 ps. This tree's FF arrival is 0.65 of its SS
 # arrival, so about 475 ps at SS keeps both windows. The estimates here read
-# the top's registers about 25 ps later than the routed layout, hence the
-# aim of 500 ps.
-set boundary_latency [env_or BOUNDARY_LATENCY 500.0]
+# the top's registers 15 to 25 ps later than the routed layout, hence the
+# aim of 490 ps.
+set boundary_latency [env_or BOUNDARY_LATENCY 490.0]
 set chain_length 1
 while {1} {
   set tile_arrival [expr {[mean_arrival $tile_clock_pins] + $tile_insertion}]
