@@ -43,7 +43,10 @@ switch $step {
     # missed. The fill makes way for the repair and comes back after it, and
     # a last route mends what the fill touches.
     remove_fillers
-    repair_routed_timing -setup_margin [env_or SETUP_MARGIN 10] -hold_margin [env_or ROUTED_HOLD_MARGIN 5] \
+    # Read flat, the port budgets count from the mean of all registers, the
+    # tiles' included, about 10 ps before the top's own; the top keeps that
+    # much more hold.
+    repair_routed_timing -setup_margin [env_or SETUP_MARGIN 10] -hold_margin [env_or ROUTED_HOLD_MARGIN 15] \
       -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
     filler_placement $fill_cells
     global_connect
