@@ -123,22 +123,31 @@ each stage are listed in ``tools/README.rst``.
      - 3,799.9
    * - top
      - clock tree
-     - 14ac146
-     - +98.9
+     - a2bbcc7
+     - +90.9
      - 0
      - +10.0
      -
      -
-     - 1,128
+     - 1,127
    * - top
      - routing
-     - 14ac146
-     - +112.3
+     - 07fcae1
+     - +92.1
      - 0
-     - +11.7
+     - +20.0
      - 0
      - 0
-     - 1,222
+     - 1,237
+   * - top
+     - sign-off
+     - 07fcae1
+     - +102.8
+     - 0
+     - +19.0
+     -
+     - 0
+     - 1,237
 
 Records of single runs:
 

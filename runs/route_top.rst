@@ -13,7 +13,7 @@ At placement the top missed only on the scan outputs of the eastern tiles
 in func mode (``scan_out[3]`` at -63.9 ps). With scan enable held at 0 they
 carry no data, so the func constraints of both levels cut the paths to
 ``scan_out[*]``, which stay timed in shift mode. Placement now closes at
-+64 ps, and the worst func path is the top's own logic.
++55 ps, and the worst func path is the top's own logic.
 
 Clock tree
 ----------
@@ -53,7 +53,7 @@ is deleted once the tree stands. Buffers go into the chain until the top's
 registers reach the tiles' registers and the boundary latency of the stream
 ports.
 
-Four trials led there. The stock tree from the clock pin put the top's
+Five trials led there. The stock tree from the clock pin put the top's
 registers 265 to 294 ps from the pin, most of it the wire from the corner
 to the spine, which does not shrink at FF as the tiles' trees do, so hold
 from tile to top failed by 45 ps at FF. The west-end region of the
@@ -63,7 +63,11 @@ node's flops saw 183 ps. The region is dropped once placement is done. A
 tree built with ``-clk_nets`` from the chain left the gated branches 70 ps
 later than the rest (413 against 480 ps). The first routed top had 12 of
 the 171 stream port registers at 438 ps, under the 440 ps that the
-interface allows, so the aim rose and the two root buffers went in.
+interface allows, so the aim rose and the two root buffers went in. That
+put them at 485 to 505 ps at SS but 319 to 332 ps at FF, 8 ps under the
+FF window's edge, and flat hold from tile to top at FF at +1.3 ps. The
+chain was aimed at the latest tile sink, a register file; aimed midway
+between the tile's earliest and latest sinks it is one buffer shorter.
 
 Flat clock figures (``make clock-flat``, both levels' netlists and SPEF):
 
@@ -75,20 +79,24 @@ Flat clock figures (``make clock-flat``, both levels' netlists and SPEF):
      - FF
      - limit
    * - insertion, latest register or memory
-     - 505 ps
-     - 324 ps
+     - 513 ps
+     - 330 ps
      - 600 ps at SS
    * - skew across the block
-     - 61 ps
-     - 40 ps
+     - 59 ps
+     - 39 ps
      - 100 ps
    * - skew within a tile
      - 57 ps
      - 37 ps
      - 80 ps
+   * - top registers
+     - 464 to 496 ps
+     - 307 to 324 ps
+     -
    * - stream port registers
-     - 468 to 485 ps
-     - 307 to 319 ps
+     - 469 to 489 ps
+     - 309 to 320 ps
      - 500 and 280 ps, each within 60 ps
 
 Routing
@@ -142,28 +150,36 @@ Results
      - 0
      -
    * - clock tree
-     - +98.9
+     - +90.9
      - 0
      - +10.0
      -
      -
    * - global route
-     - +72.1
+     - +61.0
      - 0
-     - +7.8
+     - +9.1
      - 0
      -
    * - detailed route and repair
-     - +112.3
+     - +92.1
      - 0
-     - +11.7
+     - +20.0
      - 0
      - 0
 
 Setup is at SS and hold at FF on the tile's views, in the flow's session.
-Global routing left 8 gcell edges over their adjusted capacity, each with
-free tracks. The top holds 950 hold buffers and 77 clock buffers, ten of
+Global routing left 4 gcell edges over their adjusted capacity, each with
+free tracks. The top holds 1,379 hold buffers and 76 clock buffers, nine of
 them in the chain to the top's registers.
+
+The project's flat timing (``make flat-timing``) first failed hold at FF by
+2.5 ps, from ``out_ready`` to ``u_collector.ev_frame_out``. Read flat, the
+top's constraints take the port budgets from the mean clock arrival of all
+registers, the tiles' included, which comes about 10 ps before the top's
+own, so every input port path loses that much hold. The top's repair round
+keeps 15 ps of hold instead of 5, and the worst flat hold is +9.8 ps,
+inside the tiles.
 
 Open
 ----
