@@ -12,11 +12,13 @@ signoff-tile: $(TILE_PNR)/6_final.gds $(TILE_PNR)/sdfec_tile.lef
 signoff-top: $(TOP_PNR)/6_final.gds
 	signoff run signoff/sdfec.toml -j $(SIGNOFF_JOBS)
 
-# The top's run needs the tile's, so the tile goes first; every step runs,
-# and the target fails if any of them failed.
+# The top's run needs the tile's, so the tile goes first. Every step runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_FAILED := build/signoff/failed
+
 signoff: signoff-layouts
-	status=0; \
-	signoff run signoff/sdfec_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/sdfec.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(if $(wildcard tools/checks.mk),$(MAKE) --no-print-directory checks || status=1;,echo "signoff: no checks.mk";) \
-	exit $$status
+	mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/sdfec_tile.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/sdfec.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	$(if $(wildcard tools/checks.mk),$(MAKE) --no-print-directory checks || touch $(SIGNOFF_FAILED),@echo "signoff: no project checks")
+	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: a step failed"; exit 1; }
