@@ -1,5 +1,5 @@
 SYNTH_THREADS ?= 4
-TILE_LIB ?= $(wildcard build/pnr/sdfec_tile/sdfec_tile_slow.lib)
+TILE_LIB ?= $(wildcard build/pnr/sdfec_tile/sdfec_tile_ss.lib)
 SYNTH_INPUTS = tools/synth.tcl flow/synth/settings.mk
 
 synth_run = mkdir -p $(@D) && \
