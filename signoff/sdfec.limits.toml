@@ -72,3 +72,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_coded_symbols_per_kcycle"
 min = 3600
+
+# outline at RTL freeze: eight tiles at 53% with the spine, channels and
+# west strip as built, about 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 120000

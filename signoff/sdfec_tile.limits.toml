@@ -39,3 +39,9 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_frame_cycles"
 max = 8000
+
+# outline at RTL freeze: 3,800 um2 of routed cells with taps at 53% of the
+# core less 5,056 um2 of memories, with the core's margin
+[[goal]]
+figure = "die_area_um2"
+max = 12500
