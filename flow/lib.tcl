@@ -5,6 +5,21 @@ proc env_or {name default} {
   return $default
 }
 
+# A few steps have no plain OpenROAD command: keeping single nets to a range
+# of layers, and repairing timing on a routed database. The router's own
+# commands for them come from the hook file in PNR_HOOKS.
+proc keep_net_layers {layers nets} {
+  error "keeping [llength $nets] nets to $layers needs the router's hook (PNR_HOOKS)"
+}
+
+proc repair_on_routes {setup_margin hold_margin} {
+  error "the repair on extracted routes needs the router's hook (PNR_HOOKS)"
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 proc save_stage {name} {
   global out_dir
   file mkdir $out_dir
@@ -191,7 +206,7 @@ proc rule_clock_trunks {ports layers widths {partitions {}}} {
   foreach net $trunks {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
-  set_net_routing -layers $layers [lmap net $trunks {$net getName}]
+  keep_net_layers $layers [lmap net $trunks {$net getName}]
   puts "clock trunks: [llength $trunks] nets on $layers with twice the spacing, widths [expr {$widths eq {} ? {least} : $widths}]"
   return $trunks
 }

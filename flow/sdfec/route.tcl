@@ -1,7 +1,7 @@
 source flow/lib.tcl
 
 set step [env_or ROUTE_STEP global]
-set ::env(FROM_STAGE) [dict get {global 4_1_cts detail 5_1_grt eco 5_2_route} $step]
+set ::env(FROM_STAGE) [dict get {global 4_1_cts detail 5_1_grt} $step]
 source flow/sdfec/setup.tcl
 source flow/padding.tcl
 source flow/clock_layers.tcl
@@ -37,22 +37,5 @@ switch $step {
     detailed_route -output_drc $out_dir/reports/5_2_route.drc.rpt -verbose 1
     save_stage 5_2_route
     check_antennas -report_file $out_dir/reports/5_2_route.antenna.rpt
-  }
-  eco {
-    # Extracted wires leave a few slow edges and hold ends that the estimates
-    # missed. The fill makes way for the repair and comes back after it, and
-    # a last route mends what the fill touches.
-    remove_fillers
-    # Read flat, the port budgets count from the mean of all registers, the
-    # tiles' included, about 10 ps before the top's own; the top keeps that
-    # much more hold.
-    repair_routed_timing -setup_margin [env_or SETUP_MARGIN 10] -hold_margin [env_or ROUTED_HOLD_MARGIN 15] \
-      -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $out_dir/reports/5_3_eco.drc.rpt -verbose 1
-    reroute_trunk_detours {clk ring_clk} $clock_layers sdfec_tile
-    save_stage 5_3_eco
   }
 }

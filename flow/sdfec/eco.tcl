@@ -1,0 +1,21 @@
+source flow/lib.tcl
+
+set ::env(FROM_STAGE) 5_2_route
+source flow/sdfec/setup.tcl
+source flow/padding.tcl
+source flow/clock_layers.tcl
+
+# Extracted wires leave a few slow edges and hold ends that the estimates
+# missed. The fill makes way for the repair and comes back after it, and a
+# last route mends what the fill touches.
+remove_fillers
+# Read flat, the port budgets count from the mean of all registers, the
+# tiles' included, about 10 ps before the top's own; the top keeps that much
+# more hold.
+repair_on_routes [env_or SETUP_MARGIN 10] [env_or ROUTED_HOLD_MARGIN 15]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $out_dir/reports/5_3_eco.drc.rpt -verbose 1
+reroute_trunk_detours {clk ring_clk} $clock_layers sdfec_tile
+save_stage 5_3_eco
