@@ -4,6 +4,8 @@ PNR_DIR := build/pnr
 PNR_TILE_NETLIST ?= build/synth/sdfec_tile/synth.v
 PNR_TOP_NETLIST ?= build/synth/sdfec/synth.v
 PNR_COMMON := flow/lib.tcl flow/padding.tcl
+# the router's own commands for the steps that OpenROAD has none for
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 TILE_PNR := $(PNR_DIR)/sdfec_tile
 TILE_SETUP := $(PNR_COMMON) flow/sdfec_tile/setup.tcl constraints/sdfec_tile.func.sdc \
@@ -15,7 +17,7 @@ TOP_SETUP := $(PNR_COMMON) flow/sdfec/setup.tcl constraints/sdfec.func.sdc \
 
 # one stage a call, logged beside its database
 pnr_stage = mkdir -p $(@D)/logs && \
-	env PNR_THREADS=$(PNR_THREADS) $(2) $(PNR_TOOL) -log $(@D)/logs/$(basename $(@F)).log $(1) >/dev/null 2>&1 || \
+	env PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(2) $(PNR_TOOL) -log $(@D)/logs/$(basename $(@F)).log $(1) >/dev/null 2>&1 || \
 	{ grep -v '^read ' $(@D)/logs/$(basename $(@F)).log | tail -20; exit 1; }
 
 # cell layouts merged under the routed DEF; the memories ship no layout
@@ -61,14 +63,14 @@ place-tile: $(TILE_PNR)/3_4_place.odb $(TILE_PNR)/3_4_place.png
 $(TILE_PNR)/4_1_cts.odb: $(TILE_PNR)/3_4_place.odb flow/sdfec_tile/cts.tcl
 	$(call pnr_stage,flow/sdfec_tile/cts.tcl,NETLIST=$(PNR_TILE_NETLIST))
 
-$(TILE_PNR)/5_1_grt.odb: $(TILE_PNR)/4_1_cts.odb flow/sdfec_tile/route.tcl flow/clock_layers.tcl
+$(TILE_PNR)/5_1_grt.odb: $(TILE_PNR)/4_1_cts.odb flow/sdfec_tile/route.tcl flow/clock_layers.tcl $(PNR_HOOKS)
 	$(call pnr_stage,flow/sdfec_tile/route.tcl,NETLIST=$(PNR_TILE_NETLIST) ROUTE_STEP=global)
 
 $(TILE_PNR)/5_2_route.odb: $(TILE_PNR)/5_1_grt.odb
 	$(call pnr_stage,flow/sdfec_tile/route.tcl,NETLIST=$(PNR_TILE_NETLIST) ROUTE_STEP=detail)
 
-$(TILE_PNR)/5_3_eco.odb: $(TILE_PNR)/5_2_route.odb
-	$(call pnr_stage,flow/sdfec_tile/route.tcl,NETLIST=$(PNR_TILE_NETLIST) ROUTE_STEP=eco)
+$(TILE_PNR)/5_3_eco.odb: $(TILE_PNR)/5_2_route.odb flow/sdfec_tile/eco.tcl $(PNR_HOOKS)
+	$(call pnr_stage,flow/sdfec_tile/eco.tcl,NETLIST=$(PNR_TILE_NETLIST))
 
 $(TILE_PNR)/6_final.odb: $(TILE_PNR)/5_3_eco.odb flow/sdfec_tile/final.tcl
 	$(call pnr_stage,flow/sdfec_tile/final.tcl,NETLIST=$(PNR_TILE_NETLIST))
@@ -119,14 +121,14 @@ place-top: $(TOP_PNR)/3_4_place.odb $(TOP_PNR)/3_4_place.png
 $(TOP_PNR)/4_1_cts.odb: $(TOP_PNR)/3_4_place.odb flow/sdfec/cts.tcl
 	$(call pnr_stage,flow/sdfec/cts.tcl,NETLIST=$(PNR_TOP_NETLIST))
 
-$(TOP_PNR)/5_1_grt.odb: $(TOP_PNR)/4_1_cts.odb flow/sdfec/route.tcl flow/clock_layers.tcl
+$(TOP_PNR)/5_1_grt.odb: $(TOP_PNR)/4_1_cts.odb flow/sdfec/route.tcl flow/clock_layers.tcl $(PNR_HOOKS)
 	$(call pnr_stage,flow/sdfec/route.tcl,NETLIST=$(PNR_TOP_NETLIST) ROUTE_STEP=global)
 
 $(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_1_grt.odb
 	$(call pnr_stage,flow/sdfec/route.tcl,NETLIST=$(PNR_TOP_NETLIST) ROUTE_STEP=detail)
 
-$(TOP_PNR)/5_3_eco.odb: $(TOP_PNR)/5_2_route.odb
-	$(call pnr_stage,flow/sdfec/route.tcl,NETLIST=$(PNR_TOP_NETLIST) ROUTE_STEP=eco)
+$(TOP_PNR)/5_3_eco.odb: $(TOP_PNR)/5_2_route.odb flow/sdfec/eco.tcl $(PNR_HOOKS)
+	$(call pnr_stage,flow/sdfec/eco.tcl,NETLIST=$(PNR_TOP_NETLIST))
 
 $(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_3_eco.odb flow/sdfec/final.tcl
 	$(call pnr_stage,flow/sdfec/final.tcl,NETLIST=$(PNR_TOP_NETLIST))
