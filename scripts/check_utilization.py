@@ -21,6 +21,50 @@ def is_routed(design):
     return any(net["wires"] for net in design["nets"].values())
 
 
+def overlap(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return max(width, 0.0) * max(height, 0.0)
+
+
+# Density of the band above the memory columns, the two streets between them
+# and the streets' mouths (their top 10 um), cells counted by their centre.
+def region_density(design, lef, core):
+    scale = design["units"]
+    macros = []
+    cells = []
+    for component in design["components"].values():
+        macro = macro_of(lef, component)
+        width, height = macro["size"]
+        x = component["x"] / scale
+        y = component["y"] / scale
+        box = (x, y, x + width, y + height)
+        if macro["class"].startswith("BLOCK"):
+            macros.append(box)
+        elif is_standard_cell(macro) and not is_spacer(macro):
+            cells.append(box)
+    if not macros:
+        raise ParseError(f"{design['path']}: no memories to find the streets by")
+    x_low, y_low, x_high, y_high = (value / scale for value in core)
+    spans = []
+    for left, _, right, _ in sorted(macros):
+        if spans and left <= spans[-1][1] + 1.0:
+            spans[-1][1] = max(spans[-1][1], right)
+        else:
+            spans.append([left, right])
+    edge_top = max(box[3] for box in macros)
+    regions = [("band", (x_low, edge_top, x_high, y_high))]
+    for (_, west), (east, _), name in zip(spans, spans[1:], ("west street", "east street")):
+        regions.append((name, (west, y_low, east, edge_top)))
+        regions.append((name.split()[0] + " mouth", (west, edge_top - 10.0, east, edge_top)))
+    print(f"{'region':<14} {'um2':>8} {'cells um2':>10} {'density':>8}")
+    for name, region in regions:
+        free = (region[2] - region[0]) * (region[3] - region[1]) - sum(overlap(region, box) for box in macros)
+        used = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells
+                   if region[0] <= (box[0] + box[2]) / 2 < region[2] and region[1] <= (box[1] + box[3]) / 2 < region[3])
+        print(f"{name:<14} {free:>8.1f} {used:>10.1f} {100.0 * used / free:>7.1f}%")
+
+
 def tile(design, lef, window):
     scale = design["units"]
     cell_area = 0.0
@@ -47,6 +91,7 @@ def tile(design, lef, window):
 
     routed = is_routed(design)
     print(f"core {core_area:.1f} um2, macros {macro_area:.1f} um2, cells {cell_area:.1f} um2")
+    region_density(design, lef, (x_low, y_low, x_high, y_high))
     print(f"utilization {utilization:.1f}% (target 53%, "
           f"{'routed' if routed else 'not routed'})")
     low, high = window

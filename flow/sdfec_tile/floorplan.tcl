@@ -10,17 +10,10 @@ set target_utilization 0.53
 set cell_area 0.0
 set scan_area 0.0
 set memory_area 0.0
-set memory_inputs 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set memory_area [expr {$memory_area + [master_area $master]}]
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"
-          && ![string match *clk [$mterm getName]]} {
-        incr memory_inputs
-      }
-    }
     continue
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
@@ -30,10 +23,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock tree, repair and taps take a tenth; each memory input may need five hold buffers
-set hold_area [expr {5 * $memory_inputs * [master_area [$db findMaster BUFx2_ASAP7_75t_R]]}]
-set growth_area [expr {0.10 * ($cell_area + $scan_area)}]
-set placed_area [expr {$cell_area + $scan_area + $growth_area + $hold_area}]
+# The routed tile of the first outline held 1.10 times the scan netlist's
+# cell area, taps, tree, repair and hold buffers included.
+set routed_growth 1.10
+set placed_area [expr {$routed_growth * ($cell_area + $scan_area)}]
 set core_target [expr {$placed_area / $target_utilization + $memory_area}]
 
 # memory columns, each memory rounded up to whole sites and rows
@@ -98,7 +91,7 @@ set edge_height [expr {$first_memory + 2 * $ram_height + $regfile_height}]
 # the plan's 88 x 143 um keeps the top near 1.2:1, so the core keeps that shape
 set aspect [expr {88.0 / 143.0}]
 set street [expr {(sqrt($core_target * $aspect) - $columns_width) / 2.0}]
-set street [snap [expr {max($street, 19.0)}] $site_width]
+set street [snap $street $site_width]
 
 # An R0 register file's pins are reached by a via from the M5 track at their
 # west edge; a track further in would land the via within 0.072 um of the
@@ -119,7 +112,7 @@ while {![on_m5_track [expr {$margin + $ram_width + $west_street + 2 * $regfile_w
   set east_street [expr {$east_street + $site_width}]
 }
 set core_width [expr {$columns_width + $west_street + $east_street}]
-set core_height [expr {max($core_target / $core_width, $edge_height + 25.0)}]
+set core_height [expr {$core_target / $core_width}]
 set core_height [snap $core_height $row_height]
 set band [expr {$core_height - $edge_height}]
 
@@ -131,8 +124,7 @@ set die_height [expr {$core_height + 2 * $margin}]
 file mkdir $out_dir/reports
 set handle [open $out_dir/reports/floorplan_sizes.txt w]
 foreach {label value} [list \
-    cell_area_um2 $cell_area scan_area_um2 $scan_area growth_area_um2 $growth_area \
-    memory_inputs $memory_inputs hold_area_um2 $hold_area placed_area_um2 $placed_area \
+    cell_area_um2 $cell_area scan_area_um2 $scan_area placed_area_um2 $placed_area \
     memory_area_um2 $memory_area core_target_um2 $core_target west_street_um $west_street \
     east_street_um $east_street \
     band_um $band core_width_um $core_width core_height_um $core_height \
