@@ -347,8 +347,11 @@ Scan
 ----
 
 Each tile has one core chain and one ring chain. Top chain j (0 to 7) runs
-through a share of the top's core flip-flops and then tile j. Chain 8 is the
-ring chain: the top node, then the tiles in ring order. Flip-flops are
+from ``scan_in[j]`` through tile j and then through a share of the top's
+core flip-flops to ``scan_out[j]``. Chain 8 is the ring chain: the tiles in
+ring order, then the top node's flip-flops. Every tile's scan input is
+therefore driven exactly as in the RTL, and stitching rewires only the top's
+scan outputs. Flip-flops are
 swapped to ``SDFHx*`` after the floorplan and stitched by placement after a
 first global placement. Clock gates open on ``test_mode``. No chain ends on a
 synchronizer's first stage. ``scan_en``, ``test_mode``, the clocks and the

@@ -137,11 +137,22 @@ proc build_enable_tree {root_net pins group_size} {
   }
 }
 
-proc stitch_chain {clock scan_in scan_out flops onward} {
+# A chain whose output port the netlist already drives from a partition's
+# scan output takes the flops after that partition: the partition's scan
+# input stays on the port as in the RTL, and only the scan output is rewired.
+proc stitch_chain {clock scan_in scan_out flops upstream} {
   global block buffer_master enable_pins chained report
-  set previous [port_net $scan_in]
-  foreach iterm $onward {
-    $iterm disconnect
+  if {$upstream eq ""} {
+    set previous [port_net $scan_in]
+  } else {
+    set port_net [$upstream getNet]
+    $upstream disconnect
+    set source "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]"
+    set previous [odb::dbNet_create $block "[string map {[ _ ] _ / _} $source]_chain"]
+    $upstream connect $previous
+    foreach iterm [$port_net getITerms] {
+      error "scan stitch: $scan_out also reaches [[$iterm getInst] getName]"
+    }
   }
   foreach flop $flops {
     if {[dict exists $chained [$flop getName]]} {
@@ -153,24 +164,55 @@ proc stitch_chain {clock scan_in scan_out flops onward} {
     set previous [output_net $flop QN]
   }
 
-  if {[llength $onward] > 0} {
-    foreach iterm $onward {
-      $iterm connect $previous
-    }
-    set tail [lmap iterm $onward {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  } else {
+  if {$upstream eq ""} {
     set port_net [free_output_port $scan_out]
-    set buffer [odb::dbInst_create $block $buffer_master "[string map {[ _ ] _} $scan_out]_buffer"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $port_net
-    place_at_center $buffer [list [lindex $flops end]]
-    set tail $scan_out
   }
+  set buffer [odb::dbInst_create $block $buffer_master "[string map {[ _ ] _} $scan_out]_buffer"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  place_at_center $buffer [list [lindex $flops end]]
 
-  lappend report "chain $scan_in -> $tail clock $clock flops [llength $flops] inverted [expr {[llength $flops] % 2}]"
+  set line "chain $scan_in -> $scan_out clock $clock flops [llength $flops] inverted [expr {[llength $flops] % 2}]"
+  if {$upstream ne ""} {
+    append line " after $source"
+  }
+  lappend report $line
   foreach flop $flops {
     lappend report "  [$flop getName]"
   }
+}
+
+# The driver of a scan output port when a partition's scan output drives it,
+# through any buffers that placement has put between them.
+proc upstream_pin {scan_out} {
+  global block
+  set net [[$block findBTerm $scan_out] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set source $driver
+  while {$source ne "" && ![[[$source getInst] getMaster] isBlock]} {
+    set inst [$source getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set input [[$inst findITerm A] getNet]
+    set source ""
+    if {$input ne "NULL"} {
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source $iterm
+        }
+      }
+    }
+  }
+  return [expr {$source eq "" ? "" : $driver}]
 }
 
 proc distance {inst x y} {
@@ -207,38 +249,36 @@ dict for {clock chains} $chains_of {
   set keyed {}
   foreach chain $chains {
     lassign $chain clock scan_in scan_out
-    set onward {}
-    foreach iterm [[port_net $scan_in] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend onward $iterm
-      }
-    }
-    if {[llength $onward] > 0} {
-      set box [[lindex $onward 0] getBBox]
+    set upstream [upstream_pin $scan_out]
+    if {$upstream ne ""} {
+      set box [$upstream getBBox]
     } else {
       set box [[$block findBTerm $scan_out] getBBox]
     }
     set x [center_x $box]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend keyed [list $x $chain $onward [list $x $y]]
+    lappend keyed [list $x $chain $upstream [list $x $y]]
   }
 
   set count [llength $keyed]
   set total [llength $flops]
   set index 0
   foreach entry [lsort -integer -index 0 $keyed] {
-    lassign $entry x chain onward tail
+    lassign $entry x chain upstream start
     set first [expr {$index * $total / $count}]
     set last [expr {($index + 1) * $total / $count - 1}]
     set share [lrange $flops $first $last]
-    # a chain ends at the end of its share nearer to where it goes on, which
-    # keeps the long wire on the way in, away from the scan output
-    lassign $tail tail_x tail_y
-    if {[llength $share] > 1
-        && [distance [lindex $share 0] $tail_x $tail_y] < [distance [lindex $share end] $tail_x $tail_y]} {
-      set share [lreverse $share]
+    # a chain behind a partition starts at the end of its share nearer to the
+    # partition's pin; one alone ends nearer to its output port
+    lassign $start start_x start_y
+    if {[llength $share] > 1} {
+      set first_distance [distance [lindex $share 0] $start_x $start_y]
+      set last_distance [distance [lindex $share end] $start_x $start_y]
+      if {$upstream eq "" ? $first_distance < $last_distance : $last_distance < $first_distance} {
+        set share [lreverse $share]
+      }
     }
-    stitch_chain {*}$chain $share $onward
+    stitch_chain {*}$chain $share $upstream
     incr index
   }
 }

@@ -577,6 +577,7 @@ foreach chain [dict get $target chains] {
   set wrong_clock 0
   set end ""
   set passed {}
+  set ahead_of_tiles 0
   while {$net ne "NULL"} {
     lassign [next_link $net $scan_out] kind object out_pin
     if {$kind eq "port"} {
@@ -588,6 +589,7 @@ foreach chain [dict get $target chains] {
         break
       }
       lappend passed [$object getName]
+      incr ahead_of_tiles $length
       set net [[$object findITerm $out_pin] getNet]
       continue
     }
@@ -601,8 +603,9 @@ foreach chain [dict get $target chains] {
     }
     set net [[$object findITerm QN] getNet]
   }
-  set ok [expr {$length > 0 && $end eq $scan_out && $wrong_clock == 0 && $passed eq $tiles}]
-  result $ok chain_$scan_in "$length flops and tiles {$passed} to '$end', $wrong_clock not on $clock"
+  # the tiles' scan inputs are driven as in the RTL, so a chain's own flops follow its tiles
+  set ok [expr {$length > 0 && $end eq $scan_out && $wrong_clock == 0 && $passed eq $tiles && $ahead_of_tiles == 0}]
+  result $ok chain_$scan_in "$length flops and tiles {$passed} to '$end', $wrong_clock not on $clock, $ahead_of_tiles ahead of a tile"
 }
 if {[llength [dict get $target chains]] > 0} {
   set unchained {}

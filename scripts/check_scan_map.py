@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-CHAIN = re.compile(r"chain scan_in\[(\d+)\] -> (\S+) clock (\S+) flops (\d+) inverted ([01])$")
+CHAIN = re.compile(r"chain scan_in\[(\d+)\] -> (\S+) clock (\S+) flops (\d+) inverted ([01])( after \S+)?$")
 
 
 def read_map(path):
@@ -15,14 +15,14 @@ def read_map(path):
             match = CHAIN.match(line.strip())
             if not match:
                 raise ValueError(f"{path}: chain line not understood: {line.strip()}")
-            index, _, clock, flops, inverted = match.groups()
+            index, _, clock, flops, inverted, _ = match.groups()
             chains[int(index)] = (clock, int(flops), int(inverted))
     return chains
 
 
-# Each top chain runs through its share of the top's flip-flops and then
-# through tile chains: core chain j through tile j's chain 0, and the ring
-# chain through every tile's chain 1.
+# Each top chain runs through tile chains and then through its share of the
+# top's flip-flops: core chain j through tile j's chain 0, and the ring chain
+# through every tile's chain 1.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-map", required=True)
