@@ -117,29 +117,42 @@ utilization-fail: checks-fixtures
 
 # manufacturing rules
 
+CHECKS_RULES := $(CHECKS_OUT)/rules
+checks_rules_run = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_rules.py --level $(1) --def $(2) --report $(3) \
+  --lef $(CHECKS_LEFS) $(4)
+
 rules: rules-tile rules-top
 
 rules-tile:
 	$(call checks_need,$(CHECKS_TILE_DEF))
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_rules.py --level tile --def $(CHECKS_TILE_DEF) \
-	  --lef $(CHECKS_LEFS) --parts padding,trunks
+	@$(call checks_rules_run,tile,$(CHECKS_TILE_DEF),$(CHECKS_RULES)/sdfec_tile.rst)
 
 rules-top:
 	$(call checks_need,$(CHECKS_TOP_DEF) $(CHECKS_TILE_LEF))
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_rules.py --level top --def $(CHECKS_TOP_DEF) \
-	  --lef $(CHECKS_LEFS) $(CHECKS_TILE_LEF) --parts padding,tracks,trunks
+	@$(call checks_rules_run,top,$(CHECKS_TOP_DEF),$(CHECKS_RULES)/sdfec.rst,$(CHECKS_TILE_LEF))
 
-checks_rules = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_rules.py --level top --def $(CHECKS_FIXTURES)/$(1).def \
-  --lef $(CHECKS_LEFS) $(CHECKS_FIXTURES)/sdfec_tile.lef
+checks_rules = $(call checks_rules_run,top,$(CHECKS_FIXTURES)/top_$(1).def,$(CHECKS_FIXTURES)/rules_$(1).rst,\
+  $(CHECKS_FIXTURES)/sdfec_tile.lef)
+
+# the report of a bad input must carry the count that failed it
+checks_rules_report = grep -Eq -- '$(2)' $(CHECKS_FIXTURES)/rules_$(1).rst \
+  || { echo "checks: rules report $(CHECKS_FIXTURES)/rules_$(1).rst lacks '$(2)'"; exit 1; }
 
 rules-fail: checks-fixtures
-	$(call checks_rules,top_good) > $(CHECKS_FIXTURES)/rules_good.log
-	$(call checks_must_fail,$(call checks_rules,top_padding),$(CHECKS_FIXTURES)/rules_padding.log,rules,FAIL (padding),a top with a cell abutting a scan flop)
-	$(call checks_must_fail,$(call checks_rules,top_m7),$(CHECKS_FIXTURES)/rules_m7.log,rules,FAIL (tracks),a top with a clock wire on a reserved M7 track)
-	$(call checks_must_fail,$(call checks_rules,top_trunk),$(CHECKS_FIXTURES)/rules_trunk.log,rules,FAIL (trunks),a top with 20 um of clock trunk on M3)
-	$(call checks_must_fail,$(call checks_rules,top_unrouted),$(CHECKS_FIXTURES)/rules_unrouted.log,rules,no routed wire,a top with no routed clock wire)
-	sed 's/^- clk_leaf /garbled &/' $(CHECKS_FIXTURES)/top_good.def > $(CHECKS_FIXTURES)/top_garbled.def
-	$(call checks_must_fail,$(call checks_rules,top_garbled),$(CHECKS_FIXTURES)/rules_garbled.log,rules,ParseError,a top with a line it cannot read)
+	@$(call checks_rules,good) > $(CHECKS_FIXTURES)/rules_good.log
+	@$(call checks_rules_report,good,^shapes on reserved M7 tracks +0 +0 +pass$$)
+	@$(call checks_must_fail,$(call checks_rules,padding),$(CHECKS_FIXTURES)/rules_padding.log,rules,FAIL (padding),a top with a cell abutting a scan flop)
+	@$(call checks_rules_report,padding,^padding breaches +1 +0 +fail$$)
+	@$(call checks_must_fail,$(call checks_rules,m7),$(CHECKS_FIXTURES)/rules_m7.log,rules,FAIL (tracks),a top with a clock wire on a reserved M7 track)
+	@$(call checks_rules_report,m7,^shapes on reserved M7 tracks +[1-9][0-9]* +0 +fail$$)
+	@$(call checks_must_fail,$(call checks_rules,trunk),$(CHECKS_FIXTURES)/rules_trunk.log,rules,FAIL (trunks),a top with 20 um of clock trunk on M3)
+	@$(call checks_rules_report,trunk,^trunk wire off M6-M7 \(um\) +20\.00 +0 +fail$$)
+	@$(call checks_rules_report,trunk,^trunk nets with wire off M6-M7 +1 +0 +fail$$)
+	@$(call checks_must_fail,$(call checks_rules,unrouted),$(CHECKS_FIXTURES)/rules_unrouted.log,rules,no routed wire,a top with no routed clock wire)
+	@$(call checks_rules_report,unrouted,^routed trunk wire \(um\) +0\.00 +above 0 +fail$$)
+	@sed 's/^- clk_leaf /garbled &/' $(CHECKS_FIXTURES)/top_good.def > $(CHECKS_FIXTURES)/top_garbled.def
+	@$(call checks_must_fail,$(call checks_rules,garbled),$(CHECKS_FIXTURES)/rules_garbled.log,rules,ParseError,a top with a line it cannot read)
+	@$(call checks_rules_report,garbled,could not be checked)
 
 # clock insertion and skew, at SS and FF
 
