@@ -81,6 +81,28 @@ foreach group [lsort -dictionary [dict keys $worst]] {
   }
 }
 close $handle
+
+# paths that start at the ports named, such as the scan inputs that cross the die into a tile
+if {[info exists ::env(CHECK_FROM_PORTS)] && $check_flat} {
+  set ports [get_ports $::env(CHECK_FROM_PORTS)]
+  if {[llength $ports] == 0} {
+    error "check: no port matches $::env(CHECK_FROM_PORTS)"
+  }
+  foreach port [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
+    set row [list $port]
+    foreach delay {max min} {
+      set paths [find_timing_paths -from [get_ports $port] -path_delay $delay]
+      if {[llength $paths] == 0} {
+        lappend row - -
+        continue
+      }
+      set path [lindex $paths 0]
+      lappend row [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]
+    }
+    puts [format "from %-12s setup %8s ps at %s, hold %8s ps at %s" [lindex $row 0] \
+      [lindex $row 2] [lindex $row 1] [lindex $row 4] [lindex $row 3]]
+  }
+}
 report_tns -max
 report_worst_slack -max
 report_worst_slack -min

@@ -80,6 +80,13 @@ set ::clock_tree_built 1
 read_sdc [check_file [check_env CHECK_SDC constraints/$check_design.$check_mode.sdc]]
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, which would leave every gated register untimed in shift mode. The
+# gates pass the clock whatever test_mode is, so it is left free there.
+if {$check_mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
 # parasitics
 set check_tiles [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name == sdfec_tile" *] {get_full_name $cell}]]
 if {!$check_flat} {
