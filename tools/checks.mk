@@ -269,7 +269,7 @@ flat-timing:
 	    $(CHECKS_STA) $(CHECKS_ROOT)/scripts/check_flat_timing.tcl > $(CHECKS_OUT)/flat/top_$${corner}_$$mode.log 2>&1 \
 	    || { echo "top alone, $$corner $$mode: see $(CHECKS_OUT)/flat/top_$${corner}_$$mode.log"; \
 	         grep -m 1 "^Error" $(CHECKS_OUT)/flat/top_$${corner}_$$mode.log; status=1; continue; }; \
-	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_FROM_PORTS='scan_in*' \
 	  CHECK_TILE_NETLIST=$(CHECKS_TILE_NETLIST) CHECK_TOP_SPEF=$(CHECKS_TOP_SPEF) CHECK_TILE_SPEF=$(CHECKS_TILE_SPEF) \
 	  CHECK_LEVEL_FIGURES="$(CHECKS_OUT)/flat/tile_$${corner}_$$mode.txt $(CHECKS_OUT)/flat/top_$${corner}_$$mode.txt" \
 	  CHECK_FIGURES=$(CHECKS_OUT)/flat/flat_$${corner}_$$mode.txt \
