@@ -5,10 +5,11 @@ source flow/sdfec/setup.tcl
 save_stage 6_final
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/6_final.v
 
-# timed from the written parasitics, as sign-off reads them
+# Timed from the router's own extraction. The views and checks read the
+# extraction that sign-off makes, written to 6_final.spef by extract.tcl.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/6_final.spef
-read_spef $out_dir/6_final.spef
+write_spef $out_dir/6_final.router.spef
+read_spef $out_dir/6_final.router.spef
 report_stage 6_final
 report_clock_latency -clock clk > $out_dir/reports/6_final.clock.rpt
 report_clock_skew >> $out_dir/reports/6_final.clock.rpt
