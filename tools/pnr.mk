@@ -78,18 +78,25 @@ $(TILE_PNR)/6_final.odb: $(TILE_PNR)/5_3_eco.odb flow/sdfec_tile/final.tcl
 $(TILE_PNR)/6_final.gds: $(TILE_PNR)/6_final.odb flow/gds_merge.py
 	$(call gds_merge,$(TILE_PNR)/6_final.def,$(PNR_LEFS) $(PNR_MEMORY_LEFS),$(PNR_CELL_GDS))
 
+# sign-off's extraction, and hold at FF on it
+pnr_extract = $(1) openroad -threads $(PNR_THREADS) -exit -no_splash flow/extract.tcl >$(@D)/logs/6_final.extract.log 2>&1 || \
+	{ tail -20 $(@D)/logs/6_final.extract.log; exit 1; }
+
+$(TILE_PNR)/6_final.spef: $(TILE_PNR)/6_final.odb flow/extract.tcl
+	$(call pnr_extract,env LEVEL=sdfec_tile)
+
 $(TILE_PNR)/sdfec_tile.lef: $(TILE_PNR)/6_final.odb flow/abstract.tcl
 	$(call pnr_stage,flow/abstract.tcl,LEVEL=sdfec_tile STAGE=6_final)
 
 # timing views, one corner a session
-$(TILE_PNR)/sdfec_tile_%.lib: $(TILE_PNR)/6_final.odb flow/timing_view.tcl
+$(TILE_PNR)/sdfec_tile_%.lib: $(TILE_PNR)/6_final.odb $(TILE_PNR)/6_final.spef flow/timing_view.tcl
 	$(call pnr_stage,flow/timing_view.tcl,VIEW_CORNER=$* STAGE=6_final)
 
 $(TILE_PNR)/6_final.png: $(TILE_PNR)/6_final.odb flow/picture.tcl
 	$(call picture,$(TILE_PNR)/6_final.def,$@,,0.27,true)
 
 cts-tile: $(TILE_PNR)/4_1_cts.odb
-route-tile: $(TILE_PNR)/6_final.odb $(TILE_PNR)/6_final.png
+route-tile: $(TILE_PNR)/6_final.odb $(TILE_PNR)/6_final.spef $(TILE_PNR)/6_final.png
 gds-tile: $(TILE_PNR)/6_final.gds
 views-tile: $(TILE_PNR)/sdfec_tile.lef $(foreach corner,ss tt ff,$(TILE_PNR)/sdfec_tile_$(corner).lib)
 
@@ -133,6 +140,9 @@ $(TOP_PNR)/5_3_eco.odb: $(TOP_PNR)/5_2_route.odb flow/sdfec/eco.tcl $(PNR_HOOKS)
 $(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_3_eco.odb flow/sdfec/final.tcl
 	$(call pnr_stage,flow/sdfec/final.tcl,NETLIST=$(PNR_TOP_NETLIST))
 
+$(TOP_PNR)/6_final.spef: $(TOP_PNR)/6_final.odb $(TILE_PNR)/sdfec_tile.lef $(TILE_PNR)/sdfec_tile_ff.lib flow/extract.tcl
+	$(call pnr_extract,env LEVEL=sdfec)
+
 $(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(TILE_PNR)/6_final.gds flow/gds_merge.py
 	$(call gds_merge,$(TOP_PNR)/6_final.def,$(PNR_LEFS) $(TILE_PNR)/sdfec_tile.lef,$(PNR_CELL_GDS) $(TILE_PNR)/6_final.gds)
 
@@ -140,7 +150,7 @@ $(TOP_PNR)/6_final.png: $(TOP_PNR)/6_final.odb flow/picture.tcl
 	$(call picture,$(TOP_PNR)/6_final.def,$@,$(TILE_PNR)/sdfec_tile.lef,0.5,true)
 
 cts-top: $(TOP_PNR)/4_1_cts.odb
-route-top: $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.png
+route-top: $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.spef $(TOP_PNR)/6_final.png
 gds-top: $(TOP_PNR)/6_final.gds
 
 # floorplan and scan targets on the placed designs; a missing design fails
