@@ -11,8 +11,10 @@ source flow/clock_layers.tcl
 remove_fillers
 # Read flat, the port budgets count from the mean of all registers, the
 # tiles' included, about 10 ps before the top's own; the top keeps that much
-# more hold.
-repair_on_routes [env_or SETUP_MARGIN 10] [env_or ROUTED_HOLD_MARGIN 15]
+# more hold. The router's extraction reads the paths that end on the clock
+# trunk's far side about 10 ps faster than sign-off (scan_in[3] into u_tile3
+# at +16.6 ps against +7.1 ps), so setup keeps that much more too.
+repair_on_routes [env_or SETUP_MARGIN 25] [env_or ROUTED_HOLD_MARGIN 15]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
