@@ -243,6 +243,16 @@ The primitives are wrapped: ``sram_sp_256x64`` (kit macro
 ``clock_gate`` (``ICGx1_ASAP7_75t_R``, test enable on ``test_mode``) and
 ``sync_2ff``.
 
+The top synthesizes to 4,856 cells, 1,733 of them flip-flops, against the
+first estimate of 11,000. Most of it is buffering: the collector's fifteen
+two-entry stages of 33 bits (about 1,050 flip-flops) and the distributor's
+input buffer and two spine stages (about 450). The estimate left room for
+storage that the design does not need. A tile holds its decoded frame in its
+extrinsic memories until the collector has read it, so the top keeps no
+frame store and no reorder buffer, and the distributor broadcasts each beat
+to every tile on one spine bus with a valid for each tile, so it keeps no
+buffer for each tile. Nothing is added to the top to reach the estimate.
+
 Latency from the last read of a codeword to its last write, as built:
 
 .. list-table::
@@ -367,13 +377,22 @@ horizontal spine between the rows. Channels between tiles are 6 um (at most
 12). A west strip about 8 um wide carries clock, resets, ring and scan from
 the south-west pins up to the spine. The distributor sits at the spine's
 west end beside the input pins, the collector at its east end beside the
-output pins, and the top ring node and reset roots at the west end.
+output pins, and the top ring node and reset roots at the west end. With
+channels of 6.37 um, a strip of 8.1 um and a spine of 27 um, the die is
+379.51 x 312.12 um (118,455 um2, 1.22:1).
 
 Utilization is standard-cell area (taps included, fill and decap excluded)
 over core area less macro area, 53% in the routed tile. The macros take
 5,056 um2 a tile (4 x 702.2 and 8 x 280.9). The outline is derived from the
-netlist with scan flip-flops and an allowance for clock and hold buffers,
-checked on the routed tile, and frozen with the RTL.
+synthesized netlist with scan flip-flops and from what routing added to it.
+The first routed tile held 3,800 um2 of cells with taps (1,048 hold buffers
+among them) against 3,444 um2 in the scan netlist (3,031 um2 of cells and
+413 um2 for the swap to scan flip-flops), a growth of 1.10. The core is
+therefore 1.10 x 3,444 / 0.53 + 5,056 = 12,204 um2. It keeps the plan's
+shape of 88 by 143 um, which holds the top near 1.2:1, so the width sets the
+streets and the height sets the band. Rounded to whole sites and rows, with
+each street widened until the column east of it stands on an M5 track, the
+core is 86.72 x 140.94 um and the die 87.80 x 142.02 um (12,470 um2).
 
 Every memory has its pins on one side (M4, the side that faces west at R0),
 so the memories stand in four columns whose pin faces open onto two vertical
@@ -382,9 +401,9 @@ then ``u_ext[1]`` to ``u_ext[3]`` (R0), back to back with ``u_ext[4]`` to
 ``u_ext[6]`` (MY), then ``u_chan[2]``, ``u_chan[3]`` and ``u_ext[7]`` (R0) on
 the east edge. The edge columns are 117.6 um tall and the middle ones
 100.8 um, stacked from the tile's far edge. Banks 0 and 1 open onto the west
-street and banks 2 and 3 onto the east street, each about 19 um wide. The
-decoder core lies in a band about 25 um deep between the memories and the
-spine edge, beside the tile pins.
+street and banks 2 and 3 onto the east street, each about 18.2 um wide.
+The decoder core lies in a band about 18.4 um deep between the memories and
+the spine edge, beside the tile pins, and runs down into the streets.
 
 Tiles route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power
 only. The tile grid has M1/M2 rails with M5 and M6 straps, and M5 straps
