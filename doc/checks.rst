@@ -43,7 +43,8 @@ Checks
        aspect of 1.1 to 1.3
    * - ``rules``
      - ``scripts/check_rules.py``
-     - cell padding, reserved M7 tracks and clock trunk layers
+     - cell padding, reserved M7 tracks and clock trunk layers, with a
+       report for each level under ``build/checks/rules/``
      - the manufacturing rules of the specification
    * - ``clock``, ``clock-flat``
      - ``scripts/check_clock.tcl``
@@ -92,7 +93,10 @@ Utilization
    Standard-cell area, taps included and fill and decap (LEF class
    ``CORE SPACER``) excluded, over the area of the rows' bounding box less
    the macros' area. A DEF with no routed signal wire is reported only,
-   because clock and hold buffers still have to come.
+   because clock and hold buffers still have to come. The density of the
+   band above the memory columns, of the two streets between them and of
+   each street's top 10 um is reported beside it, with cells counted by
+   their centre, and has no limit.
 
 Outline
    ``u_tile0`` to ``u_tile3`` must be placed at R0 (DEF ``N``) and
@@ -113,8 +117,9 @@ Reserved M7 tracks
    one has index 0. Each track of index 0 mod 4 is taken as a wire of the
    layer's width (32 nm). Any M7 shape of routing, special routing, pins,
    fill or vias that overlaps one fails. Routing blockages are allowed.
-   A layout with no M7 shape at all fails, since nothing was judged. The
-   part runs at the top only, because the tile routes to M6.
+   A layout with no M7 shape at all fails, since nothing was judged. In a
+   tile, which routes to M6, the part only confirms that there is no M7
+   shape.
 
 Clock trunks
    The clock nets are traced from ``clk`` and ``ring_clk`` through every
@@ -167,7 +172,12 @@ Flat timing
    stand the level's own figures: the tile alone from the same netlist and
    SPEF, and the top alone with the tile's timing view of the corner
    (``sdfec_tile_ss.lib`` or ``sdfec_tile_ff.lib``). A driver with loads
-   that the SPEF files left without parasitics fails the run.
+   that the SPEF files left without parasitics fails the run. The timer
+   passes no clock through a clock gate whose test enable is held at 1,
+   which left 79,352 of 108,289 endpoints untimed in shift mode, so shift
+   mode leaves ``test_mode`` free (the gates pass the clock either way) and
+   holds only ``scan_en``. The worst path from each scan input is reported
+   too, since each runs across the die into its tile.
 
 Seen to fail
 ------------
@@ -202,6 +212,10 @@ Seen to fail
      - the stitched tile netlist, and the top's, with the first flip-flop's
        scan input tied low
      - the chain never passes a one
+   * - check-floorplan (chains)
+     - the placed top of the first outline, whose chains ran through the
+       top's flip-flops before each tile
+     - 204 flip-flops ahead of a tile on each core chain
    * - flat-timing
      - the tile's SPEF with 200 nets left out
      - drivers with loads and no parasitics
