@@ -1,5 +1,6 @@
 SYNTH_THREADS ?= 4
-TILE_LIB ?= $(wildcard build/pnr/sdfec_tile/sdfec_tile_ss.lib)
+# the top is timed against the routed tile's SS view, which make builds first
+TILE_LIB ?= build/pnr/sdfec_tile/sdfec_tile_ss.lib
 SYNTH_INPUTS = tools/synth.tcl flow/synth/settings.mk
 
 synth_run = mkdir -p $(@D) && \
@@ -12,7 +13,7 @@ synth_run = mkdir -p $(@D) && \
 $(TILE_NETLIST): $(RTL_FILES) $(SYNTH_INPUTS) $(wildcard constraints/sdfec_tile.*.sdc)
 	$(call synth_run,sdfec_tile,$(RTL_FILES),)
 
-# the tile is a black box at the top, timed by its Liberty view once TILE_LIB names it
+# the tile is a black box at the top, timed by its Liberty view
 $(TOP_NETLIST): $(RTL_FILES) $(SYNTH_INPUTS) $(wildcard constraints/sdfec.*.sdc) $(TILE_LIB)
 	$(call synth_run,sdfec,$(RTL_FILES),sdfec_tile,$(TILE_LIB))
 
