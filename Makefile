@@ -23,7 +23,7 @@ synth-patterns: $(foreach count,4 8 16,$(SYNTH_DIR)/patterns$(count)/synth.v)
 early-tile: $(TILE_NETLIST)
 	signoff run signoff/sdfec_tile.toml --early $<
 
-early-top: $(TOP_NETLIST)
+early-top: $(TOP_NETLIST) $(foreach corner,ss tt ff,build/pnr/sdfec_tile/sdfec_tile_$(corner).lib)
 	signoff run signoff/sdfec.toml --early $<
 
 # continuous integration: model, bench and mutants at both levels, the tile
