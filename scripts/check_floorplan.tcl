@@ -400,7 +400,7 @@ if {$level eq "sdfec"} {
     [format "%d reset or ring node cells east of %.1f um, distributor centred at x = %.1f um" \
       [llength $far] [expr {$west_limit / double($dbu)}] $distributor_x]
 
-  # every fourth M7 track from the die's first is obstructed and free of supply straps
+  # every fourth M7 track from the die's first is obstructed and clear of supply straps
   set layer [$tech findLayer M7]
   set grid [$block findTrackGrid $layer]
   set half_width [expr {[$layer getWidth] / 2}]
