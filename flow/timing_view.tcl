@@ -1,17 +1,24 @@
 source flow/lib.tcl
 
-set design sdfec_tile
+set design [env_or LEVEL sdfec_tile]
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set out_dir [env_or LAYOUT_DIR build/pnr/$design]
+set view_dir [env_or VIEW_DIR $out_dir]
 set corner [env_or VIEW_CORNER ss]
 set stage [env_or STAGE 6_final]
 
-# one corner a session, so that the view holds only that corner's delays
-set memory_libs {}
-foreach master {fakeram_256x64 fakeregfile_128x64} {
-  lappend memory_libs $platform_dir/lib/NLDM/$master.lib
+# macros by their own views: the memories in a tile, the tile's view of the same corner at the top
+if {$design eq "sdfec_tile"} {
+  set macro_libs {}
+  foreach master {fakeram_256x64 fakeregfile_128x64} {
+    lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+  }
+} else {
+  set macro_libs [list [env_or TILE_VIEW_DIR build/pnr/sdfec_tile]/sdfec_tile_$corner.lib]
 }
-read_kit_liberty [netlist_vts $out_dir/$stage.v] $memory_libs [list $corner [string toupper $corner]]
+
+# one corner a session, so that the view holds only that corner's delays
+read_kit_liberty [netlist_vts $out_dir/$stage.v] $macro_libs [list $corner [string toupper $corner]]
 read_db $out_dir/$stage.odb
 
 # drivers at the ports would count into every arc of the view
@@ -27,4 +34,5 @@ if {[file exists $out_dir/$stage.spef]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+file mkdir $view_dir
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
