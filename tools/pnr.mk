@@ -90,7 +90,7 @@ $(TILE_PNR)/sdfec_tile.lef: $(TILE_PNR)/6_final.odb flow/abstract.tcl
 
 # timing views, one corner a session
 $(TILE_PNR)/sdfec_tile_%.lib: $(TILE_PNR)/6_final.odb $(TILE_PNR)/6_final.spef flow/timing_view.tcl
-	$(call pnr_stage,flow/timing_view.tcl,VIEW_CORNER=$* STAGE=6_final)
+	$(call pnr_stage,flow/timing_view.tcl,LEVEL=sdfec_tile VIEW_CORNER=$* STAGE=6_final)
 
 $(TILE_PNR)/6_final.png: $(TILE_PNR)/6_final.odb flow/picture.tcl
 	$(call picture,$(TILE_PNR)/6_final.def,$@,,0.27,true)
