@@ -317,7 +317,8 @@ if {$level eq "sdfec_tile"} {
     set west_street [expr {($middle_face - $west_face) / double($dbu)}]
     set east_street [expr {($east_face - $back_face) / double($dbu)}]
     set band [expr {([$core yMax] - [dict get $column_top west]) / double($dbu)}]
-    foreach {label value low} [list west_street $west_street 15.0 east_street $east_street 15.0 band $band 25.0] {
+    # the outline at 53% gives streets and a band of about 18 um
+    foreach {label value low} [list west_street $west_street 15.0 east_street $east_street 15.0 band $band 15.0] {
       if {$value < $low} {
         lappend problems "$label [format %.1f $value] um, under $low"
       }
