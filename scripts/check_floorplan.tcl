@@ -445,9 +445,11 @@ if {$level eq "sdfec"} {
       if {!$held} {
         incr open_tracks
       }
+      # a chip wire on the track must keep the spacing that the strap's width asks
       foreach strap $straps {
         lassign $strap x_min x_max
-        if {$x_min < $x + $half_width && $x_max > $x - $half_width} {
+        set spacing [$layer getSpacing [expr {$x_max - $x_min}] 0]
+        if {$x_min < $x + $half_width + $spacing && $x_max > $x - $half_width - $spacing} {
           incr covered_tracks
           break
         }
@@ -456,7 +458,7 @@ if {$level eq "sdfec"} {
     incr index
   }
   result [expr {$reserved > 0 && $open_tracks == 0 && $covered_tracks == 0 && [llength $straps] > 0}] m7_tracks \
-    "$reserved held tracks of [llength $tracks], $open_tracks without an obstruction, $covered_tracks under a supply strap, [llength $straps] M7 strap shapes"
+    "$reserved held tracks of [llength $tracks], $open_tracks without an obstruction, $covered_tracks under or too near a supply strap, [llength $straps] M7 strap shapes"
 }
 
 # keep-outs: no row within the halo of a macro, and soft blockages at the street mouths
