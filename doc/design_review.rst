@@ -32,8 +32,9 @@ column names the test or run that covers the finding.
        taller than the tile, and left no band for the decoder core at the
        spine edge.
      - serious
-     - Four columns of 117.6, 100.8, 100.8 and 117.6 um, two streets of
-       about 19 um and a decoder band of about 25 um.
+     - Four columns of 117.6, 100.8, 100.8 and 117.6 um (121.0 and
+       103.7 um as stacked on the M4 track rows), two streets of about
+       18.2 um and a decoder band of about 18.4 um at 53% utilization.
      - the tile floorplan script and the floorplan check in CI, then the
        placed tile's congestion
    * - 3
@@ -43,8 +44,8 @@ column names the test or run that covers the finding.
        2,800 um2.
      - serious
      - The tile is sized from the synthesized netlist with scan flip-flops
-       and an allowance for clock and hold buffers, and checked on the
-       routed tile.
+       and the growth that the first routed tile showed (1.10), and checked
+       on the routed tile.
      - cell count and area at the first synthesis for ``TEST_PATTERNS`` 4, 8
        and 16, recorded in runs/
    * - 4
@@ -95,15 +96,15 @@ column names the test or run that covers the finding.
      - moderate
      - The outline is derived from the netlist with scan flip-flops.
      - the floorplan check on the placed tile in CI and the utilization
-       check on the routed tile (46%, listed as pending)
+       check on the routed tile (53.5% in release 1.0)
    * - 10
      - An even split of 1.5% IR drop to each level left the top short,
        because the memories alone draw 224 mW and the top's M7 straps are
        cut by the reserved tracks.
      - moderate
      - The drop is shared as 1.0% to the tile and 2.0% to the top.
-     - ``signoff run`` ir at each level: the tile passes, the top is over its
-       2.0% and listed as pending
+     - ``signoff run`` ir at each level: 0.51% in the tile and 1.30% at the
+       top in release 1.0
    * - 11
      - A core reset in mid-frame leaves the source sending the old frame's
        tail, so ``in_last`` arrives on beat 400. The plan left the outcome of
@@ -131,5 +132,5 @@ column names the test or run that covers the finding.
      - One boundary latency at the stream port registers is agreed with the
        neighbours (500 ps at SS and 280 ps at FF, each within 60 ps) and
        stated in the interface specification and the integration notes.
-     - the clock check on the routed top (``make clock-flat``): 487 ps at SS
-       and 319 ps at FF
+     - the clock check on the routed top (``make clock-flat``): 485 to
+       497 ps at SS and 320 to 331 ps at FF in release 1.0

@@ -3,7 +3,10 @@ Runs
 
 The implementation of ``sdfec_tile`` and ``sdfec`` is recorded here, one row
 for each run of a stage. Setup slack is taken at the slow corner and hold
-slack at the fast corner, both in func mode. Overflow is the global
+slack at the fast corner, both in func mode. The rows from commit fa6ed24
+on are at the outline derived from the routed tile; the top's placement
+slack there is its scan inputs' path into the far tiles before the clock
+tree exists (``closure.rst``). Overflow is the global
 router's, and DRC counts the violations that the detailed router leaves.
 Area is the standard-cell area without the memories or tiles. After
 synthesis only the worst slack of the synthesis estimate is known, with
@@ -148,6 +151,69 @@ each stage are listed in ``tools/README.rst``.
      -
      - 0
      - 1,237
+   * - tile
+     - placement
+     - fa6ed24
+     - +120.0
+     - 0
+     - +2.2
+     - 0
+     -
+     - 3,835
+   * - tile
+     - routing
+     - fa6ed24
+     - +112.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 3,835
+   * - tile
+     - sign-off
+     - c5071a6
+     - +125.5
+     - 0
+     - +7.2
+     -
+     - 0
+     - 3,761.8
+   * - top
+     - placement
+     - 093b0a8
+     - -76.2
+     - -76.2
+     - +19.0
+     - 0
+     -
+     -
+   * - top
+     - routing
+     - 093b0a8
+     - +63.0
+     - 0
+     - +20.0
+     - 0
+     - 0
+     -
+   * - top
+     - sign-off
+     - c5071a6
+     - +57.6
+     - 0
+     - +18.3
+     -
+     - 0
+     - 1,204.1
+   * - top
+     - routing
+     - 1289806
+     - +66.0
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 
 
 Records of single runs:
 
@@ -159,4 +225,7 @@ Records of single runs:
 * ``route_tile.rst`` and ``route_top.rst``: clock trees, routing, fill and
   GDS of each level, with the faults that the first runs met.
 * ``signoff_tile.rst`` and ``signoff_top.rst``: the full sign-off runs.
+* ``closure.rst``: the outline derived from the routed tile, the top's
+  scan order, the hold correlation, the ECO stage and the sign-off by class.
+* ``release_1_0.rst``: the release 1.0 run.
 * ``signoff.csv``: the main figures of the last recorded sign-off runs.
