@@ -227,5 +227,6 @@ Records of single runs:
 * ``signoff_tile.rst`` and ``signoff_top.rst``: the full sign-off runs.
 * ``closure.rst``: the outline derived from the routed tile, the top's
   scan order, the hold correlation, the ECO stage and the sign-off by class.
-* ``release_1_0.rst``: the release 1.0 run.
+* ``release_1_0.rst``: the release 1.0 run, and ``rules_1_0.rst``: excerpts
+  of its rules reports.
 * ``signoff.csv``: the main figures of the last recorded sign-off runs.
