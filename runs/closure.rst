@@ -328,4 +328,6 @@ floorplan check now counts it: 1,107 of 1,483 held tracks on the released
 top). Straps of the least width on two tracks of each group
 (commit 1289806) keep the held tracks clear. That top routes clean, and
 sign-off's ir, grid, routing and slack checks passed on it (run
-``top_m7``): setup +65.6 ps, hold +15.9 ps.
+``top_m7``): IR drop 1.36%, setup +65.6 ps, hold +15.9 ps. The narrower
+straps raise the drop from 1.30%. That run's routing check took 56 minutes
+against 18 on the released top.
