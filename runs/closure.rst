@@ -330,4 +330,4 @@ top). Straps of the least width on two tracks of each group
 sign-off's ir, grid, routing and slack checks passed on it (run
 ``top_m7``): IR drop 1.36%, setup +65.6 ps, hold +15.9 ps. The narrower
 straps raise the drop from 1.30%. That run's routing check took 56 minutes
-against 18 on the released top.
+against 18 on the released top, with other runs sharing the machine.
