@@ -331,3 +331,14 @@ sign-off's ir, grid, routing and slack checks passed on it (run
 ``top_m7``): IR drop 1.36%, setup +65.6 ps, hold +15.9 ps. The narrower
 straps raise the drop from 1.30%. That run's routing check took 56 minutes
 against 18 on the released top, with other runs sharing the machine.
+
+The full sign-off run of that top then failed DRC::
+
+   FAIL  drc          3 of 4 items passed, 3834 s
+           fail rule/V7.M7.EN.1: 41 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+The V7 vias that join the M8 straps to a 32 nm M7 strap lack the enclosure
+that the deck asks, so the flow went back to the released 0.16 um straps,
+and the held tracks beside them stay unusable for chip wires (listed as
+open).
+

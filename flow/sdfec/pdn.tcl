@@ -6,17 +6,15 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M7 straps fill the three tracks between two held ones, one strap of the
-# least width on each, and VDD and VSS sit one group of four tracks apart. A
-# wider strap (the next width is 0.16 um) stands 32 nm from a held track,
-# where a chip wire would need 72 nm, so it would spoil the held track. The
-# grid generator counts a strap's offset to its centre line.
+# M7 straps fill the three tracks between two held ones: each is centred on a
+# track 2 mod 4, and VDD and VSS sit one group of four tracks apart. The grid
+# generator counts a strap's offset to its centre line.
 set block [ord::get_db_block]
 set m7_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M7]]
 set m7_tracks [$m7_grid getGridX]
-set m7_width 0.032
+set m7_width 0.16
 set m7_group [expr {4 * 0.064}]
-set first_center [expr {[lindex $m7_tracks 1] / 1000.0}]
+set first_center [expr {[lindex $m7_tracks 2] / 1000.0}]
 set core_x [expr {[[$block getCoreArea] xMin] / 1000.0}]
 set m7_offset [expr {$first_center - $core_x}]
 while {$m7_offset < 0.5} {
@@ -33,10 +31,8 @@ set m7_pair_groups 4
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-foreach track {0 1 2} {
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] \
-    -pitch [expr {$m7_pair_groups * $m7_group}] -offset [expr {$m7_offset + $track * 0.064}]
-}
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] \
+  -pitch [expr {$m7_pair_groups * $m7_group}] -offset $m7_offset
 # With pairs every 20 um the currents of a tile's middle ran up to ten
 # microns along M8 to the next M9 strap, and the top still dropped 2.5%.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
