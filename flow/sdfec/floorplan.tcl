@@ -135,8 +135,10 @@ proc keep_in_region {name boxes patterns} {
   }
   puts "region $name: $count instances"
 }
+# The two boxes meet without overlap: the legalizer's region check fails a
+# cell that lies in both.
 keep_in_region west_end \
-  [list [list $core_x $spine_y [expr {$tiles_x + 40.0}] $north_y] \
+  [list [list $tiles_x $spine_y [expr {$tiles_x + 40.0}] $north_y] \
     [list $core_x $core_y $tiles_x [expr {$core_y + $core_height}]]] \
   {u_core_reset.* u_ring_reset.* u_ring_node.*}
 

@@ -24,6 +24,9 @@ switch $step {
   }
   detail {
     detailed_placement
+    # each output's buffer beside its pin, where the views expect it
+    source flow/port_buffers.tcl
+    place_output_buffers
     optimize_mirroring
     improve_placement
     check_placement -verbose
