@@ -3,7 +3,7 @@ PNR_TOOL := laypnr -threads $(PNR_THREADS) -exit -no_splash
 PNR_DIR := build/pnr
 PNR_TILE_NETLIST ?= build/synth/sdfec_tile/synth.v
 PNR_TOP_NETLIST ?= build/synth/sdfec/synth.v
-PNR_COMMON := flow/lib.tcl flow/padding.tcl
+PNR_COMMON := flow/lib.tcl flow/padding.tcl flow/port_buffers.tcl
 # the router's own commands for the steps that OpenROAD has none for
 PNR_HOOKS := tools/pnr_hooks.tcl
 
