@@ -252,7 +252,7 @@ proc off_layer_wires {net layers limit} {
 
 # A trunk that its wide rule drove off the trunk layers for more than a pin's
 # reach is routed again at the least width, until none is left.
-proc reroute_trunk_detours {ports range {partitions {}} {limit 0.9}} {
+proc reroute_trunk_detours {ports range {partitions {}} {limit 0.9} {report ""}} {
   set layers [layer_range $range]
   for {set round 0} {$round < 3} {incr round} {
     set detours {}
@@ -272,7 +272,11 @@ proc reroute_trunk_detours {ports range {partitions {}} {limit 0.9}} {
       $net setNonDefaultRule NULL
     }
     global_route -end_incremental
-    detailed_route -verbose 1
+    if {$report eq ""} {
+      detailed_route -verbose 1
+    } else {
+      detailed_route -output_drc $report -verbose 1
+    }
   }
   error "trunk detours left after three rounds"
 }
@@ -283,4 +287,59 @@ proc report_congestion {name} {
   set_global_routing_layer_adjustment * 0.25
   global_route -allow_congestion -verbose -congestion_report_file $out_dir/reports/$name.congestion.rpt
   report_wire_length -net * -summary > $out_dir/reports/$name.wire_length.rpt
+}
+
+# nets that a router's report names, without repeats
+proc drc_report_nets {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc drc_report_count {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  return [llength [regexp -all -inline -line {^violation type:} $text]]
+}
+
+# Violations that the router leaves stay where its search gave up: the
+# nets that it names lose their wires and are routed again from their
+# guides, up to three times. A layout with violations left fails the stage.
+proc route_until_clean {report} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 3} {incr round} {
+    set count [drc_report_count $report]
+    if {$count == 0} {
+      return
+    }
+    set nets {}
+    foreach name [drc_report_nets $report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    puts "route: $count violations left, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
+    if {$nets eq {}} {
+      break
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+  }
+  set count [drc_report_count $report]
+  if {$count > 0} {
+    error "route: $count violations left in $report"
+  }
 }

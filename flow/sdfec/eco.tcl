@@ -19,5 +19,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 detailed_route -output_drc $out_dir/reports/5_3_eco.drc.rpt -verbose 1
-reroute_trunk_detours {clk ring_clk} $clock_layers sdfec_tile
+route_until_clean $out_dir/reports/5_3_eco.drc.rpt
+reroute_trunk_detours {clk ring_clk} $clock_layers sdfec_tile 0.9 $out_dir/reports/5_3_eco.drc.rpt
+route_until_clean $out_dir/reports/5_3_eco.drc.rpt
 save_stage 5_3_eco
