@@ -6,15 +6,17 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M7 straps fill the three tracks between two held ones: each is centred on a
-# track 2 mod 4, and VDD and VSS sit one group of four tracks apart. The grid
-# generator counts a strap's offset to its centre line.
+# M7 straps fill the three tracks between two held ones, one strap of the
+# least width on each, and VDD and VSS sit one group of four tracks apart. A
+# wider strap (the next width is 0.16 um) stands 32 nm from a held track,
+# where a chip wire would need 72 nm, so it would spoil the held track. The
+# grid generator counts a strap's offset to its centre line.
 set block [ord::get_db_block]
 set m7_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M7]]
 set m7_tracks [$m7_grid getGridX]
-set m7_width 0.16
+set m7_width 0.032
 set m7_group [expr {4 * 0.064}]
-set first_center [expr {[lindex $m7_tracks 2] / 1000.0}]
+set first_center [expr {[lindex $m7_tracks 1] / 1000.0}]
 set core_x [expr {[[$block getCoreArea] xMin] / 1000.0}]
 set m7_offset [expr {$first_center - $core_x}]
 while {$m7_offset < 0.5} {
@@ -31,8 +33,16 @@ set m7_pair_groups 4
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] \
-  -pitch [expr {$m7_pair_groups * $m7_group}] -offset $m7_offset
+# Each strap runs from the core's lower edge to its upper one. Left to the
+# grid generator, a strap over a tile ends at the outer edge of its last M8
+# strap, where the V7 vias of a strap this narrow have no M7 beyond them (the
+# deck asks for 11 nm on two opposite sides), so every strap is drawn anew
+# from edge to edge of the core after it. The generator's own extension
+# reaches the die's edges, where it adds supply pins on M7.
+foreach track {0 1 2} {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] \
+    -pitch [expr {$m7_pair_groups * $m7_group}] -offset [expr {$m7_offset + $track * 0.064}]
+}
 # With pairs every 20 um the currents of a tile's middle ran up to ten
 # microns along M8 to the next M9 strap, and the top still dropped 2.5%.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
@@ -47,6 +57,35 @@ define_pdn_grid -name tiles -macro -cells sdfec_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+proc extend_m7_straps_to_core {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set count 0
+  set extended 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        incr count
+        if {[$box yMin] == [$core yMin] && [$box yMax] == [$core yMax]} {
+          continue
+        }
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$core yMin] [$box xMax] [$core yMax] \
+          [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr extended
+      }
+    }
+  }
+  if {$count == 0} {
+    error "pdn: no M7 strap"
+  }
+  puts "pdn: $extended of $count M7 straps drawn from edge to edge of the core"
+}
+extend_m7_straps_to_core
 
 # held tracks go in once the straps stand between them, since the grid generator would avoid them
 source flow/m7_tracks.tcl
