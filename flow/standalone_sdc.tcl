@@ -1,36 +1,16 @@
-source flow/lib.tcl
+# The SDC of a mode as sign-off reads it, with every computed figure written
+# out, so that it stands without the project's scripts.
+#
+# The layout is loaded as sign-off loads it: one corner (SS, where the port
+# budgets bind), the routed netlist with its SPEF, and at the top the eight
+# tiles flat from their own netlist and SPEF. The port budgets then count
+# from the same register nearest the mean clock arrival that sign-off takes
+# at SS. Run in sta with the CHECK_* settings of scripts/check_load.tcl.
 
-set design [env_or LEVEL sdfec_tile]
-set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
-set out_dir [env_or LAYOUT_DIR build/pnr/$design]
-set mode [env_or SDC_MODE func]
-set sdc_out [env_or SDC_OUT $out_dir/$design.$mode.sdc]
-set stage [env_or STAGE 6_final]
+set check_keep_case 1
+source [file join [file dirname [info script]] .. scripts check_load.tcl]
 
-# every timing corner at once, so that the port budgets take the one
-# reference register that is nearest the mean at all of them
-set corners {ss SS tt TT ff FF}
-if {$design eq "sdfec_tile"} {
-  set macro_libs {}
-  foreach master {fakeram_256x64 fakeregfile_128x64} {
-    lappend macro_libs $platform_dir/lib/NLDM/$master.lib
-  }
-  read_kit_liberty [netlist_vts $out_dir/$stage.v] $macro_libs $corners
-} else {
-  read_kit_liberty [netlist_vts $out_dir/$stage.v] {} $corners
-  set tile_views [env_or TILE_VIEW_DIR build/pnr/sdfec_tile]
-  foreach {corner tag} $corners {
-    read_liberty -corner $corner $tile_views/sdfec_tile_$corner.lib
-  }
-}
-read_db $out_dir/$stage.odb
-source $platform_dir/setRC.tcl
-read_spef $out_dir/$stage.spef
-
-# as signed off: the tree built, drivers at the ports
-set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
-
+set sdc_out [check_env SDC_OUT]
 file mkdir [file dirname $sdc_out]
 write_sdc -digits 4 $sdc_out
 

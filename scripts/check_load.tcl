@@ -83,7 +83,9 @@ set_propagated_clock [all_clocks]
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
 # at 1, which would leave every gated register untimed in shift mode. The
 # gates pass the clock whatever test_mode is, so it is left free there.
-if {$check_mode eq "shift"} {
+# A session that writes the constraints out keeps them as they are
+# (check_keep_case).
+if {$check_mode eq "shift" && !([info exists check_keep_case] && $check_keep_case)} {
   unset_case_analysis [get_ports test_mode]
 }
 
