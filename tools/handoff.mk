@@ -19,7 +19,8 @@ handoff_session = mkdir -p $(@D)/logs && env $(2) $(HANDOFF_TOOL) -log $(@D)/log
 handoff_views = $(foreach name,$(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib \
 	$(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc),$(HANDOFF_DIR)/$(1)/$(name))
 
-# the views of one level: $(1) level, $(2) routed layout, $(3) what the timing views and SDC read besides
+# the views of one level: $(1) level, $(2) routed layout, $(3) what the timing views read besides,
+# $(4) what the SDC reads besides, $(5) the settings that load the layout flat
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/6_final.gds
 	mkdir -p $$(@D) && cp $$< $$@
@@ -39,16 +40,24 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(2)/6_final.
 	$$(call handoff_session,flow/timing_view.tcl,LEVEL=$(1) LAYOUT_DIR=$(2) STAGE=6_final VIEW_CORNER=$$* \
 		VIEW_DIR=$$(@D) TILE_VIEW_DIR=$(HANDOFF_DIR)/sdfec_tile)
 
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(2)/6_final.odb $(2)/6_final.spef $(2)/6_final.v flow/standalone_sdc.tcl \
-		constraints/$(1).%.sdc constraints/$(1).common.sdc constraints/$(1).drivers.sdc $(3)
-	$$(call handoff_session,flow/standalone_sdc.tcl,LEVEL=$(1) LAYOUT_DIR=$(2) STAGE=6_final SDC_MODE=$$* \
-		SDC_OUT=$$@ TILE_VIEW_DIR=$(HANDOFF_DIR)/sdfec_tile)
+# the layout as sign-off reads it, the top with its tiles flat, at SS
+$(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(2)/6_final.spef $(2)/6_final.v $(4) flow/standalone_sdc.tcl scripts/check_load.tcl \
+		constraints/$(1).%.sdc constraints/$(1).common.sdc constraints/$(1).drivers.sdc
+	mkdir -p $$(@D)/logs && env CHECK_CORNER=ss CHECK_MODE=$$* $(5) SDC_OUT=$$@.part \
+		$$(HANDOFF_STA) flow/standalone_sdc.tcl >$$(@D)/logs/$$(@F).log 2>&1 && mv $$@.part $$@ || \
+		{ grep -m 3 -i '^error' $$(@D)/logs/$$(@F).log; exit 1; }
 endef
 
 HANDOFF_TILE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdfec_tile/sdfec_tile_$(corner).lib)
 
-$(eval $(call handoff_level,sdfec_tile,$(HANDOFF_TILE_LAYOUT),))
-$(eval $(call handoff_level,sdfec,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TILE_VIEWS)))
+HANDOFF_TILE_FLAT = CHECK_DESIGN=sdfec_tile CHECK_NETLIST=$(HANDOFF_TILE_LAYOUT)/6_final.v \
+	CHECK_SPEF=$(HANDOFF_TILE_LAYOUT)/6_final.spef
+HANDOFF_TOP_FLAT = CHECK_TOP_NETLIST=$(HANDOFF_TOP_LAYOUT)/6_final.v CHECK_TOP_SPEF=$(HANDOFF_TOP_LAYOUT)/6_final.spef \
+	CHECK_TILE_NETLIST=$(HANDOFF_TILE_LAYOUT)/6_final.v CHECK_TILE_SPEF=$(HANDOFF_TILE_LAYOUT)/6_final.spef
+
+$(eval $(call handoff_level,sdfec_tile,$(HANDOFF_TILE_LAYOUT),,,$(HANDOFF_TILE_FLAT)))
+$(eval $(call handoff_level,sdfec,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TILE_VIEWS),\
+	$(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef,$(HANDOFF_TOP_FLAT)))
 
 .PHONY: handoff handoff-tile handoff-top handoff-check handoff-check-fail handoff-figures handoff-figures-tile
 
@@ -80,9 +89,10 @@ $(HANDOFF_CHECK_DIR)/sdfec_%.flat: $(HANDOFF_TOP_LAYOUT)/6_final.v $(HANDOFF_TOP
 	$(call handoff_flat,CHECK_CORNER=$* CHECK_TOP_NETLIST=$< CHECK_TOP_SPEF=$(word 2,$^) \
 		CHECK_TILE_NETLIST=$(word 3,$^) CHECK_TILE_SPEF=$(word 4,$^))
 
-# each level's standalone SDC timed beside the constraints it came from, at SS
-handoff_sdc_run = env CHECK_CORNER=ss CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SDC_ROLE=$(6) CHECK_DESIGN=$(1) CHECK_NETLIST=$(2)/6_final.v \
-	CHECK_SPEF=$(2)/6_final.spef $(5) CHECK_SLACKS=$@.$(6) $(HANDOFF_STA) scripts/handoff_sdc.tcl >$@.$(6).log 2>&1 || \
+# each level's standalone SDC timed beside the constraints it came from, at SS,
+# on the layout loaded as sign-off loads it ($(5))
+handoff_sdc_run = env CHECK_CORNER=ss CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SDC_ROLE=$(6) \
+	$(5) CHECK_SLACKS=$@.$(6) $(HANDOFF_STA) scripts/handoff_sdc.tcl >$@.$(6).log 2>&1 || \
 	{ grep -m 3 -i '^error' $@.$(6).log; exit 1; }
 
 handoff_sdc = mkdir -p $(@D) && \
@@ -92,12 +102,13 @@ handoff_sdc = mkdir -p $(@D) && \
 
 $(HANDOFF_CHECK_DIR)/sdfec_tile.%.slacks: $(HANDOFF_DIR)/sdfec_tile/sdfec_tile.%.sdc constraints/sdfec_tile.%.sdc \
 		$(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef scripts/handoff_sdc.tcl scripts/check_load.tcl
-	$(call handoff_sdc,sdfec_tile,$(HANDOFF_TILE_LAYOUT),$*,)
+	$(call handoff_sdc,sdfec_tile,$(HANDOFF_TILE_LAYOUT),$*,$(HANDOFF_TILE_FLAT))
 
 $(HANDOFF_CHECK_DIR)/sdfec.%.slacks: $(HANDOFF_DIR)/sdfec/sdfec.%.sdc constraints/sdfec.%.sdc \
-		$(HANDOFF_TOP_LAYOUT)/6_final.v $(HANDOFF_TOP_LAYOUT)/6_final.spef $(HANDOFF_DIR)/sdfec_tile/sdfec_tile_ss.lib \
+		$(HANDOFF_TOP_LAYOUT)/6_final.v $(HANDOFF_TOP_LAYOUT)/6_final.spef \
+		$(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef \
 		scripts/handoff_sdc.tcl scripts/check_load.tcl
-	$(call handoff_sdc,sdfec,$(HANDOFF_TOP_LAYOUT),$*,CHECK_TILE_VIEWS=$(HANDOFF_DIR)/sdfec_tile)
+	$(call handoff_sdc,sdfec,$(HANDOFF_TOP_LAYOUT),$*,$(HANDOFF_TOP_FLAT))
 
 handoff_check = $(HANDOFF_PYTHON) scripts/check_handoff.py --level $(1) --views $(HANDOFF_DIR)/$(1) \
 	--layout $(2) --lefs $(HANDOFF_KIT_LEFS) $(3) \
