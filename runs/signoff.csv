@@ -1,31 +1,31 @@
 name,figure,value
 sdfec,bench_coded_symbols_per_kcycle,3914
 sdfec,bench_frame_cycles,7524
-sdfec,cell_area_um2,1204.06
+sdfec,cell_area_um2,1222.29
 sdfec,core_area_um2,117707
 sdfec,die_area_um2,118453
 sdfec,excepted_endpoints,749
 sdfec,exceptions,11
-sdfec,hold_slack_ns,0.018347
+sdfec,hold_slack_ns,0.018802
 sdfec,max_delays_ns,1
 sdfec,period_ns,1
-sdfec,power_mw,739.939
-sdfec,setup_slack_ns,0.057573
-sdfec,synth_cells,4844
+sdfec,power_mw,739.635
+sdfec,setup_slack_ns,0.044542
+sdfec,synth_cells,4840
 sdfec,timed_endpoints,8809
-sdfec,wire_length_um,96415.9
+sdfec,wire_length_um,98909
 sdfec_tile,bench_coded_symbols_per_kcycle,3914
 sdfec_tile,bench_frame_cycles,7524
-sdfec_tile,cell_area_um2,3761.79
+sdfec_tile,cell_area_um2,3766.23
 sdfec_tile,core_area_um2,12222.9
 sdfec_tile,die_area_um2,12469.9
 sdfec_tile,excepted_endpoints,910
 sdfec_tile,exceptions,11
-sdfec_tile,hold_slack_ns,0.007232
+sdfec_tile,hold_slack_ns,0.004528
 sdfec_tile,max_delays_ns,1
 sdfec_tile,period_ns,1
-sdfec_tile,power_mw,91.9663
-sdfec_tile,setup_slack_ns,0.12551
+sdfec_tile,power_mw,91.9258
+sdfec_tile,setup_slack_ns,0.112755
 sdfec_tile,synth_cells,22092
 sdfec_tile,timed_endpoints,26144
-sdfec_tile,wire_length_um,179557
+sdfec_tile,wire_length_um,179936
