@@ -96,15 +96,15 @@ column names the test or run that covers the finding.
      - moderate
      - The outline is derived from the netlist with scan flip-flops.
      - the floorplan check on the placed tile in CI and the utilization
-       check on the routed tile (53.5% in release 1.0)
+       check on the routed tile (53.6% in release 1.1)
    * - 10
      - An even split of 1.5% IR drop to each level left the top short,
        because the memories alone draw 224 mW and the top's M7 straps are
        cut by the reserved tracks.
      - moderate
      - The drop is shared as 1.0% to the tile and 2.0% to the top.
-     - ``signoff run`` ir at each level: 0.51% in the tile and 1.30% at the
-       top in release 1.0
+     - ``signoff run`` ir at each level: 0.51% in the tile and 1.35% at the
+       top in release 1.1
    * - 11
      - A core reset in mid-frame leaves the source sending the old frame's
        tail, so ``in_last`` arrives on beat 400. The plan left the outcome of
@@ -132,5 +132,5 @@ column names the test or run that covers the finding.
      - One boundary latency at the stream port registers is agreed with the
        neighbours (500 ps at SS and 280 ps at FF, each within 60 ps) and
        stated in the interface specification and the integration notes.
-     - the clock check on the routed top (``make clock-flat``): 485 to
-       497 ps at SS and 320 to 331 ps at FF in release 1.0
+     - the clock check on the routed top (``make clock-flat``): 463 to
+       483 ps at SS and 302 to 315 ps at FF in release 1.1

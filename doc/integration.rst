@@ -4,8 +4,8 @@ Integration notes
 Pitanga-SDFEC is delivered as one routed block, ``sdfec``, with its eight
 hardened tiles inside, and the chip places sixteen copies of it in the DSP.
 These notes give what placing and joining the block needs beyond the port
-tables of the interface specification. Figures are from the release 1.0
-run (``runs/release_1_0.rst``) unless a line says otherwise.
+tables of the interface specification. Figures are from the release 1.1
+run (``runs/release_1_1.rst``) unless a line says otherwise.
 
 Outline
 -------
@@ -79,16 +79,16 @@ column of tiles, so that every tile sees the arrival of the farthest one.
      - FF
    * - insertion from ``clk`` to any register or memory
      - 600 ps
-     - 506 ps
-     - 326 ps
+     - 493 ps
+     - 333 ps
    * - skew across the block
      - 100 ps
-     - 56 ps
-     - 37 ps
+     - 42 ps
+     - 35 ps
    * - registers of the stream ports (171)
      - 500 ps at SS and 280 ps at FF, each within 60 ps
-     - 485 to 497 ps
-     - 310 to 316 ps
+     - 463 to 483 ps
+     - 302 to 315 ps
 
 The stream ports are budgeted against that boundary latency. The demapper
 (west, 400 ps) and the framer (east, 500 ps) must be built for the same
@@ -136,8 +136,10 @@ Power
 
 The supplies are ``VDD`` and ``VSS``, fed over M9 straps of 1.6 um at a
 10 um pitch, VDD and VSS side by side. M8 straps of the same size run
-under them, and M7 straps between the reserved tracks drop onto the tiles'
-M6 straps.
+under them. On M7, the three tracks between two reserved tracks carry
+straps of the least width (32 nm), one net to a group of four tracks,
+which run from edge to edge of the core and drop onto the tiles' M6
+straps.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +153,7 @@ M6 straps.
    * - static drop inside a tile, from the tile's M6 pins
      - 0.51% (limit 1.0%)
    * - static drop at the top, from the block's M9 pins
-     - 1.30% (limit 2.0%)
+     - 1.35% (limit 2.0%)
    * - budget for the chip's grid down to the block's pins
      - 3% of the supply in all, less the block's own
 
@@ -188,7 +190,8 @@ Hand-off views
 Each level is handed over as the views below, written from its routed
 database by ``make handoff`` into ``build/handoff/sdfec_tile/`` and
 ``build/handoff/sdfec/``. The routed layouts are taken as they stand, so no
-layout step is run again, and the whole hand-off takes about half a minute.
+layout step is run again. The SDC files are written in OpenSTA on the
+flat layout, which takes a few minutes at the top.
 ``HANDOFF_TILE_PNR``, ``HANDOFF_TOP_PNR`` and ``HANDOFF_DIR`` name other
 layout and output folders.
 
@@ -219,7 +222,7 @@ layout and output folders.
      - ``NAME.func.sdc``, ``NAME.shift.sdc``
      - the constraints of each mode, written out flat
 
-The figures in this section are from the release 1.0 layouts.
+The figures in this section are from the release 1.1 layouts.
 
 Abstract
 ~~~~~~~~
@@ -235,13 +238,12 @@ between the tracks that the block keeps free for chip nets (every fourth
 M7 track, Pitanga-SDFEC specification, Manufacturing rules). Each of these
 tracks is left open by its own width and the 32 nm spacing on either side.
 
-In release 1.0 the top's 0.16 um M7 supply straps stand 32 nm from the
-open tracks beside them, while the M7 spacing table asks 72 nm beside a
-wire wider than 33 nm. A chip wire on 1,107 of the 1,483 open tracks would
-break that rule, and only 376 tracks can carry one cleanly. The abstract
-shows the straps at their real width, so a router that keeps the table
-leaves those tracks alone. The top after release 1.0 has straps of the
-least width, which keep every open track usable.
+The M7 supply straps have the least width, so a chip wire on an open track
+needs only the 32 nm spacing that the abstract leaves, and every one of
+the 1,483 open tracks can carry one (the floorplan check counts none too
+near a strap). In release 1.0 the straps were 0.16 um wide and stood 32 nm
+from 1,107 of the open tracks, where the M7 spacing table asks 72 nm
+beside a wire wider than 33 nm.
 
 Timing views
 ~~~~~~~~~~~~
@@ -286,16 +288,17 @@ ASAP7 has one extraction rule set (``rcx_patterns.rules``), so the three
 SPEF files of a level hold the same extraction. The slow and fast corners
 are timed on nominal wires, not on maximum and minimum RC.
 
-The SDC files are written from a session that read the project's
-constraints with the tree built and the drivers set, as sign-off reads
-them, and with SS, TT and FF loaded. The port budgets therefore count from
-the one register nearest the mean clock arrival at all three corners.
-Sign-off loads one corner a session and can take another register near
-the mean, which moves a port's budget by the few picoseconds between the
-two. At SS the standalone files give the same worst setup and hold slacks
-as the project's constraints, in both modes and at both levels. The
-writer names the slow corner's library in each driving cell, so the name
-is dropped and the cell stands by itself, for every corner.
+The SDC files are written in OpenSTA from the layout loaded as sign-off
+loads it: the SS corner, the final netlist with its SPEF, and at the top
+the eight tiles flat from their own netlist and SPEF, with the project's
+constraints read with the tree built and the drivers set. The port
+budgets therefore count from the same register nearest the mean clock
+arrival that sign-off takes at SS, and the tiles' own exceptions stand in
+the top's file under each tile's instance name. At FF sign-off takes the
+register nearest the mean at FF, which can differ by a few picoseconds of
+latency; the files keep the SS register for every corner. The writer
+names the slow corner's library in each driving cell, so the name is
+dropped and the cell stands by itself, for every corner.
 
 Model check
 ~~~~~~~~~~~
@@ -305,7 +308,9 @@ and ``make handoff-check-fail`` shows it failing on the tile's SS view with
 one setup arc made 50 ps faster, and on its abstract with one pin moved
 1 um along its edge. A missing view, a port with no arc, a line that the
 check cannot read, or a missing timing run fails the check as well. The
-check takes about ten minutes, most of them in the top's flat timing.
+check, views included, took 15 minutes on the release 1.1 layouts alone on
+the machine and 19 minutes beside a sign-off run, most of it in the top's
+flat timing.
 
 * The GDS, netlist and SPEF files are compared byte for byte with the
   routed layout's.
@@ -338,7 +343,7 @@ check takes about ten minutes, most of them in the top's flat timing.
 
 The view minus flat timing came to the figures below, in ps, with the
 safe side positive (a larger setup or hold constraint, a later latest
-output, an earlier earliest output), on the release 1.0 layouts.
+output, an earlier earliest output), on the release 1.1 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -350,64 +355,41 @@ output, an earlier earliest output), on the release 1.0 layouts.
      - insertion (estimate)
      - minimum period (estimate)
    * - tile, SS
-     - -0.1 to +8.6
-     - -0.1 to +12.7
-     - -7.4 to +7.5
-     - 0.0
-     - 0.0 to +1.0
+     - -0.1 to +0.1
+     - -0.1 to +2.5
+     - -0.2 to +0.6
+     - 0.0 to +0.1
+     - 0.0 to +0.7
    * - tile, FF
-     - 0.0 to +4.1
-     - 0.0 to +6.6
-     - -3.2 to +3.3
-     - 0.0
-     - 0.0 to +0.2
+     - -0.1 to 0.0
+     - -0.1 to +1.0
+     - -0.1 to +0.4
+     - 0.0 to +0.1
+     - 0.0 to +0.5
    * - top, SS
-     - -2.1 to +0.3
-     - -0.1 to +2.7
-     - -33.6 to +34.2
-     - 0.0 to +2.2
+     - -2.3 to +0.3
+     - -0.1 to +2.8
+     - -0.3 to +1.2
+     - 0.0 to +2.7
      - -2.1 to 0.0
    * - top, FF
-     - -0.9 to +0.1
-     - -0.1 to +1.2
-     - -20.5 to +20.7
-     - 0.0 to +1.2
-     - -0.8 to +0.1
+     - -1.1 to +0.2
+     - -0.1 to +1.3
+     - 0.0 to +0.7
+     - 0.0 to +1.4
+     - 0.0 to 0.0
 
-Both levels fail the check, and the views are handed over with these
-misses listed. The tile's two misses are the latest outputs of
-``scan_out[1]`` at SS, 6.0 and 7.4 ps early, on a port that func mode
-cuts. The top has 117 arc misses, every one a clock-to-output that the view
-gives earlier than flat timing, and its stand-alone func SDC reads the worst
-setup slack 6.4 ps lower than the project's constraints (57.3 against
-63.7 ps at SS), because the two sessions take different registers as the
-mean clock arrival. The arc shortfall follows the wire from a port's last
-buffer to its pin (a correlation of -0.91 over the top's outputs), so the
-view leaves out part of the output net. The tile's output buffers stand at
-their pins, while several of the top's drive long wires to the west edge.
-Until the top's output buffers stand at their pins, the integrator should
-take the latest outputs of the top later, and the earliest ones earlier,
-by the shortfall below.
+Both levels pass the check. At SS the stand-alone SDC gives the same worst
+slacks as the project's constraints: tile func setup 112.8 ps and hold
+29.9 ps, shift setup 228.7 ps; top func setup 47.5 ps and hold 29.9 ps,
+shift setup 228.7 ps (the top's figures are flat, with its tiles). At FF,
+which the check does not compare, the top's worst func setup reads
+231.3 ps with the file and 225.6 ps with the project's constraints, and
+hold 4.5 ps with both.
 
-.. list-table:: Clock to output of the top, view against flat timing
-   :header-rows: 1
-
-   * - ports
-     - SS
-     - FF
-   * - ``in_ready``
-     - 16 ps
-     - 8 ps
-   * - ``out_data[*]``
-     - 5 ps
-     - within 5 ps
-   * - ``ring_in_ready``
-     - 26 ps
-     - 11 ps
-   * - ``ring_out_data[*]``, ``ring_out_first``, ``ring_out_valid``
-     - 34 ps
-     - 21 ps
-   * - ``scan_out[*]``
-     - 33 ps
-     - 17 ps
-
+The views' clock-to-output holds only because each output's buffer stands
+beside its pin (1.73 um at most at the top, 1.51 um in the tile): a view
+gives the delay of the last cell into the port's load and leaves out the
+wire from that cell to the pin. On the release 1.0 top, whose west-edge
+output buffers lay up to 137 um from their pins, the views gave
+clock-to-output up to 34 ps early, and those views are superseded.

@@ -243,7 +243,8 @@ The primitives are wrapped: ``sram_sp_256x64`` (kit macro
 ``clock_gate`` (``ICGx1_ASAP7_75t_R``, test enable on ``test_mode``) and
 ``sync_2ff``.
 
-The top synthesizes to 4,856 cells, 1,733 of them flip-flops, against the
+The top synthesizes to 4,840 cells as sign-off counts them in release 1.1,
+1,733 of them flip-flops, against the
 first estimate of 11,000. Most of it is buffering: the collector's fifteen
 two-entry stages of 33 bits (about 1,050 flip-flops) and the distributor's
 input buffer and two spine stages (about 450). The estimate left room for
@@ -408,7 +409,9 @@ the spine edge, beside the tile pins, and runs down into the streets.
 Tiles route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power
 only. The tile grid has M1/M2 rails with M5 and M6 straps, and M5 straps
 over the memories. Its supply pins are the M6 straps. The top has M8 and M9
-straps, and M7 straps between reserved tracks that drop onto the tiles' M6.
+straps, and M7 straps of the least width on the three tracks between two
+reserved ones, from edge to edge of the core, that drop onto the tiles' M6.
+A wider M7 strap would stand too near the reserved tracks for a chip wire.
 Static IR drop is shared as 1.0% to the tile and 2.0% to the top.
 
 Manufacturing rules

@@ -8,6 +8,9 @@ on are at the outline derived from the routed tile; the top's placement
 slack there is its scan inputs' path into the far tiles before the clock
 tree exists (``closure.rst``). Overflow is the global
 router's, and DRC counts the violations that the detailed router leaves.
+From commit 83b9fbf on, overflow counts the tracks over capacity in the
+global router's last pass; earlier rows give 0 where no gcell
+edge was short of tracks, which holds for the 83b9fbf rows too.
 Area is the standard-cell area without the memories or tiles. After
 synthesis only the worst slack of the synthesis estimate is known, with
 ideal clocks, so the other columns are empty. The tools that run
@@ -214,6 +217,60 @@ each stage are listed in ``tools/README.rst``.
      - 0
      - 0
      - 
+   * - tile
+     - placement
+     - 83b9fbf
+     - +121.8
+     - 0
+     - +2.3
+     - 14
+     -
+     - 3,835
+   * - tile
+     - routing
+     - 83b9fbf
+     - +106.9
+     - 0
+     - +9.1
+     - 11
+     - 0
+     - 4,011
+   * - tile
+     - sign-off
+     - 83b9fbf
+     - +112.8
+     - 0
+     - +4.5
+     -
+     - 0
+     - 3,766.2
+   * - top
+     - placement
+     - 83b9fbf
+     - +10.1
+     - 0
+     - +19.1
+     - 103
+     -
+     - 1,087
+   * - top
+     - routing
+     - 83b9fbf
+     - +50.6
+     - 0
+     - +20.2
+     - 87
+     - 0
+     - 1,311
+   * - top
+     - sign-off
+     - 83b9fbf
+     - +44.5
+     - 0
+     - +18.8
+     -
+     - 0
+     - 1,222.3
 
 Records of single runs:
 
@@ -226,7 +283,10 @@ Records of single runs:
   GDS of each level, with the faults that the first runs met.
 * ``signoff_tile.rst`` and ``signoff_top.rst``: the full sign-off runs.
 * ``closure.rst``: the outline derived from the routed tile, the top's
-  scan order, the hold correlation, the ECO stage and the sign-off by class.
+  scan order, the hold correlation, the ECO stage, the sign-off by class,
+  and the layout changes of release 1.1.
 * ``release_1_0.rst``: the release 1.0 run, and ``rules_1_0.rst``: excerpts
+  of its rules reports.
+* ``release_1_1.rst``: the release 1.1 run, and ``rules_1_1.rst``: excerpts
   of its rules reports.
 * ``signoff.csv``: the main figures of the last recorded sign-off runs.

@@ -325,7 +325,7 @@ one.
 After the release, the M7 straps of the top were found too close to the
 held tracks for a chip wire (the hand-off abstract showed it, and the
 floorplan check now counts it: 1,107 of 1,483 held tracks on the released
-top). Straps of the least width on two tracks of each group
+top). Straps of the least width on three tracks of each group
 (commit 1289806) keep the held tracks clear. That top routes clean, and
 sign-off's ir, grid, routing and slack checks passed on it (run
 ``top_m7``): IR drop 1.36%, setup +65.6 ps, hold +15.9 ps. The narrower
@@ -342,3 +342,115 @@ that the deck asks, so the flow went back to the released 0.16 um straps,
 and the held tracks beside them stay unusable for chip wires (listed as
 open).
 
+
+Release 1.1: hand-off views and the held M7 tracks
+--------------------------------------------------
+
+The model check of the hand-off views failed on the release 1.0 layouts,
+and the released top's M7 straps spoiled most of the held M7 tracks for
+chip wires. Release 1.1 mends both in the layout, on the same RTL, outline
+and constraints. Each figure below is from the layouts of commit 83b9fbf,
+built by the release 1.1 run (``release_1_1.rst``) unless a line names
+another.
+
+Output buffers at their pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing view gives each output the delay of its last cell into the port's
+load and leaves out the wire from that cell to the pin. On the release 1.0
+top that wire was long on every west-edge output: the port buffers, put at
+their pins when the ports were buffered, lay in the west strip, which the
+region of the reset and ring-node cells covers, and the legalizer moved
+every cell outside the region out of it, 49 to 137 um away, to the spine.
+The repair then buffered the long wire back to the pin. The views gave the
+clock-to-output of ``ring_out_*``, ``ring_in_ready`` and ``scan_out[*]``
+up to 34 ps early at SS. In the tile, the placement improvement had pulled
+the ``scan_out[1]`` buffer 13 um from its pin towards its driver (7.4 ps).
+
+``flow/port_buffers.tcl`` now runs after the first legalization at both
+levels: each output's buffer takes the nearest free sites to its pin,
+padding, blockages and regions kept, joins the region that its pin lies at,
+and stays fixed (``FIRM``) for the later stages. The legalizer's region
+check failed a cell that lay in both of the west region's overlapping
+boxes, so the two boxes now meet without overlap; they cover the same
+area. Placement log: 21 of the top's 55 output buffers moved, 1.73 um at
+most from their pins; the tile's 47 were all within 1.51 um.
+
+The wire now runs into the buffer, inside the view's arcs, and the views'
+clock-to-output differs from flat timing by -0.3 to +1.2 ps at the top and
+-0.2 to +0.6 ps in the tile at SS (1.0: -33.6 to +34.2 and -7.4 to +7.5).
+
+Stand-alone SDC
+~~~~~~~~~~~~~~~
+
+The stand-alone SDC had been written with the three corners loaded and
+the tiles as their views, so the port budgets counted from the register
+nearest the mean at all corners over the top's registers alone, while
+sign-off takes the register nearest the mean at one corner over every
+register, the tiles' too. The top's func setup read 6.4 ps lower with the
+written file. The file is now written in OpenSTA from the layout as
+sign-off loads it (SS, the tiles flat), and the check times both files on
+that layout: they agree at SS in both modes at both levels. At FF the file
+keeps the SS register, and the top's worst func setup reads 231.3 ps with
+it against 225.6 ps with the project's constraints (hold 4.5 ps with
+both), a difference that the check, which compares at SS, does not gate.
+
+M7 straps of the least width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The try with straps of the least width, three on the tracks between two
+held ones (commit 1289806), failed sign-off DRC on V7.M7.EN.1. Its grid,
+regenerated, showed the cause: the grid generator ends each strap at its
+last connection, and over a tile, where no cell rail joins it, that is the
+outer edge of the last M8 strap of its net (99 of the 1,477 straps ended
+at 306.34 or 309.54 um). The V7 vias there had no M7 beyond them, and a
+32 nm strap gives none at its sides, so the deck's 11 nm on two opposite
+sides failed. Every M7 strap is now drawn again from the core's lower edge
+to its upper one after the grid is built, 2 um past the last via. The
+grid generator's own extension reaches the die's edge, where it adds M7
+supply pins that the abstract then carries, so the flow does not use it.
+With 32 nm straps, every held track keeps the 32 nm spacing that a chip
+wire of the least width needs: the floorplan check counts 0 of the 1,483
+held tracks too near a strap (1,107 on release 1.0).
+
+Router violations
+~~~~~~~~~~~~~~~~~
+
+The tile's route of these layouts ended with one M5 spacing violation on a
+clock leaf net, and the ECO stage's route left it too; the stage had
+passed over it. The stage now routes the nets that the report names again
+from their guides, up to three times, and fails with any violation left (a
+report naming a violation on no net of the layout fails it). The violation
+cleared on the third round.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, tile / top
+     - release 1.1, tile / top
+   * - setup, SS
+     - +125.5 / +57.6 ps
+     - +112.8 / +44.5 ps
+   * - hold, FF
+     - +7.2 / +18.3 ps
+     - +4.5 / +18.8 ps
+   * - IR drop
+     - 0.51% / 1.30%
+     - 0.51% / 1.35%
+   * - power, TT
+     - 92 / 740 mW
+     - 92 / 740 mW
+   * - routing, DRC
+     - 0 / 0
+     - 0 / 0
+   * - hand-off model check
+     - fail / fail (2 and 118 differences)
+     - pass / pass
+
+The tile's setup fell by 12.7 ps and its hold by 2.7 ps with the fixed
+port buffers and the reroute; both stay met, and the flow's hold on
+sign-off's extraction (+4.5 ps) again equalled sign-off's.
