@@ -43,8 +43,10 @@ checks: four-state slvt utilization rules clock scan-shift scan-shift-top flat-t
 
 # four-state run of the RTL from X
 
-CHECKS_RTL = $(CHECKS_ROOT)/rtl/sdfec_pkg.sv \
-  $(filter-out %/sdfec_pkg.sv,$(sort $(wildcard $(CHECKS_ROOT)/rtl/*.sv)))
+# sources: the released ones unless a copy is named (the ECO's patched copy)
+CHECKS_SOURCES ?= $(CHECKS_ROOT)
+CHECKS_RTL = $(CHECKS_SOURCES)/rtl/sdfec_pkg.sv \
+  $(filter-out %/sdfec_pkg.sv,$(sort $(wildcard $(CHECKS_SOURCES)/rtl/*.sv)))
 CHECKS_RTL_MODELS := $(CHECKS_ROOT)/tb/models/fakeram_256x64.sv \
   $(CHECKS_ROOT)/tb/models/fakeregfile_128x64.sv $(CHECKS_ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
 CHECKS_POPPY := poppy sim --timescale 1ns/1ps --seed $(CHECKS_SEED)
@@ -52,7 +54,7 @@ CHECKS_POPPY := poppy sim --timescale 1ns/1ps --seed $(CHECKS_SEED)
 four-state:
 	mkdir -p $(CHECKS_OUT)/four_state
 	cd $(CHECKS_OUT)/four_state && $(CHECKS_POPPY) $(CHECKS_RTL) $(CHECKS_RTL_MODELS) \
-	  $(CHECKS_ROOT)/tb/four_state_tb.sv --top four_state_tb > run.log 2>&1; \
+	  $(CHECKS_SOURCES)/tb/four_state_tb.sv --top four_state_tb > run.log 2>&1; \
 	  status=$$?; grep "four_state_tb:" run.log | tail -n 6; exit $$status
 	grep -q "four_state_tb: PASS" $(CHECKS_OUT)/four_state/run.log
 
