@@ -27,10 +27,11 @@ early-top: $(TOP_NETLIST) $(foreach corner,ss tt ff,build/pnr/sdfec_tile/sdfec_t
 	signoff run signoff/sdfec.toml --early $<
 
 # continuous integration: model, bench and mutants at both levels, the tile
-# through placement with its equivalence, early sign-off of both levels and
-# the floorplan targets
+# through placement with its equivalence, early sign-off of both levels, the
+# floorplan targets, and the benches of the revised tile on its patched RTL
+# and on the released one, where they must fail
 CI_STEPS := model-test four-state function-tile function-top synth-tile place-tile equivalence-placed-tile \
-	early-placed-tile synth-top early-top check-floorplan-tile check-floorplan-fault
+	early-placed-tile synth-top early-top check-floorplan-tile check-floorplan-fault eco1-bench eco1-bench-released
 
 ci test:
 	scripts/run_steps.sh $(CI_STEPS)
