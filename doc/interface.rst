@@ -312,7 +312,8 @@ Tile registers (nodes 1 to 8)
      - ``ID``
      - RO
      - 0x5DFC0001
-     - identifies a tile
+     - identifies a tile; bits 15 to 8 give its register revision, 0 here
+       (revision 1: 0x5DFC0101, see below)
    * - 0x01
      - ``ALPHA``
      - RW
@@ -384,7 +385,45 @@ Top registers (node 0)
      - 0
      - frames discarded for a misplaced ``in_last``
 
-Counters count modulo 2^32, and a write sets them.
+Counters count modulo 2^32, and a write sets them. This holds for every
+counter of the released tile (register revision 0, release 1.1) and of the
+top; revision 1 changes three tile counters.
+
+Tile register revision 1
+------------------------
+
+Revision 1 of the tile registers is the tile of release 1.2, an ECO on the
+layout of the release 1.1 tile. The release 1.1 tile stays at revision 0
+as the tables above give it. Revision 1 lets a host that polls the counters
+about once a second tell a counter that ran past its range from a small
+count: at a high input error rate ``CORRECTIONS`` can grow by several
+symbols a cycle and would wrap within about a second. Only the rows below
+change; every other register, address, access, reset value and request
+outcome is that of revision 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision 0 (release 1.1)
+     - revision 1 (release 1.2)
+   * - ``ID`` reset value
+     - 0x5DFC0001
+     - 0x5DFC0101 (revision 1 in bits 15 to 8)
+   * - ``CW_FAILS``, ``FRAME_FAILS``, ``CORRECTIONS``
+     - count modulo 2^32
+     - hold at 0xFFFFFFFF: a count that would pass all ones, a step of
+       several symbols of ``CORRECTIONS`` included, leaves all ones
+   * - ``FRAMES``
+     - counts modulo 2^32
+     - counts modulo 2^32
+
+In both revisions a write sets a counter, one that holds at all ones
+included, and a write wins over a count in the same cycle. A counter of
+revision 1 that reads 0xFFFFFFFF stays there until it is written or
+reset. The top's registers are the same with either
+tile, its ``ID`` (0x5DFC0000) included, and its counters count modulo
+2^32.
 
 Resets
 ------
@@ -429,7 +468,8 @@ Requests that meet
        decode keeps its values and the next frame takes the new ones; a write
        in the latching cycle takes effect from the next frame
    * - ring write to a counter in the cycle the counter would count
-     - the written value wins and that count is lost
+     - the written value wins and that count is lost, in both tile register
+       revisions
    * - ring read of a counter in the cycle it counts
      - returns the value before the count
    * - core reset while a packet is being executed at a node

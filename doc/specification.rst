@@ -236,7 +236,8 @@ Micro-architecture
        extrinsic formation and write-back
    * - ``tile_counters``
      - tile
-     - the tile node's settings and counters
+     - the tile node's settings and counters; from tile register revision 1
+       the counters other than ``FRAMES`` hold at all ones
 
 The primitives are wrapped: ``sram_sp_256x64`` (kit macro
 ``fakeram_256x64``), ``sram_1r1w_128x64`` (``fakeregfile_128x64``),
@@ -353,6 +354,20 @@ which drives ``ring_out``. A node stores a whole packet and then forwards
 it, and one packet is in flight at a time. Settings and counters live in the
 core domain; a node reaches them by a four-phase request and acknowledge
 through ``sync_2ff``, with held data that has no reset.
+
+The released tile, release 1.1, has tile register revision 0: its ``ID``
+reads 0x5DFC0001, and ``tile_counters`` adds each count to its counter
+modulo 2^32, up to four symbols a cycle for ``CORRECTIONS``. Revision 1,
+the tile of release 1.2, is an ECO on the release 1.1 tile's layout that
+changes ``tile_counters`` alone. Its ``ID`` reads 0x5DFC0101, with the
+revision in bits 15 to 8. ``CW_FAILS`` and ``FRAME_FAILS`` count only
+below all ones, and ``CORRECTIONS`` takes the 33-bit sum of its value and
+the cycle's count, and all ones where the sum's carry is set, so a step of
+several symbols that would pass all ones leaves all ones. In both
+revisions a ring write sets a counter and wins over a count in the same
+cycle, ``FRAMES`` and the top's counters count modulo 2^32, and the top's
+``ID`` reads 0x5DFC0000. The model takes the revision as a switch
+(``TILE_REVISION``, 0 by default).
 
 Scan
 ----

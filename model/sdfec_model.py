@@ -543,6 +543,80 @@ def stats_words(result, info_words=None):
     return [result.cw_fails, result.frame_fail, result.corrections, flags]
 
 
+# tile registers
+
+# The released tile (release 1.1) is revision 0. Revision 1 (release 1.2,
+# an ECO on the release 1.1 tile's layout) holds CW_FAILS, FRAME_FAILS and CORRECTIONS at all ones instead of
+# wrapping and reads revision 1 in bits 15 to 8 of its ID. FRAMES and the
+# top's counters count modulo 2^32 in both. The released testbench and the
+# cases keep revision 0.
+TILE_REVISION = 0
+TILE_REVISIONS = (0, 1)
+TOP_ID = 0x5DFC0000
+COUNTER_MAX = 0xFFFFFFFF
+TILE_COUNTERS = ("FRAMES", "CW_FAILS", "FRAME_FAILS", "CORRECTIONS")
+TOP_COUNTERS = ("FRAMES_IN", "FRAMES_OUT", "FRAMING_ERRORS")
+HOLDING_COUNTERS = ("CW_FAILS", "FRAME_FAILS", "CORRECTIONS")
+
+
+def tile_revision(revision=None):
+    revision = TILE_REVISION if revision is None else revision
+    if revision not in TILE_REVISIONS:
+        raise ValueError("tile revision %r is not one of %s" % (revision, TILE_REVISIONS))
+    return revision
+
+
+def tile_id(revision=None):
+    return 0x5DFC0001 | tile_revision(revision) << 8
+
+
+def counter_next(name, value, step, revision=None, write=None):
+    # one cycle of a counter: a write sets it and wins over the count; from
+    # revision 1 a tile counter other than FRAMES holds at all ones, also
+    # when a step of several counts would pass them
+    if name not in TILE_COUNTERS + TOP_COUNTERS:
+        raise ValueError("%s is not a counter" % name)
+    if write is not None:
+        return write & COUNTER_MAX
+    if step < 0:
+        raise ValueError("a counter does not count down")
+    total = value + step
+    if tile_revision(revision) >= 1 and name in HOLDING_COUNTERS:
+        return min(total, COUNTER_MAX)
+    return total & COUNTER_MAX
+
+
+class TileRegisters:
+    # the ID and the counters of one tile node; settings and STATUS are not modelled
+
+    def __init__(self, revision=None):
+        self.revision = tile_revision(revision)
+        self.counters = dict.fromkeys(TILE_COUNTERS, 0)
+
+    @property
+    def id(self):
+        return tile_id(self.revision)
+
+    def read(self, name):
+        return self.id if name == "ID" else self.counters[name]
+
+    def step(self, frames=0, cw_fails=0, frame_fails=0, corrections=0, write=None):
+        # one cycle's counts, and a ring write (name, value) that wins over
+        # the count of its counter in the same cycle
+        if write is not None and write[0] not in TILE_COUNTERS:
+            raise ValueError("%s is not a writable counter of a tile" % write[0])
+        steps = dict(zip(TILE_COUNTERS, (frames, cw_fails, frame_fails, corrections)))
+        for name in TILE_COUNTERS:
+            value = write[1] if write is not None and write[0] == name else None
+            self.counters[name] = counter_next(name, self.counters[name], steps[name],
+                                               self.revision, value)
+
+    def count_frame(self, result):
+        # a decoded frame's counts as one step; with no write in between this
+        # gives what its cycles give, since holding at all ones is monotone
+        self.step(1, result.cw_fails, result.frame_fail, result.corrections)
+
+
 # trace
 
 def trace_codeword(res, chan, ext_in, half, kind, index, out):

@@ -312,6 +312,107 @@ def check_read_order():
     assert rows == list(range(60))
 
 
+# tile registers, revision 0 (released) and revision 1 (counters hold at all ones)
+
+ALL_ONES = 0xFFFFFFFF
+
+
+def counter_after(name, value, steps, revision, write=None):
+    for step in steps:
+        value = model.counter_next(name, value, step, revision, write)
+    return value
+
+
+def check_registers_released():
+    assert model.TILE_REVISION == 0 and model.TileRegisters().revision == 0
+    assert model.tile_id() == 0x5DFC0001 and model.TileRegisters().id == 0x5DFC0001
+    assert model.tile_id(0) == 0x5DFC0001 and model.TOP_ID == 0x5DFC0000
+    for name in ("CW_FAILS", "FRAME_FAILS", "FRAMES"):
+        assert counter_after(name, ALL_ONES - 1, [1, 1, 1], 0) == 1, name
+    assert counter_after("CORRECTIONS", ALL_ONES - 2, [4], 0) == 1
+    assert counter_after("CORRECTIONS", ALL_ONES - 2, [7], 0) == 4
+    assert counter_after("CORRECTIONS", ALL_ONES - 6, [7], 0) == 0
+    regs = model.TileRegisters(0)
+    regs.counters.update(CW_FAILS=ALL_ONES, FRAME_FAILS=ALL_ONES, CORRECTIONS=ALL_ONES - 3,
+                         FRAMES=ALL_ONES)
+    regs.step(frames=1, cw_fails=1, frame_fails=1, corrections=6)
+    assert regs.counters == dict(FRAMES=0, CW_FAILS=0, FRAME_FAILS=0, CORRECTIONS=2)
+
+
+def check_registers_revision1():
+    assert model.tile_id(1) == 0x5DFC0101 and model.tile_id(1) >> 8 & 0xFF == 1
+    assert model.TileRegisters(1).id == 0x5DFC0101 and model.TileRegisters(1).read("ID") == 0x5DFC0101
+    # one below all ones still counts, and all ones holds
+    for name in ("CW_FAILS", "FRAME_FAILS", "CORRECTIONS"):
+        assert model.counter_next(name, ALL_ONES - 1, 1, 1) == ALL_ONES, name
+        assert counter_after(name, ALL_ONES - 1, [1, 1, 1], 1) == ALL_ONES, name
+        assert model.counter_next(name, ALL_ONES, 0, 1) == ALL_ONES, name
+    # a step of several symbols that would pass all ones leaves all ones
+    assert counter_after("CORRECTIONS", ALL_ONES - 2, [4], 1) == ALL_ONES
+    assert counter_after("CORRECTIONS", ALL_ONES - 2, [7], 1) == ALL_ONES
+    assert counter_after("CORRECTIONS", ALL_ONES - 7, [7], 1) == ALL_ONES
+    assert counter_after("CORRECTIONS", ALL_ONES - 8, [7], 1) == ALL_ONES - 1
+    assert counter_after("CORRECTIONS", ALL_ONES - 20, [7, 7, 7, 7], 1) == ALL_ONES
+    # FRAMES and the top's counters still count modulo 2^32
+    for name in ("FRAMES", "FRAMES_IN", "FRAMES_OUT", "FRAMING_ERRORS"):
+        assert counter_after(name, ALL_ONES - 1, [1, 1, 1], 1) == 1, name
+    regs = model.TileRegisters(1)
+    regs.counters.update(CW_FAILS=ALL_ONES, FRAME_FAILS=ALL_ONES, CORRECTIONS=ALL_ONES - 3,
+                         FRAMES=ALL_ONES)
+    regs.step(frames=1, cw_fails=1, frame_fails=1, corrections=6)
+    assert regs.counters == dict(FRAMES=0, CW_FAILS=ALL_ONES, FRAME_FAILS=ALL_ONES,
+                                 CORRECTIONS=ALL_ONES)
+
+
+def check_registers_write():
+    for revision in model.TILE_REVISIONS:
+        for name in model.TILE_COUNTERS:
+            # a write wins over a count in the same cycle, at all ones too
+            assert model.counter_next(name, ALL_ONES, 1, revision, write=5) == 5, (revision, name)
+            assert model.counter_next(name, 9, 1, revision, write=0) == 0, (revision, name)
+            assert model.counter_next(name, 0, 1, revision, write=ALL_ONES) == ALL_ONES
+        regs = model.TileRegisters(revision)
+        regs.counters.update(CORRECTIONS=ALL_ONES, CW_FAILS=ALL_ONES)
+        regs.step(cw_fails=1, corrections=7, write=("CORRECTIONS", 3))
+        assert regs.counters["CORRECTIONS"] == 3
+        assert regs.counters["CW_FAILS"] == (ALL_ONES if revision else 0)
+        regs.step(corrections=2)
+        assert regs.counters["CORRECTIONS"] == 5
+        try:
+            regs.step(write=("ID", 0))
+        except ValueError:
+            pass
+        else:
+            raise AssertionError("a write to ID was taken")
+
+
+def check_registers_frames():
+    # the counts of decoded frames, from the committed cases' statistics
+    stats = model.read_hex(os.path.join(CASES, "frames_stats.hex"))
+    frames = [stats[4 * f:4 * f + 4] for f in range(len(stats) // 4)]
+    noisy = [f for f in frames if f[1]]
+    assert noisy and all(f[2] > 7 for f in noisy)
+    for revision in model.TILE_REVISIONS:
+        regs = model.TileRegisters(revision)
+        for cw_fails, frame_fail, corrections, _ in frames:
+            result = model.FrameResult()
+            result.cw_fails, result.frame_fail, result.corrections = cw_fails, frame_fail, corrections
+            regs.count_frame(result)
+        assert regs.counters == dict(FRAMES=len(frames), CW_FAILS=sum(f[0] for f in frames),
+                                     FRAME_FAILS=sum(f[1] for f in frames),
+                                     CORRECTIONS=sum(f[2] for f in frames))
+        cw_fails, frame_fail, corrections, _ = noisy[0]
+        regs.counters.update(CW_FAILS=ALL_ONES - 1, FRAME_FAILS=ALL_ONES, CORRECTIONS=ALL_ONES - 1,
+                             FRAMES=ALL_ONES)
+        regs.step(1, cw_fails, frame_fail, corrections)
+        if revision:
+            assert regs.counters == dict(FRAMES=0, CW_FAILS=ALL_ONES, FRAME_FAILS=ALL_ONES,
+                                         CORRECTIONS=ALL_ONES)
+        else:
+            assert regs.counters == dict(FRAMES=0, CW_FAILS=cw_fails - 2, FRAME_FAILS=0,
+                                         CORRECTIONS=corrections - 2)
+
+
 CHECKS = [
     ("field", check_field, True),
     ("generator", check_generator, True),
@@ -329,6 +430,10 @@ CHECKS = [
     ("committed cases", check_committed_cases, False),
     ("address map", check_address_map, False),
     ("read order", check_read_order, False),
+    ("tile registers, revision 0", check_registers_released, False),
+    ("tile registers, revision 1", check_registers_revision1, False),
+    ("tile registers, write wins", check_registers_write, False),
+    ("tile registers, frame counts", check_registers_frames, False),
 ]
 
 DECODING = ("hard decoding up to two errors", "hard decoding of three errors",
