@@ -5,6 +5,11 @@ HANDOFF_THREADS ?= 4
 HANDOFF_TOOL := laypnr -threads $(HANDOFF_THREADS) -exit -no_splash
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
+# Sign-off times each corner in a session of its own, and its port budgets count from the register nearest
+# the mean clock arrival at that corner, so each mode has a stand-alone SDC for SS (LEVEL.MODE.sdc) and one for
+# FF (LEVEL.MODE.ff.sdc).
+HANDOFF_SDC_CORNERS := ss ff
+handoff_sdc_name = $(1).$(2)$(if $(filter ss,$(3)),,.$(3)).sdc
 HANDOFF_PYTHON ?= python3
 
 # The routed layouts are taken as they stand. Named by absolute path they
@@ -17,10 +22,10 @@ handoff_session = mkdir -p $(@D)/logs && env $(2) $(HANDOFF_TOOL) -log $(@D)/log
 	{ grep -v '^read ' $(@D)/logs/$(@F).log | tail -20; exit 1; }
 
 handoff_views = $(foreach name,$(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib \
-	$(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc),$(HANDOFF_DIR)/$(1)/$(name))
+	$(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	$(call handoff_sdc_name,$(1),$(mode),$(corner)))),$(HANDOFF_DIR)/$(1)/$(name))
 
-# the views of one level: $(1) level, $(2) routed layout, $(3) what the timing views read besides,
-# $(4) what the SDC reads besides, $(5) the settings that load the layout flat
+# the views of one level but the SDC: $(1) level, $(2) routed layout, $(3) what the timing views read besides
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/6_final.gds
 	mkdir -p $$(@D) && cp $$< $$@
@@ -39,11 +44,17 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(2)/6_final.
 		constraints/$(1).func.sdc constraints/$(1).common.sdc $(3)
 	$$(call handoff_session,flow/timing_view.tcl,LEVEL=$(1) LAYOUT_DIR=$(2) STAGE=6_final VIEW_CORNER=$$* \
 		VIEW_DIR=$$(@D) TILE_VIEW_DIR=$(HANDOFF_DIR)/sdfec_tile)
+endef
 
-# the layout as sign-off reads it, the top with its tiles flat, at SS
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(2)/6_final.spef $(2)/6_final.v $(4) flow/standalone_sdc.tcl scripts/check_load.tcl \
+# the stand-alone SDC of each mode at one corner, from the layout as sign-off reads it (the top with its
+# tiles flat) in a session of that corner alone: $(1) level, $(2) routed layout, $(3) what it reads besides,
+# $(4) the settings that load the layout flat, $(5) corner
+define handoff_sdc_rule
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(call handoff_sdc_name,$(1),$(mode),$(5))): \
+		$(HANDOFF_DIR)/$(1)/$(call handoff_sdc_name,$(1),%,$(5)): \
+		$(2)/6_final.spef $(2)/6_final.v $(3) flow/standalone_sdc.tcl scripts/check_load.tcl \
 		constraints/$(1).%.sdc constraints/$(1).common.sdc constraints/$(1).drivers.sdc
-	mkdir -p $$(@D)/logs && env CHECK_CORNER=ss CHECK_MODE=$$* $(5) SDC_OUT=$$@.part \
+	mkdir -p $$(@D)/logs && env CHECK_CORNER=$(5) CHECK_MODE=$$* $(4) SDC_OUT=$$@.part \
 		$$(HANDOFF_STA) flow/standalone_sdc.tcl >$$(@D)/logs/$$(@F).log 2>&1 && mv $$@.part $$@ || \
 		{ grep -m 3 -i '^error' $$(@D)/logs/$$(@F).log; exit 1; }
 endef
@@ -55,9 +66,12 @@ HANDOFF_TILE_FLAT = CHECK_DESIGN=sdfec_tile CHECK_NETLIST=$(HANDOFF_TILE_LAYOUT)
 HANDOFF_TOP_FLAT = CHECK_TOP_NETLIST=$(HANDOFF_TOP_LAYOUT)/6_final.v CHECK_TOP_SPEF=$(HANDOFF_TOP_LAYOUT)/6_final.spef \
 	CHECK_TILE_NETLIST=$(HANDOFF_TILE_LAYOUT)/6_final.v CHECK_TILE_SPEF=$(HANDOFF_TILE_LAYOUT)/6_final.spef
 
-$(eval $(call handoff_level,sdfec_tile,$(HANDOFF_TILE_LAYOUT),,,$(HANDOFF_TILE_FLAT)))
-$(eval $(call handoff_level,sdfec,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TILE_VIEWS),\
-	$(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef,$(HANDOFF_TOP_FLAT)))
+$(eval $(call handoff_level,sdfec_tile,$(HANDOFF_TILE_LAYOUT),))
+$(eval $(call handoff_level,sdfec,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TILE_VIEWS)))
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_rule,sdfec_tile,$(HANDOFF_TILE_LAYOUT),,\
+	$(HANDOFF_TILE_FLAT),$(corner))))
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_rule,sdfec,$(HANDOFF_TOP_LAYOUT),\
+	$(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef,$(HANDOFF_TOP_FLAT),$(corner))))
 
 .PHONY: handoff handoff-tile handoff-top handoff-check handoff-check-fail handoff-figures handoff-figures-tile
 
@@ -89,34 +103,42 @@ $(HANDOFF_CHECK_DIR)/sdfec_%.flat: $(HANDOFF_TOP_LAYOUT)/6_final.v $(HANDOFF_TOP
 	$(call handoff_flat,CHECK_CORNER=$* CHECK_TOP_NETLIST=$< CHECK_TOP_SPEF=$(word 2,$^) \
 		CHECK_TILE_NETLIST=$(word 3,$^) CHECK_TILE_SPEF=$(word 4,$^))
 
-# each level's standalone SDC timed beside the constraints it came from, at SS,
-# on the layout loaded as sign-off loads it ($(5))
-handoff_sdc_run = env CHECK_CORNER=ss CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SDC_ROLE=$(6) \
-	$(5) CHECK_SLACKS=$@.$(6) $(HANDOFF_STA) scripts/handoff_sdc.tcl >$@.$(6).log 2>&1 || \
-	{ grep -m 3 -i '^error' $@.$(6).log; exit 1; }
+# each level's standalone SDC of a corner timed beside the constraints it came from, at that corner,
+# on the layout loaded as sign-off loads it ($(5)); $(7) the corner, $(8) the slacks file
+handoff_sdc_run = env CHECK_CORNER=$(7) CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SDC_ROLE=$(6) \
+	$(5) CHECK_SLACKS=$(8).$(6) $(HANDOFF_STA) scripts/handoff_sdc.tcl >$(8).$(6).log 2>&1 || \
+	{ grep -m 3 -i '^error' $(8).$(6).log; exit 1; }
 
 handoff_sdc = mkdir -p $(@D) && \
-	$(call handoff_sdc_run,$(1),$(2),$(3),constraints/$(1).$(3).sdc,$(4),project) && \
-	$(call handoff_sdc_run,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1).$(3).sdc,$(4),standalone) && \
+	$(call handoff_sdc_run,$(1),$(2),$(3),constraints/$(1).$(3).sdc,$(4),project,$(5),$@) && \
+	$(call handoff_sdc_run,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(call handoff_sdc_name,$(1),$(3),$(5)),$(4),standalone,$(5),$@) && \
 	cat $@.project $@.standalone > $@.part && mv $@.part $@
 
-$(HANDOFF_CHECK_DIR)/sdfec_tile.%.slacks: $(HANDOFF_DIR)/sdfec_tile/sdfec_tile.%.sdc constraints/sdfec_tile.%.sdc \
-		$(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef scripts/handoff_sdc.tcl scripts/check_load.tcl
-	$(call handoff_sdc,sdfec_tile,$(HANDOFF_TILE_LAYOUT),$*,$(HANDOFF_TILE_FLAT))
+handoff_slacks_name = $(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).slacks
 
-$(HANDOFF_CHECK_DIR)/sdfec.%.slacks: $(HANDOFF_DIR)/sdfec/sdfec.%.sdc constraints/sdfec.%.sdc \
-		$(HANDOFF_TOP_LAYOUT)/6_final.v $(HANDOFF_TOP_LAYOUT)/6_final.spef \
-		$(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef \
+# $(1) level, $(2) what the flat load reads, $(3) the settings that load it flat, $(4) corner
+define handoff_slacks_rule
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_slacks_name,$(1),$(mode),$(4))): $(call handoff_slacks_name,$(1),%,$(4)): \
+		$(HANDOFF_DIR)/$(1)/$(call handoff_sdc_name,$(1),%,$(4)) constraints/$(1).%.sdc $(2) \
 		scripts/handoff_sdc.tcl scripts/check_load.tcl
-	$(call handoff_sdc,sdfec,$(HANDOFF_TOP_LAYOUT),$*,$(HANDOFF_TOP_FLAT))
+	$$(call handoff_sdc,$(1),,$$*,$(3),$(4))
+endef
+
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_slacks_rule,sdfec_tile,\
+	$(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef,$(HANDOFF_TILE_FLAT),$(corner))))
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_slacks_rule,sdfec,\
+	$(HANDOFF_TOP_LAYOUT)/6_final.v $(HANDOFF_TOP_LAYOUT)/6_final.spef \
+	$(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef,$(HANDOFF_TOP_FLAT),$(corner))))
+
+handoff_slacks = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	$(call handoff_slacks_name,$(1),$(mode),$(corner))))
 
 handoff_check = $(HANDOFF_PYTHON) scripts/check_handoff.py --level $(1) --views $(HANDOFF_DIR)/$(1) \
 	--layout $(2) --lefs $(HANDOFF_KIT_LEFS) $(3) \
 	--flat $(foreach corner,ss ff,$(corner)=$(HANDOFF_CHECK_DIR)/$(1)_$(corner).flat) \
-	--slacks $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/$(1).$(mode).slacks)
+	--slacks $(if $(4),$(4),$(call handoff_slacks,$(1)))
 
-handoff_figures = $(foreach corner,ss ff,$(HANDOFF_CHECK_DIR)/$(1)_$(corner).flat) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/$(1).$(mode).slacks)
+handoff_figures = $(foreach corner,ss ff,$(HANDOFF_CHECK_DIR)/$(1)_$(corner).flat) $(call handoff_slacks,$(1))
 
 handoff-figures: $(call handoff_figures,sdfec_tile) $(call handoff_figures,sdfec)
 handoff-figures-tile: $(call handoff_figures,sdfec_tile)
@@ -133,17 +155,24 @@ handoff-check:
 	cat $(HANDOFF_CHECK_DIR)/sdfec.report; \
 	exit $$status
 
-# the check must fail on the tile's SS view with one arc made faster, and on
-# its abstract with one pin moved along its edge
+# the check must fail on the tile's SS view with one arc made faster, on
+# its abstract with one pin moved along its edge, and on the top's func SDC
+# of SS timed at FF (the hand-off's only SDC before the FF files)
 HANDOFF_FAULT_DIR = $(HANDOFF_CHECK_DIR)/fault
+HANDOFF_FAULT_SLACKS = $(HANDOFF_FAULT_DIR)/sdfec.func.ff.slacks
+HANDOFF_FAULT_SDC = $(HANDOFF_DIR)/sdfec/$(call handoff_sdc_name,sdfec,func,ss)
+HANDOFF_FAULT_SLACKS_ALL = $(filter-out $(call handoff_slacks_name,sdfec,func,ff),$(call handoff_slacks,sdfec)) \
+	$(HANDOFF_FAULT_SLACKS)
+HANDOFF_FAULT_TOP_CHECK = $(call handoff_check,sdfec,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_DIR)/sdfec_tile/sdfec_tile.lef,\
+	$(HANDOFF_FAULT_SLACKS_ALL))
 
 handoff_must_fail = if $(1) > $(2) 2>&1; then echo "handoff-check passed $(4)"; exit 1; fi; \
 	grep -q -- "$(3)" $(2) || { echo "handoff-check failed on $(4) without '$(3)'"; tail -5 $(2); exit 1; }; \
 	echo "handoff-check failed as it should on $(4):"; grep -m 2 -- "$(3)" $(2)
 
 handoff-check-fail:
-	$(MAKE) --no-print-directory handoff-tile
-	$(MAKE) --no-print-directory -j 4 handoff-figures-tile
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -j 4 handoff-figures
 	rm -rf $(HANDOFF_FAULT_DIR) && mkdir -p $(HANDOFF_FAULT_DIR)
 	$(HANDOFF_PYTHON) scripts/handoff_fault.py arc $(HANDOFF_DIR)/sdfec_tile/sdfec_tile_ss.lib \
 		$(HANDOFF_FAULT_DIR)/sdfec_tile_ss.lib
@@ -153,3 +182,6 @@ handoff-check-fail:
 		--replace $(HANDOFF_FAULT_DIR)/sdfec_tile_ss.lib,$(HANDOFF_FAULT_DIR)/arc.log,DIFF setup,a view with one arc changed)
 	$(call handoff_must_fail,$(call handoff_check,sdfec_tile,$(HANDOFF_TILE_LAYOUT),) \
 		--replace $(HANDOFF_FAULT_DIR)/sdfec_tile.lef,$(HANDOFF_FAULT_DIR)/pin.log,DIFF pin,an abstract with one pin moved)
+	$(call handoff_sdc_run,sdfec,,func,$(HANDOFF_FAULT_SDC),$(HANDOFF_TOP_FLAT),standalone,ff,$(HANDOFF_FAULT_SLACKS))
+	cat $(call handoff_slacks_name,sdfec,func,ff).project $(HANDOFF_FAULT_SLACKS).standalone > $(HANDOFF_FAULT_SLACKS)
+	$(call handoff_must_fail,$(HANDOFF_FAULT_TOP_CHECK),$(HANDOFF_FAULT_DIR)/sdc.log,DIFF sdc func at ff: worst setup,the top's func SDC of SS timed at FF)
