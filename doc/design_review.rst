@@ -99,12 +99,14 @@ column names the test or run that covers the finding.
        check on the routed tile (53.6% in release 1.1)
    * - 10
      - An even split of 1.5% IR drop to each level left the top short,
-       because the memories alone draw 224 mW and the top's M7 straps are
-       cut by the reserved tracks.
+       because the memories alone draw 224 mW on the specification's
+       estimate (443 mW on the kit's memory model, 667 mW where sign-off
+       adds the two) and the top's M7 straps are cut by the reserved tracks.
      - moderate
      - The drop is shared as 1.0% to the tile and 2.0% to the top.
      - ``signoff run`` ir at each level: 0.51% in the tile and 1.35% at the
-       top in release 1.1
+       top in release 1.1, on the sign-off total that counts the memories
+       twice, so a bound from above
    * - 11
      - A core reset in mid-frame leaves the source sending the old frame's
        tail, so ``in_last`` arrives on beat 400. The plan left the outcome of

@@ -5,7 +5,7 @@ Pitanga-SDFEC is delivered as one routed block, ``sdfec``, with its eight
 hardened tiles inside, and the chip places sixteen copies of it in the DSP.
 These notes give what placing and joining the block needs beyond the port
 tables of the interface specification. Figures are from the release 1.1
-run (``runs/release_1_1.rst``) unless a line says otherwise.
+run (the release 1.1 record) unless a line says otherwise.
 
 Outline
 -------
@@ -141,15 +141,51 @@ straps of the least width (32 nm), one net to a group of four tracks,
 which run from edge to edge of the core and drop onto the tiles' M6
 straps.
 
+Power is given in parts, from the instance report of the power check
+(``power/instances.tsv``) of the release 1.1 sign-off runs: the release
+runs (``signoff run --release``) on the layouts that ``make signoff`` built
+from commit 83b9fbf, tag ``v1.1`` (the release 1.1 record). Both levels
+are at TT, 0.7 V, on the bench's workload (``test=workload``, 73.9 us). The
+top's report has the eight tiles as macros of no power of their own, so
+the block's figures are the top's own cells plus eight times the tile's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - tile
+     - block
+   * - logic (standard cells)
+     - 8.50 mW
+     - 72.23 mW (8 x 8.50 in the tiles, 4.23 in the top)
+   * - memories, the kit's typical model: 4 x 256 x 64 at 2.83 mW, 8 x
+       128 x 64 at 5.51 mW a tile
+     - 55.43 mW
+     - 443.41 mW
+   * - memories, the specification's estimate: 3.0 mW a 256 x 64, 2.0 mW a
+       128 x 64
+     - 28.00 mW
+     - 224.00 mW
+   * - sign-off total, logic and both memory figures
+     - 91.93 mW
+     - 739.64 mW
+
+Sign-off adds the specification's estimate (the tile limits' ``[power]
+macro_mw``) to each memory's own power from the kit's model, so its total counts the memories twice: 83.43 of the tile's
+91.93 mW and 667.4 of the block's 739.6 mW. That total is not the block's
+power. The block draws its logic and one of the two memory figures:
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - power at TT, 0.7 V, in the workload
-     - 740 mW, of which about 670 mW in the 96 memories
-   * - current the chip must supply
-     - 1.06 A on ``VDD``
+   * - the block on the specification's estimate, for the chip's budget
+     - 296 mW, 0.42 A on ``VDD`` (estimate)
+   * - sixteen blocks in the DSP on the specification's estimate
+     - 4.74 W, 6.8 A on ``VDD`` (estimate)
+   * - the block on the kit's memory model, for comparison
+     - 516 mW, 0.74 A on ``VDD`` (estimate)
    * - static drop inside a tile, from the tile's M6 pins
      - 0.51% (limit 1.0%)
    * - static drop at the top, from the block's M9 pins
@@ -157,8 +193,11 @@ straps.
    * - budget for the chip's grid down to the block's pins
      - 3% of the supply in all, less the block's own
 
-The memories have typical views only, so the power and the drop rest on
-the kit's typical memory models and are estimates.
+The memories have typical views only, so every memory figure is an
+estimate, and the chip's budget takes the specification's estimate until
+the memories' own views give their power. The static drop was computed
+from the sign-off total, in which the memories count twice, so both drops
+are bounds from above for either memory figure and stand as signed off.
 
 Routing over the block
 ----------------------
@@ -219,8 +258,10 @@ layout and output folders.
      - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
      - the final extraction
    * - constraints
-     - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - the constraints of each mode, written out flat
+     - ``NAME.func.sdc``, ``NAME.shift.sdc`` (SS);
+       ``NAME.func.ff.sdc``, ``NAME.shift.ff.sdc`` (FF)
+     - the constraints of each mode, written out flat, for the slow and
+       for the fast corner
 
 The figures in this section are from the release 1.1 layouts.
 
@@ -289,28 +330,39 @@ SPEF files of a level hold the same extraction. The slow and fast corners
 are timed on nominal wires, not on maximum and minimum RC.
 
 The SDC files are written in OpenSTA from the layout loaded as sign-off
-loads it: the SS corner, the final netlist with its SPEF, and at the top
+loads it: one corner, the final netlist with its SPEF, and at the top
 the eight tiles flat from their own netlist and SPEF, with the project's
-constraints read with the tree built and the drivers set. The port
-budgets therefore count from the same register nearest the mean clock
-arrival that sign-off takes at SS, and the tiles' own exceptions stand in
-the top's file under each tile's instance name. At FF sign-off takes the
-register nearest the mean at FF, which can differ by a few picoseconds of
-latency; the files keep the SS register for every corner. The writer
-names the slow corner's library in each driving cell, so the name is
-dropped and the cell stands by itself, for every corner.
+constraints read with the tree built and the drivers set. Sign-off times
+each mode and corner in a session of its own, and its SDC helper
+(``at_mean_arrival``) takes the register nearest the mean clock
+arrival of the corners loaded, so each corner has its own reference
+register. ``NAME.MODE.sdc`` is written in an SS session and
+``NAME.MODE.ff.sdc`` in an FF session; their port budgets count from the
+register that sign-off takes at that corner. The two files differ in the
+``-reference_pin`` of the port delays alone (``clk`` in the tile, both
+clocks in the top's func mode, ``ring_clk`` in its shift mode), and in the
+tile in the order of two derate lines. The tiles' own
+exceptions stand in the top's files under each tile's instance name. The
+writer names the session corner's library in each driving cell, so the
+name is dropped and the cell stands by itself. TT has no file of its own.
 
 Model check
 ~~~~~~~~~~~
 
 ``make handoff-check`` compares each level's views with its routed layout,
 and ``make handoff-check-fail`` shows it failing on the tile's SS view with
-one setup arc made 50 ps faster, and on its abstract with one pin moved
-1 um along its edge. A missing view, a port with no arc, a line that the
-check cannot read, or a missing timing run fails the check as well. The
-check, views included, took 15 minutes on the release 1.1 layouts alone on
-the machine and 19 minutes beside a sign-off run, most of it in the top's
-flat timing.
+one setup arc made 50 ps faster, on its abstract with one pin moved
+1 um along its edge, and on the top's func SDC of SS timed at FF in place
+of the FF file (``DIFF sdc func at ff``). A missing view, a port with no
+arc, a line that the check cannot read, or a missing timing run fails the check as well. With
+the SDC of SS alone the check, views included, took 15 minutes on the
+release 1.1 layouts alone on the machine and 19 minutes beside a sign-off
+run, most of it in the top's flat timing. With the FF files, in the run
+that made the figures below (``HANDOFF_DIR=build/handoff_ff``, beside
+other sessions' runs), ``make -j 4 handoff`` took 2.7 minutes and ``make
+handoff-check`` 13.4 minutes after it; the SDC case of ``make
+handoff-check-fail`` adds one flat FF run of the top and the top's check,
+4 minutes.
 
 * The GDS, netlist and SPEF files are compared byte for byte with the
   routed layout's.
@@ -324,8 +376,9 @@ flat timing.
   read at 0 ps input slew and at the port's load from the constraints, and
   flat timing is taken as each arc is written (table above). The TT view
   must lie between the FF and SS views.
-* The standalone SDC of each mode is timed at SS beside the project's
-  constraints.
+* The standalone SDC of each mode and corner is timed at its corner (SS
+  or FF) beside the project's constraints, on the layout loaded as the
+  file was written.
 
 .. list-table:: Tolerance
    :header-rows: 1
@@ -336,7 +389,8 @@ flat timing.
      - 5 ps where the view is optimistic, 20 ps where it is pessimistic
    * - clock insertion
      - 5 ps either way
-   * - worst slacks, standalone SDC against the project's
+   * - worst slacks, standalone SDC against the project's, at the
+       file's corner
      - 5 ps
    * - pins and obstructions
      - exact
@@ -379,13 +433,36 @@ output, an earlier earliest output), on the release 1.1 layouts.
      - 0.0 to +1.4
      - 0.0 to 0.0
 
-Both levels pass the check. At SS the stand-alone SDC gives the same worst
-slacks as the project's constraints: tile func setup 112.8 ps and hold
-29.9 ps, shift setup 228.7 ps; top func setup 47.5 ps and hold 29.9 ps,
-shift setup 228.7 ps (the top's figures are flat, with its tiles). At FF,
-which the check does not compare, the top's worst func setup reads
-231.3 ps with the file and 225.6 ps with the project's constraints, and
-hold 4.5 ps with both.
+Both levels pass the check. Each stand-alone SDC gives the same worst
+slacks as the project's constraints at its corner (the top's figures are
+flat, with its tiles; from ``make handoff-check
+HANDOFF_DIR=build/handoff_ff`` on the release 1.1 layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - SS setup / hold, ps
+     - FF setup / hold, ps
+   * - tile, func
+     - 112.8 / 29.9
+     - 306.8 / 4.5
+   * - tile, shift
+     - 228.7 / 29.9
+     - 610.7 / 4.5
+   * - top, func
+     - 47.5 / 29.9
+     - 225.6 / 4.5
+   * - top, shift
+     - 228.7 / 29.9
+     - 610.7 / 4.5
+
+The SS file timed at FF, the hand-off's only SDC before the FF files,
+gives a worst func setup 5.7 ps optimistic at the top (231.3 ps against
+225.6 ps, hold equal), and ``make handoff-check-fail`` fails on it. In the
+tile it gives 312.2 ps against 306.8 ps (a run of
+``scripts/handoff_sdc.tcl`` by hand), and in shift mode the same FF
+figures as the FF file.
 
 The views' clock-to-output holds only because each output's buffer stands
 beside its pin (1.73 um at most at the top, 1.51 um in the tile): a view

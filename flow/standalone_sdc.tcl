@@ -1,11 +1,12 @@
 # The SDC of a mode as sign-off reads it, with every computed figure written
 # out, so that it stands without the project's scripts.
 #
-# The layout is loaded as sign-off loads it: one corner (SS, where the port
-# budgets bind), the routed netlist with its SPEF, and at the top the eight
-# tiles flat from their own netlist and SPEF. The port budgets then count
-# from the same register nearest the mean clock arrival that sign-off takes
-# at SS. Run in sta with the CHECK_* settings of scripts/check_load.tcl.
+# The layout is loaded as sign-off loads it: one corner (CHECK_CORNER, SS
+# or FF, since sign-off times each corner in a session of its own), the
+# routed netlist with its SPEF, and at the top the eight tiles flat from
+# their own netlist and SPEF. The port budgets then count from the same
+# register nearest the mean clock arrival that sign-off takes at that
+# corner. Run in sta with the CHECK_* settings of scripts/check_load.tcl.
 
 set check_keep_case 1
 source [file join [file dirname [info script]] .. scripts check_load.tcl]
@@ -14,7 +15,7 @@ set sdc_out [check_env SDC_OUT]
 file mkdir [file dirname $sdc_out]
 write_sdc -digits 4 $sdc_out
 
-# The writer names the slow corner's library in every driving cell, which
+# The writer names the session corner's library in every driving cell, which
 # a session of another corner does not hold, so the cell goes by name alone.
 set handle [open $sdc_out]
 set text [read $handle]

@@ -25,6 +25,13 @@ PESSIMISM = 20.0
 CORNERS = ('ss', 'tt', 'ff')
 FLAT_CORNERS = ('ss', 'ff')
 MODES = ('func', 'shift')
+# Sign-off times each corner in a session of its own, so each mode has a standalone SDC for the slow and one for
+# the fast corner, whose port budgets count from the register nearest the mean clock arrival at that corner.
+SDC_CORNERS = ('ss', 'ff')
+
+
+def sdc_name(level, mode, corner):
+    return f'{level}.{mode}.sdc' if corner == 'ss' else f'{level}.{mode}.{corner}.sdc'
 
 
 class CheckError(Exception):
@@ -813,7 +820,7 @@ def view_files(level):
     names = [f'{level}.gds', f'{level}.lef', f'{level}.v']
     names += [f'{level}_{corner}.lib' for corner in CORNERS]
     names += [f'{level}_{corner}.spef' for corner in CORNERS]
-    names += [f'{level}.{mode}.sdc' for mode in MODES]
+    names += [sdc_name(level, mode, corner) for mode in MODES for corner in SDC_CORNERS]
     return names
 
 
@@ -843,8 +850,7 @@ def check_files(args, report, paths):
             report.fail(f'file {routed}: missing')
         elif not same_file(paths[name], routed):
             report.diff('file', f'{name} differs from the routed {source}')
-    for mode in MODES:
-        name = f'{args.level}.{mode}.sdc'
+    for name in (sdc_name(args.level, mode, corner) for mode in MODES for corner in SDC_CORNERS):
         if name in missing:
             continue
         with open(paths[name]) as handle:
@@ -1157,22 +1163,32 @@ def check_slacks(args, report):
                 words = line.split()
                 if not words:
                     continue
-                if len(words) != 10 or words[0] != 'sdc' or words[4::2] != ['setup', 'hold', 'tns'] \
-                        or words[2] not in ('project', 'standalone'):
+                if len(words) != 11 or words[0] != 'sdc' or words[5::2] != ['setup', 'hold', 'tns'] \
+                        or words[2] not in SDC_CORNERS or words[3] not in ('project', 'standalone'):
                     raise CheckError(f'{path}:{number}: unparsed line: {line.strip()}')
-                figures.setdefault(words[1], {})[words[2]] = (float(words[5]), float(words[7]))
+                key = (words[1], words[2])
+                if words[3] in figures.get(key, {}):
+                    raise CheckError(f'{path}:{number}: a second {words[3]} run of {words[1]} at {words[2]}')
+                figures.setdefault(key, {})[words[3]] = (float(words[6]), float(words[8]), words[4])
     for mode in MODES:
-        runs = figures.get(mode, {})
-        if sorted(runs) != ['project', 'standalone']:
-            report.fail(f'sdc {mode}: expected a run with the project\'s constraints and one with the standalone SDC')
-            continue
-        project, standalone = runs['project'], runs['standalone']
-        for index, check in enumerate(('setup', 'hold')):
-            if abs(standalone[index] - project[index]) > TOLERANCE['sdc']:
-                report.diff('sdc', f'{mode}: worst {check} slack {standalone[index]:.1f} ps with the standalone SDC, '
-                                   f'{project[index]:.1f} ps with the project\'s')
-        report.line(f'sdc {mode}: worst setup {project[0]:.1f} and hold {project[1]:.1f} ps with the project\'s '
-                    f'constraints at ss, {standalone[0]:.1f} and {standalone[1]:.1f} with the standalone SDC')
+        for corner in SDC_CORNERS:
+            runs = figures.get((mode, corner), {})
+            if sorted(runs) != ['project', 'standalone']:
+                report.fail(f'sdc {mode} at {corner}: expected a run with the project\'s constraints and one with '
+                            f'the standalone SDC')
+                continue
+            project, standalone = runs['project'], runs['standalone']
+            name = os.path.basename(standalone[2])
+            if name != sdc_name(args.level, mode, corner):
+                report.note(f'sdc {mode} at {corner}: the standalone run timed {standalone[2]}, not '
+                            f'{sdc_name(args.level, mode, corner)}')
+            for index, check in enumerate(('setup', 'hold')):
+                if abs(standalone[index] - project[index]) > TOLERANCE['sdc']:
+                    report.diff('sdc', f'{mode} at {corner}: worst {check} slack {standalone[index]:.1f} ps with the '
+                                       f'standalone SDC {name}, {project[index]:.1f} ps with the project\'s')
+            report.line(f'sdc {mode} at {corner}: worst setup {project[0]:.1f} and hold {project[1]:.1f} ps with the '
+                        f'project\'s constraints, {standalone[0]:.1f} and {standalone[1]:.1f} with the standalone '
+                        f'SDC {name}')
 
 
 def main():
