@@ -117,9 +117,15 @@ $(ECO_TILE_PNR)/reports/scan_chains.txt: $(ECO_RELEASED_TILE)/reports/scan_chain
 $(ECO_TOP_PNR)/6_final.gds: $(ECO_TOP_PNR)/6_final.def $(ECO_TILE_PNR)/6_final.gds $(ECO_TILE_PNR)/sdfec_tile.lef flow/gds_merge.py
 	$(call gds_merge,$(ECO_TOP_PNR)/6_final.def,$(PNR_LEFS) $(ECO_TILE_PNR)/sdfec_tile.lef,$(PNR_CELL_GDS) $(ECO_TILE_PNR)/6_final.gds)
 
+# the database that sign-off reads, in OpenROAD's format, which the router's isn't
+$(ECO_TOP_PNR)/6_final.assembled.odb: $(ECO_RELEASED_TOP)/6_final.def $(ECO_TILE_PNR)/sdfec_tile.lef flow/eco/assemble_top.tcl
+	mkdir -p $(@D)/logs
+	TILE_DIR=$(ECO_TILE_PNR) RELEASED_DEF=$< ASSEMBLED_ODB=$@ openroad -exit -no_splash flow/eco/assemble_top.tcl \
+		>$(@D)/logs/6_final.assembled.log 2>&1 || { tail -5 $(@D)/logs/6_final.assembled.log; exit 1; }
+
 .PHONY: eco1-top eco1
 eco1-top: eco1-tile $(addprefix $(ECO_TOP_PNR)/,$(ECO_TOP_COPIES)) $(ECO_TOP_PNR)/6_final.gds \
-	$(ECO_TILE_PNR)/reports/scan_chains.txt
+	$(ECO_TOP_PNR)/6_final.assembled.odb $(ECO_TILE_PNR)/reports/scan_chains.txt
 
 # release 1.1 first where it is missing, then the revised tile and the top on it
 eco1: signoff-layouts
