@@ -177,8 +177,12 @@ foreach inst $cells {
   }
 }
 set site_width [$site getWidth]
+# fill and decap only take up free sites, so a routed layout's fill counts as free
 set rows_of [dict create]
 foreach inst $cells {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   dict lappend rows_of [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
@@ -533,14 +537,16 @@ proc clock_root {iterm} {
   return ""
 }
 
-# next link of a chain from a net, through buffers that repair may have added and through tiles
+# Next link of a chain from a net, through buffers and inverter pairs that
+# repair may have added and through tiles. A link behind an odd number of
+# inverters is not one.
 proc next_link {net scan_out} {
   global scan_flops
-  set pending [list $net]
+  set pending [list [list $net 0]]
   set seen [dict create]
   set port ""
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inverted
     set pending [lrange $pending 1 end]
     if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
       continue
@@ -549,6 +555,12 @@ proc next_link {net scan_out} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
+      if {$inverted} {
+        if {[$iterm isInputSignal] && [regexp {^INV} [[$inst getMaster] getName]]} {
+          lappend pending [list [[$inst findITerm Y] getNet] 0]
+        }
+        continue
+      }
       if {$pin eq "SI" && [dict exists $scan_flops [$inst getName]]} {
         return [list flop $inst]
       }
@@ -556,8 +568,14 @@ proc next_link {net scan_out} {
         return [list block $inst "scan_out\[$bit\]"]
       }
       if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        lappend pending [list [[$inst findITerm Y] getNet] 0]
       }
+      if {[$iterm isInputSignal] && [regexp {^INV} [[$inst getMaster] getName]]} {
+        lappend pending [list [[$inst findITerm Y] getNet] 1]
+      }
+    }
+    if {$inverted} {
+      continue
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $scan_out} {
