@@ -144,10 +144,24 @@ eco1-checks: eco1-top
 	$(MAKE) --no-print-directory eco1-floorplan || status=1; \
 	exit $$status
 
+# The tile is checked routed, its fill as free sites and its chains through
+# the inverter pairs of repair, and must fail with one inverter of a pair
+# left out. The top's floorplan and placement are the released ones.
 eco1-floorplan: PNR_DIR := $(ECO_DIR)/pnr
 eco1-floorplan:
 	( $(call check_floorplan,sdfec_tile,$(ECO_TILE_PNR)/6_final.def,,check_floorplan_tile) ) && \
-	( $(call check_floorplan,sdfec,$(ECO_TOP_PNR)/6_final.def,$(ECO_TILE_PNR)/sdfec_tile.lef,check_floorplan_top) )
+	( $(call check_floorplan,sdfec,$(ECO_RELEASED_TOP)/3_4_place.def,$(ECO_TILE_PNR)/sdfec_tile.lef,check_floorplan_top) )
+	CHECK_DEF=$(ECO_TILE_PNR)/6_final.def FAULT_DEF=$(PNR_DIR)/fault_inverter.def FAULT=inverter \
+	$(PNR_TOOL) scripts/floorplan_fault.tcl >$(PNR_DIR)/floorplan_fault_inverter.log 2>&1
+	( $(call check_floorplan,sdfec_tile,$(PNR_DIR)/fault_inverter.def,,check_floorplan_fault_inverter) ) && \
+	{ echo "check_floorplan passed a chain link through one inverter"; exit 1; } || \
+	grep '^FAIL chain_scan_in\[0\]' $(PNR_DIR)/check_floorplan_fault_inverter.log
 
 eco1-handoff-check: eco1-top
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
+
+# a picture of the change alone: the new cells and the rerouted wires on the tile
+$(ECO_TILE_PNR)/eco1_change.png: $(ECO_TILE_PNR)/6_final.odb flow/eco/picture_def.py flow/picture.tcl
+	python3 flow/eco/picture_def.py --def $(ECO_TILE_PNR)/6_final.def --nets $(ECO_TILE_PNR)/6_1_edit.nets \
+		$(wildcard $(ECO_TILE_PNR)/6_2_route.release) --out $(ECO_TILE_PNR)/eco1_change.def
+	$(call picture,$(ECO_TILE_PNR)/eco1_change.def,$@,,0.07,true)
