@@ -140,7 +140,7 @@ ECO_HANDOFF := HANDOFF_TILE_PNR=$(ECO_TILE_PNR) HANDOFF_TOP_PNR=$(ECO_TOP_PNR) H
 .PHONY: eco1-checks eco1-floorplan eco1-handoff-check
 eco1-checks: eco1-top
 	status=0; \
-	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k checks clock-flat $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco1-floorplan || status=1; \
 	exit $$status
 
