@@ -29,3 +29,18 @@ sdfec_tile,setup_slack_ns,0.112755
 sdfec_tile,synth_cells,22092
 sdfec_tile,timed_endpoints,26144
 sdfec_tile,wire_length_um,179936
+sdfec_tile_eco1,bench_coded_symbols_per_kcycle,3914
+sdfec_tile_eco1,bench_frame_cycles,7524
+sdfec_tile_eco1,cell_area_um2,3771.66
+sdfec_tile_eco1,core_area_um2,12222.9
+sdfec_tile_eco1,die_area_um2,12469.9
+sdfec_tile_eco1,excepted_endpoints,910
+sdfec_tile_eco1,exceptions,11
+sdfec_tile_eco1,hold_slack_ns,0.004528
+sdfec_tile_eco1,max_delays_ns,1
+sdfec_tile_eco1,period_ns,1
+sdfec_tile_eco1,power_mw,91.9276
+sdfec_tile_eco1,setup_slack_ns,0.076884
+sdfec_tile_eco1,synth_cells,22166
+sdfec_tile_eco1,timed_endpoints,26144
+sdfec_tile_eco1,wire_length_um,181127
