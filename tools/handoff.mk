@@ -40,10 +40,12 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(2)/6_final.spef
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(2)/6_final.odb flow/abstract.tcl flow/abstract_tracks.tcl
 	$$(call handoff_session,flow/abstract.tcl,LEVEL=$(1) LAYOUT_DIR=$(2) STAGE=6_final ABSTRACT_LEF=$$@)
 
+# the top's minimum periods are raised to the tile's, whose own paths its view leaves out
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(2)/6_final.v flow/timing_view.tcl \
-		constraints/$(1).func.sdc constraints/$(1).common.sdc $(3)
+		constraints/$(1).func.sdc constraints/$(1).common.sdc scripts/view_period.py $(3)
 	$$(call handoff_session,flow/timing_view.tcl,LEVEL=$(1) LAYOUT_DIR=$(2) STAGE=6_final VIEW_CORNER=$$* \
 		VIEW_DIR=$$(@D) TILE_VIEW_DIR=$(HANDOFF_DIR)/sdfec_tile)
+	$(if $(3),$(HANDOFF_PYTHON) scripts/view_period.py --view $$@ --macro $(HANDOFF_DIR)/sdfec_tile/sdfec_tile_$$*.lib)
 endef
 
 # the stand-alone SDC of each mode at one corner, from the layout as sign-off reads it (the top with its
