@@ -322,6 +322,12 @@ The memories have a typical view only, derated by 10% in the constraints.
 At SS and FF the minimum period and the latest insertion, which ends at a
 memory's clock pin, rest on that view and are estimates.
 
+The writer takes a level's minimum period from the level's own paths. The
+top's view leaves out the paths inside its tiles, so its minimum period at
+each corner is raised to the tile view's where that is larger. With the
+release 1.2 tile this sets the top's clk period to 894.6 ps at SS, 628.0 ps
+at TT and 488.7 ps at FF; release 1.1's views are unchanged by it.
+
 Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
