@@ -7,6 +7,14 @@ These notes give what placing and joining the block needs beyond the port
 tables of the interface specification. Figures are from the release 1.1
 run (the release 1.1 record) unless a line says otherwise.
 
+Release 1.2 holds the revised tile of register revision 1, an ECO on the
+release 1.1 tile. Its outline, pins, abstract, supply grid and clock tree
+are those of release 1.1, and the top's layout is unchanged, so every
+figure of placement, routing, supply and clocking below holds for both
+releases. Its timing views differ from release 1.1's in the tile's
+internal paths: the tile's worst setup slack is +76.9 ps at SS (+112.8 ps
+in release 1.1), and the minimum period of ``clk`` is given below.
+
 Outline
 -------
 

@@ -271,6 +271,24 @@ each stage are listed in ``tools/README.rst``.
      -
      - 0
      - 1,222.3
+   * - revised tile
+     - ECO routing (router's extraction)
+     - adbe740
+     - +50.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,771.7
+   * - revised tile
+     - sign-off
+     - adbe740
+     - +76.9
+     - 0
+     - +4.5
+     -
+     - 0
+     - 3,771.7
 
 Records of single runs:
 
@@ -285,6 +303,7 @@ Records of single runs:
 * ``closure.rst``: the outline derived from the routed tile, the top's
   scan order, the hold correlation, the ECO stage, the sign-off by class,
   and the layout changes of release 1.1.
+* ``eco1.rst``: the functional ECO of release 1.2 on the released tile.
 * ``release_1_0.rst``: the release 1.0 run, and ``rules_1_0.rst``: excerpts
   of its rules reports.
 * ``release_1_1.rst``: the release 1.1 run, and ``rules_1_1.rst``: excerpts
