@@ -77,23 +77,23 @@ if {$mode eq "func"} {
 # resets
 # Both resets assert asynchronously into their synchronizers at the top and
 # in every tile, so their paths are bounded instead of timed to a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
 # Because the two clocks have no phase relation, every path into the first
 # stage of a synchronizer is bounded to one core period.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins {*u_sync*.meta*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins {*u_sync*.meta*/D}]
 # hold has no meaning between unrelated clocks
 set_false_path -hold -to [get_pins {*u_sync*.meta*/D}]
 # The ring node holds its packet bytes while the core side, behind the
 # synchronized request, reads the address and write data.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
 # held data has no hold requirement across the crossing
 set_false_path -hold -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
 # The core side holds its result while the ring side, behind the
 # synchronized acknowledge, copies it into the packet.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]
 # held data has no hold requirement across the crossing
 set_false_path -hold -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]

@@ -32,10 +32,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 # Port budgets outside the tile, counted from the mean clock arrival. The
 # stream and ring ports are registered on both sides of the tile edge, and
-# each side has half the period.
+# each side has half the period: the mode's file gives that half as
+# func_port_budget.
 if {$mode eq "func"} {
-  set stream_budget 500
-  set core_scan_budget 500
+  set stream_budget $func_port_budget
+  set core_scan_budget $func_port_budget
 } else {
   set stream_budget 5000
   set core_scan_budget 5000
@@ -77,23 +78,23 @@ if {$mode eq "func"} {
 # resets
 # Both resets assert asynchronously into the tile's synchronizers, so their
 # paths are bounded instead of timed to a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
 # Because the two clocks have no phase relation, every path into the first
 # stage of a synchronizer is bounded to one core period.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins {*u_sync*.meta*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins {*u_sync*.meta*/D}]
 # hold has no meaning between unrelated clocks
 set_false_path -hold -to [get_pins {*u_sync*.meta*/D}]
 # The ring node holds its packet bytes while the core side, behind the
 # synchronized request, reads the address and write data.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
 # held data has no hold requirement across the crossing
 set_false_path -hold -from [get_pins {u_ring_node.packet*/CLK}] -to [get_clocks clk]
 # The core side holds its result while the ring side, behind the
 # synchronized acknowledge, copies it into the packet.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]
 # held data has no hold requirement across the crossing
 set_false_path -hold -from [get_pins {u_ring_node.result_*/CLK}] -to [get_clocks ring_clk]

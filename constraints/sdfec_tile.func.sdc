@@ -1,3 +1,7 @@
 set mode func
 set core_period 1000
+# the bound of crossings and asynchronous resets: one core period
+set crossing_bound 1000
+# the tile's half of the period at each stream port
+set func_port_budget 500
 source [file join [file dirname [info script]] sdfec_tile.common.sdc]

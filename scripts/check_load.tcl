@@ -77,7 +77,9 @@ if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
 
 # constraints, with the clock tree taken as built
 set ::clock_tree_built 1
-read_sdc [check_file [check_env CHECK_SDC constraints/$check_design.$check_mode.sdc]]
+# a speed grade's constraints carry its suffix, such as _1100
+set check_grade [expr {[info exists ::env(CHECK_GRADE)] ? $::env(CHECK_GRADE) : ""}]
+read_sdc [check_file [check_env CHECK_SDC constraints/$check_design$check_grade.$check_mode.sdc]]
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
@@ -114,7 +116,7 @@ if {!$check_flat} {
   # The top's constraints name the top's pins alone, so the tile's own
   # exceptions on internal pins are applied again inside every copy.
   set exceptions {}
-  foreach path [lsort -unique [list constraints/sdfec_tile.common.sdc constraints/sdfec_tile.$check_mode.sdc]] {
+  foreach path [lsort -unique [list constraints/sdfec_tile.common.sdc constraints/sdfec_tile$check_grade.$check_mode.sdc]] {
     set handle [open [check_file $path]]
     foreach line [split [read $handle] \n] {
       if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path) .*get_(pins|cells)} $line]

@@ -1,0 +1,6 @@
+# the 1.1 GHz grade of the top (release 2.0): its settings, then the shared constraints
+set mode func
+set core_period 909
+# the bound of crossings and asynchronous resets: one core period
+set crossing_bound 909
+source [file join [file dirname [info script]] sdfec.common.sdc]
