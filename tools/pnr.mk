@@ -8,10 +8,21 @@ PNR_COMMON := flow/lib.tcl flow/padding.tcl flow/port_buffers.tcl
 PNR_HOOKS := tools/pnr_hooks.tcl
 
 TILE_PNR := $(PNR_DIR)/sdfec_tile
-TILE_SETUP := $(PNR_COMMON) flow/sdfec_tile/setup.tcl constraints/sdfec_tile.func.sdc \
-	constraints/sdfec_tile.common.sdc constraints/sdfec_tile.drivers.sdc
 TOP_PNR := $(PNR_DIR)/sdfec
-TOP_SETUP := $(PNR_COMMON) flow/sdfec/setup.tcl constraints/sdfec.func.sdc \
+# A speed grade's constraints carry its suffix (PNR_GRADE, such as _1100) and
+# its own layout settings come as environment assignments (PNR_TILE_SETTINGS,
+# PNR_TOP_SETTINGS); the 1.0 GHz grade has neither.
+PNR_GRADE ?=
+PNR_TILE_SETTINGS ?=
+PNR_TOP_SETTINGS ?=
+TILE_SDC := constraints/sdfec_tile$(PNR_GRADE).func.sdc
+TOP_SDC := constraints/sdfec$(PNR_GRADE).func.sdc
+TILE_ENV = NETLIST=$(PNR_TILE_NETLIST) LAYOUT_DIR=$(TILE_PNR) SDC=$(TILE_SDC) $(PNR_TILE_SETTINGS)
+TOP_ENV = NETLIST=$(PNR_TOP_NETLIST) LAYOUT_DIR=$(TOP_PNR) SDC=$(TOP_SDC) TILE_LEF=$(TILE_PNR)/sdfec_tile.lef \
+	$(PNR_TOP_SETTINGS)
+TILE_SETUP := $(PNR_COMMON) flow/sdfec_tile/setup.tcl $(TILE_SDC) \
+	constraints/sdfec_tile.common.sdc constraints/sdfec_tile.drivers.sdc
+TOP_SETUP := $(PNR_COMMON) flow/sdfec/setup.tcl $(TOP_SDC) \
 	constraints/sdfec.common.sdc constraints/sdfec.drivers.sdc $(TILE_PNR)/sdfec_tile.lef \
 	$(TILE_PNR)/sdfec_tile_ss.lib $(TILE_PNR)/sdfec_tile_tt.lib $(TILE_PNR)/sdfec_tile_ff.lib
 
@@ -37,22 +48,22 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LE
 
 # tile
 $(TILE_PNR)/1_floorplan.odb: $(PNR_TILE_NETLIST) $(TILE_SETUP) flow/sdfec_tile/floorplan.tcl flow/scan_swap.tcl
-	$(call pnr_stage,flow/sdfec_tile/floorplan.tcl,NETLIST=$(PNR_TILE_NETLIST))
+	$(call pnr_stage,flow/sdfec_tile/floorplan.tcl,$(TILE_ENV))
 
 $(TILE_PNR)/2_pdn.odb: $(TILE_PNR)/1_floorplan.odb flow/sdfec_tile/pdn.tcl
-	$(call pnr_stage,flow/sdfec_tile/pdn.tcl,NETLIST=$(PNR_TILE_NETLIST))
+	$(call pnr_stage,flow/sdfec_tile/pdn.tcl,$(TILE_ENV))
 
 $(TILE_PNR)/3_1_global.odb: $(TILE_PNR)/2_pdn.odb flow/sdfec_tile/place.tcl
-	$(call pnr_stage,flow/sdfec_tile/place.tcl,NETLIST=$(PNR_TILE_NETLIST) PLACE_STEP=global)
+	$(call pnr_stage,flow/sdfec_tile/place.tcl,$(TILE_ENV) PLACE_STEP=global)
 
 $(TILE_PNR)/3_2_stitch.odb: $(TILE_PNR)/3_1_global.odb flow/scan_stitch.tcl
-	$(call pnr_stage,flow/sdfec_tile/place.tcl,NETLIST=$(PNR_TILE_NETLIST) PLACE_STEP=stitch)
+	$(call pnr_stage,flow/sdfec_tile/place.tcl,$(TILE_ENV) PLACE_STEP=stitch)
 
 $(TILE_PNR)/3_3_repair.odb: $(TILE_PNR)/3_2_stitch.odb
-	$(call pnr_stage,flow/sdfec_tile/place.tcl,NETLIST=$(PNR_TILE_NETLIST) PLACE_STEP=repair)
+	$(call pnr_stage,flow/sdfec_tile/place.tcl,$(TILE_ENV) PLACE_STEP=repair)
 
 $(TILE_PNR)/3_4_place.odb: $(TILE_PNR)/3_3_repair.odb
-	$(call pnr_stage,flow/sdfec_tile/place.tcl,NETLIST=$(PNR_TILE_NETLIST) PLACE_STEP=detail)
+	$(call pnr_stage,flow/sdfec_tile/place.tcl,$(TILE_ENV) PLACE_STEP=detail)
 
 $(TILE_PNR)/3_4_place.png: $(TILE_PNR)/3_4_place.odb flow/picture.tcl
 	$(call picture,$(TILE_PNR)/3_4_place.def,$@,,0.27)
@@ -61,19 +72,19 @@ place-tile: $(TILE_PNR)/3_4_place.odb $(TILE_PNR)/3_4_place.png
 
 # clock tree, routes and the tile's views for the top
 $(TILE_PNR)/4_1_cts.odb: $(TILE_PNR)/3_4_place.odb flow/sdfec_tile/cts.tcl
-	$(call pnr_stage,flow/sdfec_tile/cts.tcl,NETLIST=$(PNR_TILE_NETLIST))
+	$(call pnr_stage,flow/sdfec_tile/cts.tcl,$(TILE_ENV))
 
 $(TILE_PNR)/5_1_grt.odb: $(TILE_PNR)/4_1_cts.odb flow/sdfec_tile/route.tcl flow/clock_layers.tcl $(PNR_HOOKS)
-	$(call pnr_stage,flow/sdfec_tile/route.tcl,NETLIST=$(PNR_TILE_NETLIST) ROUTE_STEP=global)
+	$(call pnr_stage,flow/sdfec_tile/route.tcl,$(TILE_ENV) ROUTE_STEP=global)
 
 $(TILE_PNR)/5_2_route.odb: $(TILE_PNR)/5_1_grt.odb
-	$(call pnr_stage,flow/sdfec_tile/route.tcl,NETLIST=$(PNR_TILE_NETLIST) ROUTE_STEP=detail)
+	$(call pnr_stage,flow/sdfec_tile/route.tcl,$(TILE_ENV) ROUTE_STEP=detail)
 
 $(TILE_PNR)/5_3_eco.odb: $(TILE_PNR)/5_2_route.odb flow/sdfec_tile/eco.tcl $(PNR_HOOKS)
-	$(call pnr_stage,flow/sdfec_tile/eco.tcl,NETLIST=$(PNR_TILE_NETLIST))
+	$(call pnr_stage,flow/sdfec_tile/eco.tcl,$(TILE_ENV))
 
 $(TILE_PNR)/6_final.odb: $(TILE_PNR)/5_3_eco.odb flow/sdfec_tile/final.tcl
-	$(call pnr_stage,flow/sdfec_tile/final.tcl,NETLIST=$(PNR_TILE_NETLIST))
+	$(call pnr_stage,flow/sdfec_tile/final.tcl,$(TILE_ENV))
 
 $(TILE_PNR)/6_final.gds: $(TILE_PNR)/6_final.odb flow/gds_merge.py
 	$(call gds_merge,$(TILE_PNR)/6_final.def,$(PNR_LEFS) $(PNR_MEMORY_LEFS),$(PNR_CELL_GDS))
@@ -83,14 +94,14 @@ pnr_extract = $(1) openroad -threads $(PNR_THREADS) -exit -no_splash flow/extrac
 	{ tail -20 $(@D)/logs/6_final.extract.log; exit 1; }
 
 $(TILE_PNR)/6_final.spef: $(TILE_PNR)/6_final.odb flow/extract.tcl
-	$(call pnr_extract,env LEVEL=sdfec_tile)
+	$(call pnr_extract,env LEVEL=sdfec_tile LAYOUT_DIR=$(TILE_PNR) SDC=$(TILE_SDC))
 
 $(TILE_PNR)/sdfec_tile.lef: $(TILE_PNR)/6_final.odb flow/abstract.tcl
-	$(call pnr_stage,flow/abstract.tcl,LEVEL=sdfec_tile STAGE=6_final)
+	$(call pnr_stage,flow/abstract.tcl,LEVEL=sdfec_tile LAYOUT_DIR=$(TILE_PNR) STAGE=6_final)
 
 # timing views, one corner a session
 $(TILE_PNR)/sdfec_tile_%.lib: $(TILE_PNR)/6_final.odb $(TILE_PNR)/6_final.spef flow/timing_view.tcl
-	$(call pnr_stage,flow/timing_view.tcl,LEVEL=sdfec_tile VIEW_CORNER=$* STAGE=6_final)
+	$(call pnr_stage,flow/timing_view.tcl,LEVEL=sdfec_tile LAYOUT_DIR=$(TILE_PNR) SDC=$(TILE_SDC) VIEW_CORNER=$* STAGE=6_final)
 
 $(TILE_PNR)/6_final.png: $(TILE_PNR)/6_final.odb flow/picture.tcl
 	$(call picture,$(TILE_PNR)/6_final.def,$@,,0.27,true)
@@ -102,22 +113,22 @@ views-tile: $(TILE_PNR)/sdfec_tile.lef $(foreach corner,ss tt ff,$(TILE_PNR)/sdf
 
 # top, on the tile's abstract
 $(TOP_PNR)/1_floorplan.odb: $(PNR_TOP_NETLIST) $(TOP_SETUP) flow/sdfec/floorplan.tcl flow/scan_swap.tcl
-	$(call pnr_stage,flow/sdfec/floorplan.tcl,NETLIST=$(PNR_TOP_NETLIST))
+	$(call pnr_stage,flow/sdfec/floorplan.tcl,$(TOP_ENV))
 
 $(TOP_PNR)/2_pdn.odb: $(TOP_PNR)/1_floorplan.odb flow/sdfec/pdn.tcl flow/m7_tracks.tcl
-	$(call pnr_stage,flow/sdfec/pdn.tcl,NETLIST=$(PNR_TOP_NETLIST))
+	$(call pnr_stage,flow/sdfec/pdn.tcl,$(TOP_ENV))
 
 $(TOP_PNR)/3_1_global.odb: $(TOP_PNR)/2_pdn.odb flow/sdfec/place.tcl
-	$(call pnr_stage,flow/sdfec/place.tcl,NETLIST=$(PNR_TOP_NETLIST) PLACE_STEP=global)
+	$(call pnr_stage,flow/sdfec/place.tcl,$(TOP_ENV) PLACE_STEP=global)
 
 $(TOP_PNR)/3_2_stitch.odb: $(TOP_PNR)/3_1_global.odb flow/scan_stitch.tcl
-	$(call pnr_stage,flow/sdfec/place.tcl,NETLIST=$(PNR_TOP_NETLIST) PLACE_STEP=stitch)
+	$(call pnr_stage,flow/sdfec/place.tcl,$(TOP_ENV) PLACE_STEP=stitch)
 
 $(TOP_PNR)/3_3_repair.odb: $(TOP_PNR)/3_2_stitch.odb
-	$(call pnr_stage,flow/sdfec/place.tcl,NETLIST=$(PNR_TOP_NETLIST) PLACE_STEP=repair)
+	$(call pnr_stage,flow/sdfec/place.tcl,$(TOP_ENV) PLACE_STEP=repair)
 
 $(TOP_PNR)/3_4_place.odb: $(TOP_PNR)/3_3_repair.odb
-	$(call pnr_stage,flow/sdfec/place.tcl,NETLIST=$(PNR_TOP_NETLIST) PLACE_STEP=detail)
+	$(call pnr_stage,flow/sdfec/place.tcl,$(TOP_ENV) PLACE_STEP=detail)
 
 $(TOP_PNR)/3_4_place.png: $(TOP_PNR)/3_4_place.odb flow/picture.tcl
 	$(call picture,$(TOP_PNR)/3_4_place.def,$@,$(TILE_PNR)/sdfec_tile.lef,0.5)
@@ -126,22 +137,22 @@ place-top: $(TOP_PNR)/3_4_place.odb $(TOP_PNR)/3_4_place.png
 
 # clock tree and routes of the top, on the routed tile's views
 $(TOP_PNR)/4_1_cts.odb: $(TOP_PNR)/3_4_place.odb flow/sdfec/cts.tcl
-	$(call pnr_stage,flow/sdfec/cts.tcl,NETLIST=$(PNR_TOP_NETLIST))
+	$(call pnr_stage,flow/sdfec/cts.tcl,$(TOP_ENV))
 
 $(TOP_PNR)/5_1_grt.odb: $(TOP_PNR)/4_1_cts.odb flow/sdfec/route.tcl flow/clock_layers.tcl $(PNR_HOOKS)
-	$(call pnr_stage,flow/sdfec/route.tcl,NETLIST=$(PNR_TOP_NETLIST) ROUTE_STEP=global)
+	$(call pnr_stage,flow/sdfec/route.tcl,$(TOP_ENV) ROUTE_STEP=global)
 
 $(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_1_grt.odb
-	$(call pnr_stage,flow/sdfec/route.tcl,NETLIST=$(PNR_TOP_NETLIST) ROUTE_STEP=detail)
+	$(call pnr_stage,flow/sdfec/route.tcl,$(TOP_ENV) ROUTE_STEP=detail)
 
 $(TOP_PNR)/5_3_eco.odb: $(TOP_PNR)/5_2_route.odb flow/sdfec/eco.tcl $(PNR_HOOKS)
-	$(call pnr_stage,flow/sdfec/eco.tcl,NETLIST=$(PNR_TOP_NETLIST))
+	$(call pnr_stage,flow/sdfec/eco.tcl,$(TOP_ENV))
 
 $(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_3_eco.odb flow/sdfec/final.tcl
-	$(call pnr_stage,flow/sdfec/final.tcl,NETLIST=$(PNR_TOP_NETLIST))
+	$(call pnr_stage,flow/sdfec/final.tcl,$(TOP_ENV))
 
 $(TOP_PNR)/6_final.spef: $(TOP_PNR)/6_final.odb $(TILE_PNR)/sdfec_tile.lef $(TILE_PNR)/sdfec_tile_ff.lib flow/extract.tcl
-	$(call pnr_extract,env LEVEL=sdfec)
+	$(call pnr_extract,env LEVEL=sdfec LAYOUT_DIR=$(TOP_PNR) TILE_DIR=$(TILE_PNR) SDC=$(TOP_SDC))
 
 $(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(TILE_PNR)/6_final.gds flow/gds_merge.py
 	$(call gds_merge,$(TOP_PNR)/6_final.def,$(PNR_LEFS) $(TILE_PNR)/sdfec_tile.lef,$(PNR_CELL_GDS) $(TILE_PNR)/6_final.gds)

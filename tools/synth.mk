@@ -3,8 +3,10 @@ SYNTH_THREADS ?= 4
 TILE_LIB ?= build/pnr/sdfec_tile/sdfec_tile_ss.lib
 SYNTH_INPUTS = tools/synth.tcl flow/synth/settings.mk
 
+# $(1) top, $(2) sources, $(3) black boxes, $(4) their views, $(5) the constraints where not the level's own
+
 synth_run = mkdir -p $(@D) && \
-	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=$(or $(5),constraints/$(1).func.sdc) \
 	SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(3)" SYNTH_LIBS="$(SYNTH_LIBS) $(4)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
