@@ -48,6 +48,9 @@ set spine_tracks_per_um [expr {0.5 * (1.0 / 0.048 + 1.0 / 0.064)}]
 set spine_for_wires [expr {$spine_wires / $spine_tracks_per_um}]
 set spine_for_cells [expr {$placed_area / 0.5 / $row_width}]
 set spine [snap [expr {max(27.0, $spine_for_wires + $spine_for_cells)}] $row_height]
+# A speed grade that drops into another grade's slot takes that grade's spine
+# (SLOT_SPINE_UM), so that the outline and the tiles' places come out the same.
+set spine [env_or SLOT_SPINE_UM $spine]
 
 set core_x $margin
 set core_y $margin
@@ -105,6 +108,11 @@ set_io_pin_constraint \
   -pin_names [port_names {clk rst_n ring_* scan_en test_mode scan_in* scan_out*}] \
   -region left:[format "%.3f-%.3f" [expr {$core_y + 2.0}] [expr {$core_y + 60.0}]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# a grade that drops into another grade's slot takes that grade's pins (SLOT_PINS_DEF)
+if {[env_or SLOT_PINS_DEF ""] ne ""} {
+  source flow/slot_pins.tcl
+  copy_slot_pins $::env(SLOT_PINS_DEF)
+}
 
 # constraints on the swapped flops' pins drop from this session with the old
 # cells; later stages read the constraints afresh

@@ -44,6 +44,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
+# A grade may keep the scan-enable tree as scan stitching builds it
+# (KEEP_SCAN_ENABLE_TREE): its nets are then neither merged by taking out a
+# buffer nor buffered again, and repair may only size its buffers.
+if {[env_or KEEP_SCAN_ENABLE_TREE 0]} {
+  set kept_nets [get_nets -quiet scan_en_*]
+  if {[llength $kept_nets] > 0} {
+    set_dont_touch $kept_nets
+  }
+}
+
 # wires and layers
 source $platform_dir/setRC.tcl
 # estimates foretell the extraction from its rules, clock trunks by their layers

@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
 set routed_growth 1.10
 set placed_area [expr {$routed_growth * ($cell_area + $scan_area)}]
 set core_target [expr {$placed_area / $target_utilization + $memory_area}]
+# A speed grade that drops into another grade's slot takes that grade's core
+# area (SLOT_CORE_UM2), so that the outline, streets and pins come out the same.
+set core_target [env_or SLOT_CORE_UM2 $core_target]
 
 # memory columns, each memory rounded up to whole sites and rows
 set ram [$db findMaster fakeram_256x64]
@@ -206,6 +209,11 @@ foreach {group patterns} $pin_groups {
     -region top:[format %.3f [expr {$from * $die_width}]]-[format %.3f [expr {$to * $die_width}]]
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# a grade that drops into another grade's slot takes that grade's pins (SLOT_PINS_DEF)
+if {[env_or SLOT_PINS_DEF ""] ne ""} {
+  source flow/slot_pins.tcl
+  copy_slot_pins $::env(SLOT_PINS_DEF)
+}
 
 # constraints on the swapped flops' pins drop from this session with the old
 # cells; later stages read the constraints afresh

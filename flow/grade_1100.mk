@@ -1,0 +1,19 @@
+# Layout settings of the 1.1 GHz grade (release 2.0), as environment
+# assignments for the released layout scripts. Each is derived in the
+# specification's section on the grade.
+
+# The 1.0 GHz grade's slot: the tile's core area and the top's spine as its
+# floorplans computed them, so that both outlines, the streets, the tiles'
+# places and the pins come out the same (release 1.1's floorplan sizes
+# reports: core_target_um2 12203.508, spine_um 27.000), and its pins, which
+# its floorplans fix.
+GRADE_SLOT_TILE_PINS := build/pnr/sdfec_tile/1_floorplan.def
+GRADE_SLOT_TOP_PINS := build/pnr/sdfec/1_floorplan.def
+GRADE_TILE_SETTINGS := SLOT_CORE_UM2=12203.508 SLOT_PINS_DEF=$(GRADE_SLOT_TILE_PINS)
+GRADE_TOP_SETTINGS := SLOT_SPINE_UM=27.0 SLOT_PINS_DEF=$(GRADE_SLOT_TOP_PINS)
+
+# The 1.0 GHz top's repair after the clock tree took buffers out of the
+# scan-enable tree and left 43 enables on one buffer, over the floorplan
+# check's bound of 40: the grade keeps the tree's nets as stitching builds
+# them, 24 enables a buffer.
+GRADE_TOP_SETTINGS += KEEP_SCAN_ENABLE_TREE=1
