@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/sdfec.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sdfec.shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

@@ -1,6 +1,14 @@
 include = ["signoff/sdfec.limits.toml", "signoff/sdfec.common.toml"]
 design = "designs/sdfec_eco1.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/sdfec.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdfec.shift.sdc"]
+
 [files]
 synth = "build/synth/sdfec/synth.v"
 odb = "build/eco/pnr/sdfec/6_final.assembled.odb"

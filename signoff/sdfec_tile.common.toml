@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/sdfec_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sdfec_tile.shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
@@ -14,25 +6,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# port budgets of the tile: the stream and ring ports are registered on both
-# sides of the tile edge, and each side has half the period
-[[timing.port]]
-name = ["in_*", "out_*"]
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
+# port budgets of the tile that every grade shares: the ring and shift mode;
+# the stream and scan ports in func mode have half the period of each grade
 [[timing.port]]
 name = ["ring_*"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-optional = true
 
 [[timing.port]]
 name = ["*"]

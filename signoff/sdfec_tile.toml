@@ -1,5 +1,13 @@
-include = ["signoff/sdfec_tile.limits.toml", "signoff/sdfec_tile.common.toml"]
+include = ["signoff/sdfec_tile.limits.toml", "signoff/sdfec_tile.budgets.toml", "signoff/sdfec_tile.common.toml"]
 design = "designs/sdfec_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdfec_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdfec_tile.shift.sdc"]
 
 [files]
 synth = "build/synth/sdfec_tile/synth.v"

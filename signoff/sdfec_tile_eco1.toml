@@ -1,4 +1,4 @@
-include = ["signoff/sdfec_tile.limits.toml", "signoff/sdfec_tile.common.toml", "signoff/sdfec_tile_eco1.frozen.toml"]
+include = ["signoff/sdfec_tile.limits.toml", "signoff/sdfec_tile.budgets.toml", "signoff/sdfec_tile.common.toml", "signoff/sdfec_tile_eco1.frozen.toml"]
 design = "designs/sdfec_tile_eco1.json"
 
 # the write that meets a count in the same cycle, which the top bench can't aim at
@@ -7,6 +7,14 @@ top = "tile_counters_tb"
 files = ["build/eco/src/tb/unit/tile_counters_tb.sv"]
 plusargs = ["+seed=1"]
 timescale = "1ns/1ps"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdfec_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdfec_tile.shift.sdc"]
 
 [files]
 synth = "build/eco/synth/sdfec_tile/synth.v"
