@@ -11,6 +11,8 @@ HANDOFF_MODES := func shift
 HANDOFF_SDC_CORNERS := ss ff
 handoff_sdc_name = $(1).$(2)$(if $(filter ss,$(3)),,.$(3)).sdc
 HANDOFF_PYTHON ?= python3
+# a speed grade's constraints carry its suffix (such as _1100); the views keep the level's names
+HANDOFF_GRADE ?=
 
 # The routed layouts are taken as they stand. Named by absolute path they
 # match none of the layout rules, so a hand-off never reruns a layout step.
@@ -42,8 +44,9 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: $(2)/6_final.odb flow/abstract.tcl flow/abstract_t
 
 # the top's minimum periods are raised to the tile's, whose own paths its view leaves out
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(2)/6_final.v flow/timing_view.tcl \
-		constraints/$(1).func.sdc constraints/$(1).common.sdc scripts/view_period.py $(3)
+		constraints/$(1)$(HANDOFF_GRADE).func.sdc constraints/$(1).common.sdc scripts/view_period.py $(3)
 	$$(call handoff_session,flow/timing_view.tcl,LEVEL=$(1) LAYOUT_DIR=$(2) STAGE=6_final VIEW_CORNER=$$* \
+		SDC=constraints/$(1)$(HANDOFF_GRADE).func.sdc \
 		VIEW_DIR=$$(@D) TILE_VIEW_DIR=$(HANDOFF_DIR)/sdfec_tile)
 	$(if $(3),$(HANDOFF_PYTHON) scripts/view_period.py --view $$@ --macro $(HANDOFF_DIR)/sdfec_tile/sdfec_tile_$$*.lib)
 endef
@@ -55,8 +58,8 @@ define handoff_sdc_rule
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(call handoff_sdc_name,$(1),$(mode),$(5))): \
 		$(HANDOFF_DIR)/$(1)/$(call handoff_sdc_name,$(1),%,$(5)): \
 		$(2)/6_final.spef $(2)/6_final.v $(3) flow/standalone_sdc.tcl scripts/check_load.tcl \
-		constraints/$(1).%.sdc constraints/$(1).common.sdc constraints/$(1).drivers.sdc
-	mkdir -p $$(@D)/logs && env CHECK_CORNER=$(5) CHECK_MODE=$$* $(4) SDC_OUT=$$@.part \
+		constraints/$(1)$(HANDOFF_GRADE).%.sdc constraints/$(1).common.sdc constraints/$(1).drivers.sdc
+	mkdir -p $$(@D)/logs && env CHECK_CORNER=$(5) CHECK_MODE=$$* CHECK_GRADE=$(HANDOFF_GRADE) $(4) SDC_OUT=$$@.part \
 		$$(HANDOFF_STA) flow/standalone_sdc.tcl >$$(@D)/logs/$$(@F).log 2>&1 && mv $$@.part $$@ || \
 		{ grep -m 3 -i '^error' $$(@D)/logs/$$(@F).log; exit 1; }
 endef
@@ -91,28 +94,30 @@ HANDOFF_KIT_LEFS := $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(HANDOFF_KIT)/lef/fakeram_256x64.lef $(HANDOFF_KIT)/lef/fakeregfile_128x64.lef
 
 # figures go to a scratch name first, so that a run cut short leaves none behind
-handoff_flat = mkdir -p $(@D) && env $(1) CHECK_FIGURES=$@.part $(HANDOFF_STA) scripts/handoff_flat.tcl >$(basename $@).log 2>&1 \
+handoff_flat = mkdir -p $(@D) && env $(1) CHECK_GRADE=$(HANDOFF_GRADE) CHECK_FIGURES=$@.part $(HANDOFF_STA) scripts/handoff_flat.tcl >$(basename $@).log 2>&1 \
 	&& mv $@.part $@ || { grep -m 3 -i '^error' $(basename $@).log; exit 1; }
 
 $(HANDOFF_CHECK_DIR)/sdfec_tile_%.flat: $(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef \
-		scripts/handoff_flat.tcl scripts/check_load.tcl constraints/sdfec_tile.func.sdc constraints/sdfec_tile.common.sdc
+		scripts/handoff_flat.tcl scripts/check_load.tcl constraints/sdfec_tile$(HANDOFF_GRADE).func.sdc \
+		constraints/sdfec_tile.common.sdc
 	$(call handoff_flat,CHECK_CORNER=$* CHECK_DESIGN=sdfec_tile CHECK_NETLIST=$< CHECK_SPEF=$(word 2,$^))
 
 # the top with every tile flat, each read from the tile's netlist and SPEF
 $(HANDOFF_CHECK_DIR)/sdfec_%.flat: $(HANDOFF_TOP_LAYOUT)/6_final.v $(HANDOFF_TOP_LAYOUT)/6_final.spef \
 		$(HANDOFF_TILE_LAYOUT)/6_final.v $(HANDOFF_TILE_LAYOUT)/6_final.spef \
-		scripts/handoff_flat.tcl scripts/check_load.tcl constraints/sdfec.func.sdc constraints/sdfec.common.sdc
+		scripts/handoff_flat.tcl scripts/check_load.tcl constraints/sdfec$(HANDOFF_GRADE).func.sdc \
+		constraints/sdfec.common.sdc
 	$(call handoff_flat,CHECK_CORNER=$* CHECK_TOP_NETLIST=$< CHECK_TOP_SPEF=$(word 2,$^) \
 		CHECK_TILE_NETLIST=$(word 3,$^) CHECK_TILE_SPEF=$(word 4,$^))
 
 # each level's standalone SDC of a corner timed beside the constraints it came from, at that corner,
 # on the layout loaded as sign-off loads it ($(5)); $(7) the corner, $(8) the slacks file
-handoff_sdc_run = env CHECK_CORNER=$(7) CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SDC_ROLE=$(6) \
+handoff_sdc_run = env CHECK_CORNER=$(7) CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SDC_ROLE=$(6) CHECK_GRADE=$(HANDOFF_GRADE) \
 	$(5) CHECK_SLACKS=$(8).$(6) $(HANDOFF_STA) scripts/handoff_sdc.tcl >$(8).$(6).log 2>&1 || \
 	{ grep -m 3 -i '^error' $(8).$(6).log; exit 1; }
 
 handoff_sdc = mkdir -p $(@D) && \
-	$(call handoff_sdc_run,$(1),$(2),$(3),constraints/$(1).$(3).sdc,$(4),project,$(5),$@) && \
+	$(call handoff_sdc_run,$(1),$(2),$(3),constraints/$(1)$(HANDOFF_GRADE).$(3).sdc,$(4),project,$(5),$@) && \
 	$(call handoff_sdc_run,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(call handoff_sdc_name,$(1),$(3),$(5)),$(4),standalone,$(5),$@) && \
 	cat $@.project $@.standalone > $@.part && mv $@.part $@
 
@@ -121,7 +126,7 @@ handoff_slacks_name = $(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).slacks
 # $(1) level, $(2) what the flat load reads, $(3) the settings that load it flat, $(4) corner
 define handoff_slacks_rule
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_slacks_name,$(1),$(mode),$(4))): $(call handoff_slacks_name,$(1),%,$(4)): \
-		$(HANDOFF_DIR)/$(1)/$(call handoff_sdc_name,$(1),%,$(4)) constraints/$(1).%.sdc $(2) \
+		$(HANDOFF_DIR)/$(1)/$(call handoff_sdc_name,$(1),%,$(4)) constraints/$(1)$(HANDOFF_GRADE).%.sdc $(2) \
 		scripts/handoff_sdc.tcl scripts/check_load.tcl
 	$$(call handoff_sdc,$(1),,$$*,$(3),$(4))
 endef

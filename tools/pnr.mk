@@ -15,14 +15,16 @@ TOP_PNR := $(PNR_DIR)/sdfec
 PNR_GRADE ?=
 PNR_TILE_SETTINGS ?=
 PNR_TOP_SETTINGS ?=
+# the file that holds a grade's settings, so that a change there lays the grade out again
+PNR_SETTINGS_DEPS ?=
 TILE_SDC := constraints/sdfec_tile$(PNR_GRADE).func.sdc
 TOP_SDC := constraints/sdfec$(PNR_GRADE).func.sdc
 TILE_ENV = NETLIST=$(PNR_TILE_NETLIST) LAYOUT_DIR=$(TILE_PNR) SDC=$(TILE_SDC) $(PNR_TILE_SETTINGS)
 TOP_ENV = NETLIST=$(PNR_TOP_NETLIST) LAYOUT_DIR=$(TOP_PNR) SDC=$(TOP_SDC) TILE_LEF=$(TILE_PNR)/sdfec_tile.lef \
 	$(PNR_TOP_SETTINGS)
-TILE_SETUP := $(PNR_COMMON) flow/sdfec_tile/setup.tcl $(TILE_SDC) \
+TILE_SETUP := $(PNR_COMMON) flow/sdfec_tile/setup.tcl $(TILE_SDC) $(PNR_SETTINGS_DEPS) \
 	constraints/sdfec_tile.common.sdc constraints/sdfec_tile.drivers.sdc
-TOP_SETUP := $(PNR_COMMON) flow/sdfec/setup.tcl $(TOP_SDC) \
+TOP_SETUP := $(PNR_COMMON) flow/sdfec/setup.tcl $(TOP_SDC) $(PNR_SETTINGS_DEPS) \
 	constraints/sdfec.common.sdc constraints/sdfec.drivers.sdc $(TILE_PNR)/sdfec_tile.lef \
 	$(TILE_PNR)/sdfec_tile_ss.lib $(TILE_PNR)/sdfec_tile_tt.lib $(TILE_PNR)/sdfec_tile_ff.lib
 
