@@ -17,3 +17,9 @@ GRADE_TOP_SETTINGS := SLOT_SPINE_UM=27.0 SLOT_PINS_DEF=$(GRADE_SLOT_TOP_PINS)
 # check's bound of 40: the grade keeps the tree's nets as stitching builds
 # them, 24 enables a buffer.
 GRADE_TOP_SETTINGS += KEEP_SCAN_ENABLE_TREE=1
+
+# At 0.909 ns the scan inputs' func-mode paths from the west pins into the
+# east column's tiles missed by 9.5 ps on the tile's view (the first layout,
+# runs/grade_1100.rst), where the paths out of those tiles had 45 ps or more:
+# the two east columns' tiles are clocked one buffer later.
+GRADE_TOP_SETTINGS += COLUMN_DELAY=0,0,1,2

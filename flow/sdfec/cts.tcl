@@ -97,9 +97,18 @@ set middle_net [new_buffer clk_middle BUFx16f_ASAP7_75t_SL $middle_x $spine_y $n
 set half_nets [list \
   [new_buffer clk_west_half BUFx16f_ASAP7_75t_SL $west_half_x $spine_y $middle_net] \
   [new_buffer clk_east_half BUFx16f_ASAP7_75t_SL $east_half_x $spine_y $middle_net]]
+# A column may take buffers after its tap (COLUMN_DELAY, a count for each
+# column from west to east, such as 0,0,1,1), so that its two tiles are clocked later than the
+# others: the paths into the far tiles from the top's ports and registers
+# gain what the paths out of them lose.
+set column_delay [split [env_or COLUMN_DELAY 0,0,0,0] ,]
 for {set index 0} {$index < 4} {incr index} {
   set tap [new_buffer clk_column$index BUFx12f_ASAP7_75t_SL [lindex $column_x $index] $spine_y \
     [lindex $half_nets [expr {$index / 2}]]]
+  for {set delay 0} {$delay < [lindex $column_delay $index]} {incr delay} {
+    set tap [new_buffer clk_column${index}_delay$delay BUFx12f_ASAP7_75t_SL [lindex $column_x $index] \
+      [expr {$spine_y + 1.0 + $delay}] $tap]
+  }
   [lindex $tile_pins $index] connect $tap
   [lindex $tile_pins [expr {$index + 4}]] connect $tap
 }
