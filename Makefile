@@ -5,6 +5,7 @@ include flow/synth/settings.mk
 -include tools/*.mk
 -include flow/*.mk
 
+.PHONY: grade-function grade-early-tile grade-early-top
 .PHONY: help synth-tile synth-top synth-patterns equivalence-tile early-tile early-top test ci \
 	model-test function-tile function-top equivalence-placed-tile early-placed-tile patterns-bench
 
@@ -33,8 +34,17 @@ early-top: $(TOP_NETLIST) $(foreach corner,ss tt ff,build/pnr/sdfec_tile/sdfec_t
 CI_STEPS := model-test four-state function-tile function-top synth-tile place-tile equivalence-placed-tile \
 	early-placed-tile synth-top early-top check-floorplan-tile check-floorplan-fault eco1-bench eco1-bench-released
 
+# the 1.1 GHz grade: its configurations' lock, design and bench, and early
+# sign-off of both levels on their synthesized netlists (the top's on the
+# grade tile's views). These steps run beside the others, with their own logs.
+CI_GRADE_STEPS := grade-early-tile grade-function grade-early-top
+
 ci test:
-	scripts/run_steps.sh $(CI_STEPS)
+	scripts/run_steps.sh $(CI_STEPS) & released=$$!; \
+	LOG_DIR=build/logs/grade scripts/run_steps.sh $(CI_GRADE_STEPS); grade=$$?; \
+	wait $$released; released=$$?; \
+	echo "steps of the 1.0 GHz grade and release 1.2: exit $$released; steps of the 1.1 GHz grade: exit $$grade"; \
+	test $$released -eq 0 -a $$grade -eq 0
 
 model-test:
 	python3 model/test_model.py
@@ -55,3 +65,14 @@ patterns-bench:
 
 early-placed-tile: build/pnr/sdfec_tile/3_4_place.odb
 	signoff run signoff/sdfec_tile.toml --early build/pnr/sdfec_tile/3_4_place.def
+
+# the 1.1 GHz grade's configurations before layout
+grade-function: $(ECO_SRC)/.applied
+	signoff run signoff/sdfec_tile_1100.toml --only lock,design,bench --out build/signoff/function_sdfec_tile_1100
+	signoff run signoff/sdfec_1100.toml --only lock,design,bench --out build/signoff/function_sdfec_1100
+
+grade-early-tile: $(GRADE_TILE_NETLIST)
+	signoff run signoff/sdfec_tile_1100.toml --early $< --out build/signoff/early_sdfec_tile_1100
+
+grade-early-top: $(GRADE_TOP_NETLIST)
+	signoff run signoff/sdfec_1100.toml --early $< --out build/signoff/early_sdfec_1100
