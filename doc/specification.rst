@@ -439,3 +439,85 @@ Manufacturing rules
   counts, the clock included, so the scan flip-flops are padded.
 * M7 tracks are counted from the die's first M7 track, and every fourth one
   (index 0 mod 4) is held free by routing obstructions, power included.
+
+The 1.1 GHz grade
+-----------------
+
+The chip's next bin runs the block at 1.1 GHz. The 1.1 GHz grade (release
+2.0) is a new implementation of tile register revision 1, from synthesis to
+GDS at both levels, that drops into the 1.0 GHz grade's slot. Its function,
+registers and RTL are those of revision 1; only the period and the layout
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 1.1 GHz grade
+   * - ``clk`` in ``func``
+     - 0.909 ns at SS with 5% on-chip variation, 30 ps setup and 8 ps hold
+       uncertainty; hold at FF too
+   * - ``shift`` and ``ring_clk``
+     - 10 ns (100 MHz), as in the 1.0 GHz grade
+   * - crossings and asynchronous resets
+     - bounded by one ``clk`` period, 0.909 ns
+   * - port budgets of the block
+     - in ns as in the 1.0 GHz grade: 400 ps at the west stream ports, 500 ps
+       at the east ones, 500 ps at the scan ports in ``func``, 5 ns on the ring
+       and in ``shift``
+   * - clock
+     - insertion at most 600 ps; skew at most 100 ps across the block and 80 ps
+       in a tile; the stream ports' registers at 500 ps at SS and 280 ps at FF,
+       each within 60 ps
+   * - throughput and latency
+     - 3.6 coded symbols a cycle (31.7 Gb/s at 1.1 GHz), a frame in at most
+       8,000 cycles, at most 50 cycles from a codeword's last read to its last
+       extrinsic write
+   * - layout
+     - the layers, the three manufacturing rules, SLVT at most 35% of cells,
+       static IR drop 1.0% in a tile and 2.0% at the top
+   * - slot
+     - the tile's and the top's outlines, pin positions, pin layers and the
+       top's held M7 tracks equal the 1.0 GHz grade's, so the top's abstract
+       has the same size, pins and pin shapes
+
+For the static drop the memories are estimated at 3.3 mW a 256 x 64 macro and
+2.2 mW a 128 x 64 macro, the 1.0 GHz estimates scaled to 1.1 GHz.
+
+The grade's settings are derived from the 1.0 GHz layouts of release 1.2
+timed at 0.909 ns (the grade's run record). There the tile alone missed by
+14.1 ps on two endpoints, both on the ring packet's crossing into the
+saturating counters (nine levels of logic, bounded by one period), and the
+top by 49.6 ps alone and 43.5 ps flat, on the scan inputs' func-mode paths
+from the west pins into the east tiles. No path missed hold at FF, and no
+memory, pattern decoder, bank rotation, spine or collector path missed
+setup; the nearest were the spine fan-out into the far tiles (+18.2 ps) and
+the counters (+20.0 ps). So the RTL stays as it is, and the settings are:
+
+* Tile port budgets: each side of a registered tile edge keeps half the
+  period, 455 ps outside the tile and the rest inside, for the stream ports
+  and for the scan ports in ``func``. The ring and ``shift`` keep 5 ns.
+* Synthesis maps at 0.909 ns with the 1.0 GHz grade's libraries and order:
+  RVT first, then LVT and SLVT, flip-flops RVT. The SLVT share is measured on
+  each netlist against the 35% bound.
+* Clock: the tile's tree is built as in the 1.0 GHz grade (30 ps skew aim,
+  60 ps slew, memories clocked from the level above the leaf buffers). The
+  top's trunk aims its registers at 490 ps at SS, as in the 1.0 GHz grade,
+  and clocks its two east columns of tiles later, by one buffer for the
+  third column and two for the fourth, so that the scan inputs' paths into
+  those tiles gain what the paths out of them, which had 45 ps or more to
+  spare, lose.
+* Repair keeps the 1.0 GHz grade's margins: 10 ps of setup and hold before
+  routing, and on the routed tile 10 ps of setup and 5 ps of hold (25 ps and
+  15 ps at the top). The first tile laid out at 0.909 ns with them met setup
+  by 63.6 ps and hold by 7.9 ps at sign-off.
+* The top's scan-enable tree stays as stitching builds it, 24 enables a
+  buffer: repair may size its buffers but neither merges nor splits its nets.
+  In the 1.0 GHz top, repair after the clock tree merged two of them into one
+  of 43 enables.
+* No macro or pin moves: the tile's memories stand where the 1.0 GHz grade
+  puts them, and the floorplans take the 1.0 GHz grade's core area, spine
+  and pins.
+
+The tile's utilization is measured on the routed tile and reported against
+the 53% above.
