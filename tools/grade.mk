@@ -64,17 +64,18 @@ grade-checks: grade-top
 	$(MAKE) --no-print-directory grade-slot grade-slot-fail || status=1; \
 	exit $$status
 
-# both levels checked routed, fill as free sites and chains through the
-# inverter pairs of repair; the tile must fail with one inverter of a pair left out
+# both levels checked routed, fill as free sites and chains through any
+# inverter pairs of repair; the check must fail on the routed tile with its
+# first memory turned (the grade's chains have no inverter pair to break)
 grade-floorplan: PNR_DIR := $(GRADE_PNR)
 grade-floorplan:
 	( $(call check_floorplan,sdfec_tile,$(GRADE_TILE_PNR)/6_final.def,,check_floorplan_tile) ) && \
 	( $(call check_floorplan,sdfec,$(GRADE_TOP_PNR)/6_final.def,$(GRADE_TILE_PNR)/sdfec_tile.lef,check_floorplan_top) )
-	CHECK_DEF=$(GRADE_TILE_PNR)/6_final.def FAULT_DEF=$(PNR_DIR)/fault_inverter.def FAULT=inverter \
-	$(PNR_TOOL) scripts/floorplan_fault.tcl >$(PNR_DIR)/floorplan_fault_inverter.log 2>&1
-	( $(call check_floorplan,sdfec_tile,$(PNR_DIR)/fault_inverter.def,,check_floorplan_fault_inverter) ) && \
-	{ echo "check_floorplan passed a chain link through one inverter"; exit 1; } || \
-	grep '^FAIL chain_scan_in\[0\]' $(PNR_DIR)/check_floorplan_fault_inverter.log
+	CHECK_DEF=$(GRADE_TILE_PNR)/6_final.def FAULT_DEF=$(PNR_DIR)/fault_turned.def \
+	$(PNR_TOOL) scripts/floorplan_fault.tcl >$(PNR_DIR)/floorplan_fault.log 2>&1
+	( $(call check_floorplan,sdfec_tile,$(PNR_DIR)/fault_turned.def,,check_floorplan_fault) ) && \
+	{ echo "check_floorplan passed a turned memory"; exit 1; } || \
+	grep '^FAIL memories' $(PNR_DIR)/check_floorplan_fault.log
 
 # the slot: outlines, pins, tracks, the tiles' places, the held M7 tracks and
 # both abstracts against the 1.0 GHz grade's (release 1.1)
