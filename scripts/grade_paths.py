@@ -81,11 +81,10 @@ def parts(check):
     launch = source_clock[-1]['arrival'] - source_clock[0]['arrival'] if source_clock else 0.0
     capture = target_clock[-1]['arrival'] - target_clock[0]['arrival'] if target_clock else 0.0
     start_arrival = source_clock[-1]['arrival'] if source_clock else 0.0
-    ignored = bool(source_clock) and points[0]['arrival'] < start_arrival
-    if ignored:
-        # a bound set with -ignore_clock_latency: the path starts at the clock's edge
-        start_arrival = 0.0
-        launch = capture = float('nan')
+    if check['type'] == 'path_delay':
+        # a bound (set_max_delay -ignore_clock_latency): the required time
+        # counts from the bound alone, with no capture clock
+        capture = float('nan')
     cells = wires = 0.0
     levels = 0
     previous = start_arrival
