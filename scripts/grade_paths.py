@@ -82,9 +82,10 @@ def parts(check):
     capture = target_clock[-1]['arrival'] - target_clock[0]['arrival'] if target_clock else 0.0
     start_arrival = source_clock[-1]['arrival'] if source_clock else 0.0
     if check['type'] == 'path_delay':
-        # a bound (set_max_delay -ignore_clock_latency): the required time
-        # counts from the bound alone, with no capture clock
-        capture = float('nan')
+        # a bound (set_max_delay -ignore_clock_latency): the arrival counts
+        # from the launching register's clock pin and the required time from
+        # the bound alone, so neither clock's latency enters
+        launch = capture = float('nan')
     cells = wires = 0.0
     levels = 0
     previous = start_arrival
