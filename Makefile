@@ -35,9 +35,9 @@ CI_STEPS := model-test four-state function-tile function-top synth-tile place-ti
 	early-placed-tile synth-top early-top check-floorplan-tile check-floorplan-fault eco1-bench eco1-bench-released
 
 # the 1.1 GHz grade: its configurations' lock, design and bench, and early
-# sign-off of both levels on their synthesized netlists (the top's on the
-# grade tile's views). These steps run beside the others, with their own logs.
-CI_GRADE_STEPS := grade-early-tile grade-function grade-early-top
+# sign-off of the top's synthesized netlist on the grade tile's views and of
+# the tile's placed layout. These steps run beside the others, with their own logs.
+CI_GRADE_STEPS := grade-function grade-early-top grade-early-tile
 
 ci test:
 	scripts/run_steps.sh $(CI_STEPS) & released=$$!; \
@@ -71,8 +71,10 @@ grade-function: $(ECO_SRC)/.applied
 	signoff run signoff/sdfec_tile_1100.toml --only lock,design,bench --out build/signoff/function_sdfec_tile_1100
 	signoff run signoff/sdfec_1100.toml --only lock,design,bench --out build/signoff/function_sdfec_1100
 
-grade-early-tile: $(GRADE_TILE_NETLIST)
-	signoff run signoff/sdfec_tile_1100.toml --early $< --out build/signoff/early_sdfec_tile_1100
+# the tile on its placed layout, where the scan chains that its constraints name stand
+grade-early-tile: $(GRADE_TILE_PNR)/sdfec_tile_ss.lib
+	signoff run signoff/sdfec_tile_1100.toml --early $(GRADE_TILE_PNR)/3_4_place.def \
+		--out build/signoff/early_sdfec_tile_1100
 
 grade-early-top: $(GRADE_TOP_NETLIST)
 	signoff run signoff/sdfec_1100.toml --early $< --out build/signoff/early_sdfec_1100

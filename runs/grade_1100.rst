@@ -1,0 +1,145 @@
+The 1.1 GHz grade (release 2.0)
+===============================
+
+The 1.1 GHz grade is a new implementation of tile register revision 1 (the
+sources that ``make eco1-sources`` writes, ``TEST_PATTERNS`` = 4) at a core
+period of 0.909 ns, from synthesis to GDS at both levels, in the 1.0 GHz
+grade's slot. Its targets and the settings derived here stand in the
+specification, section The 1.1 GHz grade. ``make grade`` builds it
+(``build/g1100``) with the released layout scripts, which take the grade's
+constraints (``constraints/*_1100.*.sdc``) and settings
+(``flow/grade_1100.mk``) by their variables. The tools that run each stage
+are listed in ``tools/README.rst``.
+
+Retime of the 1.0 GHz layouts at 0.909 ns
+-----------------------------------------
+
+Before anything changed, the routed layouts of release 1.2 (a clean clone
+of adbe740 after ``make eco1``) were timed with the grade's constraints
+in the project's flat timing (``scripts/check_load.tcl`` with
+``CHECK_GRADE=_1100``; sign-off's extraction at both levels), at SS and FF
+in both modes: the tile alone, the top alone on the tile's views, and the
+top with its eight tiles flat. ``scripts/grade_paths.tcl`` wrote every
+endpoint under a slack bound, one path an endpoint, and
+``scripts/grade_paths.py`` sorted them by class and split the worst path
+of each class into its parts (ps): the launch and capture clock latency,
+cell delay (clock to output and logic), wire delay, levels of logic, and
+the setup time.
+
+Endpoints that miss (slack under 0)::
+
+   level, corner, mode   class       ends   slack  launch capture  cells  wires lvls setup  worst path
+   tile  SS func         crossings      2   -14.1       -       -  844.4   21.1    9  57.7  u_ring_node.packet[1][6] -> u_counters.frame_fails[22]
+   tile  SS shift        crossings      2   -14.1       -       -  844.4   21.1    9  57.7  (the same)
+   top   SS func         ports          4   -49.6     0.0   216.1 1100.8   53.2    6  -9.3  scan_in[7] -> u_tile7/scan_in[0]
+   flat  SS func         ports          4   -43.5     0.0   395.5 1222.7   71.3    8  24.4  scan_in[7] -> u_tile7/u_delay.stages[626]/SI
+   flat  SS func         crossings     16   -14.1       -       -  844.4   20.9    9  57.7  u_tile4/u_ring_node.packet[1][6] -> u_tile4/u_counters.frame_fails[22]
+   flat  SS shift        crossings     16   -14.1       -       -  844.4   20.9    9  57.7  (the same, in every tile)
+   flat  FF func, shift  none           0
+
+A crossing is bounded by one period with ``-ignore_clock_latency``, so
+neither clock's latency enters it; its cell part holds the launching
+register's clock to output. The port paths' cell part holds the 500 ps
+input budget. No path missed hold at FF.
+
+The nearest paths of every class (flat at SS in func, under 60 ps; the
+tile and the top alone under 300 ps, where memory output, bank rotation,
+the ring and the collector first appear)::
+
+   class             ends  slack  launch capture  cells  wires lvls setup  worst path
+   spine fan-out       18   18.2   467.4   395.7  744.5   29.1   15  37.5  u_distributor.u_spine_far.out_data[35] -> u_tile3/u_in_skid.out_data[35]
+   counters            96   20.0   465.7   402.7  770.9   21.4    7  57.7  u_tile0/u_ring_node.reg_valid -> u_tile0/u_counters.frame_fails[22]
+   pattern decoders   456   21.8   478.6   401.1  790.9    2.5   12  43.8  u_tile4/u_decoder[0].locator[23] -> u_tile4/u_decoder[0].omega[14]
+   memory input        80   25.8   465.3   428.5  792.4   26.3    9  50.0  u_tile3/u_ctrl.write_lane[0] -> u_tile3/u_ext[0].u_macro/wmask_in[31]
+   tile control        24   42.0   474.4   406.2  779.6    5.0   12  23.6  u_tile0/u_ctrl.phase_cycle[12] -> u_tile0/u_ctrl.access_row[0]
+   top registers        2   48.5   472.1   408.7  767.1    1.8   23  42.4  u_top_regs.frames_in[1] -> u_top_regs.frames_in[31]
+   chase select        16   48.9   473.3   399.2  775.4    1.3   14  34.5  u_tile4/u_select.best_metric[0] -> u_tile4/u_select.gap[16]
+   chase front          8   57.7   473.3   395.7  748.7    4.0   10  47.2  u_tile1/u_front.lrp_list[2] -> u_tile1/u_front.tp_syndrome[102]
+   bank rotation (tile)   106  116.5   246.9   202.4  699.2    7.1    8  31.0  u_bank_map.read_column -> u_bank_map.route[29]
+   ring (tile)              1  184.8   248.8   196.6  621.5    3.7   10  35.8  u_ctrl.access_row[3] -> u_ring_node.result_data[0]
+   collector (top)         27  164.1   471.1   399.9  621.8   23.1   13  38.3  u_core_reset.stages[1] -> u_collector.g_leaf[3].u_skid.in_ready
+   memory output            -  over 300 ps in the tile alone
+
+So at 0.909 ns the 1.0 GHz layouts miss on two causes alone: the counters'
+crossing from the ring packet, which the 1.0 GHz tile had timed with 76.9 ps
+to spare at 1.0 ns and no more, and the scan inputs' func-mode paths from
+the west pins across the die into the east tiles, which start from a 500 ps
+budget. Every other class keeps 18 ps or more with the 1.0 GHz layout, and
+nothing in the RTL needs to change. The settings that follow from this are
+in the specification, section The 1.1 GHz grade.
+
+Runs
+----
+
+Figures are from the stage reports on the layout estimates or the router's
+extraction, unless sign-off is named. All runs are at ``PNR_THREADS=8``.
+
+Synthesis at 0.909 ns (commit 52dd6c5): the tile 22,319 cells (20,217 RVT,
+1,306 LVT, 784 SLVT, 3.5%), against 22,166 for revision 1 at 1.0 ns; the
+top 4,872 cells (2.4% SLVT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - placement
+     - tree
+     - global route
+     - routed
+     - what it decided
+   * - tile a
+     - the released settings and constraints of the grade
+     - +114.7 / +1.9
+     - +67.7 / +10.0
+     - +53.1 / +9.0
+     - +62.9 / +7.5
+     - timing meets with the 1.0 GHz settings; but the pins that the
+       floorplan placed for the grade's netlist differed from the 1.0 GHz
+       tile's in 130 of 132 places, so the floorplan takes the 1.0 GHz
+       grade's pins (``SLOT_PINS_DEF``)
+   * - tile b
+     - the 1.0 GHz grade's pins
+     - +69.9 / +1.8
+     - +50.1 / +10.0
+     - +55.7 / +10.2
+     - +53.9 / +9.0
+     - the grade's tile; sign-off's timing: setup +63.6 ps, hold +7.9 ps
+   * - top a
+     - the grade's tile; the scan-enable tree kept through repair
+     - -89.4 / +19.1
+     - -98.0 / +10.2
+     - -58.2 / +2.1
+     - -9.2 / +20.0
+     - misses on ``scan_in[3]`` and ``scan_in[7]`` into the east tiles
+       (-9.5 ps alone on sign-off's extraction; +4.2 ps flat); the paths
+       out of the east tiles had 45.8 ps or more
+   * - top b
+     - the fourth column's tiles and the third's one buffer later
+       (``COLUMN_DELAY=0,0,1,1``)
+     - -89.4 / +19.1
+     - -85.1 / +10.2
+     - -46.2 / -9.2
+     - -0.03 / +17.8
+     - one buffer gave 11 ps of the 20 that the fourth column needed
+   * - top c
+     - ``COLUMN_DELAY=0,0,1,2``
+     - -89.4 / +19.1
+     - -72.8 / +10.2
+     - -44.1 / -0.0
+     - +27.5 / +20.0
+     - the grade's top
+
+Each cell gives setup / hold worst slack in ps. At placement and before the
+tree, the top's worst paths are the scan inputs' into the far tiles, which
+the tree and routing repair then mend, as in the 1.0 GHz grade; its global
+route reads 40 to 70 ps worse than its routed layout, as the 1.0 GHz top's
+did (+7.9 ps there against +50.6 ps routed). The router left no violation
+at either level. The global router's congestion report holds 19 entries for
+the tile (14 for release 1.1's) and 324 for the top (187).
+
+Tile b and top c were each laid out a second time by ``make grade`` in
+the project's build folder and gave the same DEF and GDS byte for byte.
+
+The top's scan-enable tree keeps 24 enables a buffer (the floorplan check on
+the routed top: largest fanout 24, against 43 on release 1.1's routed top).
