@@ -44,6 +44,21 @@ sdfec_tile,setup_slack_ns,0.112755
 sdfec_tile,synth_cells,22092
 sdfec_tile,timed_endpoints,26144
 sdfec_tile,wire_length_um,179936
+sdfec_tile_1100,bench_coded_symbols_per_kcycle,3914
+sdfec_tile_1100,bench_frame_cycles,7524
+sdfec_tile_1100,cell_area_um2,3755.25
+sdfec_tile_1100,core_area_um2,12222.9
+sdfec_tile_1100,die_area_um2,12469.9
+sdfec_tile_1100,excepted_endpoints,910
+sdfec_tile_1100,exceptions,11
+sdfec_tile_1100,hold_slack_ns,0.007859
+sdfec_tile_1100,max_delays_ns,0.909
+sdfec_tile_1100,period_ns,0.909
+sdfec_tile_1100,power_mw,100.619
+sdfec_tile_1100,setup_slack_ns,0.063611
+sdfec_tile_1100,synth_cells,22307
+sdfec_tile_1100,timed_endpoints,26144
+sdfec_tile_1100,wire_length_um,177127
 sdfec_tile_eco1,bench_coded_symbols_per_kcycle,3914
 sdfec_tile_eco1,bench_frame_cycles,7524
 sdfec_tile_eco1,cell_area_um2,3771.66
