@@ -122,10 +122,18 @@ if {!$check_flat} {
       if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path) .*get_(pins|cells)} $line]
           && ![string match *get_ports* $line]} {
         lappend exceptions $line
+      } elseif {[regexp {^set crossing_bound (\S+)$} $line -> bound]} {
+        # the tile's bound, which its mode file sets, whatever the top's
+        # constraints set (a stand-alone SDC sets none)
+        set tile_crossing_bound $bound
       }
     }
     close $handle
   }
+  if {![info exists tile_crossing_bound]} {
+    error "check: the tile's constraints set no crossing_bound"
+  }
+  set crossing_bound $tile_crossing_bound
   foreach tile $check_tiles {
     current_instance $tile
     foreach line $exceptions {
