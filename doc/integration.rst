@@ -15,6 +15,15 @@ releases. Its timing views differ from release 1.1's in the tile's
 internal paths: the tile's worst setup slack is +76.9 ps at SS (+112.8 ps
 in release 1.1), and the minimum period of ``clk`` is given below.
 
+The 1.1 GHz grade (release 2.0) is a new layout of the same revision-1
+block at a 0.909 ns core period. It keeps release 1.1's slot: the die, the
+tiles' places, every pin's layer, shape and position, the held M7 tracks
+and the abstract's size, pins and pin shapes are the same, so the outline
+and pin tables below hold for it, and either grade drops into the same
+place. Its own figures are in the section The 1.1 GHz grade at the end;
+everything else in these notes holds for it unless that section says
+otherwise.
+
 Outline
 -------
 
@@ -484,3 +493,86 @@ gives the delay of the last cell into the port's load and leaves out the
 wire from that cell to the pin. On the release 1.0 top, whose west-edge
 output buffers lay up to 137 um from their pins, the views gave
 clock-to-output up to 34 ps early, and those views are superseded.
+
+The 1.1 GHz grade
+-----------------
+
+Figures of the 1.1 GHz grade (release 2.0) are from its sign-off runs with
+``--record`` on the layouts of ``make grade`` (the 1.1 GHz grade's run
+record) and from ``make grade-checks`` and ``make grade-handoff-check`` on
+the same layouts.
+
+``clk`` runs at 0.909 ns (1.1 GHz) in ``func``; ``shift`` and ``ring_clk``
+stay at 10 ns, and crossings and the asynchronous resets are bounded by
+0.909 ns. The port budgets of the block are those of the 1.0 GHz grade in
+ns (400 ps west, 500 ps east, 5 ns on the ring), so the demapper and the
+framer keep their budgets and the block takes the shorter period inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - insertion from ``clk`` to any register or memory
+     - 600 ps
+     - 516 ps
+     - 344 ps
+   * - skew across the block
+     - 100 ps
+     - 75 ps
+     - 54 ps
+   * - skew within a tile
+     - 80 ps
+     - 47 ps
+     - 35 ps
+   * - registers of the stream ports (171)
+     - 500 ps at SS and 280 ps at FF, each within 60 ps
+     - 469 to 480 ps
+     - 307 to 321 ps
+
+The east tiles are clocked later than the west ones: the third column of
+tiles (``u_tile2``, ``u_tile6``) one buffer later and the fourth
+(``u_tile3``, ``u_tile7``) two buffers later, which is why the block's skew
+is larger than in the 1.0 GHz grade. The boundary latency of the stream
+ports is as before.
+
+Power, in the parts of the Power section, from the grade's sign-off runs at
+0.909 ns on the same workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - tile
+     - block
+   * - logic (standard cells)
+     - 9.07 mW
+     - 77.17 mW (8 x 9.07 in the tiles, 4.59 in the top)
+   * - memories, the kit's typical model: 4 x 256 x 64 at 3.09 mW, 8 x
+       128 x 64 at 6.05 mW a tile
+     - 60.75 mW
+     - 486.0 mW
+   * - memories, the specification's estimate at 1.1 GHz: 3.3 mW a
+       256 x 64, 2.2 mW a 128 x 64
+     - 30.80 mW
+     - 246.4 mW
+   * - sign-off total, logic and both memory figures
+     - 100.62 mW
+     - 809.54 mW
+
+On the specification's estimate the block draws about 324 mW (0.46 A on
+``VDD``, estimate), and sixteen blocks about 5.18 W (7.4 A, estimate); on
+the kit's memory model about 563 mW. The static drop, computed from the
+sign-off total in which the memories count twice, is 0.56% inside a tile
+(limit 1.0%) and 1.48% at the top (limit 2.0%), bounds from above as
+in the 1.0 GHz grade.
+
+The grade's timing views are written from its own layouts with its own
+constraints, one corner a session, and its hand-off SDC files state the
+0.909 ns period. The minimum period of ``clk`` in the top's views is 845.6 ps
+at SS (the tile's, which is larger than the top's own 820.4 ps), 574.4 ps
+at TT and 445.8 ps at FF; the model check found every arc of both levels
+within its tolerance of flat timing, clock-to-output within -0.3 to
++1.1 ps at SS.

@@ -289,6 +289,78 @@ each stage are listed in ``tools/README.rst``.
      -
      - 0
      - 3,771.7
+   * - tile 1.1 GHz
+     - synthesis
+     - 52dd6c5
+     - -1,581
+     -
+     -
+     -
+     -
+     - 2,940.2
+   * - top 1.1 GHz
+     - synthesis
+     - 52dd6c5
+     - -211
+     -
+     -
+     -
+     -
+     - 774.7
+   * - tile 1.1 GHz
+     - placement
+     - 631b153
+     - +69.9
+     - 0
+     - +1.8
+     -
+     -
+     - 3,680
+   * - tile 1.1 GHz
+     - routing
+     - 631b153
+     - +53.9
+     - 0
+     - +9.0
+     -
+     - 0
+     - 3,829
+   * - tile 1.1 GHz
+     - sign-off
+     - 64ab32b
+     - +63.6
+     - 0
+     - +7.9
+     -
+     - 0
+     - 3,755.3
+   * - top 1.1 GHz
+     - placement
+     - 631b153
+     - -89.4
+     - -199.8
+     - +19.1
+     -
+     -
+     - 1,089
+   * - top 1.1 GHz
+     - routing
+     - 631b153
+     - +27.5
+     - 0
+     - +20.0
+     -
+     - 0
+     - 1,275
+   * - top 1.1 GHz
+     - sign-off
+     - bf3b47a
+     - +18.5
+     - 0
+     - +18.6
+     -
+     - 0
+     - 1,185.8
 
 Records of single runs:
 
@@ -304,6 +376,10 @@ Records of single runs:
   scan order, the hold correlation, the ECO stage, the sign-off by class,
   and the layout changes of release 1.1.
 * ``eco1.rst``: the functional ECO of release 1.2 on the released tile.
+* ``grade_1100.rst``: the 1.1 GHz grade (release 2.0): the retime of the
+  1.0 GHz layouts at 0.909 ns, its runs and its sign-off; the pictures of
+  its routed tile and top are ``grade_1100_tile.png`` and
+  ``grade_1100_top.png``, written by ``make grade`` (``flow/picture.tcl``).
 * ``release_1_0.rst``: the release 1.0 run, and ``rules_1_0.rst``: excerpts
   of its rules reports.
 * ``release_1_1.rst``: the release 1.1 run, and ``rules_1_1.rst``: excerpts

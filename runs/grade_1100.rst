@@ -143,3 +143,127 @@ the project's build folder and gave the same DEF and GDS byte for byte.
 
 The top's scan-enable tree keeps 24 enables a buffer (the floorplan check on
 the routed top: largest fanout 24, against 43 on release 1.1's routed top).
+
+The fixes and the paths behind them
+-----------------------------------
+
+* Tile: no setting changed. At 0.909 ns the tile's repair worked on the
+  counters' crossing from the first placement, and the routed tile met it
+  with the rest: sign-off's worst setup path is inside the tile's own
+  logic, +63.6 ps.
+* Top, attempt a: the worst paths after routing were the scan inputs of the
+  east column, ``scan_in[3]`` to ``u_tile3/scan_in[0]`` (-9.2 ps on the
+  router's extraction) and ``scan_in[7]`` (-6.4 ps). The path is the 500 ps
+  input budget, the port's buffer and six BUFx12f repeaters across about
+  300 um (166 ps together), against the tile's clock pin, which the clock
+  reached 261 ps before the top's registers' mean arrival, from which the
+  budget counts. Repair had nothing
+  more to give: the repeaters were all of the largest drive. The tiles'
+  registers were clocked at 451 ps and the top's at 488 ps, and the paths
+  out of the east tiles (their ready to the distributor, their data to the
+  collector) had 45.8 ps or more. So the east columns are clocked later.
+* Top, attempt b: one buffer on the third and fourth column gave 11.4 ps,
+  and the fourth column still missed by 0.03 ps.
+* Top, attempt c: two buffers on the fourth column and one on the third.
+  The scan inputs' paths went to +27.5 ps (router) and +22.1 ps (sign-off's
+  extraction alone), +26.6 ps flat; the paths out of the east tiles,
+  which lose what the scan inputs gain, kept +198 ps or more at SS (their
+  ready to the distributor, after repair) and +58 ps of hold at FF into
+  the collector.
+  Block skew rose from 42 to 75 ps (limit 100), with the stream ports'
+  registers unchanged in their window.
+
+The scan-enable tree was kept from attempt a on (the specification's
+section on the grade): on the 1.0 GHz top, repair after the clock tree had
+merged two of its nets into one of 43 enables.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz layouts (release 1.2) at 0.909 ns
+     - 1.1 GHz grade
+   * - tile setup, SS (sign-off's extraction)
+     - -14.1 ps (crossing into the counters)
+     - +63.6 ps
+   * - top setup alone, SS, on the tile's views
+     - -49.6 ps (scan inputs)
+     - +18.5 ps
+   * - flat setup, SS, func
+     - -43.5 ps
+     - +26.6 ps
+   * - hold, FF: tile, top, flat
+     - +29.9, +44.3, +29.9 ps (flat checks at 0.909 ns)
+     - +7.9, +18.6, +7.9 ps
+   * - tile cells synthesized, placed
+     - 22,166, 25,279
+     - 22,307, 25,207
+   * - tile cell area (sign-off)
+     - 3,771.7 um2
+     - 3,755.3 um2
+   * - tile utilization, routed
+     - 53.6%
+     - 53.4%
+   * - top cells synthesized, cell area
+     - 4,840, 1,222.3 um2
+     - 4,864, 1,185.8 um2
+   * - insertion SS, block skew
+     - 493 ps, 42 ps
+     - 516 ps, 75 ps
+   * - static IR drop, tile and top
+     - 0.51%, 1.35%
+     - 0.56%, 1.48%
+   * - logic power a tile, TT
+     - 8.50 mW at 1.0 GHz
+     - 9.07 mW at 1.1 GHz
+
+The 1.0 GHz column's hold figures are its flat checks at 0.909 ns, which
+leave hold as at 1.0 ns; its sign-off hold at 1.0 GHz is +4.5 ps in the tile.
+
+Sign-off
+--------
+
+On the layouts of ``make grade`` in the project's build folder, at commits
+631b153 (layout) and later commits that touch no layout step:
+
+   signoff run signoff/sdfec_tile_1100.toml -j 6 --record    26 min 2 s
+   SIGNOFF PASS sdfec_tile_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff run signoff/sdfec_1100.toml -j 8 --record         73 min 32 s
+   SIGNOFF PASS sdfec_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tile's mutants left 2 survivors in control logic (``tile_ctrl``'s
+``writing`` stuck at 0, a stream skid's ``out_valid`` stuck at 1), the
+top's 3 (the ring node's ``armed`` inverted twice, a pattern decoder's
+``tracking`` stuck at 1); both levels passed the mutant bars. The bench is
+locked for this grade, so no test was added for them; they stand in the
+README's open list.
+
+``make grade-checks`` passed (29 minutes in the project's build folder):
+four-state, SLVT, utilization, rules, clock at SS and FF on the tile and
+flat, scan shift through the tile's two chains and the top's nine, flat
+timing in both modes at SS and FF, the floorplan check on both routed
+layouts with its fault run, and the slot check against release 1.1 with
+its two fault runs. ``make grade-handoff-check`` passed (15 minutes).
+
+What failed on the way
+----------------------
+
+* Tile a's pins differed from the 1.0 GHz tile's: the floorplan places
+  pins by the netlist, so the grade takes them from release 1.1's
+  floorplan.
+* The grade's floorplan fault run of the revised tile (one inverter of a
+  repair pair removed) had nothing to remove: the grade's chains hold no
+  inverter pair. The grade's floorplan check is shown failing on its
+  routed tile with a memory turned.
+* The grade tile's early sign-off on its synthesized netlist failed its
+  exceptions check: the scan outputs' false path matches no path before
+  the chains are stitched. CI runs it on the placed tile.
+* The first hand-off SDC check at the top stopped (``can't read
+  "crossing_bound"``): the stand-alone SDC sets no variable, and the
+  tile's bounds, applied again in each tile copy, read it. The flat load
+  now takes the bound from the tile's own mode file. A second try stopped
+  once with no message while the top's sign-off run held the machine, and
+  passed when run again.
