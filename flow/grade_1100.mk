@@ -6,9 +6,8 @@
 # floorplans computed them, so that both outlines, the streets, the tiles'
 # places and the pins come out the same (release 1.1's floorplan sizes
 # reports: core_target_um2 12203.508, spine_um 27.000), and its pins, which
-# its floorplans fix.
-GRADE_SLOT_TILE_PINS := build/pnr/sdfec_tile/1_floorplan.def
-GRADE_SLOT_TOP_PINS := build/pnr/sdfec/1_floorplan.def
+# its floorplans fix (GRADE_SLOT_TILE_PINS and GRADE_SLOT_TOP_PINS, the
+# release's floorplan DEF files, which the grade's rules name).
 GRADE_TILE_SETTINGS := SLOT_CORE_UM2=12203.508 SLOT_PINS_DEF=$(GRADE_SLOT_TILE_PINS)
 GRADE_TOP_SETTINGS := SLOT_SPINE_UM=27.0 SLOT_PINS_DEF=$(GRADE_SLOT_TOP_PINS)
 

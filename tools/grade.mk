@@ -12,6 +12,10 @@ GRADE_TILE_NETLIST := $(GRADE_SYNTH)/sdfec_tile/synth.v
 GRADE_TOP_NETLIST := $(GRADE_SYNTH)/sdfec/synth.v
 GRADE_TILE_PNR := $(GRADE_PNR)/sdfec_tile
 GRADE_TOP_PNR := $(GRADE_PNR)/sdfec
+# the 1.0 GHz grade's pins, from release 1.1's floorplans, which make builds
+# first; named here, since the rules below read them before the settings
+GRADE_SLOT_TILE_PINS := build/pnr/sdfec_tile/1_floorplan.def
+GRADE_SLOT_TOP_PINS := build/pnr/sdfec/1_floorplan.def
 
 .PHONY: grade-synth-tile grade-synth-top grade-tile grade-top grade
 
