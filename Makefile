@@ -76,5 +76,5 @@ grade-early-tile: $(GRADE_TILE_PNR)/sdfec_tile_ss.lib
 	signoff run signoff/sdfec_tile_1100.toml --early $(GRADE_TILE_PNR)/3_4_place.def \
 		--out build/signoff/early_sdfec_tile_1100
 
-grade-early-top: $(GRADE_TOP_NETLIST)
-	signoff run signoff/sdfec_1100.toml --early $< --out build/signoff/early_sdfec_1100
+grade-early-top: grade-tile-views $(GRADE_TOP_NETLIST)
+	signoff run signoff/sdfec_1100.toml --early $(GRADE_TOP_NETLIST) --out build/signoff/early_sdfec_1100

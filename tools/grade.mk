@@ -49,6 +49,11 @@ $(GRADE_TILE_PNR)/sdfec_tile_ss.lib: $(GRADE_TILE_NETLIST) $(GRADE_SLOT_TILE_PIN
 	$(MAKE) --no-print-directory $@ $(GRADE_PNR_VARS)
 endif
 
+# the grade tile's abstract and its views at every corner, as the top's early sign-off reads them
+.PHONY: grade-tile-views
+grade-tile-views: $(GRADE_TILE_NETLIST) $(GRADE_SLOT_TILE_PINS:.def=.odb)
+	$(MAKE) --no-print-directory views-tile $(GRADE_PNR_VARS)
+
 grade-top: grade-tile $(GRADE_TOP_NETLIST) $(GRADE_SLOT_TOP_PINS:.def=.odb)
 	$(MAKE) --no-print-directory route-top gds-top $(GRADE_PNR_VARS)
 
