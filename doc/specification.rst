@@ -509,7 +509,7 @@ the counters (+20.0 ps). So the RTL stays as it is, and the settings are:
   spare, lose.
 * Repair keeps the 1.0 GHz grade's margins: 10 ps of setup and hold before
   routing, and on the routed tile 10 ps of setup and 5 ps of hold (25 ps and
-  15 ps at the top). The first tile laid out at 0.909 ns with them met setup
+  15 ps at the top). The tile laid out at 0.909 ns with them met setup
   by 63.6 ps and hold by 7.9 ps at sign-off.
 * The top's scan-enable tree stays as stitching builds it, 24 enables a
   buffer: repair may size its buffers but neither merges nor splits its nets.

@@ -227,7 +227,7 @@ Sign-off
 --------
 
 On the layouts of ``make grade`` in the project's build folder, at commits
-631b153 (layout) and later commits that touch no layout step:
+631b153 (layout) and later commits that touch no layout step::
 
    signoff run signoff/sdfec_tile_1100.toml -j 6 --record    26 min 2 s
    SIGNOFF PASS sdfec_tile_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -267,3 +267,57 @@ What failed on the way
   now takes the bound from the tile's own mode file. A second try stopped
   once with no message while the top's sign-off run held the machine, and
   passed when run again.
+
+Release 2.0
+-----------
+
+From a clean clone of 9248dd5 with ``build/`` linked to an empty folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - time
+     - result
+   * - ``make signoff-layouts PNR_THREADS=4``
+     - 9248dd5
+     - 12 min 21 s
+     - release 1.1's synthesized netlists, DEF and GDS of both levels equal
+       the tag ``v1.1`` build's byte for byte
+   * - ``make grade PNR_THREADS=8``
+     - 9248dd5
+     - 8 min 43 s
+     - the grade's netlists, DEF, GDS and the tile's SS view equal the
+       layouts of the recorded runs byte for byte
+   * - ``make grade-checks``
+     - aefdb29
+     - 33 min 31 s
+     - pass
+   * - ``make grade-handoff-check``
+     - aefdb29
+     - 25 min 25 s
+     - stopped on the crossing bound that a stand-alone SDC does not set
+   * - ``make grade-handoff-check``
+     - ad610cb
+     - 28 min 50 s
+     - pass
+   * - ``signoff run signoff/sdfec_tile_1100.toml --release -j 8``
+     - bf3b47a
+     - 22 min 54 s
+     - SIGNOFF PASS sdfec_tile_1100: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults
+   * - ``signoff run signoff/sdfec_1100.toml --release -j 8``
+     - bf3b47a
+     - TOP_TIME
+     - TOP_RESULT
+   * - ``make eco1 PNR_THREADS=4``
+     - bf3b47a
+     - 6 min 10 s
+     - release 1.2's synthesized tile, DEF and GDS of the revised tile, the
+       top's GDS and its assembled database equal the release 1.2 build's
+
+The files that the layouts read are the same at all four commits: from
+9248dd5 to bf3b47a the commits change the records, the path report, the
+flat load's crossing bound for a stand-alone SDC, the grade's check rules
+and CI.
