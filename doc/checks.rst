@@ -258,7 +258,26 @@ command line.
    * - ``CHECKS_TILE_PLACED_DEF``, ``CHECKS_TOP_PLACED_DEF``
      - placed layouts, for the clock check's bad input and for
        ``flat-timing-placed``
+   * - ``CHECK_GRADE``
+     - a speed grade's constraints suffix, such as ``_1100``: clock and flat
+       timing then read ``constraints/LEVEL_1100.MODE.sdc``, and the tile's
+       exceptions and crossing bound come from the tile's file of that grade
 
 ``flat-timing-placed`` runs flat timing before routing, on the placed
 netlists with wires estimated from placement. Its figures show only that
 the flow runs end to end, because neither level has a clock tree then.
+
+Slot check
+----------
+
+``scripts/check_slot.py`` checks that a speed grade's layout fits another
+grade's slot. It compares two routed DEF files of one level item by item:
+the die area, every port's layer, shape and place, the track grids, the
+hardened tiles' places and orientations, the M7 obstructions of the held
+tracks, and, where given, the two LEF abstracts' size and pin shapes. An
+item that differs fails with its first differences; a file that can't be
+read, or lacks a section that an item needs, stops the check with exit
+status 2. ``make grade-slot`` runs it on the 1.1 GHz grade against
+release 1.1 at both levels, and ``make grade-slot-fail`` shows it failing
+on the grade tile's DEF with one pin moved by 48 nm and on its abstract
+with one pin moved along its edge.

@@ -309,8 +309,9 @@ From a clean clone of 9248dd5 with ``build/`` linked to an empty folder:
        antenna, rebuilt, levels, faults
    * - ``signoff run signoff/sdfec_1100.toml --release -j 8``
      - bf3b47a
-     - TOP_TIME
-     - TOP_RESULT
+     - 63 min 15 s
+     - SIGNOFF PASS sdfec_1100: 30 passed; not applicable: frozen,
+       antenna, rebuilt, faults
    * - ``make eco1 PNR_THREADS=4``
      - bf3b47a
      - 6 min 10 s
@@ -321,3 +322,43 @@ The files that the layouts read are the same at all four commits: from
 9248dd5 to bf3b47a the commits change the records, the path report, the
 flat load's crossing bound for a stand-alone SDC, the grade's check rules
 and CI.
+
+An excerpt of the top's release run (check, items and the time into the
+run)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  design       14 of 14 items passed, 53 s
+   PASS  equiv        6 of 6 items passed, 60 s
+   PASS  placement    4 of 4 items passed, 72 s
+   PASS  parasitics   3 of 3 items passed, 104 s
+   PASS  electrical   13 of 13 items passed, 105 s
+   PASS  slack        42 of 42 items passed, 106 s
+   PASS  corners      11 of 11 items passed, 112 s
+   PASS  crossings    7 of 7 items passed, 162 s
+   PASS  rtl          6 of 6 items passed, 218 s
+   PASS  grid         7 of 7 items passed, 265 s
+   PASS  macros       7 of 7 items passed, 302 s
+   PASS  clocks       16 of 16 items passed, 311 s
+   PASS  constrained  19 of 19 items passed, 312 s
+   PASS  exceptions   3 of 3 items passed, 312 s
+   PASS  sdc          23 of 23 items passed, 312 s
+   PASS  power        4 of 4 items passed, 330 s
+   PASS  bench        14 of 14 items passed, 458 s
+   PASS  coverage     3 of 3 items passed, 485 s
+   PASS  lvs          7 of 7 items passed, 517 s
+   PASS  ir           2 of 2 items passed, 708 s
+   PASS  gatesim      20 of 20 items passed, 1117 s
+   PASS  routing      6 of 6 items passed, 3512 s
+   PASS  drc          3 of 3 items passed, 3769 s
+   PASS  mutants      2 of 2 items passed, 3790 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: setup_slack_ns=0.018489 hold_slack_ns=0.018556 power_mw=809.54 synth_cells=4864
+   SIGNOFF PASS sdfec_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
