@@ -7,8 +7,11 @@ PNR_COMMON := flow/lib.tcl flow/padding.tcl flow/port_buffers.tcl
 # the router's own commands for the steps that OpenROAD has none for
 PNR_HOOKS := tools/pnr_hooks.tcl
 
-TILE_PNR := $(PNR_DIR)/sdfec_tile
-TOP_PNR := $(PNR_DIR)/sdfec
+# the cells of the two levels; a derivative block gives its own names
+PNR_TILE_CELL ?= sdfec_tile
+PNR_TOP_CELL ?= sdfec
+TILE_PNR := $(PNR_DIR)/$(PNR_TILE_CELL)
+TOP_PNR := $(PNR_DIR)/$(PNR_TOP_CELL)
 # A speed grade's constraints carry its suffix (PNR_GRADE, such as _1100) and
 # its own layout settings come as environment assignments (PNR_TILE_SETTINGS,
 # PNR_TOP_SETTINGS); the 1.0 GHz grade has neither.
@@ -17,16 +20,17 @@ PNR_TILE_SETTINGS ?=
 PNR_TOP_SETTINGS ?=
 # the file that holds a grade's settings, so that a change there lays the grade out again
 PNR_SETTINGS_DEPS ?=
-TILE_SDC := constraints/sdfec_tile$(PNR_GRADE).func.sdc
-TOP_SDC := constraints/sdfec$(PNR_GRADE).func.sdc
-TILE_ENV = NETLIST=$(PNR_TILE_NETLIST) LAYOUT_DIR=$(TILE_PNR) SDC=$(TILE_SDC) $(PNR_TILE_SETTINGS)
-TOP_ENV = NETLIST=$(PNR_TOP_NETLIST) LAYOUT_DIR=$(TOP_PNR) SDC=$(TOP_SDC) TILE_LEF=$(TILE_PNR)/sdfec_tile.lef \
+TILE_SDC := constraints/$(PNR_TILE_CELL)$(PNR_GRADE).func.sdc
+TOP_SDC := constraints/$(PNR_TOP_CELL)$(PNR_GRADE).func.sdc
+TILE_ENV = DESIGN=$(PNR_TILE_CELL) NETLIST=$(PNR_TILE_NETLIST) LAYOUT_DIR=$(TILE_PNR) SDC=$(TILE_SDC) $(PNR_TILE_SETTINGS)
+TOP_ENV = DESIGN=$(PNR_TOP_CELL) TILE_CELL=$(PNR_TILE_CELL) NETLIST=$(PNR_TOP_NETLIST) LAYOUT_DIR=$(TOP_PNR) SDC=$(TOP_SDC) \
+	TILE_LEF=$(TILE_PNR)/$(PNR_TILE_CELL).lef \
 	$(PNR_TOP_SETTINGS)
 TILE_SETUP := $(PNR_COMMON) flow/sdfec_tile/setup.tcl $(TILE_SDC) $(PNR_SETTINGS_DEPS) \
 	constraints/sdfec_tile.common.sdc constraints/sdfec_tile.drivers.sdc
 TOP_SETUP := $(PNR_COMMON) flow/sdfec/setup.tcl $(TOP_SDC) $(PNR_SETTINGS_DEPS) \
-	constraints/sdfec.common.sdc constraints/sdfec.drivers.sdc $(TILE_PNR)/sdfec_tile.lef \
-	$(TILE_PNR)/sdfec_tile_ss.lib $(TILE_PNR)/sdfec_tile_tt.lib $(TILE_PNR)/sdfec_tile_ff.lib
+	constraints/sdfec.common.sdc constraints/sdfec.drivers.sdc $(TILE_PNR)/$(PNR_TILE_CELL).lef \
+	$(TILE_PNR)/$(PNR_TILE_CELL)_ss.lib $(TILE_PNR)/$(PNR_TILE_CELL)_tt.lib $(TILE_PNR)/$(PNR_TILE_CELL)_ff.lib
 
 # one stage a call, logged beside its database
 pnr_stage = mkdir -p $(@D)/logs && \
@@ -96,14 +100,14 @@ pnr_extract = $(1) openroad -threads $(PNR_THREADS) -exit -no_splash flow/extrac
 	{ tail -20 $(@D)/logs/6_final.extract.log; exit 1; }
 
 $(TILE_PNR)/6_final.spef: $(TILE_PNR)/6_final.odb flow/extract.tcl
-	$(call pnr_extract,env LEVEL=sdfec_tile LAYOUT_DIR=$(TILE_PNR) SDC=$(TILE_SDC))
+	$(call pnr_extract,env LEVEL=$(PNR_TILE_CELL) TILE_CELL=$(PNR_TILE_CELL) LAYOUT_DIR=$(TILE_PNR) SDC=$(TILE_SDC))
 
-$(TILE_PNR)/sdfec_tile.lef: $(TILE_PNR)/6_final.odb flow/abstract.tcl
-	$(call pnr_stage,flow/abstract.tcl,LEVEL=sdfec_tile LAYOUT_DIR=$(TILE_PNR) STAGE=6_final)
+$(TILE_PNR)/$(PNR_TILE_CELL).lef: $(TILE_PNR)/6_final.odb flow/abstract.tcl
+	$(call pnr_stage,flow/abstract.tcl,LEVEL=$(PNR_TILE_CELL) TILE_CELL=$(PNR_TILE_CELL) LAYOUT_DIR=$(TILE_PNR) STAGE=6_final)
 
 # timing views, one corner a session
-$(TILE_PNR)/sdfec_tile_%.lib: $(TILE_PNR)/6_final.odb $(TILE_PNR)/6_final.spef flow/timing_view.tcl
-	$(call pnr_stage,flow/timing_view.tcl,LEVEL=sdfec_tile LAYOUT_DIR=$(TILE_PNR) SDC=$(TILE_SDC) VIEW_CORNER=$* STAGE=6_final)
+$(TILE_PNR)/$(PNR_TILE_CELL)_%.lib: $(TILE_PNR)/6_final.odb $(TILE_PNR)/6_final.spef flow/timing_view.tcl
+	$(call pnr_stage,flow/timing_view.tcl,LEVEL=$(PNR_TILE_CELL) TILE_CELL=$(PNR_TILE_CELL) LAYOUT_DIR=$(TILE_PNR) SDC=$(TILE_SDC) VIEW_CORNER=$* STAGE=6_final)
 
 $(TILE_PNR)/6_final.png: $(TILE_PNR)/6_final.odb flow/picture.tcl
 	$(call picture,$(TILE_PNR)/6_final.def,$@,,0.27,true)
@@ -111,7 +115,7 @@ $(TILE_PNR)/6_final.png: $(TILE_PNR)/6_final.odb flow/picture.tcl
 cts-tile: $(TILE_PNR)/4_1_cts.odb
 route-tile: $(TILE_PNR)/6_final.odb $(TILE_PNR)/6_final.spef $(TILE_PNR)/6_final.png
 gds-tile: $(TILE_PNR)/6_final.gds
-views-tile: $(TILE_PNR)/sdfec_tile.lef $(foreach corner,ss tt ff,$(TILE_PNR)/sdfec_tile_$(corner).lib)
+views-tile: $(TILE_PNR)/$(PNR_TILE_CELL).lef $(foreach corner,ss tt ff,$(TILE_PNR)/$(PNR_TILE_CELL)_$(corner).lib)
 
 # top, on the tile's abstract
 $(TOP_PNR)/1_floorplan.odb: $(PNR_TOP_NETLIST) $(TOP_SETUP) flow/sdfec/floorplan.tcl flow/scan_swap.tcl
@@ -133,7 +137,7 @@ $(TOP_PNR)/3_4_place.odb: $(TOP_PNR)/3_3_repair.odb
 	$(call pnr_stage,flow/sdfec/place.tcl,$(TOP_ENV) PLACE_STEP=detail)
 
 $(TOP_PNR)/3_4_place.png: $(TOP_PNR)/3_4_place.odb flow/picture.tcl
-	$(call picture,$(TOP_PNR)/3_4_place.def,$@,$(TILE_PNR)/sdfec_tile.lef,0.5)
+	$(call picture,$(TOP_PNR)/3_4_place.def,$@,$(TILE_PNR)/$(PNR_TILE_CELL).lef,0.5)
 
 place-top: $(TOP_PNR)/3_4_place.odb $(TOP_PNR)/3_4_place.png
 
@@ -153,14 +157,14 @@ $(TOP_PNR)/5_3_eco.odb: $(TOP_PNR)/5_2_route.odb flow/sdfec/eco.tcl $(PNR_HOOKS)
 $(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_3_eco.odb flow/sdfec/final.tcl
 	$(call pnr_stage,flow/sdfec/final.tcl,$(TOP_ENV))
 
-$(TOP_PNR)/6_final.spef: $(TOP_PNR)/6_final.odb $(TILE_PNR)/sdfec_tile.lef $(TILE_PNR)/sdfec_tile_ff.lib flow/extract.tcl
-	$(call pnr_extract,env LEVEL=sdfec LAYOUT_DIR=$(TOP_PNR) TILE_DIR=$(TILE_PNR) SDC=$(TOP_SDC))
+$(TOP_PNR)/6_final.spef: $(TOP_PNR)/6_final.odb $(TILE_PNR)/$(PNR_TILE_CELL).lef $(TILE_PNR)/$(PNR_TILE_CELL)_ff.lib flow/extract.tcl
+	$(call pnr_extract,env LEVEL=$(PNR_TOP_CELL) TILE_CELL=$(PNR_TILE_CELL) LAYOUT_DIR=$(TOP_PNR) TILE_DIR=$(TILE_PNR) SDC=$(TOP_SDC))
 
 $(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(TILE_PNR)/6_final.gds flow/gds_merge.py
-	$(call gds_merge,$(TOP_PNR)/6_final.def,$(PNR_LEFS) $(TILE_PNR)/sdfec_tile.lef,$(PNR_CELL_GDS) $(TILE_PNR)/6_final.gds)
+	$(call gds_merge,$(TOP_PNR)/6_final.def,$(PNR_LEFS) $(TILE_PNR)/$(PNR_TILE_CELL).lef,$(PNR_CELL_GDS) $(TILE_PNR)/6_final.gds)
 
 $(TOP_PNR)/6_final.png: $(TOP_PNR)/6_final.odb flow/picture.tcl
-	$(call picture,$(TOP_PNR)/6_final.def,$@,$(TILE_PNR)/sdfec_tile.lef,0.5,true)
+	$(call picture,$(TOP_PNR)/6_final.def,$@,$(TILE_PNR)/$(PNR_TILE_CELL).lef,0.5,true)
 
 cts-top: $(TOP_PNR)/4_1_cts.odb
 route-top: $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.spef $(TOP_PNR)/6_final.png
@@ -168,7 +172,7 @@ gds-top: $(TOP_PNR)/6_final.gds
 
 # floorplan and scan targets on the placed designs; a missing design fails
 check_floorplan = mkdir -p $(PNR_DIR) && \
-	CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
+	CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" CHECK_TILE_CELL=$(PNR_TILE_CELL) CHECK_TOP_CELL=$(PNR_TOP_CELL) \
 	$(PNR_TOOL) scripts/check_floorplan.tcl >$(PNR_DIR)/$(4).log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(PNR_DIR)/$(4).log; exit $$status
 
@@ -176,7 +180,7 @@ check-floorplan-tile:
 	$(call check_floorplan,sdfec_tile,$(TILE_PNR)/3_4_place.def,,check_floorplan_tile)
 
 check-floorplan-top:
-	$(call check_floorplan,sdfec,$(TOP_PNR)/3_4_place.def,$(TILE_PNR)/sdfec_tile.lef,check_floorplan_top)
+	$(call check_floorplan,sdfec,$(TOP_PNR)/3_4_place.def,$(TILE_PNR)/$(PNR_TILE_CELL).lef,check_floorplan_top)
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 
