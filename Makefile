@@ -5,7 +5,7 @@ include flow/synth/settings.mk
 -include tools/*.mk
 -include flow/*.mk
 
-.PHONY: grade-function grade-early-tile grade-early-top
+.PHONY: grade-function grade-early-tile grade-early-top sdfec8-function sdfec8-early-tile sdfec8-early-top
 .PHONY: help synth-tile synth-top synth-patterns equivalence-tile early-tile early-top test ci \
 	model-test function-tile function-top equivalence-placed-tile early-placed-tile patterns-bench
 
@@ -39,12 +39,23 @@ CI_STEPS := model-test four-state function-tile function-top synth-tile place-ti
 # the tile's placed layout. These steps run beside the others, with their own logs.
 CI_GRADE_STEPS := grade-function grade-early-top grade-early-tile
 
+# the eight-pattern derivative: its configurations' lock, design and bench,
+# and early sign-off of its placed tile and of its top's synthesized netlist
+# on the derivative tile's views
+CI_D8_STEPS := sdfec8-function sdfec8-early-tile sdfec8-early-top
+
+# the patched and derived sources are written once, before the three groups
+# of steps start side by side
 ci test:
+	$(MAKE) --no-print-directory eco1-sources sdfec8-sources
 	scripts/run_steps.sh $(CI_STEPS) & released=$$!; \
-	LOG_DIR=build/logs/grade scripts/run_steps.sh $(CI_GRADE_STEPS); grade=$$?; \
+	LOG_DIR=build/logs/grade scripts/run_steps.sh $(CI_GRADE_STEPS) & grade=$$!; \
+	LOG_DIR=build/logs/sdfec8 scripts/run_steps.sh $(CI_D8_STEPS); derivative=$$?; \
+	wait $$grade; grade=$$?; \
 	wait $$released; released=$$?; \
-	echo "steps of the 1.0 GHz grade and release 1.2: exit $$released; steps of the 1.1 GHz grade: exit $$grade"; \
-	test $$released -eq 0 -a $$grade -eq 0
+	echo "steps of the 1.0 GHz grade and release 1.2: exit $$released; steps of the 1.1 GHz grade: exit $$grade;" \
+		"steps of the eight-pattern derivative: exit $$derivative"; \
+	test $$released -eq 0 -a $$grade -eq 0 -a $$derivative -eq 0
 
 model-test:
 	python3 model/test_model.py
@@ -78,3 +89,29 @@ grade-early-tile: $(GRADE_TILE_PNR)/sdfec_tile_ss.lib
 
 grade-early-top: grade-tile-views $(GRADE_TOP_NETLIST)
 	signoff run signoff/sdfec_1100.toml --early $(GRADE_TOP_NETLIST) --out build/signoff/early_sdfec_1100
+
+# the eight-pattern derivative's configurations before layout
+sdfec8-function: $(D8_SRC)/.derived
+	signoff run signoff/sdfec8_tile.toml --only lock,design,bench --out build/signoff/function_sdfec8_tile
+	signoff run signoff/sdfec8.toml --only lock,design,bench --out build/signoff/function_sdfec8
+
+# the tile on its placed layout, where its scan chains and spare cells stand
+sdfec8-early-tile: $(D8_TILE_NETLIST)
+	$(MAKE) --no-print-directory sdfec8-place-tile
+	signoff run signoff/sdfec8_tile.toml --early $(D8_TILE_PNR)/3_4_place.def --out build/signoff/early_sdfec8_tile
+
+sdfec8-early-top: sdfec8-tile-views $(D8_TOP_NETLIST)
+	signoff run signoff/sdfec8.toml --early $(D8_TOP_NETLIST) --out build/signoff/early_sdfec8
+
+# The derivative's synthesized netlists against the requirements' estimates
+# of 22,000 cells a tile and 11,000 at the top, at most 1.5 times each.
+# Sign-off's size check reads the locked limits' 44,000 and 22,000, twice
+# the estimates, and so passes up to 66,000 and 33,000.
+.PHONY: sdfec8-size sdfec8-size-fail
+sdfec8-size: $(D8_TILE_NETLIST) $(D8_TOP_NETLIST)
+	python3 scripts/check_size.py --netlist $(D8_TILE_NETLIST) --module $(D8_TILE) --estimate 22000
+	python3 scripts/check_size.py --netlist $(D8_TOP_NETLIST) --module $(D8) --estimate 11000
+
+# the check must fail on the tile at sixteen test patterns
+sdfec8-size-fail: $(SYNTH_DIR)/patterns16/synth.v
+	! python3 scripts/check_size.py --netlist $< --module sdfec_tile --estimate 22000

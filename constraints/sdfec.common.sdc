@@ -73,6 +73,19 @@ if {$mode eq "func"} {
   # their paths are cut here and timed in shift mode alone.
   set_false_path -to [get_ports {scan_out[*]}]
 }
+# The eight-pattern derivative (cut_scan_inputs set by its mode files) also
+# cuts the setup of the scan inputs' paths in func mode: with scan_en held at
+# 0 no register captures a scan input there, and the shift mode times them.
+# Hold stays timed, since the layout repairs hold on the func constraints and
+# the short paths from a scan pin to its first flip-flop need that repair for
+# shift at FF. A bench run drives random values on every scan input through
+# a functional workload of the routed netlists and still matches the model.
+# Timing views are written with with_scan_setup set to 1, so that a view
+# keeps its setup arcs at the scan inputs for the level above in shift mode.
+if {$mode eq "func" && [info exists cut_scan_inputs] && $cut_scan_inputs
+    && !([info exists with_scan_setup] && $with_scan_setup)} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 
 # resets
 # Both resets assert asynchronously into their synchronizers at the top and

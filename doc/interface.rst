@@ -425,6 +425,33 @@ reset. The top's registers are the same with either
 tile, its ``ID`` (0x5DFC0000) included, and its counters count modulo
 2^32.
 
+The eight-pattern derivative
+----------------------------
+
+The eight-pattern derivative (release 3.0, cells ``sdfec8_tile`` and
+``sdfec8``) has the ports, registers, ring protocol and timing of this
+specification with tile register revision 1. Its tiles run eight test
+patterns from the three least reliable symbols (``TEST_PATTERNS`` = 8), so
+its decoded output can differ from the four-pattern block's on the same
+input. Software tells the two blocks apart by the top bits of either ``ID``
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - four-pattern block (releases 1.1 to 2.0)
+     - eight-pattern derivative (release 3.0)
+   * - top ``ID``
+     - 0x5DFC0000
+     - 0x5DF80000
+   * - tile ``ID``
+     - 0x5DFC0001 (revision 0), 0x5DFC0101 (revision 1)
+     - 0x5DF80101 (revision 1)
+
+Bits 15 to 0 keep their meaning: the register revision in bits 15 to 8 and
+the node kind in bits 7 to 0 (0 for the top, 1 for a tile).
+
 Resets
 ------
 

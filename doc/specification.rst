@@ -521,3 +521,104 @@ the counters (+20.0 ps). So the RTL stays as it is, and the settings are:
 
 The tile's utilization is measured on the routed tile and reported against
 the 53% above.
+
+The eight-pattern derivative
+----------------------------
+
+The eight-pattern derivative (release 3.0) is the tile and top of tile
+register revision 1 with ``TEST_PATTERNS`` = 8, so each row and column
+decoder flips the three least reliable symbols of a codeword (P = 3) and
+tries the eight patterns of the order given under Chase decoding. The
+derivative is a block of its own, with the cells ``sdfec8_tile`` and
+``sdfec8`` in every view and its own outline, built from synthesis to GDS at
+1.0 GHz beside the released block. Its instance names, ports, registers,
+ring protocol and frame schedule are those of the released block, and its
+``ID`` registers read 0x5DF80101 (tile) and 0x5DF80000 (top). The
+derivative's sources are written from revision 1's by a script that sets
+the pattern count, renames the two cells and sets the two ``ID`` values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - eight-pattern derivative
+   * - ``clk`` in ``func``
+     - 1.0 ns at SS with 5% on-chip variation, 30 ps setup and 8 ps hold
+       uncertainty; hold at FF too
+   * - ``shift`` and ``ring_clk``, crossings and resets
+     - as in the 1.0 GHz grade: 10 ns, and bounded by 1.0 ns
+   * - port budgets
+     - as in the 1.0 GHz grade, except that the setup of the scan inputs'
+       paths is cut in ``func`` (below)
+   * - clock
+     - pin at the south-west corner, insertion at most 600 ps, skew at most
+       100 ps across the block and 80 ps in a tile, the stream ports'
+       registers at 500 ps at SS and 280 ps at FF, each within 60 ps
+   * - throughput and latency
+     - 3.6 coded symbols a cycle, a frame in at most 8,000 cycles, at most 50
+       cycles from a codeword's last read to its last extrinsic write, two
+       cycles a Berlekamp-Massey iteration
+   * - layout
+     - tiles on M1 to M6 and the top on M1 to M7 (M8 and M9 for power), the
+       three manufacturing rules, SLVT at most 35% of cells, static IR drop
+       1.0% in a tile and 2.0% at the top, the tile at 53% utilization
+   * - spare cells
+     - about 1% of each level's cells, spread where the logic is
+
+Each pattern decoder is unchanged, and the pattern decoders work in
+parallel, so the schedule, the latency and the throughput of the
+four-pattern block hold. The selector compares eight candidates instead of
+four.
+
+Outline
+~~~~~~~
+
+The outline is derived as the released one was, from the synthesized
+eight-pattern netlist with scan flip-flops, and the routed growth of 1.10
+that the first routed tile showed. The eight-pattern tile synthesizes to
+30,881 cells (6,632 registers), against 22,104 at four patterns, with
+4,054 um2 of cells and 483 um2 for the swap to scan flip-flops. With the
+spare cells (below) the core is 1.10 x (4,054 + 483 + spares) / 0.53 +
+5,056 um2, about 14,560 um2. It keeps the released tile's shape, so the
+width sets the streets and the height sets the band, and the memory
+columns stand as in the released tile. Rounded to whole sites and rows, with
+each street widened until the column east of it stands on an M5 track, the
+tile's streets grow from about 18.2 to about 22.1 um and its decoder band
+from 18.4 to about 31 um, which takes the eight pattern decoders of the row
+and column units and the larger selector. The tile die is about 95.6 x
+154.7 um (about 14,790 um2, under the locked ceiling of 15,300 um2).
+
+The top keeps the released floorplan's rules: tiles in two rows of four,
+channels of about 6.3 um (at most 12), a west strip of about 8 um and a
+spine of 27 um for the spine's wires and the top's cells. With the larger
+tile the die is about 410 x 337 um (about 138,000 um2, 1.22:1, under the
+locked ceiling of 143,000 um2).
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix be made in the metal layers alone. About 1% of
+each level's cells are spares, in small clusters spread over the
+standard-cell area where the logic is: the tile's band and two streets and
+the top's spine. A cluster holds inverters, buffers, NAND2 and NOR2 gates,
+AOI21, OAI21 and AO22 gates (the kit has no multiplexer cell) and scan
+flip-flops. The spare gates are placed after the first global placement,
+with their inputs tied, and are kept through repair. The spare flip-flops
+are scan flip-flops with D tied low, clocked by ``clk`` and stitched into
+their level's core chains like every other register, and they are not
+protected from the tree builder, which must reach them. Spare cells are
+named ``spare_*`` and counted by kind and region on the routed layouts. They
+are counted in the outline above.
+
+Scan inputs in func mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``func`` mode ``scan_en`` is held low, so no register captures a scan
+input, and the derivative cuts the setup of the scan inputs' paths in
+``func``. Hold stays timed, because the layout repairs hold on the ``func``
+constraints and the short paths from a scan pin to its first scan
+flip-flop need that repair for ``shift`` at FF. The scan outputs were
+already cut in ``func``. A testbench run on the routed netlists drives
+random values on every scan input throughout a functional workload and must
+still match the model. With the cut, no column of tiles is clocked later
+than the others.

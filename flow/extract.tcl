@@ -3,7 +3,8 @@ source flow/lib.tcl
 set design [env_or LEVEL sdfec_tile]
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set out_dir [env_or LAYOUT_DIR build/pnr/$design]
-set tile_dir [env_or TILE_DIR build/pnr/sdfec_tile]
+set tile_cell [env_or TILE_CELL sdfec_tile]
+set tile_dir [env_or TILE_DIR build/pnr/$tile_cell]
 set_thread_count [env_or PNR_THREADS 4]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -12,15 +13,15 @@ set vts [netlist_vts $netlist]
 foreach vt $vts {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-if {$design eq "sdfec_tile"} {
+if {$design eq $tile_cell} {
   set macro_libs {}
   foreach master {fakeram_256x64 fakeregfile_128x64} {
     read_lef $platform_dir/lef/$master.lef
     lappend macro_libs $platform_dir/lib/NLDM/$master.lib
   }
 } else {
-  read_lef $tile_dir/sdfec_tile.lef
-  set macro_libs [list $tile_dir/sdfec_tile_ff.lib]
+  read_lef $tile_dir/$tile_cell.lef
+  set macro_libs [list $tile_dir/${tile_cell}_ff.lib]
 }
 read_def $out_dir/6_final.def
 

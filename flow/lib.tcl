@@ -338,6 +338,34 @@ proc route_until_clean {report} {
     global_route -end_incremental
     detailed_route -output_drc $report -verbose 1
   }
+
+  # A trunk that keeps a spacing fault with its wide rule after three rounds
+  # is routed again at the least width, as a trunk detour is, with its
+  # neighbours in the fault.
+  for {set round 0} {$round < 2 && [drc_report_count $report] > 0} {incr round} {
+    set nets {}
+    set narrowed {}
+    foreach name [drc_report_nets $report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+        if {[$net getNonDefaultRule] ne "NULL"} {
+          lappend narrowed [$net getName]
+        }
+      }
+    }
+    if {$narrowed eq {}} {
+      break
+    }
+    puts "route: [drc_report_count $report] violations left, at the least width: [join $narrowed {, }]"
+    global_route -start_incremental
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+      $net setNonDefaultRule NULL
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+  }
   set count [drc_report_count $report]
   if {$count > 0} {
     error "route: $count violations left in $report"

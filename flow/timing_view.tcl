@@ -8,13 +8,14 @@ set corner [env_or VIEW_CORNER ss]
 set stage [env_or STAGE 6_final]
 
 # macros by their own views: the memories in a tile, the tile's view of the same corner at the top
-if {$design eq "sdfec_tile"} {
+set tile_cell [env_or TILE_CELL sdfec_tile]
+if {$design eq $tile_cell} {
   set macro_libs {}
   foreach master {fakeram_256x64 fakeregfile_128x64} {
     lappend macro_libs $platform_dir/lib/NLDM/$master.lib
   }
 } else {
-  set macro_libs [list [env_or TILE_VIEW_DIR build/pnr/sdfec_tile]/sdfec_tile_$corner.lib]
+  set macro_libs [list [env_or TILE_VIEW_DIR build/pnr/$tile_cell]/${tile_cell}_$corner.lib]
 }
 
 # one corner a session, so that the view holds only that corner's delays
@@ -23,6 +24,8 @@ read_db $out_dir/$stage.odb
 
 # drivers at the ports would count into every arc of the view
 set with_drivers 0
+# and the scan inputs keep their setup arcs for the level above in shift mode
+set with_scan_setup 1
 if {[regexp {^[4-6]_} $stage]} {
   set ::clock_tree_built 1
 }

@@ -162,7 +162,7 @@ proc mean_arrival {pins} {
 
 # The tile's own insertion, from its slow view: midway between its earliest
 # and latest sinks, since the latest are the register files.
-set handle [open $tile_dir/sdfec_tile_ss.lib]
+set handle [open $tile_dir/${tile_cell}_ss.lib]
 set view [read $handle]
 close $handle
 set clock_pin [string first {pin("clk")} $view]

@@ -20,6 +20,6 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc $out_dir/reports/5_3_eco.drc.rpt -verbose 1
 route_until_clean $out_dir/reports/5_3_eco.drc.rpt
-reroute_trunk_detours {clk ring_clk} $clock_layers sdfec_tile 0.9 $out_dir/reports/5_3_eco.drc.rpt
+reroute_trunk_detours {clk ring_clk} $clock_layers $tile_cell 0.9 $out_dir/reports/5_3_eco.drc.rpt
 route_until_clean $out_dir/reports/5_3_eco.drc.rpt
 save_stage 5_3_eco

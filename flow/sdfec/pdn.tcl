@@ -53,7 +53,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # the M7 straps drop onto the tiles' M6 supply pins
-define_pdn_grid -name tiles -macro -cells sdfec_tile -voltage_domains CORE
+define_pdn_grid -name tiles -macro -cells $tile_cell -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

@@ -8,7 +8,7 @@ source flow/clock_layers.tcl
 
 switch $step {
   global {
-    rule_clock_trunks {clk ring_clk} $clock_layers $trunk_widths sdfec_tile
+    rule_clock_trunks {clk ring_clk} $clock_layers $trunk_widths $tile_cell
     set_global_routing_layer_adjustment * [env_or ROUTE_ADJUSTMENT 0.25]
     global_route -congestion_report_file $out_dir/reports/5_1_grt.congestion.rpt
     estimate_parasitics -global_routing

@@ -1,11 +1,13 @@
 source flow/lib.tcl
 
-set design sdfec
+# the level's cell and the tile's: a derivative block gives its own (DESIGN, TILE_CELL)
+set design [env_or DESIGN sdfec]
+set tile_cell [env_or TILE_CELL sdfec_tile]
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set out_dir [env_or LAYOUT_DIR build/pnr/$design]
 set netlist [env_or NETLIST build/synth/$design/synth.v]
 set sdc_file [env_or SDC constraints/$design.func.sdc]
-set tile_lef [env_or TILE_LEF build/pnr/sdfec_tile/sdfec_tile.lef]
+set tile_lef [env_or TILE_LEF build/pnr/$tile_cell/$tile_cell.lef]
 set threads [env_or PNR_THREADS 4]
 
 set_thread_count $threads
@@ -15,8 +17,8 @@ set cell_vts [netlist_vts $netlist]
 # libraries, and the tile's view of each corner from its routed layout
 read_kit_liberty $cell_vts {}
 set tile_dir [file dirname $tile_lef]
-read_liberty -corner ss $tile_dir/sdfec_tile_ss.lib
-read_liberty -corner ff $tile_dir/sdfec_tile_ff.lib
+read_liberty -corner ss $tile_dir/${tile_cell}_ss.lib
+read_liberty -corner ff $tile_dir/${tile_cell}_ff.lib
 
 # design
 set stage [env_or FROM_STAGE ""]

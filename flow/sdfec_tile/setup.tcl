@@ -1,6 +1,7 @@
 source flow/lib.tcl
 
-set design sdfec_tile
+# the level's cell: a derivative block gives its own (DESIGN)
+set design [env_or DESIGN sdfec_tile]
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set out_dir [env_or LAYOUT_DIR build/pnr/$design]
 set netlist [env_or NETLIST build/synth/$design/synth.v]
