@@ -9,6 +9,7 @@ import sdfec_model as model
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+CASE_DIRS = {4: CASES, 8: os.path.join(ROOT, "tests", "cases8")}
 
 # 23 of the 24 workload frames decode to the information at this noise, and
 # every half-iteration still corrects symbols
@@ -18,11 +19,19 @@ ALT_SIGMA = 0.42
 ALT_ALPHA = 0x00088888
 ALT_BETA = 0x3F
 # the first decodes only with the alternative settings and the second only with the reset values;
-# both are workload frames at a higher noise
-ALT_SEEDS = (1145, 1116)
+# both are workload frames at a higher noise. Eight patterns have seeds of their own, because
+# both four-pattern frames decode to the information with either setting there.
+ALT_SEEDS = {4: (1145, 1116), 8: (1134, 1102)}
 SEED_BASE = 1000
+# Workload frame 14 is the one that fails, and the saturate run counts on it. Every frame of
+# seeds 1000 to 1023 decodes at eight patterns, so frame 14 comes from another seed there.
+FAILING_FRAME = 14
+FAILING_SEEDS = {4: 1014, 8: 1283}
 DIRECTED_SEEDS = (1032, 1033)
 GAP_SEED = 1146
+THIRD_SEED = 1500
+THIRD_PATTERNS = (4, 8)
+THIRD_ATTEMPTS = 20
 
 
 def workload(seed, sigma, codec):
@@ -233,8 +242,12 @@ def odd_gaps(seed, codec):
 
 def default_frames(codec):
     frames = []
+    failing = FAILING_SEEDS.get(codec.patterns)
     for f in range(24):
-        frames.append(("workload", workload(SEED_BASE + f, WORKLOAD_SIGMA, codec)))
+        if f == FAILING_FRAME and failing is not None:
+            frames.append(("failing", workload(failing, WORKLOAD_SIGMA, codec)))
+        else:
+            frames.append(("workload", workload(SEED_BASE + f, WORKLOAD_SIGMA, codec)))
     for f in (24, 25):
         frames.append(("two errors", two_error_rows(SEED_BASE + f, codec)))
     frames.append(("chase", three_error_rows(SEED_BASE + 26, codec, True)))
@@ -247,7 +260,8 @@ def default_frames(codec):
 
 
 def alt_frames(codec):
-    frames = [("alt", workload(seed, ALT_SIGMA, codec)) for seed in ALT_SEEDS]
+    seeds = ALT_SEEDS.get(codec.patterns, ALT_SEEDS[4])
+    frames = [("alt", workload(seed, ALT_SIGMA, codec)) for seed in seeds]
     frames.append(("gaps", odd_gaps(GAP_SEED, codec)))
     return frames
 
@@ -283,6 +297,8 @@ def check(kind, result, frame, words, other):
     if kind == "chase":
         done, chase = first_half(result, frame)
         return done and chase >= 8 and good
+    if kind == "failing":
+        return words[1] == 1
     if kind == "noisy":
         return words[1] == 1 and any(res.failed for *_, res in result.halves[5])
     if kind == "clean":
@@ -291,9 +307,6 @@ def check(kind, result, frame, words, other):
         return result.words != other.words
     if kind in ("lanes", "ties", "gaps"):
         rows = [res for _, index, _, _, res in result.halves[0] if index < model.K]
-        # the rows are built for two least reliable positions
-        if len(rows[0].lrp) != 2:
-            return good
         return good and planted_rows(kind, rows, frame)
     return True
 
@@ -326,6 +339,101 @@ def planted_rows(kind, rows, frame):
     return shown == wanted[kind]
 
 
+# what the eighth pattern buys
+
+def third_grid(rng):
+    # a 3 x 3 grid of errors in the information part: the diagonal holds second choices on
+    # each grid row's and column's third least reliable position, behind two weaker correct
+    # symbols, and the other six cells hold hard errors
+    rows = rng.sample(range(model.K), 3)
+    columns = rng.sample(range(model.K), 3)
+    errors = []
+    for i, r in enumerate(rows):
+        for j, c in enumerate(columns):
+            bit = rng.randrange(8)
+            if i == j:
+                errors.append((r, c, 1 << bit, bit, rng.randrange(7, 11)))
+            else:
+                errors.append((r, c, rng.randrange(1, 256), bit, rng.randrange(12, 21)))
+    for r in rows:
+        for c in rng.sample([c for c in range(model.N) if c not in columns], 2):
+            errors.append((r, c, 0, rng.randrange(8), rng.randrange(3)))
+    for c in columns:
+        for r in rng.sample([r for r in range(model.N) if r not in rows], 2):
+            errors.append((r, c, 0, rng.randrange(8), rng.randrange(3)))
+    return errors
+
+
+def third_results(soft):
+    return {patterns: model.decode_frame(soft, codec=model.Codec(patterns=patterns), keep=True)
+            for patterns in THIRD_PATTERNS}
+
+
+def third_shows(info, frame, soft, results):
+    # the errors form a grid whose rows and columns each hold one error at their third least
+    # reliable position and none at the first two; eight patterns correct the frame, every grid
+    # row in half-iteration 1 with the third flip alone, and four patterns do not
+    wrong = {(r, c) for r in range(model.N) for c in range(model.N)
+             if model.unpack_soft(soft[r][c])[0] != frame[r][c]}
+    rows = sorted({r for r, _ in wrong})
+    columns = sorted({c for _, c in wrong})
+    if len(rows) < 3 or len(columns) < 3 or wrong != {(r, c) for r in rows for c in columns}:
+        return False
+    lines = [[(r, c) for c in range(model.N)] for r in rows] + [[(r, c) for r in range(model.N)] for c in columns]
+    for cells in lines:
+        order = sorted(range(model.N), key=lambda k: (model.unpack_soft(soft[cells[k][0]][cells[k][1]])[2], k))
+        first, second, third = (cells[k] for k in order[:3])
+        if first in wrong or second in wrong or third not in wrong:
+            return False
+    info_words = model.output_words(info)
+    if results[4].words == info_words or results[8].words != info_words:
+        return False
+    first = {index: res for _, index, _, _, res in results[8].halves[0]}
+    return all(first[r].best is not None and first[r].best.mask == 4 and first[r].decisions == frame[r]
+               for r in rows)
+
+
+def third_grids(seed):
+    rng = random.Random(seed)
+    info = model.random_info(rng)
+    frame = model.default_codec().encode_frame(info)
+    clean = model.clean_frame(frame, rng=rng)
+    while True:
+        errors = third_grid(rng)
+        yield info, frame, model.plant_errors(clean, frame, errors)
+
+
+def third_position(seed=THIRD_SEED):
+    # many grids are corrected by four patterns as well, so grids are drawn until one is not
+    grids = third_grids(seed)
+    for attempt in range(1, THIRD_ATTEMPTS + 1):
+        info, frame, soft = next(grids)
+        results = third_results(soft)
+        if third_shows(info, frame, soft, results):
+            return info, frame, soft, results, attempt
+    raise RuntimeError("no third-position frame in %d grids of seed %d" % (THIRD_ATTEMPTS, seed))
+
+
+def third_files():
+    info, frame, soft, results, attempt = third_position()
+    origin = "generated by model/gen_cases.py from seed %d" % THIRD_SEED
+    info_words = model.output_words(info)
+    files = [("frames_third_in.hex", model.frame_beats(soft), 16, "%s: 900 input beats" % origin),
+             ("frames_third_info.hex", info_words, 8, "%s: transmitted information" % origin)]
+    summary = ["frames_third    grid %d of seed %d" % (attempt, THIRD_SEED)]
+    for patterns in THIRD_PATTERNS:
+        result = results[patterns]
+        words = model.stats_words(result, info_words)
+        prefix = "frames_third_p%d" % patterns
+        settings = "TEST_PATTERNS %d, ALPHA 0x%08X BETA 0x%02X" % (patterns, model.ALPHA_RESET, model.BETA_RESET)
+        files.append((prefix + "_out.hex", result.words, 8, "%s: 784 output words, %s" % (origin, settings)))
+        files.append((prefix + "_stats.hex", words, 8,
+                      "%s: CW_FAILS, FRAME_FAILS increment, CORRECTIONS, flags, %s" % (origin, settings)))
+        summary.append("%s  cw_fails %3d  frame_fail %d  corrections %4d  good %d"
+                       % (prefix, words[0], words[1], words[2], words[3] & 1))
+    return files, summary
+
+
 def build_set(prefix, frames, alpha, beta, codec, with_info):
     beats, outputs, infos, stats = [], [], [], []
     summary = []
@@ -339,7 +447,7 @@ def build_set(prefix, frames, alpha, beta, codec, with_info):
         words = model.stats_words(result, info_words)
         if not check(kind, result, frame, words, other):
             raise SystemExit("gen_cases: %s frame %d (%s) does not show its purpose" % (prefix, f, kind))
-        if kind == "workload":
+        if kind in ("workload", "failing"):
             for half, records in enumerate(result.halves):
                 late[half] += sum(1 for *_, res in records for k in range(model.N)
                                   if res.decisions[k] != res.x[k])
@@ -355,6 +463,8 @@ def build_set(prefix, frames, alpha, beta, codec, with_info):
 
     settings = "ALPHA 0x%08X BETA 0x%02X" % (alpha, beta)
     origin = "generated by model/gen_cases.py"
+    if codec.patterns != model.TEST_PATTERNS:
+        origin += " --patterns %d" % codec.patterns
     files = [
         (prefix + "_in.hex", beats, 16, "%s: %d frames of 900 input beats" % (origin, len(frames))),
         (prefix + "_out.hex", outputs, 8, "%s: 784 output words a frame, %s" % (origin, settings)),
@@ -369,21 +479,34 @@ def build_set(prefix, frames, alpha, beta, codec, with_info):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="gen_cases.py")
-    parser.add_argument("--out", default=CASES)
+    parser.add_argument("--patterns", type=int, default=model.TEST_PATTERNS)
+    parser.add_argument("--out")
     parser.add_argument("-q", "--quiet", action="store_true")
     args = parser.parse_args(argv)
 
-    codec = model.default_codec()
-    os.makedirs(args.out, exist_ok=True)
+    out = args.out or CASE_DIRS.get(args.patterns)
+    if out is None:
+        parser.error("--out is needed for %d patterns" % args.patterns)
+    codec = model.Codec(patterns=args.patterns)
+    os.makedirs(out, exist_ok=True)
     files, summary = build_set("frames", default_frames(codec), model.ALPHA_RESET,
                                model.BETA_RESET, codec, True)
     alt_files, alt_summary = build_set("frames_alt", alt_frames(codec), ALT_ALPHA, ALT_BETA,
                                        codec, False)
     directed_files, directed_summary = build_set("frames_directed", directed_frames(codec),
                                                  model.ALPHA_RESET, model.BETA_RESET, codec, True)
-    for name, words, digits, comment in files + alt_files + directed_files:
-        model.write_hex(os.path.join(args.out, name), words, digits, comment)
     summary += alt_summary + directed_summary
+    files += alt_files + directed_files
+    # the third-position frame carries the outputs of both counts and stands with the released cases
+    if args.patterns == 4:
+        third, third_summary = third_files()
+        files += third
+        summary += third_summary
+    if args.patterns not in FAILING_SEEDS:
+        summary.append("no seeds chosen for %d patterns: frame %d and the alternative frames keep the "
+                       "four-pattern seeds, and only the latter are checked" % (args.patterns, FAILING_FRAME))
+    for name, words, digits, comment in files:
+        model.write_hex(os.path.join(out, name), words, digits, comment)
     if not args.quiet:
         print("\n".join(summary))
     return 0

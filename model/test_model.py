@@ -7,9 +7,11 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sdfec_model as model
+import gen_cases
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+CASES8 = os.path.join(ROOT, "tests", "cases8")
 BROKEN_POLY = 0x12B
 
 REFERENCE = model.default_codec()
@@ -273,6 +275,51 @@ def check_committed_cases():
         assert model.stats_words(result, info_words) == stats[4 * f:4 * f + 4], "frame %d stats" % f
 
 
+def check_committed_cases8():
+    codec = model.Codec(patterns=8)
+    frames = model.read_frames(os.path.join(CASES8, "frames_in.hex"))
+    outputs = model.read_hex(os.path.join(CASES8, "frames_out.hex"))
+    stats = model.read_hex(os.path.join(CASES8, "frames_stats.hex"))
+    infos = model.read_hex(os.path.join(CASES8, "frames_info.hex"))
+    assert len(frames) == 32 and len(outputs) == 32 * 784 and len(stats) == 32 * 4
+    for f in (0, 14, 26, 28, 30):
+        result = model.decode_frame(frames[f], codec=codec)
+        assert result.words == outputs[784 * f:784 * (f + 1)], "frame %d output" % f
+        info_words = infos[784 * f:784 * (f + 1)]
+        assert model.stats_words(result, info_words) == stats[4 * f:4 * f + 4], "frame %d stats" % f
+    # the saturate run needs frame 14 to fail at eight patterns too
+    assert stats[4 * 14 + 1] == 1 and not stats[4 * 14 + 3] & 1
+
+
+def check_third_position():
+    info, frame, soft, results, _ = gen_cases.third_position()
+    assert gen_cases.third_shows(info, frame, soft, results)
+    assert model.frame_beats(soft) == model.read_hex(os.path.join(CASES, "frames_third_in.hex"))
+    assert model.output_words(info) == model.read_hex(os.path.join(CASES, "frames_third_info.hex"))
+    for patterns in gen_cases.THIRD_PATTERNS:
+        prefix = os.path.join(CASES, "frames_third_p%d" % patterns)
+        assert results[patterns].words == model.read_hex(prefix + "_out.hex"), "%d patterns" % patterns
+        stats = model.stats_words(results[patterns], model.output_words(info))
+        assert stats == model.read_hex(prefix + "_stats.hex"), "%d patterns" % patterns
+
+    # the same grid with the diagonal first in its rows and columns is no test of the third
+    # position, since four patterns correct it
+    moved = [row[:] for row in soft]
+    for r in range(model.N):
+        for c in range(model.N):
+            h, w, q = model.unpack_soft(soft[r][c])
+            if h != frame[r][c] and h ^ frame[r][c] == 1 << w:
+                moved[r][c] = model.pack_soft(h, w, 0)
+    assert moved != soft
+    assert not gen_cases.third_shows(info, frame, moved, gen_cases.third_results(moved))
+
+    # so is the seed's first grid, which four patterns correct
+    info, frame, soft = next(gen_cases.third_grids(gen_cases.THIRD_SEED))
+    results = gen_cases.third_results(soft)
+    assert results[4].words == model.output_words(info)
+    assert not gen_cases.third_shows(info, frame, soft, results)
+
+
 # interleaver
 
 def check_address_map():
@@ -428,6 +475,8 @@ CHECKS = [
     ("high-snr frame", check_high_snr_frame, True),
     ("stream formats", check_stream_formats, False),
     ("committed cases", check_committed_cases, False),
+    ("committed cases, eight patterns", check_committed_cases8, False),
+    ("third-position frame", check_third_position, False),
     ("address map", check_address_map, False),
     ("read order", check_read_order, False),
     ("tile registers, revision 0", check_registers_released, False),

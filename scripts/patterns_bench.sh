@@ -19,8 +19,11 @@ grep -q "TEST_PATTERNS = $patterns;" "$copy/rtl/sdfec_pkg.sv" || { echo "FAIL: p
 # The alternative-settings frames are chosen for the design's count, so their
 # check is lifted in the copy; the runs below do not use them.
 sed -i 's/return result.words != other.words/return True/' "$copy/model/gen_cases.py"
-mkdir -p "$copy/tests/cases"
-python3 "$copy/model/gen_cases.py" --out "$copy/tests/cases" -q
+# the bench reads its cases from tests/cases8 at eight patterns
+cases="$copy/tests/cases"
+[ "$patterns" -eq 8 ] && cases="$copy/tests/cases8"
+mkdir -p "$cases"
+python3 "$copy/model/gen_cases.py" --out "$cases" -q
 
 cd "$copy"
 rtl=(rtl/sdfec_pkg.sv $(ls rtl/*.sv | grep -v sdfec_pkg.sv))
