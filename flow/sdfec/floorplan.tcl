@@ -9,7 +9,7 @@ set row_height 0.27
 # tracks, so that every copy sees its pins on the top's tracks
 set tile_step 0.432
 
-set tile_master [$db findMaster sdfec_tile]
+set tile_master [$db findMaster $tile_cell]
 set tile_width [expr {[$tile_master getWidth] / 1000.0}]
 set tile_height [expr {[$tile_master getHeight] / 1000.0}]
 set tiles {}
@@ -35,7 +35,13 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
   }
 }
-set placed_area [expr {1.1 * ($cell_area + $scan_area)}]
+# spare clusters that placement will add (SPARES)
+set spare_area 0.0
+if {[env_or SPARES 0]} {
+  source flow/spares.tcl
+  set spare_area [planned_spare_area [logic_cell_count]]
+}
+set placed_area [expr {1.1 * ($cell_area + $scan_area + $spare_area)}]
 
 # the spine holds the top's cells at half density under the wires along it:
 # the broadcast load bus with the tiles' readies, the eight unload streams and
@@ -67,7 +73,7 @@ set north_y [expr {$spine_y + $spine}]
 file mkdir $out_dir/reports
 set handle [open $out_dir/reports/floorplan_sizes.txt w]
 foreach {label value} [list \
-    cell_area_um2 $cell_area scan_area_um2 $scan_area placed_area_um2 $placed_area \
+    cell_area_um2 $cell_area scan_area_um2 $scan_area spare_area_um2 $spare_area placed_area_um2 $placed_area \
     tile_width_um $tile_width tile_height_um $tile_height channel_um $channel strip_um $strip \
     spine_for_wires_um $spine_for_wires spine_for_cells_um $spine_for_cells spine_um $spine \
     core_width_um $core_width core_height_um $core_height \

@@ -11,6 +11,11 @@ switch $step {
     save_stage 3_1_global
   }
   stitch {
+    # spare cells, whose flops the chains then take in (SPARES)
+    if {[env_or SPARES 0]} {
+      source flow/spares.tcl
+      insert_spares [top_spare_regions]
+    }
     source flow/scan_stitch.tcl
     save_stage 3_2_stitch
   }

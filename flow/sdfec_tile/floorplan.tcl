@@ -23,10 +23,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare clusters that placement will add (SPARES)
+set spare_area 0.0
+if {[env_or SPARES 0]} {
+  source flow/spares.tcl
+  set spare_area [planned_spare_area [logic_cell_count]]
+}
+
 # The routed tile of the first outline held 1.10 times the scan netlist's
 # cell area, taps, tree, repair and hold buffers included.
 set routed_growth 1.10
-set placed_area [expr {$routed_growth * ($cell_area + $scan_area)}]
+set placed_area [expr {$routed_growth * ($cell_area + $scan_area + $spare_area)}]
 set core_target [expr {$placed_area / $target_utilization + $memory_area}]
 # A speed grade that drops into another grade's slot takes that grade's core
 # area (SLOT_CORE_UM2), so that the outline, streets and pins come out the same.
@@ -127,7 +134,7 @@ set die_height [expr {$core_height + 2 * $margin}]
 file mkdir $out_dir/reports
 set handle [open $out_dir/reports/floorplan_sizes.txt w]
 foreach {label value} [list \
-    cell_area_um2 $cell_area scan_area_um2 $scan_area placed_area_um2 $placed_area \
+    cell_area_um2 $cell_area scan_area_um2 $scan_area spare_area_um2 $spare_area placed_area_um2 $placed_area \
     memory_area_um2 $memory_area core_target_um2 $core_target west_street_um $west_street \
     east_street_um $east_street \
     band_um $band core_width_um $core_width core_height_um $core_height \
