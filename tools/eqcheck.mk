@@ -6,6 +6,8 @@ EQ_RTL ?= $(RTL_FILES)
 EQ_NETLIST ?= $(TILE_NETLIST)
 EQ_HINTS ?= $(SYNTH_DIR)/sdfec_tile/hints
 EQ_REMOVE_PORTS ?=
+# cells compared at their pins alone, such as the tile under the top
+EQ_BLACKBOX ?=
 EQ_BUDGET_S ?= 3600
 EQ_THREADS ?= 4
 EQ_TILE_DIR ?= build/eqcheck/$(EQ_TOP)
@@ -22,7 +24,7 @@ eq_ports = $(foreach port,$(EQ_REMOVE_PORTS),-e 's/\(module [^;]*[^,[:space:]]\)
 eqcheck-tile: $(EQ_NETLIST)
 	rm -rf $(EQ_TILE_DIR)
 	mkdir -p $(EQ_TILE_DIR)/in
-	gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
+	gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(EQ_BLACKBOX)) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
 		-o $(EQ_TILE_DIR)/in/ref.v --findings $(EQ_TILE_DIR)/in/ref.findings $(EQ_RTL) \
 		>$(EQ_TILE_DIR)/ref.log 2>&1 || { tail -20 $(EQ_TILE_DIR)/ref.log; exit 1; }
 	sed -e '' $(eq_wires) $(EQ_NETLIST) | sed -z -e '' $(eq_ports) >$(EQ_TILE_DIR)/in/net.v

@@ -76,15 +76,29 @@ sdfec8-equivalence-tile: $(D8_TILE_PNR)/6_final.v | $(D8_SRC)/.derived
 	$(MAKE) --no-print-directory eqcheck-tile EQ_TOP=$(D8_TILE) EQ_RTL="$(D8_RTL_FILES)" \
 		EQ_NETLIST=$(D8_TILE_PNR)/6_final.v EQ_HINTS=$(D8_SYNTH)/$(D8_TILE)/hints EQ_REMOVE_PORTS=scan_out
 
-# the proof must fail on a copy where one output flip-flop takes its scan
-# enable from scan_in[0]; eqcheck ends that copy with no proof (exit 2), and
-# only exit 0 passes
-.PHONY: sdfec8-equivalence-tile-fail
-sdfec8-equivalence-tile-fail: $(D8_TILE_PNR)/6_final.v | $(D8_SRC)/.derived
-	mkdir -p $(D8_DIR)/equivalence_fault
-	$(call scan_func_tie,$(D8_TILE_PNR)/6_final.v,$(SCAN_FUNC_TILE_FLOP),$(D8_DIR)/equivalence_fault/6_final.v)
+# the routed top likewise, its tiles compared at their pins
+.PHONY: sdfec8-equivalence-top
+sdfec8-equivalence-top: $(D8_TOP_PNR)/6_final.v | $(D8_SRC)/.derived
+	$(MAKE) --no-print-directory eqcheck-tile EQ_TOP=$(D8) EQ_RTL="$(D8_RTL_FILES)" EQ_BLACKBOX=$(D8_TILE) \
+		EQ_NETLIST=$(D8_TOP_PNR)/6_final.v EQ_HINTS=$(D8_SYNTH)/$(D8)/hints EQ_REMOVE_PORTS=scan_out
+
+# Each proof must fail on a copy where one output flip-flop takes its scan
+# enable from scan_in[0]. eqcheck finds the top's copy not equivalent
+# (exit 1) and ends the tile's with no proof (exit 2); only exit 0 passes.
+D8_EQ_FAULT := $(D8_DIR)/equivalence_fault
+d8_eq_must_fail = grep -q 'Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)' build/eqcheck/$(1)_fault/run.log && \
+	echo "$(1) with a scan enable on scan_in[0]: $$(grep -m1 -o 'Verdict: [A-Z -]*' build/eqcheck/$(1)_fault/run.log)"
+
+.PHONY: sdfec8-equivalence-fail
+sdfec8-equivalence-fail: $(D8_TILE_PNR)/6_final.v $(D8_TOP_PNR)/6_final.v | $(D8_SRC)/.derived
+	mkdir -p $(D8_EQ_FAULT)
+	$(call scan_func_tie,$(D8_TILE_PNR)/6_final.v,$(SCAN_FUNC_TILE_FLOP),$(D8_EQ_FAULT)/tile.v)
+	$(call scan_func_tie,$(D8_TOP_PNR)/6_final.v,$(SCAN_FUNC_TOP_FLOP),$(D8_EQ_FAULT)/top.v)
 	! $(MAKE) --no-print-directory eqcheck-tile EQ_TOP=$(D8_TILE) EQ_RTL="$(D8_RTL_FILES)" \
-		EQ_NETLIST=$(D8_DIR)/equivalence_fault/6_final.v EQ_HINTS=$(D8_SYNTH)/$(D8_TILE)/hints \
+		EQ_NETLIST=$(D8_EQ_FAULT)/tile.v EQ_HINTS=$(D8_SYNTH)/$(D8_TILE)/hints \
 		EQ_REMOVE_PORTS=scan_out EQ_TILE_DIR=build/eqcheck/$(D8_TILE)_fault
-	grep -q 'Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)' build/eqcheck/$(D8_TILE)_fault/run.log
-	@echo "sdfec8-equivalence-tile-fail: $$(grep -m1 -i 'verdict' build/eqcheck/$(D8_TILE)_fault/run.log | cut -c1-160)"
+	$(call d8_eq_must_fail,$(D8_TILE))
+	! $(MAKE) --no-print-directory eqcheck-tile EQ_TOP=$(D8) EQ_RTL="$(D8_RTL_FILES)" EQ_BLACKBOX=$(D8_TILE) \
+		EQ_NETLIST=$(D8_EQ_FAULT)/top.v EQ_HINTS=$(D8_SYNTH)/$(D8)/hints \
+		EQ_REMOVE_PORTS=scan_out EQ_TILE_DIR=build/eqcheck/$(D8)_fault
+	$(call d8_eq_must_fail,$(D8))
