@@ -14,6 +14,21 @@ sdfec,setup_slack_ns,0.044542
 sdfec,synth_cells,4840
 sdfec,timed_endpoints,8809
 sdfec,wire_length_um,98909
+sdfec8_tile,bench_coded_symbols_per_kcycle,3914
+sdfec8_tile,bench_frame_cycles,7524
+sdfec8_tile,cell_area_um2,5075.9
+sdfec8_tile,core_area_um2,14599.3
+sdfec8_tile,die_area_um2,14868.8
+sdfec8_tile,excepted_endpoints,912
+sdfec8_tile,exceptions,12
+sdfec8_tile,hold_slack_ns,0.009869
+sdfec8_tile,max_delays_ns,1
+sdfec8_tile,period_ns,1
+sdfec8_tile,power_mw,93.3212
+sdfec8_tile,setup_slack_ns,0.119451
+sdfec8_tile,synth_cells,30869
+sdfec8_tile,timed_endpoints,30340
+sdfec8_tile,wire_length_um,234330
 sdfec_1100,bench_coded_symbols_per_kcycle,3914
 sdfec_1100,bench_frame_cycles,7524
 sdfec_1100,cell_area_um2,1185.84
