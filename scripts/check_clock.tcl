@@ -87,7 +87,7 @@ foreach {group names} $groups {
   if {$group eq "top"} {
     continue
   }
-  set limit [expr {$group in {all sdfec} ? $block_skew_limit : $tile_skew_limit}]
+  set limit [expr {$group in [list all $check_top_cell] ? $block_skew_limit : $tile_skew_limit}]
   if {$skew > $limit} {
     fail [format "skew %.1f ps in %s, limit %.0f" $skew $group $limit]
   }
@@ -98,7 +98,7 @@ if {$check_corner eq "ss" && $high > $insertion_limit} {
 }
 
 # boundary latency at the stream port registers of the block
-if {$check_design eq "sdfec"} {
+if {$check_design eq $check_top_cell} {
   set clock_pin_of {}
   foreach pin $sinks {
     dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]

@@ -6,6 +6,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_lefdef import read_lef  # noqa: E402
 
+TILE_CELL = os.environ.get("CHECK_TILE_CELL", "sdfec_tile")
+TOP_CELL = os.environ.get("CHECK_TOP_CELL", "sdfec")
 SCALE = 1000
 TILE_WIDTH = 89316
 TILE_HEIGHT = 144180
@@ -29,7 +31,7 @@ def tile_lef():
     return f"""VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
-MACRO sdfec_tile
+MACRO {TILE_CELL}
   CLASS BLOCK ;
   ORIGIN 0 0 ;
   SIZE {width:.3f} BY {height:.3f} ;
@@ -41,7 +43,7 @@ MACRO sdfec_tile
         RECT 2.000 {height - 0.024:.3f} 2.100 {height:.3f} ;
     END
   END clk
-END sdfec_tile
+END {TILE_CELL}
 END LIBRARY
 """
 
@@ -73,9 +75,9 @@ class Top:
             x = MARGIN + WEST_STRIP + index * (TILE_WIDTH + CHANNEL)
             if self.fault == "channel" and index == 3:
                 x += 8000
-            self.place(f"u_tile{index}", "sdfec_tile", x, MARGIN, "N")
+            self.place(f"u_tile{index}", TILE_CELL, x, MARGIN, "N")
             orient = "N" if self.fault == "orient" and index == 1 else "FS"
-            self.place(f"u_tile{index + 4}", "sdfec_tile", x, self.north_y, orient)
+            self.place(f"u_tile{index + 4}", TILE_CELL, x, self.north_y, orient)
 
         # spine cells, all in the tenth row of the spine
         row_y = self.spine_y + 10 * ROW
@@ -153,7 +155,7 @@ class Top:
         tracks = (self.width - M7_START) // M7_PITCH + 1
         strap = m7_track(4 * 62 + 2)
         return "\n".join([
-            "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN sdfec ;",
+            "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {TOP_CELL} ;",
             f"UNITS DISTANCE MICRONS {SCALE} ;",
             f"DIEAREA ( 0 0 ) ( {self.width} {self.height} ) ;",
             *rows,
@@ -171,12 +173,16 @@ class Top:
             "END DESIGN", ""])
 
 
+# a core of 140 rows with one memory at its east edge, whose column the
+# streets and band of the density report are found by
 def tile_def(lef, utilization):
     nx = 700
-    ny = 100
+    ny = 140
     x0 = 1000
     y0 = 1080
-    core = nx * SITE * ny * ROW
+    memory_width, memory_height = (round(value * SCALE) for value in lef["macros"]["fakeregfile_128x64"]["size"])
+    memory_x = x0 + nx * SITE - memory_width
+    free = nx * SITE * ny * ROW - memory_width * memory_height
     rows = [f"ROW core_{index} asap7sc7p5t {x0} {y0 + index * ROW} {'N' if index % 2 == 0 else 'FS'} "
             f"DO {nx} BY 1 STEP {SITE} 0 ;" for index in range(ny)]
     buffer_width = round(lef["macros"]["BUFx2_ASAP7_75t_R"]["size"][0] * SCALE)
@@ -188,12 +194,13 @@ def tile_def(lef, utilization):
         x = x0
         components.append(f"- decap_{index} DECAPx10_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
         x += decap_width
-        while area + buffer_width * ROW <= utilization * core and x + buffer_width <= x0 + nx * SITE:
+        while area + buffer_width * ROW <= utilization * free and x + buffer_width <= memory_x:
             components.append(f"- buffer_{len(components)} BUFx2_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
             area += buffer_width * ROW
             x += buffer_width
+    components.append(f"- u_ext0 fakeregfile_128x64 + FIXED ( {memory_x} {y0} ) N ;")
     return "\n".join([
-        "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN sdfec_tile ;",
+        "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {TILE_CELL} ;",
         f"UNITS DISTANCE MICRONS {SCALE} ;",
         f"DIEAREA ( 0 0 ) ( {2 * x0 + nx * SITE} {2 * y0 + ny * ROW} ) ;",
         *rows,
@@ -215,8 +222,8 @@ def main():
         with open(os.path.join(args.out, name), "w") as handle:
             handle.write(text)
 
-    write("sdfec_tile.lef", tile_lef())
-    lef = read_lef(args.lef + [os.path.join(args.out, "sdfec_tile.lef")])
+    write(f"{TILE_CELL}.lef", tile_lef())
+    lef = read_lef(args.lef + [os.path.join(args.out, f"{TILE_CELL}.lef")])
     for fault in ("good", "channel", "orient", "aspect", "m7", "trunk", "unrouted", "padding"):
         top = Top(lef, fault)
         top.build()

@@ -65,7 +65,7 @@ foreach group [lsort -dictionary [dict keys $worst]] {
   set setup [expr {[dict exists $worst $group setup] ? [dict get $worst $group setup] : "-"}]
   set hold [expr {[dict exists $worst $group hold] ? [dict get $worst $group hold] : "-"}]
   puts $handle [list $check_design $check_corner $check_mode $group $setup $hold]
-  set level [expr {[string match u_tile* $group] ? "sdfec_tile" : $group eq "top" ? "sdfec" : ""}]
+  set level [expr {[string match u_tile* $group] ? $check_tile_cell : $group eq "top" ? $check_top_cell : ""}]
   set own {- -}
   if {[dict exists $level_figures $level]} {
     set own [dict get $level_figures $level]
@@ -83,24 +83,40 @@ foreach group [lsort -dictionary [dict keys $worst]] {
 close $handle
 
 # paths that start at the ports named, such as the scan inputs that cross the die into a tile
-if {[info exists ::env(CHECK_FROM_PORTS)] && $check_flat} {
+if {[info exists ::env(CHECK_FROM_PORTS)]} {
   set ports [get_ports $::env(CHECK_FROM_PORTS)]
   if {[llength $ports] == 0} {
     error "check: no port matches $::env(CHECK_FROM_PORTS)"
   }
+  # The timer drops a false path whole, so a cut setup shows as no path at
+  # all. It is taken as cut only in the modes named, and only where the same
+  # port's hold path is timed, which shows that the path is there.
+  set setup_cut [expr {$check_mode in [split [check_env CHECK_FROM_SETUP_CUT none]]}]
   foreach port [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
-    set row [list $port]
+    set found {}
     foreach delay {max min} {
-      set paths [find_timing_paths -from [get_ports $port] -path_delay $delay]
-      if {[llength $paths] == 0} {
-        lappend row - -
-        continue
+      set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $delay] 0]
+      if {$path eq ""} {
+        lappend found {}
+      } else {
+        lappend found [list [format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
       }
-      set path [lindex $paths 0]
-      lappend row [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]
     }
-    puts [format "from %-12s setup %8s ps at %s, hold %8s ps at %s" [lindex $row 0] \
-      [lindex $row 2] [lindex $row 1] [lindex $row 4] [lindex $row 3]]
+    lassign $found setup hold
+    if {[llength $hold] == 0} {
+      puts "flat timing: no hold path from $port"
+      set failed 1
+    } elseif {$setup_cut && [llength $setup] == 0} {
+      puts [format "from %-12s setup      cut (false path in %s), hold %8s ps at %s" $port $check_mode {*}$hold]
+    } elseif {$setup_cut} {
+      puts "flat timing: setup from $port is timed, though $check_mode mode should cut it"
+      set failed 1
+    } elseif {[llength $setup] == 0} {
+      puts "flat timing: no setup path from $port"
+      set failed 1
+    } else {
+      puts [format "from %-12s setup %8s ps at %s, hold %8s ps at %s" $port {*}$setup {*}$hold]
+    }
   }
 }
 report_tns -max

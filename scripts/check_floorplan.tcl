@@ -1,6 +1,9 @@
 set failures 0
 set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
+# the level names the layout flow's folder (sdfec_tile or sdfec), whatever the cells are called
+set tile_cell [expr {[info exists ::env(CHECK_TILE_CELL)] ? $::env(CHECK_TILE_CELL) : "sdfec_tile"}]
+set top_cell [expr {[info exists ::env(CHECK_TOP_CELL)] ? $::env(CHECK_TOP_CELL) : "sdfec"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 proc result {ok item detail} {
@@ -58,6 +61,11 @@ read_def $def_file
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set cell [expr {$level eq "sdfec_tile" ? $tile_cell : $top_cell}]
+if {[$block getName] ne $cell} {
+  result 0 input "design [$block getName] in $def_file, not the level's cell $cell"
+  finish
+}
 set tech [$db getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -340,7 +348,7 @@ if {$level eq "sdfec"} {
   set boxes {}
   for {set index 0} {$index < 8} {incr index} {
     set inst [$block findInst u_tile$index]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sdfec_tile"} {
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $tile_cell} {
       lappend problems "no tile u_tile$index"
       continue
     }

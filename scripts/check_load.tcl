@@ -17,6 +17,8 @@ proc check_file {path} {
 
 set check_corner [check_env CHECK_CORNER]
 set check_mode [check_env CHECK_MODE func]
+set check_tile_cell [check_env CHECK_TILE_CELL sdfec_tile]
+set check_top_cell [check_env CHECK_TOP_CELL sdfec]
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set memory_masters {fakeram_256x64 fakeregfile_128x64}
 
@@ -42,7 +44,7 @@ foreach master $memory_masters {
 }
 # the tile's own timing view, for the top alone
 if {[info exists ::env(CHECK_TILE_VIEWS)] && $::env(CHECK_TILE_VIEWS) ne ""} {
-  read_liberty [check_file $::env(CHECK_TILE_VIEWS)/sdfec_tile_$check_corner.lib]
+  read_liberty [check_file $::env(CHECK_TILE_VIEWS)/${check_tile_cell}_$check_corner.lib]
 }
 
 # design
@@ -70,8 +72,8 @@ if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
 } else {
   read_verilog [check_file [check_env CHECK_TOP_NETLIST]]
   read_verilog [check_file [check_env CHECK_TILE_NETLIST]]
-  link_design sdfec
-  set check_design sdfec
+  link_design $check_top_cell
+  set check_design $check_top_cell
   set check_flat 1
 }
 
@@ -92,7 +94,7 @@ if {$check_mode eq "shift" && !([info exists check_keep_case] && $check_keep_cas
 }
 
 # parasitics
-set check_tiles [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name == sdfec_tile" *] {get_full_name $cell}]]
+set check_tiles [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name == $check_tile_cell" *] {get_full_name $cell}]]
 if {!$check_flat} {
   if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef [check_file $::env(CHECK_SPEF)]
@@ -111,12 +113,30 @@ if {!$check_flat} {
   }
 } else {
   if {[llength $check_tiles] == 0} {
-    error "check: the top holds no sdfec_tile"
+    error "check: the top holds no $check_tile_cell"
   }
   # The top's constraints name the top's pins alone, so the tile's own
-  # exceptions on internal pins are applied again inside every copy.
+  # exceptions on internal pins are applied again inside every copy. They
+  # come from the tile's mode file and the files that it sources.
+  set tile_sdc_files {}
+  set pending [list constraints/$check_tile_cell$check_grade.$check_mode.sdc]
+  while {[llength $pending] > 0} {
+    set path [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$path in $tile_sdc_files} {
+      continue
+    }
+    lappend tile_sdc_files $path
+    set handle [open [check_file $path]]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s*source .*\[info script\]\]\s+(\S+?)\]\s*$} $line -> name]} {
+        lappend pending [file join [file dirname $path] $name]
+      }
+    }
+    close $handle
+  }
   set exceptions {}
-  foreach path [lsort -unique [list constraints/sdfec_tile.common.sdc constraints/sdfec_tile$check_grade.$check_mode.sdc]] {
+  foreach path [lsort -unique $tile_sdc_files] {
     set handle [open [check_file $path]]
     foreach line [split [read $handle] \n] {
       if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path) .*get_(pins|cells)} $line]

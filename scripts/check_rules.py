@@ -623,7 +623,7 @@ def main():
     parser.add_argument("--report", required=True, help="reStructuredText report to write")
     parser.add_argument("--parts", default="padding,tracks,trunks")
     parser.add_argument("--clocks", nargs="+", default=["clk", "ring_clk"])
-    parser.add_argument("--partitions", nargs="*", default=["sdfec_tile"])
+    parser.add_argument("--partitions", nargs="*", default=[os.environ.get("CHECK_TILE_CELL", "sdfec_tile")])
     parser.add_argument("--stub", type=float, default=1.0,
                         help="longest trunk wire off the trunk layers, for pin access, in um")
     args = parser.parse_args()

@@ -9,6 +9,8 @@ from check_lefdef import ParseError, read_def, read_netlist  # noqa: E402
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TILE_CELL = os.environ.get("CHECK_TILE_CELL", "sdfec_tile")
+TOP_CELL = os.environ.get("CHECK_TOP_CELL", "sdfec")
 
 
 def masters(path, top):
@@ -38,25 +40,25 @@ def count(path, top, block):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--tile", required=True, help="netlist (.v) or DEF of sdfec_tile")
-    parser.add_argument("--top", required=True, help="netlist (.v) or DEF of sdfec")
+    parser.add_argument("--tile", required=True, help=f"netlist (.v) or DEF of {TILE_CELL}")
+    parser.add_argument("--top", required=True, help=f"netlist (.v) or DEF of {TOP_CELL}")
     parser.add_argument("--limit", type=float, default=35.0, help="largest SLVT share in percent")
     args = parser.parse_args()
 
     try:
-        tile = count(args.tile, "sdfec_tile", None)
-        top = count(args.top, "sdfec", "sdfec_tile")
+        tile = count(args.tile, TILE_CELL, None)
+        top = count(args.top, TOP_CELL, TILE_CELL)
     except (ParseError, OSError) as error:
         print(f"slvt: FAIL: {error}")
         return 1
     if top["blocks"] == 0:
-        print(f"slvt: FAIL: {args.top} holds no sdfec_tile")
+        print(f"slvt: FAIL: {args.top} holds no {TILE_CELL}")
         return 1
 
     copies = top["blocks"]
     rows = [
-        ("sdfec_tile", tile["slvt"], tile["cells"]),
-        ("sdfec", top["slvt"], top["cells"]),
+        (TILE_CELL, tile["slvt"], tile["cells"]),
+        (TOP_CELL, top["slvt"], top["cells"]),
         (f"all levels ({copies} tiles)", top["slvt"] + copies * tile["slvt"],
          top["cells"] + copies * tile["cells"]),
     ]
