@@ -22,12 +22,14 @@ BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 BENCH_CASES := $(wildcard $(BENCH_REPO)/tests/cases/*.hex)
 
 # run name, then its plusargs; the bench entry of design.json lists the same plusargs
-BENCH_RUNS := workload random1 random2 backpressure framing ring ring_reset core_reset reset_min
+BENCH_RUNS := workload random1 random2 backpressure framing busy_tiles reset_short ring ring_reset core_reset reset_min
 bench_workload_ARGS := +test=workload
 bench_random1_ARGS := +test=random +seed=1
 bench_random2_ARGS := +test=random +seed=2
 bench_backpressure_ARGS := +test=backpressure
 bench_framing_ARGS := +test=framing
+bench_busy_tiles_ARGS := +test=busy_tiles
+bench_reset_short_ARGS := +test=reset_short
 bench_ring_ARGS := +test=ring
 bench_ring_reset_ARGS := +test=ring_reset
 bench_core_reset_ARGS := +test=core_reset
@@ -84,7 +86,7 @@ bench-random-start: | $(BENCH_OUT)/poppy
 # words its failure must print and a sed expression. The word fault changes every digit of word
 # 100 of frame 13 (line 1 is a comment) in both the expected output and the information, so
 # that the flags still agree with them and only the comparison with the output can see it.
-BENCH_FAULTS := word last_beat framing_count skid tile_sums ring_phase
+BENCH_FAULTS := word last_beat framing_count skid load_buffer tile_sums ring_phase armed_read armed_hold
 bench_fault_word_FILE := tests/cases/frames_out.hex tests/cases/frames_info.hex
 bench_fault_word_RUN := workload
 bench_fault_word_SAYS := frame 13 word 100
@@ -101,6 +103,12 @@ bench_fault_skid_FILE := rtl/stream_skid.sv
 bench_fault_skid_RUN := backpressure
 bench_fault_skid_SAYS := changed while stalled
 bench_fault_skid_EDIT := s/assign load_out = ~out_valid | out_ready;/assign load_out = 1'b1;/
+# in the tiles' load buffers alone, an empty output register waits for out_ready, so a busy
+# tile holds one beat instead of two
+bench_fault_load_buffer_FILE := rtl/stream_skid.sv
+bench_fault_load_buffer_RUN := busy_tiles
+bench_fault_load_buffer_SAYS := 7 beats of frame 8 taken while tile 0
+bench_fault_load_buffer_EDIT := s/assign load_out = ~out_valid | out_ready;/bit tile_load;\n  initial begin\n    string name;\n    name = $$sformatf("%m");\n    tile_load = name.substr(13, 18) == "u_tile" \&\& name.substr(21, 29) == "u_in_skid";\n  end\n  assign load_out = ~(out_valid | tile_load) | out_ready;/
 bench_fault_tile_sums_FILE := rtl/tile_counters.sv
 bench_fault_tile_sums_RUN := workload
 bench_fault_tile_sums_SAYS := tile 0 counters
@@ -110,6 +118,16 @@ bench_fault_ring_phase_FILE := rtl/sdfec_ring_node.sv
 bench_fault_ring_phase_RUN := ring
 bench_fault_ring_phase_SAYS := phases
 bench_fault_ring_phase_EDIT := s/^      result_error <= reg_error;/&\n    end else begin\n      result_error <= ~result_error;/
+# the core side leaves reset armed, or toggles armed while the request is high, so a
+# request still high after a short core reset executes
+bench_fault_armed_read_FILE := rtl/sdfec_ring_node.sv
+bench_fault_armed_read_RUN := reset_short
+bench_fault_armed_read_SAYS := after status 2
+bench_fault_armed_read_EDIT := s/^      armed <= 1'b0;/      armed <= 1'b1;/;s/^        armed <= 1'b1;/        armed <= 1'b0;\n      end else begin\n        armed <= ~armed;/
+bench_fault_armed_hold_FILE := rtl/sdfec_ring_node.sv
+bench_fault_armed_hold_RUN := reset_short
+bench_fault_armed_hold_SAYS := after status 2
+bench_fault_armed_hold_EDIT := s/^        armed <= 1'b1;/&\n      end else begin\n        armed <= ~armed;/
 
 bench_quote = '$(subst ','\'',$(1))'
 
