@@ -70,6 +70,8 @@
       "+test=random +seed=2",
       "+test=backpressure",
       "+test=framing",
+      "+test=busy_tiles",
+      "+test=reset_short",
       "+test=ring",
       "+test=ring_reset",
       "+test=core_reset",

@@ -68,6 +68,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=third_position",
       "+test=backpressure",
       "+test=framing",
       "+test=ring",

@@ -69,8 +69,10 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=third_position",
       "+test=backpressure",
       "+test=framing",
+      "+test=busy_tiles",
       "+test=ring",
       "+test=ring_reset",
       "+test=core_reset",

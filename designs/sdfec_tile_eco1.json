@@ -69,6 +69,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=third_position",
       "+test=backpressure",
       "+test=framing",
       "+test=ring",

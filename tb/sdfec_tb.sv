@@ -15,6 +15,7 @@ module sdfec_tb;
   localparam int NORMAL = 0;
   localparam int ALT = 1;
   localparam int DIRECTED = 2;
+  localparam int THIRD = 3;
 
   // directed frames
   localparam int LANES = 0;
@@ -97,6 +98,20 @@ module sdfec_tb;
   logic [8:0] scan_in = '0;
   logic [8:0] scan_out;
 
+`ifdef SCAN_IN_RANDOM
+  // routed netlists: the stitched chains start at scan_in, which no register
+  // may capture while scan_en is low, so it changes on every clock edge
+  longint scan_in_draws = 0;
+
+  always @(clk or ring_clk) begin
+    scan_in = 9'($urandom);
+    scan_in_draws++;
+  end
+
+  final
+    $display("scan_in: %0d random values", scan_in_draws);
+`endif
+
   sdfec dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -123,7 +138,9 @@ module sdfec_tb;
     .scan_out(scan_out)
   );
 
-  // cases
+  // cases; the eight-pattern derivative decodes some frames differently and has its own
+  localparam string CASES = sdfec_pkg::TEST_PATTERNS == 8 ? "tests/cases8" : "tests/cases";
+
   logic [63:0] frames_in [0:CASE_FRAMES*BEATS-1];
   logic [31:0] frames_out [0:CASE_FRAMES*WORDS-1];
   logic [31:0] frames_info [0:CASE_FRAMES*WORDS-1];
@@ -135,6 +152,10 @@ module sdfec_tb;
   logic [31:0] directed_out [0:DIRECTED_FRAMES*WORDS-1];
   logic [31:0] directed_info [0:DIRECTED_FRAMES*WORDS-1];
   logic [31:0] directed_stats [0:DIRECTED_FRAMES*STAT_WORDS-1];
+  logic [63:0] third_in [0:BEATS-1];
+  logic [31:0] third_out [0:WORDS-1];
+  logic [31:0] third_info [0:WORDS-1];
+  logic [31:0] third_stats [0:STAT_WORDS-1];
 
   string test_name = "";
   int seed = 1;
@@ -183,6 +204,8 @@ module sdfec_tb;
       position = (index * BEATS + beat) % (DIRECTED_FRAMES * BEATS);
       return directed_in[position];
     end
+    if (set == THIRD)
+      return third_in[beat];
     position = (index * BEATS + beat) % (CASE_FRAMES * BEATS);
     return frames_in[position];
   endfunction
@@ -192,6 +215,8 @@ module sdfec_tb;
       return alt_out[index * WORDS + word];
     if (set == DIRECTED)
       return directed_out[index * WORDS + word];
+    if (set == THIRD)
+      return third_out[word];
     return frames_out[index * WORDS + word];
   endfunction
 
@@ -200,11 +225,14 @@ module sdfec_tb;
       return alt_stats[index * STAT_WORDS + field];
     if (set == DIRECTED)
       return directed_stats[index * STAT_WORDS + field];
+    if (set == THIRD)
+      return third_stats[field];
     return frames_stats[index * STAT_WORDS + field];
   endfunction
 
   function automatic string frame_name(input int set, input int index);
-    return $sformatf("%s%0d", set == ALT ? "alt " : set == DIRECTED ? "directed " : "frame ", index);
+    return $sformatf("%s%0d", set == ALT ? "alt " : set == DIRECTED ? "directed " :
+                     set == THIRD ? "third-position " : "frame ", index);
   endfunction
 
   // count the data lines of a case file, so that a short or missing file fails
@@ -230,28 +258,28 @@ module sdfec_tb;
 
   task automatic load_cases();
     bit same;
-    check_lines("tests/cases/frames_in.hex", CASE_FRAMES * BEATS);
-    check_lines("tests/cases/frames_out.hex", CASE_FRAMES * WORDS);
-    check_lines("tests/cases/frames_info.hex", CASE_FRAMES * WORDS);
-    check_lines("tests/cases/frames_stats.hex", CASE_FRAMES * STAT_WORDS);
-    check_lines("tests/cases/frames_alt_in.hex", ALT_FRAMES * BEATS);
-    check_lines("tests/cases/frames_alt_out.hex", ALT_FRAMES * WORDS);
-    check_lines("tests/cases/frames_alt_stats.hex", ALT_FRAMES * STAT_WORDS);
-    check_lines("tests/cases/frames_directed_in.hex", DIRECTED_FRAMES * BEATS);
-    check_lines("tests/cases/frames_directed_out.hex", DIRECTED_FRAMES * WORDS);
-    check_lines("tests/cases/frames_directed_info.hex", DIRECTED_FRAMES * WORDS);
-    check_lines("tests/cases/frames_directed_stats.hex", DIRECTED_FRAMES * STAT_WORDS);
-    $readmemh("tests/cases/frames_in.hex", frames_in);
-    $readmemh("tests/cases/frames_out.hex", frames_out);
-    $readmemh("tests/cases/frames_info.hex", frames_info);
-    $readmemh("tests/cases/frames_stats.hex", frames_stats);
-    $readmemh("tests/cases/frames_alt_in.hex", alt_in);
-    $readmemh("tests/cases/frames_alt_out.hex", alt_out);
-    $readmemh("tests/cases/frames_alt_stats.hex", alt_stats);
-    $readmemh("tests/cases/frames_directed_in.hex", directed_in);
-    $readmemh("tests/cases/frames_directed_out.hex", directed_out);
-    $readmemh("tests/cases/frames_directed_info.hex", directed_info);
-    $readmemh("tests/cases/frames_directed_stats.hex", directed_stats);
+    check_lines({CASES, "/frames_in.hex"}, CASE_FRAMES * BEATS);
+    check_lines({CASES, "/frames_out.hex"}, CASE_FRAMES * WORDS);
+    check_lines({CASES, "/frames_info.hex"}, CASE_FRAMES * WORDS);
+    check_lines({CASES, "/frames_stats.hex"}, CASE_FRAMES * STAT_WORDS);
+    check_lines({CASES, "/frames_alt_in.hex"}, ALT_FRAMES * BEATS);
+    check_lines({CASES, "/frames_alt_out.hex"}, ALT_FRAMES * WORDS);
+    check_lines({CASES, "/frames_alt_stats.hex"}, ALT_FRAMES * STAT_WORDS);
+    check_lines({CASES, "/frames_directed_in.hex"}, DIRECTED_FRAMES * BEATS);
+    check_lines({CASES, "/frames_directed_out.hex"}, DIRECTED_FRAMES * WORDS);
+    check_lines({CASES, "/frames_directed_info.hex"}, DIRECTED_FRAMES * WORDS);
+    check_lines({CASES, "/frames_directed_stats.hex"}, DIRECTED_FRAMES * STAT_WORDS);
+    $readmemh({CASES, "/frames_in.hex"}, frames_in);
+    $readmemh({CASES, "/frames_out.hex"}, frames_out);
+    $readmemh({CASES, "/frames_info.hex"}, frames_info);
+    $readmemh({CASES, "/frames_stats.hex"}, frames_stats);
+    $readmemh({CASES, "/frames_alt_in.hex"}, alt_in);
+    $readmemh({CASES, "/frames_alt_out.hex"}, alt_out);
+    $readmemh({CASES, "/frames_alt_stats.hex"}, alt_stats);
+    $readmemh({CASES, "/frames_directed_in.hex"}, directed_in);
+    $readmemh({CASES, "/frames_directed_out.hex"}, directed_out);
+    $readmemh({CASES, "/frames_directed_info.hex"}, directed_info);
+    $readmemh({CASES, "/frames_directed_stats.hex"}, directed_stats);
 
     // flag bit 0 must agree with the information file
     for (int frame = 0; frame < CASE_FRAMES; frame++) begin
@@ -998,6 +1026,166 @@ module sdfec_tb;
       fail($sformatf("%0d frames checked", frames_checked));
   endtask
 
+  // A grid of errors on third least reliable positions, sent to every tile: eight patterns
+  // correct it and four do not. Words are compared with the model at the design's own count
+  // as in every run, and with the information here.
+  logic [31:0] third_decoded [$];
+
+  task automatic run_third_position();
+    string prefix;
+    int wrong;
+    step = "cases";
+    prefix = $sformatf("tests/cases/frames_third_p%0d", sdfec_pkg::TEST_PATTERNS);
+    if (sdfec_pkg::TEST_PATTERNS != 4 && sdfec_pkg::TEST_PATTERNS != 8)
+      fail($sformatf("no third-position frame for %0d patterns", sdfec_pkg::TEST_PATTERNS));
+    check_lines("tests/cases/frames_third_in.hex", BEATS);
+    check_lines("tests/cases/frames_third_info.hex", WORDS);
+    check_lines({prefix, "_out.hex"}, WORDS);
+    check_lines({prefix, "_stats.hex"}, STAT_WORDS);
+    $readmemh("tests/cases/frames_third_in.hex", third_in);
+    $readmemh("tests/cases/frames_third_info.hex", third_info);
+    $readmemh({prefix, "_out.hex"}, third_out);
+    $readmemh({prefix, "_stats.hex"}, third_stats);
+
+    step = "frames";
+    fork
+      forever begin
+        @(posedge clk);
+        if (rst_n === 1'b1 && out_valid === 1'b1 && out_ready === 1'b1)
+          third_decoded.push_back(out_data);
+      end
+    join_none
+    for (int tile = 0; tile < 8; tile++) begin
+      queue_frame(THIRD, 0);
+      count_frame(tile, THIRD, 0);
+    end
+    wait_frames_done();
+    if (frames_checked != 8 || third_decoded.size() != 8 * WORDS)
+      fail($sformatf("%0d frames checked, %0d words", frames_checked, third_decoded.size()));
+
+    step = "correction";
+    for (int tile = 0; tile < 8; tile++) begin
+      wrong = 0;
+      for (int word = 0; word < WORDS; word++)
+        if (third_decoded[tile * WORDS + word] !== third_info[word])
+          wrong++;
+      if (sdfec_pkg::TEST_PATTERNS == 8 && wrong != 0)
+        fail($sformatf("tile %0d left %0d words wrong", tile, wrong));
+      if (sdfec_pkg::TEST_PATTERNS == 4 && wrong == 0)
+        fail($sformatf("tile %0d corrected the frame with four patterns", tile));
+    end
+
+    step = "counters";
+    expect_top_counters(8, 8, 0);
+    for (int tile = 0; tile < 8; tile++) begin
+      step = $sformatf("tile %0d counters", tile);
+      expect_tile_sums(tile);
+    end
+  endtask
+
+  // a frame for a busy tile stops after two beats each in the west buffer, the two
+  // spine stages and the tile's load buffer
+  localparam int BUSY_HELD_BEATS = 8;
+  localparam int BUSY_QUIET_CYCLES = 300;
+
+  task automatic run_busy_tiles();
+    int quiet;
+    step = "frames";
+    ready_mode = READY_LOW;
+    for (int frame = 0; frame < 16; frame++)
+      queue_frame(NORMAL, frame);
+
+    // each tile in turn holds its frame while the next one for it waits
+    for (int tile = 0; tile < 8; tile++) begin
+      step = $sformatf("tile %0d busy", tile);
+      quiet = 0;
+      while (quiet < BUSY_QUIET_CYCLES) begin
+        @(posedge clk);
+        quiet = (in_ready === 1'b0) ? quiet + 1 : 0;
+      end
+      if (first_beat_cycles.size() != 9 + tile)
+        fail($sformatf("input stopped in frame %0d", first_beat_cycles.size() - 1));
+      if (source_beat != BUSY_HELD_BEATS)
+        fail($sformatf("%0d beats of frame %0d taken while tile %0d is busy, %0d expected",
+                       source_beat, 8 + tile, tile, BUSY_HELD_BEATS));
+
+      step = $sformatf("tile %0d unload", tile);
+      ready_mode = READY_HIGH;
+      wait_frames_checked(tile + 1);
+      ready_mode = READY_LOW;
+    end
+
+    step = "drain";
+    ready_mode = READY_HIGH;
+    wait_frames_done();
+    if (frames_checked != 16)
+      fail($sformatf("%0d frames checked", frames_checked));
+  endtask
+
+  // the ring side drops its request up to three ring cycles after a core reset, so a
+  // reset of half the minimum length ends with the request still high, which the core
+  // side must not execute
+  task automatic run_reset_short();
+    ring_reply_t reply;
+    ring_request_t request;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] reset_value;
+    logic [7:0] address;
+    realtime hop;
+    realtime offset;
+    int in_reset;
+    int done_before;
+    int done_after;
+
+    step = "round trip";
+    ring_access(0, 1'b0, REG_ID, 32'h0, reply);
+    if (reply.status != ST_DONE || reply.data !== TOP_ID)
+      fail("first read of the top node");
+    hop = (reply.time_ns - ring_sent_time) / 9.6;
+    core_reset_ns = core_reset_ns / 2.0;
+
+    for (int node = 0; node <= 8; node++) begin
+      in_reset = 0;
+      done_before = 0;
+      done_after = 0;
+      address = node == 0 ? REG_FRAMES_IN : REG_ALPHA;
+      reset_value = node == 0 ? 32'h0 : ALPHA_RESET;
+      for (int point = 0; point < 40 && done_before == 0; point++) begin
+        step = $sformatf("short core reset %0d at node %0d", point, node);
+        offset = real'(node) * hop - 15.0 + 3.1 * real'(point) + 0.13 * real'(node);
+        if (offset < 0.3)
+          offset = 0.3 + 0.11 * real'(point);
+        written = 32'h0003_1C5A ^ (32'(node) << 12) ^ (32'(point) << 4);
+        reset_after_send(node, 1'b1, address, written, offset, 0);
+        ring_collect(request, reply);
+        if (reply.lost)
+          fail("packet lost in a short core reset");
+        read_reg(node, address, value);
+        if (reply.status == ST_IN_RESET) begin
+          in_reset++;
+          if (value !== reset_value)
+            fail($sformatf("node %0d address %h reads %h after status 2 for a write of %h",
+                           node, address, value, written));
+        end else if (reply.status == ST_DONE) begin
+          if (value === reset_value)
+            done_before++;
+          else if (value === written)
+            done_after++;
+          else
+            fail($sformatf("node %0d address %h reads %h after a short core reset around its write of %h",
+                           node, address, value, written));
+        end else begin
+          fail($sformatf("write around a short core reset returned status %0d", reply.status));
+        end
+      end
+      $display("reset_short: node %0d: write done before the reset %0d, in reset %0d, after %0d",
+               node, done_before, in_reset, done_after);
+      if (done_before == 0 || in_reset == 0)
+        fail($sformatf("the short core resets did not straddle the access at node %0d", node));
+    end
+  endtask
+
   task automatic run_framing();
     step = "frames";
     latency_check = 1'b1;
@@ -1474,8 +1662,11 @@ module sdfec_tb;
     case (test_name)
       "workload": watchdog_ns = 90000.0;
       "random": watchdog_ns = 120000.0;
+      "third_position": watchdog_ns = 80000.0;
       "backpressure": watchdog_ns = 60000.0;
       "framing": watchdog_ns = 60000.0;
+      "busy_tiles": watchdog_ns = 80000.0;
+      "reset_short": watchdog_ns = 400000.0;
       "ring": watchdog_ns = 200000.0;
       "ring_reset": watchdog_ns = 100000.0;
       "core_reset": watchdog_ns = 100000.0;
@@ -1502,8 +1693,11 @@ module sdfec_tb;
     case (test_name)
       "workload": run_workload();
       "random": run_random();
+      "third_position": run_third_position();
       "backpressure": run_backpressure();
       "framing": run_framing();
+      "busy_tiles": run_busy_tiles();
+      "reset_short": run_reset_short();
       "ring": run_ring();
       "ring_reset": run_ring_reset();
       "core_reset": run_core_reset();
