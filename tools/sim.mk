@@ -22,7 +22,8 @@ BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 BENCH_CASES := $(wildcard $(BENCH_REPO)/tests/cases/*.hex)
 
 # run name, then its plusargs; the bench entry of design.json lists the same plusargs
-BENCH_RUNS := workload random1 random2 backpressure framing busy_tiles reset_short ring ring_reset core_reset reset_min
+BENCH_RUNS := workload random1 random2 backpressure framing busy_tiles reset_short ring ring_reset core_reset reset_min \
+  third_position
 bench_workload_ARGS := +test=workload
 bench_random1_ARGS := +test=random +seed=1
 bench_random2_ARGS := +test=random +seed=2
@@ -34,6 +35,7 @@ bench_ring_ARGS := +test=ring
 bench_ring_reset_ARGS := +test=ring_reset
 bench_core_reset_ARGS := +test=core_reset
 bench_reset_min_ARGS := +test=reset_min
+bench_third_position_ARGS := +test=third_position
 
 BENCH_POPPY := poppy sim --top sdfec_tb --timescale 1ns/1ps --seed $(BENCH_SEED) \
   --cache $(BENCH_OUT)/poppy/cache
