@@ -15,3 +15,8 @@ D8_TOP_SETTINGS := SPARES=1 SPARE_FRACTION=0.01 SPARE_GROWTH=1.75
 # flat timing than alone: the routed tile is repaired to 10 ps of hold in
 # place of 5.
 D8_TILE_SETTINGS += ROUTED_HOLD_MARGIN=10
+
+# The routed top's repair after the clock tree merged scan-enable nets into
+# one of 45 enables, over the floorplan check's bound of 40: as in the
+# 1.1 GHz grade, the top keeps the tree's nets as stitching builds them.
+D8_TOP_SETTINGS += KEEP_SCAN_ENABLE_TREE=1
