@@ -25,13 +25,14 @@ PESSIMISM = 20.0
 CORNERS = ('ss', 'tt', 'ff')
 FLAT_CORNERS = ('ss', 'ff')
 MODES = ('func', 'shift')
-# Sign-off times each corner in a session of its own, so each mode has a standalone SDC for the slow and one for
-# the fast corner, whose port budgets count from the register nearest the mean clock arrival at that corner.
-SDC_CORNERS = ('ss', 'ff')
+# Sign-off times each corner in a session of its own, and its port budgets count from the register nearest the
+# mean clock arrival at that corner, so each mode has a standalone SDC for every corner.
+SDC_CORNERS = CORNERS
+SDC_FIGURES = ('setup', 'hold', 'tns', 'input_setup', 'input_hold', 'output_setup', 'output_hold')
 
 
 def sdc_name(level, mode, corner):
-    return f'{level}.{mode}.sdc' if corner == 'ss' else f'{level}.{mode}.{corner}.sdc'
+    return f'{level}.{mode}.{corner}.sdc'
 
 
 class CheckError(Exception):
@@ -855,9 +856,13 @@ def check_files(args, report, paths):
             continue
         with open(paths[name]) as handle:
             text = handle.read()
-        for word in ('source ', 'at_mean_arrival', '-library '):
+        for word in ('source ', 'at_mean_arrival', '-library ', '-reference_pin'):
             if word in text:
                 report.diff('sdc', f'{name} still holds "{word.strip()}", so it does not stand alone')
+        # a level's netlist is flat, so a second divider names a pin inside a macro
+        inner = sorted({pin for pin in re.findall(r'get_pins \{([^}]*)\}', text) if pin.count('/') > 1})
+        if inner:
+            report.diff('sdc', f'{name} names {len(inner)} pins inside a macro, such as {inner[0]}')
     report.line(f'files: {len(paths) - len(missing)} of {len(paths)} views present; '
                 f'GDS, netlist and SPEF equal to the routed layout\'s'
                 + ('' if not missing else ' (where present)'))
@@ -1163,13 +1168,21 @@ def check_slacks(args, report):
                 words = line.split()
                 if not words:
                     continue
-                if len(words) != 11 or words[0] != 'sdc' or words[5::2] != ['setup', 'hold', 'tns'] \
-                        or words[2] not in SDC_CORNERS or words[3] not in ('project', 'standalone'):
+                if len(words) != 5 + 2 * len(SDC_FIGURES) or words[0] != 'sdc' \
+                        or tuple(words[5::2]) != SDC_FIGURES or words[2] not in SDC_CORNERS \
+                        or words[3] not in ('project', 'standalone'):
                     raise CheckError(f'{path}:{number}: unparsed line: {line.strip()}')
+                values = {}
+                for name, value in zip(words[5::2], words[6::2]):
+                    try:
+                        values[name] = None if value == 'none' else float(value)
+                    except ValueError:
+                        raise CheckError(f'{path}:{number}: unparsed line: {line.strip()}')
                 key = (words[1], words[2])
                 if words[3] in figures.get(key, {}):
                     raise CheckError(f'{path}:{number}: a second {words[3]} run of {words[1]} at {words[2]}')
-                figures.setdefault(key, {})[words[3]] = (float(words[6]), float(words[8]), words[4])
+                figures.setdefault(key, {})[words[3]] = (values, words[4])
+    shown = lambda value: 'none' if value is None else f'{value:.1f}'
     for mode in MODES:
         for corner in SDC_CORNERS:
             runs = figures.get((mode, corner), {})
@@ -1177,18 +1190,28 @@ def check_slacks(args, report):
                 report.fail(f'sdc {mode} at {corner}: expected a run with the project\'s constraints and one with '
                             f'the standalone SDC')
                 continue
-            project, standalone = runs['project'], runs['standalone']
-            name = os.path.basename(standalone[2])
+            (project, _), (standalone, path) = runs['project'], runs['standalone']
+            name = os.path.basename(path)
             if name != sdc_name(args.level, mode, corner):
-                report.note(f'sdc {mode} at {corner}: the standalone run timed {standalone[2]}, not '
+                report.note(f'sdc {mode} at {corner}: the standalone run timed {path}, not '
                             f'{sdc_name(args.level, mode, corner)}')
-            for index, check in enumerate(('setup', 'hold')):
-                if abs(standalone[index] - project[index]) > TOLERANCE['sdc']:
-                    report.diff('sdc', f'{mode} at {corner}: worst {check} slack {standalone[index]:.1f} ps with the '
-                                       f'standalone SDC {name}, {project[index]:.1f} ps with the project\'s')
-            report.line(f'sdc {mode} at {corner}: worst setup {project[0]:.1f} and hold {project[1]:.1f} ps with the '
-                        f'project\'s constraints, {standalone[0]:.1f} and {standalone[1]:.1f} with the standalone '
-                        f'SDC {name}')
+            for check in SDC_FIGURES:
+                if check == 'tns':
+                    continue
+                here, there = standalone[check], project[check]
+                if (here is None) != (there is None) or (here is not None and abs(here - there) > TOLERANCE['sdc']):
+                    label = check.replace('_', ' ')
+                    report.diff('sdc', f'{mode} at {corner}: worst {label} slack {shown(here)} ps with the '
+                                       f'standalone SDC {name}, {shown(there)} ps with the project\'s')
+            report.line(f'sdc {mode} at {corner}: worst setup {shown(project["setup"])} and hold '
+                        f'{shown(project["hold"])} ps with the project\'s constraints, {shown(standalone["setup"])} '
+                        f'and {shown(standalone["hold"])} with the standalone SDC {name}; at the ports, setup '
+                        + ' '.join(f'{shown(standalone[check])}/{shown(project[check])}'
+                                   for check in ('input_setup', 'output_setup'))
+                        + ', hold '
+                        + ' '.join(f'{shown(standalone[check])}/{shown(project[check])}'
+                                   for check in ('input_hold', 'output_hold'))
+                        + ' (standalone/project, inputs then outputs)')
 
 
 def main():

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Bad copies of a hand-off view for handoff-check-fail: one arc faster, or one pin moved."""
+"""Bad copies of a hand-off view for handoff-check-fail."""
 
 import re
 import sys
 
 ARC_SHIFT_PS = 50.0
 PIN_SHIFT_UM = 1.0
+BUDGET_SHIFT_PS = 50.0
 
 
 def faster_arc(text):
@@ -44,11 +45,43 @@ def moved_pin(text):
     raise SystemExit('no signal pin found')
 
 
+def short_budgets(text):
+    """Every latest port delay of a stand-alone SDC 50 ps larger, which leaves the port less of the period."""
+    count = 0
+
+    def shift(match):
+        nonlocal count
+        count += 1
+        return f'{match.group(1)}{float(match.group(2)) + BUDGET_SHIFT_PS:.4f}{match.group(3)}'
+
+    text = re.sub(r'^(set_(?:input|output)_delay )(-?[\d.]+)( .*-max .*)$', shift, text, flags=re.M)
+    if not count:
+        raise SystemExit('no port delay with -max found')
+    print(f'{count} port delays made {BUDGET_SHIFT_PS:g} ps larger')
+    return text
+
+
+def inner_reference(text, pin):
+    """A stand-alone SDC with one more port delay, counted from a pin inside a macro."""
+    port = re.search(r'^set_input_delay .*\[get_ports \{([^}]+)\}\]$', text, flags=re.M)
+    if not port:
+        raise SystemExit('no input delay found')
+    print(f'{port.group(1)}: input delay counted from {pin}')
+    return text.rstrip('\n') + (f'\nset_input_delay 0.0000 -clock [get_clocks {{clk}}] -max -add_delay '
+                                f'-reference_pin [get_pins {{{pin}}}] [get_ports {{{port.group(1)}}}]\n')
+
+
 def main():
     kind, source, target = sys.argv[1:4]
     with open(source) as handle:
         text = handle.read()
-    text = faster_arc(text) if kind == 'arc' else moved_pin(text)
+    faults = {'arc': faster_arc, 'pin': moved_pin, 'budget': short_budgets}
+    if kind == 'reference':
+        text = inner_reference(text, sys.argv[4])
+    elif kind in faults:
+        text = faults[kind](text)
+    else:
+        raise SystemExit(f'unknown fault {kind}')
     with open(target, 'w') as handle:
         handle.write(text)
 

@@ -90,10 +90,11 @@ if {[dict size $reclocked]} {
 # Inputs: setup and hold constraints against the clock pin. The worst path
 # from the port names its capture clock; the figures of each edge come from
 # the port's own slack and arrival, counted from the port.
-foreach port $timed_inputs {
+proc input_figures {port} {
   set name [get_full_name $port]
   set pin [port_pin $port]
   set clocks {}
+  set lines {}
   set crossing 0
   foreach end [find_timing_paths -from $port -path_delay min_max -group_path_count 4] {
     set check [expr {[$end min_max] eq "max" ? "setup" : "hold"}]
@@ -101,22 +102,21 @@ foreach port $timed_inputs {
     set capture [clock_name [get_property $end endpoint_clock]]
     dict lappend clocks $check $capture
     if {$launch ne $capture} {
-      record crossing $name $launch $capture $check [get_full_name [get_property $end endpoint]]
+      lappend lines [list crossing $name $launch $capture $check [get_full_name [get_property $end endpoint]]]
       set crossing 1
     }
   }
   if {[dict size $clocks] == 0} {
-    record untimed $name
-    continue
+    return [list [list untimed $name]]
   }
   # the port's own slack would mix the clocks
   if {$crossing} {
-    continue
+    return $lines
   }
   dict for {check names} $clocks {
     set names [lsort -unique $names]
     if {[llength $names] > 1} {
-      record crossing $name [join $names ,] [join $names ,] $check several
+      lappend lines [list crossing $name [join $names ,] [join $names ,] $check several]
       continue
     }
     set clock [lindex $names 0]
@@ -131,8 +131,39 @@ foreach port $timed_inputs {
         set value [expr {$arrival - $slack}]
       }
       if {[string is double -strict $value] && abs($slack) < 1e20} {
-        record $check $name $clock $edge [format %.3f $value]
+        lappend lines [list $check $name $clock $edge [format %.3f $value]]
       }
+    }
+  }
+  return $lines
+}
+
+# An input whose setup the constraints cut (the scan inputs in the
+# derivative's func mode) keeps its setup arc in the views, which are written
+# without that cut (with_scan_setup), so it is measured without it, as the
+# scan outputs are.
+set cut_inputs {}
+foreach port $timed_inputs {
+  set lines [input_figures $port]
+  set checks [lmap line $lines {lindex $line 0}]
+  if {"hold" in $checks && "setup" ni $checks && "crossing" ni $checks} {
+    lappend cut_inputs $port
+  }
+  foreach line $lines {
+    record {*}$line
+  }
+}
+if {[llength $cut_inputs]} {
+  unset_path_exceptions -setup -from $cut_inputs
+  foreach port $cut_inputs {
+    set lines [lsearch -all -inline -index 0 [input_figures $port] setup]
+    if {[llength $lines] == 0} {
+      record untimed [get_full_name $port]
+    } else {
+      record uncut [get_full_name $port]
+    }
+    foreach line $lines {
+      record {*}$line
     }
   }
 }
