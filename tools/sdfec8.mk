@@ -102,3 +102,14 @@ sdfec8-equivalence-fail: $(D8_TILE_PNR)/6_final.v $(D8_TOP_PNR)/6_final.v | $(D8
 		EQ_NETLIST=$(D8_EQ_FAULT)/top.v EQ_HINTS=$(D8_SYNTH)/$(D8)/hints \
 		EQ_REMOVE_PORTS=scan_out EQ_TILE_DIR=build/eqcheck/$(D8)_fault
 	$(call d8_eq_must_fail,$(D8))
+
+# the hand-off views of both levels and their model check
+D8_HANDOFF = HANDOFF_TILE_CELL=$(D8_TILE) HANDOFF_TOP_CELL=$(D8) HANDOFF_TILE_PNR=$(D8_TILE_PNR) \
+	HANDOFF_TOP_PNR=$(D8_TOP_PNR) HANDOFF_DIR=$(D8_DIR)/handoff CHECK_TILE_CELL=$(D8_TILE) CHECK_TOP_CELL=$(D8)
+
+.PHONY: sdfec8-handoff sdfec8-handoff-check
+sdfec8-handoff: sdfec8-top
+	$(MAKE) --no-print-directory handoff $(D8_HANDOFF)
+
+sdfec8-handoff-check: sdfec8-top
+	$(MAKE) --no-print-directory handoff-check $(D8_HANDOFF)
