@@ -333,6 +333,11 @@ flat-timing-cut-fail:
 	  $(CHECKS_OUT)/flat/scan_timed.log,flat-timing,should cut it,shift mode with the scan inputs' setup named as cut)
 	$(call checks_must_fail,$(call checks_from_ports,scan_cut,CHECK_MODE=func CHECK_SDC=$(CHECKS_OUT)/flat/scan_cut.sdc),\
 	  $(CHECKS_OUT)/flat/scan_cut.log,flat-timing,no setup path,func constraints that cut the scan inputs' setup)
+	printf 'set cut_scan_inputs 1\nsource %s\nset_false_path -from [get_ports {scan_in[*]}]\n' \
+	  $(CHECKS_ROOT)/constraints/$(CHECK_TILE_CELL)$(CHECK_GRADE).func.sdc > $(CHECKS_OUT)/flat/scan_whole_cut.sdc
+	$(call checks_must_fail,$(call checks_from_ports,scan_whole_cut,CHECK_MODE=func CHECK_FROM_SETUP_CUT=func \
+	  CHECK_SDC=$(CHECKS_OUT)/flat/scan_whole_cut.sdc),\
+	  $(CHECKS_OUT)/flat/scan_whole_cut.log,flat-timing,no hold path,func constraints that cut the scan inputs' setup and hold)
 
 checks-fail-once: four-state-fail slvt-fail utilization-fail rules-fail clock-fail scan-shift-fail \
   scan-shift-top-fail flat-timing-fail flat-timing-cut-fail
