@@ -246,10 +246,10 @@ Hand-off views
 Each level is handed over as the views below, written from its routed
 database by ``make handoff`` into ``build/handoff/sdfec_tile/`` and
 ``build/handoff/sdfec/``. The routed layouts are taken as they stand, so no
-layout step is run again. The SDC files are written in OpenSTA on the
-flat layout, which takes a few minutes at the top.
-``HANDOFF_TILE_PNR``, ``HANDOFF_TOP_PNR`` and ``HANDOFF_DIR`` name other
-layout and output folders.
+layout step is run again. Make variables name other layouts, cells and
+output folders, so that a speed grade or the eight-pattern derivative
+(cells ``sdfec8_tile`` and ``sdfec8``) is handed over by the same rules
+(Project checks, Hand-off check).
 
 .. list-table::
    :header-rows: 1
@@ -275,10 +275,9 @@ layout and output folders.
      - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
      - the final extraction
    * - constraints
-     - ``NAME.func.sdc``, ``NAME.shift.sdc`` (SS);
-       ``NAME.func.ff.sdc``, ``NAME.shift.ff.sdc`` (FF)
-     - the constraints of each mode, written out flat, for the slow and
-       for the fast corner
+     - ``NAME.MODE.CORNER.sdc`` for the modes ``func`` and ``shift`` at
+       ``ss``, ``tt`` and ``ff``
+     - the constraints of each mode at each corner, written out flat
 
 The figures in this section are from the release 1.1 layouts.
 
@@ -333,7 +332,12 @@ reads the tile's view of the same corner for its eight tiles.
 ``set_max_delay`` alone, have a recovery arc (``setup_rising``) to the
 clock of their synchronizers and no removal arc. The writer leaves out
 exceptions that end at a port, so the views time ``scan_out``, which the
-func constraints cut.
+func constraints cut. The eight-pattern derivative's func constraints
+also cut the setup of the scan inputs' paths, which the writer would
+follow. The views are written with that cut lifted (``with_scan_setup``),
+so every scan port has the arcs of the released views and the level above
+can time its scan paths in shift mode. The stand-alone SDC keeps both
+cuts.
 
 The memories have a typical view only, derated by 10% in the constraints.
 At SS and FF the minimum period and the latest insertion, which ends at a
@@ -352,40 +356,71 @@ ASAP7 has one extraction rule set (``rcx_patterns.rules``), so the three
 SPEF files of a level hold the same extraction. The slow and fast corners
 are timed on nominal wires, not on maximum and minimum RC.
 
-The SDC files are written in OpenSTA from the layout loaded as sign-off
-loads it: one corner, the final netlist with its SPEF, and at the top
-the eight tiles flat from their own netlist and SPEF, with the project's
-constraints read with the tree built and the drivers set. Sign-off times
-each mode and corner in a session of its own, and its SDC helper
-(``at_mean_arrival``) takes the register nearest the mean clock
-arrival of the corners loaded, so each corner has its own reference
-register. ``NAME.MODE.sdc`` is written in an SS session and
-``NAME.MODE.ff.sdc`` in an FF session; their port budgets count from the
-register that sign-off takes at that corner. The two files differ in the
-``-reference_pin`` of the port delays alone (``clk`` in the tile, both
-clocks in the top's func mode, ``ring_clk`` in its shift mode), and in the
-tile in the order of two derate lines. The tiles' own
-exceptions stand in the top's files under each tile's instance name. The
-writer names the session corner's library in each driving cell, so the
-name is dropped and the cell stands by itself. TT has no file of its own.
+The SDC files are written in OpenROAD from the level loaded as sign-off
+loads it: one corner, the routed DEF with its SPEF, and the project's
+constraints read with the clock tree built and the drivers set. Each mode
+and corner is written in a session of its own, because sign-off times each
+corner on its own.
+
+The top's files treat the tiles as hard macros. The top is loaded with the
+tile's abstract and the tile's timing view of the same corner from this
+hand-off, so its files constrain the top's own cells and the tiles' pins,
+and name nothing inside a tile. The paths inside the tiles are constrained
+by the tile's own files and reach the top through the tile's views.
+
+The project's port budgets count from the register nearest the mean clock
+arrival at the corner (``at_mean_arrival``, the sign-off helper). The
+database marks the memories and the tiles as blocks, which the helper
+leaves out, so that register is a flip-flop of the level itself. Every
+file counts its budgets from the level's own clock port instead. The
+register's clock arrival at the file's corner is added to each input delay
+and taken from each output delay, late for ``-max`` and early for
+``-min``, as the timer takes a reference pin. A file therefore holds for
+its own corner only. The arrivals in the release 1.1 files, late and early,
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock, mode
+     - SS, ps
+     - TT, ps
+     - FF, ps
+   * - tile, ``clk``, func
+     - 235.7 / 195.7
+     - 179.4 / 150.5
+     - 147.5 / 122.2
+   * - tile, ``clk``, shift
+     - 244.7 / 211.3
+     - 185.0 / 160.3
+     - 154.1 / 133.8
+   * - tile, ``ring_clk``, both
+     - 76.4 / 65.2
+     - 56.5 / 48.3
+     - 46.4 / 39.9
+   * - top, ``clk``, func
+     - 475.8 / 405.1
+     - 365.2 / 312.1
+     - 308.7 / 265.4
+   * - top, ``clk``, shift
+     - 469.1 / 402.1
+     - 369.5 / 318.4
+     - 314.6 / 272.2
+   * - top, ``ring_clk``, both
+     - 212.7 / 184.3
+     - 169.3 / 147.3
+     - 146.3 / 127.7
 
 Model check
 ~~~~~~~~~~~
 
 ``make handoff-check`` compares each level's views with its routed layout,
-and ``make handoff-check-fail`` shows it failing on the tile's SS view with
-one setup arc made 50 ps faster, on its abstract with one pin moved
-1 um along its edge, and on the top's func SDC of SS timed at FF in place
-of the FF file (``DIFF sdc func at ff``). A missing view, a port with no
-arc, a line that the check cannot read, or a missing timing run fails the check as well. With
-the SDC of SS alone the check, views included, took 15 minutes on the
-release 1.1 layouts alone on the machine and 19 minutes beside a sign-off
-run, most of it in the top's flat timing. With the FF files, in the run
-that made the figures below (``HANDOFF_DIR=build/handoff_ff``, beside
-other sessions' runs), ``make -j 4 handoff`` took 2.7 minutes and ``make
-handoff-check`` 13.4 minutes after it; the SDC case of ``make
-handoff-check-fail`` adds one flat FF run of the top and the top's check,
-4 minutes.
+and ``make handoff-check-fail`` shows it failing on five bad inputs
+(Project checks, Hand-off check). A missing view, a port with no arc, a
+line that the check cannot read, or a missing timing run fails the check
+as well. On the release 1.1 layouts, beside other sessions' runs, the
+check took 18 minutes with the views, most of it in the top's flat timing,
+and ``make handoff-check-fail`` 5 minutes after it.
 
 * The GDS, netlist and SPEF files are compared byte for byte with the
   routed layout's.
@@ -397,11 +432,19 @@ handoff-check-fail`` adds one flat FF run of the top and the top's check,
   routed block in OpenSTA's ``sta``, on the final netlist with its SPEF,
   at the top with the eight tiles flat (``read_spef -path``). The arcs are
   read at 0 ps input slew and at the port's load from the constraints, and
-  flat timing is taken as each arc is written (table above). The TT view
-  must lie between the FF and SS views.
-* The standalone SDC of each mode and corner is timed at its corner (SS
-  or FF) beside the project's constraints, on the layout loaded as the
-  file was written.
+  flat timing is taken as each arc is written (table above). A port whose
+  func path the constraints cut and the views time (``scan_out``, and in
+  the eight-pattern derivative the setup of ``scan_in``) is timed without
+  the cut, and the report names it. The TT view must lie between the FF
+  and SS views.
+* Each stand-alone SDC, six a level, is timed at its corner beside the
+  project's constraints, on the level loaded as the file was written. The
+  worst setup and hold slacks must agree over the level, over the paths
+  from its inputs and over the paths to its outputs, because the two sets
+  of constraints differ at the ports alone. The input figures leave out
+  the resets, which no clock launches. A file that still sources a script,
+  calls the helper, names a library or a reference pin, or names a pin
+  inside a macro fails.
 
 .. list-table:: Tolerance
    :header-rows: 1
@@ -412,7 +455,7 @@ handoff-check-fail`` adds one flat FF run of the top and the top's check,
      - 5 ps where the view is optimistic, 20 ps where it is pessimistic
    * - clock insertion
      - 5 ps either way
-   * - worst slacks, standalone SDC against the project's, at the
+   * - worst slacks, stand-alone SDC against the project's, at the
        file's corner
      - 5 ps
    * - pins and obstructions
@@ -457,35 +500,42 @@ output, an earlier earliest output), on the release 1.1 layouts.
      - 0.0 to 0.0
 
 Both levels pass the check. Each stand-alone SDC gives the same worst
-slacks as the project's constraints at its corner (the top's figures are
-flat, with its tiles; from ``make handoff-check
-HANDOFF_DIR=build/handoff_ff`` on the release 1.1 layouts):
+slacks as the project's constraints at its corner, to 0.1 ps, at the ports
+as well as over the level. The top's figures are those of the top with
+its tiles as macros:
 
 .. list-table::
    :header-rows: 1
 
    * - level, mode
      - SS setup / hold, ps
+     - TT setup / hold, ps
      - FF setup / hold, ps
    * - tile, func
      - 112.8 / 29.9
+     - 249.5 / 18.4
      - 306.8 / 4.5
    * - tile, shift
      - 228.7 / 29.9
+     - 475.3 / 18.4
      - 610.7 / 4.5
    * - top, func
-     - 47.5 / 29.9
-     - 225.6 / 4.5
+     - 45.4 / 44.3
+     - 169.7 / 30.6
+     - 231.8 / 18.8
    * - top, shift
-     - 228.7 / 29.9
-     - 610.7 / 4.5
+     - 323.5 / 44.3
+     - 548.2 / 30.6
+     - 672.9 / 18.8
 
-The SS file timed at FF, the hand-off's only SDC before the FF files,
-gives a worst func setup 5.7 ps optimistic at the top (231.3 ps against
-225.6 ps, hold equal), and ``make handoff-check-fail`` fails on it. In the
-tile it gives 312.2 ps against 306.8 ps (a run of
-``scripts/handoff_sdc.tcl`` by hand), and in shift mode the same FF
-figures as the FF file.
+Timed at FF, the top's func file of SS gives a worst setup slack of
+64.7 ps and a worst hold slack of -53.9 ps, against 231.8 ps and 18.8 ps
+with the project's constraints, because its budgets count from the SS
+arrivals. The tile's shift file of TT with every ``-max`` port delay 50 ps
+larger gives worst input and output setup slacks 50.0 ps below the
+project's (4,693.9 and 4,765.5 ps against 4,743.9 and 4,815.5 ps) and the
+same worst setup slack over the level (475.3 ps), so only the figures at
+the ports show it. The check fails on both.
 
 The views' clock-to-output holds only because each output's buffer stands
 beside its pin (1.73 um at most at the top, 1.51 um in the tile): a view

@@ -502,6 +502,12 @@ Requests that meet
    * - core reset while a packet is being executed at a node
      - status 1 if the access completed before the node saw the reset, else
        status 2; in both cases the registers take their reset values
+   * - core reset shorter than the minimum, down to 20 ns, while a packet
+       is being executed at a node
+     - the same outcomes: the core side leaves the reset without executing
+       a request that the ring side still holds, a write that returns
+       status 2 leaves the register at its reset value, and one that returns
+       status 1 leaves the reset value or the written one
    * - ring reset while a node's core side is executing
      - the access completes or does not happen; a register never takes part
        of a write
