@@ -61,8 +61,9 @@ Checks
    * - ``flat-timing``
      - ``scripts/check_flat_timing.tcl``
      - setup and hold of the whole block read flat, in both modes at SS
-       and FF, beside the tile's own figures
-     - no negative slack
+       and FF, beside the tile's own figures, and the worst path from each
+       scan input
+     - no negative slack, and a timed path from every scan input
 
 ``checks-fail-once`` runs every check on a bad input and passes only if
 each one fails, and fails for the reason expected. The layout readers are
@@ -179,6 +180,17 @@ Flat timing
    holds only ``scan_en``. The worst path from each scan input is reported
    too, since each runs across the die into its tile.
 
+Scan input paths
+   Every scan input must start a timed hold path and a timed setup path,
+   or the run fails. A block whose func constraints cut the setup of these
+   paths (the eight-pattern derivative) names that mode in
+   ``CHECKS_SCAN_SETUP_CUT``, and its setup is then reported as cut beside
+   the hold slack. The timer drops a false path whole, so a cut setup path
+   cannot be told from a missing one by itself. It is accepted as cut only
+   where the same port's hold path is timed, which shows that the path is
+   there. A setup path that is timed in a mode named as cut fails, because
+   the constraints then differ from what the check was told.
+
 Seen to fail
 ------------
 
@@ -219,12 +231,19 @@ Seen to fail
    * - flat-timing
      - the tile's SPEF with 200 nets left out
      - drivers with loads and no parasitics
+   * - flat-timing (scan inputs)
+     - the tile in shift mode with the scan inputs' setup named as cut, and
+       the tile's func constraints with ``cut_scan_inputs`` set where the
+       setup is named as timed
+     - a timed setup that should be cut, and no setup path
 
 The hand-made layouts are written by ``scripts/check_fixtures.py`` under
 ``build/checks/fixtures``. The top has eight tile outlines from a small LEF,
 a clock root, two branch buffers and one leaf cluster in the spine, a power
 strap on M7 and a scan flip-flop with fill beside it. Each copy breaks one
-rule, and the unbroken top passes every check.
+rule, and the unbroken top passes every check. The tile has 140 rows of
+buffers beside one memory, whose column the density report needs, at 53%
+in the good copy and 62% in the bad one.
 
 Inputs
 ------
@@ -262,10 +281,165 @@ command line.
      - a speed grade's constraints suffix, such as ``_1100``: clock and flat
        timing then read ``constraints/LEVEL_1100.MODE.sdc``, and the tile's
        exceptions and crossing bound come from the tile's file of that grade
+   * - ``CHECK_TILE_CELL``, ``CHECK_TOP_CELL``
+     - the cells of the tile and the top, ``sdfec_tile`` and ``sdfec`` by
+       default, which name the layout folders, the abstract, the timing
+       views, the constraints of each level and the reports
+   * - ``CHECKS_SYNTH``
+     - the synthesis folder whose netlists stand in before layout,
+       ``build/synth`` by default
+   * - ``CHECKS_SOURCES``
+     - a copy of ``rtl/`` and ``tb/`` for the four-state run and its bad
+       input, such as the patched sources of register revision 1
+   * - ``CHECKS_SCAN_SETUP_CUT``
+     - the modes whose constraints cut the setup of the scan inputs' paths
 
 ``flat-timing-placed`` runs flat timing before routing, on the placed
 netlists with wires estimated from placement. Its figures show only that
 the flow runs end to end, because neither level has a clock tree then.
+
+The scripts take the two cell names from the environment
+(``CHECK_TILE_CELL`` and ``CHECK_TOP_CELL``), which ``tools/checks.mk``
+passes to each of them. The tile's exceptions for flat timing are read
+from the tile's mode file (``constraints/CELL.MODE.sdc``) and from every
+file that it sources. The floorplan check (``scripts/check_floorplan.tcl``)
+takes the level as ``sdfec_tile`` or ``sdfec``, the layout flow's folder
+of that level, and the cell names as above. A DEF whose design is not the
+level's cell fails it.
+
+Eight-pattern derivative
+------------------------
+
+``make sdfec8-checks`` runs the checks, ``clock-flat`` and the floorplan
+checks on the routed layouts of the derivative, the cells ``sdfec8_tile``
+and ``sdfec8``. It reads the layouts under ``build/sdfec8/pnr/``, the
+sources that ``make sdfec8-sources`` writes and the constraints
+``constraints/sdfec8_tile.MODE.sdc`` and ``constraints/sdfec8.MODE.sdc``,
+and writes its results under ``build/sdfec8/checks/``. Its func
+constraints cut the setup of the scan inputs' paths, so flat timing
+reports their hold in func mode and their setup as cut, and times both in
+shift mode. ``sdfec8-floorplan`` checks both levels routed and must fail
+on the routed tile with its first memory turned, as the 1.1 GHz grade's
+does. The slot check is the grade's alone.
+
+Spare cells
+-----------
+
+The derivative's layouts carry spare cells for fixes in metal alone. The
+layout flow adds them after the first global placement, before the chains
+are stitched, when its settings hold ``SPARES=1``. A cluster holds two
+``INVx2``, two ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``,
+one ``OAI21x1``, one ``AO22x1`` and two ``SDFHx1``, with a ``TIELOx1`` that
+ties every input. The gates and ties are dont_touch. The flip-flops are
+not, since the clock tree must reach them, and they join the scan chains
+like every other register.
+
+The floorplan sizes the clusters on the synthesized cells and counts their
+area in the outline. Its count is the synthesized count times
+``SPARE_GROWTH`` times ``SPARE_FRACTION``, divided by the 13 spares of a
+cluster and rounded up. The growth allows for the tree, repair and hold
+buffers that are added after the spares, so that the share holds in the
+routed layout. The first routed tile held 34,925 logic cells for 30,869
+synthesized (1.13), and the first routed top about 8,300 for 4,840 (1.71).
+The settings are rounded up from these to leave room for the buffers to
+vary between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``SPARE_GROWTH``
+     - clusters
+     - spares
+     - share of the first routed layout's logic cells
+   * - tile
+     - 1.15
+     - 28 (ring 1, band 10, west street 9, east street 8)
+     - 364
+     - 1.04%
+   * - top
+     - 1.75
+     - 7 (ring 1, spine's west end 1, spine 5)
+     - 91
+     - 1.10%
+
+One cluster of each level is placed at the centre of the ring node
+(``u_ring_node``), and its flip-flops are clocked by ``ring_clk``. Stitching
+assigns flip-flops to chains by their clock, so these two go onto the ring
+chain (chain 1 in the tile, chain 8 at the top). The other clusters are
+clocked by ``clk`` and are shared by area over the tile's two streets and
+band, and over the top's spine, at least one to a region. The reset roots
+and the top ring node are held at the spine's west end by an INCLUSIVE
+region, which the legalizer keeps every other cell out of, and the
+distributor's input stage is placed just east of it. That part of the
+spine is therefore a region of its own, and the clusters placed in it, the
+ring cluster among them, are added to the region's group. Every cluster is
+fixed where it is put.
+
+``scripts/check_spares.py`` reads a routed DEF and the level's synthesized
+netlist, and finds the spares by their names,
+``spare_<region>_<cluster>_<kind>_<n>``. It takes each spare's kind from
+its master and its region from its centre: in the tile the west and east
+streets between the three memory columns and the band above the highest
+memory, at the top the spine between the two rows of tiles. A spare
+anywhere else is counted under ``other``. It prints the count by kind and
+region, and fails where:
+
+- the spares are fewer than 1% of the layout's own logic cells (taps, fill,
+  decap and the spares themselves aside). The share of the synthesized
+  cells is printed beside it,
+- a kind or a region has no spare,
+- a logic cell in a region is farther than the reach from every spare
+  flip-flop (25 um in the tile, where the clusters stand about 13 um apart
+  along the streets, and 50 um at the top, where they stand about 70 um
+  apart along the spine),
+- an input of a spare gate, or the data input of a spare flip-flop, is on
+  no net driven by a tie cell,
+- a spare flip-flop's clock does not lead back to ``clk`` or ``ring_clk``
+  through buffers, inverters and clock gates, or one of these clocks has
+  no spare flip-flop,
+- a spare flip-flop's scan input is not driven by a scan flip-flop's
+  ``QN``, a scan input port or a tile's scan output, through at most the
+  buffers, lockup latches and inverter pairs of repair,
+- a spare flip-flop's scan enable does not lead back to the ``scan_en``
+  port through the same cells.
+
+The clock item reports how many spare flip-flops are on each clock.
+
+``make spares-tile`` and ``make spares-top`` check the routed layouts under
+``build/sdfec8/pnr/`` against the netlists under ``build/sdfec8/synth/``,
+and ``SPARES_TILE_DEF``, ``SPARES_TOP_DEF``, ``SPARES_TILE_LEF``,
+``SPARES_TILE_NETLIST`` and ``SPARES_TOP_NETLIST`` name other inputs.
+``make spares-fail`` must see the check fail on copies of the routed tile,
+each for its own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - item
+   * - without the second NAND2 and NOR2 of every cluster
+     - fraction
+   * - without its AO22 spares
+     - kinds
+   * - without the spares of its band and the ring cluster in it
+     - regions
+   * - with one cluster left in its west street
+     - reach
+   * - without the ties of the first cluster of each region
+     - ties
+   * - without the ring cluster's flip-flops
+     - clock
+   * - with a spare flip-flop's clock pin off its net
+     - clock
+   * - with a spare flip-flop's scan input off its net
+     - scan
+   * - with a spare flip-flop's scan enable off its net
+     - enable
+   * - with a spare flip-flop's scan input moved onto a logic gate's output
+     - scan
+
+The copies are written under ``build/sdfec8/spares/``.
 
 Slot check
 ----------
@@ -281,3 +455,111 @@ status 2. ``make grade-slot`` runs it on the 1.1 GHz grade against
 release 1.1 at both levels, and ``make grade-slot-fail`` shows it failing
 on the grade tile's DEF with one pin moved by 48 nm and on its abstract
 with one pin moved along its edge.
+
+Scan inputs in func mode
+------------------------
+
+The derivative's func constraints cut the setup of the paths from the scan
+inputs, which holds only if no register captures a scan input while
+``scan_en`` is low. ``make scan-func`` (``tools/scan_func.mk``) checks this
+in simulation. It runs the top testbench on the routed netlists of the top
+and the tile, whose chains are stitched, with a new random value on every
+scan input at each edge of both clocks and with ``scan_en`` and
+``test_mode`` low, and every run must still match the model's expected
+output. ``make scan-func-sdfec8`` runs it on the derivative and ``make
+scan-func-1100`` on release 2.0. ``make scan-func-fail`` must see the
+workload fail on a copy of either level's netlist in which one output
+flip-flop takes its scan enable from ``scan_in[0]``. The runs, their times
+and their variables are described in Top-level testbench, section "Routed
+netlists with random scan inputs". The check is functional and without
+delays, so it says nothing about the timing of the scan inputs, and a
+register whose state never reaches an output or a register read in these
+runs is not covered.
+
+Hand-off check
+--------------
+
+``scripts/check_handoff.py`` compares each level's hand-off views with its
+routed layout and with timing of that layout. The views, the tolerances and
+the figures of the released layouts are in the integration notes (Hand-off
+views). ``make handoff-check`` writes the views where they are missing,
+then the figures below under ``HANDOFF_DIR/check/``, and checks the tile and
+the top. A view that is missing, a file that the check cannot read and a
+timing run that is missing or failed each fail the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - script
+     - content
+   * - ``LEVEL_ss.flat``, ``LEVEL_ff.flat``
+     - ``scripts/handoff_flat.tcl`` (sta)
+     - flat timing of the level in func mode, taken as the views write each
+       arc, the top with its tiles flat
+   * - ``LEVEL.MODE.CORNER.slacks``
+     - ``scripts/handoff_sdc.tcl`` (openroad)
+     - worst setup and hold slack over the level, and over the paths from
+       its inputs and to its outputs, with the project's constraints and
+       with the stand-alone SDC of that mode and corner
+
+Flat timing loads the level as the project's other checks do
+(``scripts/check_load.tcl``, Inputs). The stand-alone SDC is written
+(``flow/standalone_sdc.tcl``) and timed on the level loaded by
+``scripts/handoff_load.tcl``: the kit's libraries of one corner, SS, TT or
+FF, the routed DEF with its SPEF and, at the top, the tile's abstract and
+view of that corner. A driver with loads and no parasitics stops the run.
+
+The make variables below name the layouts, cells and constraints, so that
+a speed grade or a derivative block is checked by the same rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - names
+   * - ``HANDOFF_TILE_CELL``, ``HANDOFF_TOP_CELL``
+     - ``sdfec_tile``, ``sdfec``
+     - the levels' cells, which name the views and their folders
+   * - ``HANDOFF_TILE_PNR``, ``HANDOFF_TOP_PNR``
+     - ``build/pnr/CELL``
+     - the routed layouts
+   * - ``HANDOFF_DIR``
+     - ``build/handoff``
+     - the views and the check's figures
+   * - ``HANDOFF_GRADE``
+     - none
+     - a speed grade's constraints suffix, such as ``_1100``
+   * - ``HANDOFF_TILE_SDC_NAME``, ``HANDOFF_TOP_SDC_NAME``
+     - the cell and the grade's suffix
+     - the constraints, ``constraints/NAME.MODE.sdc``
+
+The eight-pattern derivative's views are written and checked with::
+
+   make handoff-check HANDOFF_TILE_CELL=sdfec8_tile HANDOFF_TOP_CELL=sdfec8 \
+       HANDOFF_TILE_PNR=build/sdfec8/pnr/sdfec8_tile \
+       HANDOFF_TOP_PNR=build/sdfec8/pnr/sdfec8 HANDOFF_DIR=build/sdfec8/handoff
+
+``make handoff-check-fail`` runs the check on five bad inputs under
+``HANDOFF_DIR/check/fault/`` and passes only if each fails for its own
+reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failure
+   * - the tile's SS view with its first setup arc 50 ps smaller
+     - ``DIFF setup``
+   * - the tile's abstract with its first signal pin moved 1 um along its
+       edge
+     - ``DIFF pin``
+   * - the top's func SDC of SS timed at FF in place of the FF file
+     - ``DIFF sdc func at ff: worst setup``
+   * - the tile's shift SDC of TT with every ``-max`` port delay 50 ps
+       larger (``scripts/handoff_fault.py budget``)
+     - ``DIFF sdc shift at tt: worst output setup``
+   * - the top's func SDC of FF with one more input delay, counted from a
+       register inside ``u_tile0``
+     - ``DIFF sdc`` for the reference pin and for the pin inside a macro
