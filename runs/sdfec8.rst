@@ -1,0 +1,197 @@
+The eight-pattern derivative (release 3.0)
+==========================================
+
+The eight-pattern derivative is tile register revision 1 at
+``TEST_PATTERNS`` = 8, as the cells ``sdfec8_tile`` and ``sdfec8``, laid
+out at 1.0 GHz with its own outline and spare cells at both levels. Its
+targets, outline and plan stand in the specification, section The
+eight-pattern derivative. ``make sdfec8`` builds it (``build/sdfec8``) with
+the released layout scripts, which take the derivative's cell names,
+constraints (``constraints/sdfec8*.sdc``) and settings (``flow/sdfec8.mk``)
+by their variables. The tools that run each stage are listed in
+``tools/README.rst``.
+
+Synthesis at eight patterns
+---------------------------
+
+Both tiles are synthesized with the same script and libraries at 1.0 ns.
+The four-pattern tile is release 1.1's (register revision 0, whose
+datapath revision 1 keeps), whose outline the released floorplan derived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - cells
+     - registers
+     - cell area (um2)
+     - scan swap (um2)
+     - worst estimate (ps)
+   * - four patterns (release 1.1, ``build/synth``)
+     - 22,104
+     - 5,670
+     - 3,031
+     - 413
+     - -1.1% of the period
+   * - eight patterns (``build/sdfec8/synth``)
+     - 30,881
+     - 6,632
+     - 4,054
+     - 483
+     - -1.2% of the period
+
+The eight patterns add four pattern decoders to each of the row and column
+units, a third least reliable position in the Chase front end and four more
+candidates in the selector: 40% more cells and 34% more cell area. The
+estimate's latest path is the output port ``out_valid`` against its 500 ps
+budget. The selector's comparison of eight candidates (``u_select.gap``)
+placed with +126 ps, so no RTL change was needed. The top synthesizes to
+4,846 cells on the routed tile's view. Without buffers and ties the tile
+has 30,865 cells, 1.40 times the requirements' estimate of 22,000
+(``make sdfec8-size``).
+
+Outline
+-------
+
+The floorplan script derives the outline from the scan netlist as for the
+released tile. Its report (``reports/floorplan_sizes.txt``) for the signed
+layout::
+
+   cell_area_um2        4053.969
+   scan_area_um2         482.963
+   spare_area_um2         50.622
+   placed_area_um2      5046.309
+   memory_area_um2      5056.128
+   core_target_um2     14577.465
+   west_street_um         22.572
+   east_street_um         22.518
+   band_um                30.510
+   die_width_um           96.444
+   die_height_um         154.170
+
+The tile die is 14,869 um2, under the locked ceiling of 15,300, and the
+top's floorplan gives 414.07 x 336.42 um (139,302 um2, 1.23:1, ceiling
+143,000) with channels of 6.37 um and the released spine of 27 um.
+
+Runs
+----
+
+Run a: no spare cells
+   Both levels laid out with the derivative's constraints and the released
+   settings. The tile placed with +123.9 ps and finished with +119.7 ps
+   setup and +8.3 ps hold (4.7 ps at FF on sign-off's extraction). The top
+   finished with +68.5 ps and +20.1 ps. The scan inputs' setup cut in
+   ``func`` left the top's worst path on the spine's far distributor stage
+   (+17.7 ps at global route), and no column of tiles needed a later
+   clock. A partial sign-off of the tile (``--only`` the timing groups)
+   passed ``sdc``, ``exceptions``, ``constrained``, ``clocks`` and ``slack``
+   with the cut.
+
+Run b: first spare cells
+   24 clusters of 13 spares in the tile and 4 at the top, sized on the
+   synthesized count. The tile's ECO stage stopped with two spacing faults
+   between clock nets on M5 and M6, which three reroutes of the three nets
+   did not clear::
+
+      violation type: Metal Spacing
+        srcs: net:clknet_2_2__f__07401_ net:clknet_leaf_17_clk
+        bbox = (37.7560, 70.6240) - (38.3480, 70.6560) on Layer M6
+
+   The nets carry the clock trunks' rule of twice the spacing. The fix: a
+   net that keeps a fault after the three rounds is routed again at the
+   least width with its neighbours in the fault, as a trunk detour already
+   was (``route_until_clean``). The released layouts never reach that step.
+   The tile then finished with +118.3 ps and +8.0 ps, but only 2.7 ps of
+   hold at FF on sign-off's extraction, under the 4 to 6 ps by which hold
+   in a tile reads worse in flat timing. A design review of the plan found
+   that the spares came to 0.89% of the routed tile's logic cells and 0.63%
+   of the top's, that the top's west end had no spare within 90 um, and
+   that no spare flop was on ``ring_clk``.
+
+Run c: spares sized for the routed layouts
+   Spares sized from the routed count (growth 1.15 in the tile, 1.75 at the
+   top), a cluster in the top's west end and one on ``ring_clk`` beside each
+   ring node, and the routed tile repaired to 10 ps of hold in place of 5.
+   The tile has 28 clusters (364 spares, 1.01% of its 36,006 routed logic
+   cells) and the top 7 (91, 1.23% of 7,410). Both levels routed with no
+   violation. The tile finished with +98.2 ps and +14.0 ps (9.9 ps at FF on
+   sign-off's extraction) and the top with +140.4 ps and +18.1 ps (18.0 ps
+   at FF). The tile's sign-off run passed (``SIGNOFF PASS sdfec8_tile``, 28
+   passed). The floorplan check on the routed top failed one item::
+
+      FAIL scan_enable: 1740 of 1740 enables reached, largest fanout 45
+
+   Repair after the clock tree had merged two scan-enable nets of the
+   stitched tree into one, as in the 1.0 GHz top of release 1.1.
+
+Run d: signed layout
+   The top keeps the scan-enable tree as stitching builds it
+   (``KEEP_SCAN_ENABLE_TREE``, as in the 1.1 GHz grade), so repair may size
+   its buffers but neither merges nor splits its nets. The tile is run c's,
+   rebuilt byte for byte. The top finished with +88.9 ps and +18.1 ps (18.0
+   ps at FF), its worst path now the top registers' frame counter, and the
+   floorplan check passes on both routed layouts with 24 enables a buffer
+   at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - run a
+     - run b
+     - run c
+     - run d
+   * - tile, placement
+     - +123.9 / +13.0
+     - +79.6 / +1.1
+     - +96.8 / +1.3
+     - run c's
+   * - tile, global route
+     - +112.5 / +10.3
+     - +102.5 / +9.7
+     - +86.2 / +10.2
+     - run c's
+   * - tile, routed
+     - +119.7 / +8.3
+     - +118.3 / +8.0
+     - +98.2 / +14.0
+     - run c's
+   * - tile, hold at FF, sign-off's extraction
+     - +4.7
+     - +2.7
+     - +9.9
+     - run c's
+   * - top, placement
+     - +50.1 / +17.1
+     - +84.4 / +17.4
+     - +133.6 / +17.7
+     - +133.6 / +17.7
+   * - top, global route
+     - +17.7 / -2.9
+     - -34.1 / -4.9
+     - +84.7 / -1.6
+     - +76.1 / -2.3
+   * - top, routed
+     - +68.5 / +20.1
+     - +26.8 / +18.4
+     - +140.4 / +18.1
+     - +88.9 / +18.1
+   * - spares, tile and top
+     - none
+     - 312 and 52
+     - 364 and 91
+     - 364 and 91
+
+Slack is setup / hold in ps at SS in ``func``, as the router reports it.
+Run b's top was synthesized on run a's tile view, and its global route
+lost 92 ps in repair on the spine's far distributor stage
+(``u_distributor.u_spine_far.out_data``); run c's top, on its own tile's
+view, kept +84.7 ps there. The cause of run b's loss was not isolated.
+
+.. image:: sdfec8_tile.png
+   :width: 240
+   :alt: routed tile of the eight-pattern derivative
+
+.. image:: sdfec8_top.png
+   :width: 420
+   :alt: routed top of the eight-pattern derivative
