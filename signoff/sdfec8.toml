@@ -11,6 +11,20 @@ sdc = ["constraints/sdfec8.func.sdc"]
 name = "shift"
 sdc = ["constraints/sdfec8.shift.sdc"]
 
+# The func constraints cut the setup of the scan inputs' paths (scan_en is
+# held low, so no register captures a scan input), so the crossing search
+# takes the scan inputs as asynchronous in func. At the top they reach only
+# the tiles' scan inputs, inside which they reach SI pins alone. The routed
+# tile and top are proved equal to their RTL with scan_en and test_mode at 0
+# and the scan inputs left free (make sdfec8-equivalence-tile,
+# make sdfec8-equivalence-top).
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in func, so no register captures a scan input; the tiles' scan inputs reach SI pins alone, proved by the equivalence of the routed tile and top with the scan inputs free"
+
 [files]
 synth = "build/sdfec8/synth/sdfec8/synth.v"
 def = "build/sdfec8/pnr/sdfec8/6_final.def"
