@@ -58,11 +58,54 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# Where the last M8 strap overhangs the core's upper or lower edge (the
+# derivative's core ends 0.34 um inside that strap), its V7 arrays reach past
+# the core's edge, and the via has no M7 of its own beyond its cuts. A strap
+# under such an array is drawn 11 nm past the array's outer edge, the deck's
+# enclosure. The released outlines have no such array, so their straps stay
+# at the core's edges.
+proc m7_via_reach {block core} {
+  set enclosure [expr {round(0.011 * [$block getDbUnitsPerMicron])}]
+  set reach [dict create]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M7" && [[$via getTopLayer] getName] ne "M7"} {
+          continue
+        }
+        if {[$box yMax] <= [$core yMax] && [$box yMin] >= [$core yMin]} {
+          continue
+        }
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        set low [expr {min([$core yMin], [$box yMin] - $enclosure)}]
+        set high [expr {max([$core yMax], [$box yMax] + $enclosure)}]
+        if {[dict exists $reach $center]} {
+          lassign [dict get $reach $center] old_low old_high
+          set low [expr {min($low, $old_low)}]
+          set high [expr {max($high, $old_high)}]
+        }
+        dict set reach $center [list $low $high]
+      }
+    }
+  }
+  return $reach
+}
+
 proc extend_m7_straps_to_core {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  set reach [m7_via_reach $block $core]
+  set covered [dict create]
   set count 0
   set extended 0
+  set beyond 0
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
@@ -70,10 +113,18 @@ proc extend_m7_straps_to_core {} {
           continue
         }
         incr count
-        if {[$box yMin] == [$core yMin] && [$box yMax] == [$core yMax]} {
+        set low [$core yMin]
+        set high [$core yMax]
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[dict exists $reach $center]} {
+          lassign [dict get $reach $center] low high
+          dict set covered $center 1
+          incr beyond
+        }
+        if {[$box yMin] == $low && [$box yMax] == $high} {
           continue
         }
-        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$core yMin] [$box xMax] [$core yMax] \
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $low [$box xMax] $high \
           [$box getWireShapeType]
         odb::dbSBox_destroy $box
         incr extended
@@ -83,7 +134,10 @@ proc extend_m7_straps_to_core {} {
   if {$count == 0} {
     error "pdn: no M7 strap"
   }
-  puts "pdn: $extended of $count M7 straps drawn from edge to edge of the core"
+  if {[dict size $covered] != [dict size $reach]} {
+    error "pdn: [dict size $reach] via columns on M7 reach past the core, but straps lie under only [dict size $covered]"
+  }
+  puts "pdn: $extended of $count M7 straps drawn from edge to edge of the core, $beyond of them past it under V7 arrays"
 }
 extend_m7_straps_to_core
 
