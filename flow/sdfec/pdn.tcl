@@ -59,11 +59,13 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 
 # Where the last M8 strap overhangs the core's upper or lower edge (the
-# derivative's core ends 0.34 um inside that strap), its V7 arrays reach past
-# the core's edge, and the via has no M7 of its own beyond its cuts. A strap
-# under such an array is drawn 11 nm past the array's outer edge, the deck's
-# enclosure. The released outlines have no such array, so their straps stay
-# at the core's edges.
+# derivative's core ends 0.46 um inside that strap), its V7 arrays reach past
+# the core's edge, and such a via has no M7 of its own beyond its cuts. A
+# strap under such an array is drawn 11 nm past the array's outer cuts, the
+# deck's enclosure. A via whose own M7 encloses its cuts by 11 nm on two
+# opposite sides, as the rail vias at the core's edges do, needs nothing, and
+# the released outlines have no other, so their straps stay at the core's
+# edges.
 proc m7_via_reach {block core} {
   set enclosure [expr {round(0.011 * [$block getDbUnitsPerMicron])}]
   set reach [dict create]
@@ -77,21 +79,49 @@ proc m7_via_reach {block core} {
         if {$via eq "NULL" || $via eq ""} {
           set via [$box getBlockVia]
         }
-        if {[[$via getBottomLayer] getName] ne "M7" && [[$via getTopLayer] getName] ne "M7"} {
+        if {[[$via getBottomLayer] getName] eq "M7"} {
+          set cut_layer V7
+        } elseif {[[$via getTopLayer] getName] eq "M7"} {
+          set cut_layer V6
+        } else {
           continue
         }
-        if {[$box yMax] <= [$core yMax] && [$box yMin] >= [$core yMin]} {
+        set metal {}
+        set cuts {}
+        foreach part [$via getBoxes] {
+          set layer [[$part getTechLayer] getName]
+          if {$layer eq "M7"} {
+            set metal [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+          } elseif {$layer eq $cut_layer} {
+            lappend cuts [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+          }
+        }
+        if {[llength $metal] == 0 || [llength $cuts] == 0} {
+          error "pdn: via [$via getName] has no M7 box or no $cut_layer cut"
+        }
+        set cut_x0 [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 0}]]
+        set cut_y0 [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 1}]]
+        set cut_x1 [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 2}]]
+        set cut_y1 [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 3}]]
+        lassign $metal metal_x0 metal_y0 metal_x1 metal_y1
+        if {($cut_x0 - $metal_x0 >= $enclosure && $metal_x1 - $cut_x1 >= $enclosure) ||
+            ($cut_y0 - $metal_y0 >= $enclosure && $metal_y1 - $cut_y1 >= $enclosure)} {
           continue
         }
-        set center [expr {([$box xMin] + [$box xMax]) / 2}]
-        set low [expr {min([$core yMin], [$box yMin] - $enclosure)}]
-        set high [expr {max([$core yMax], [$box yMax] + $enclosure)}]
-        if {[dict exists $reach $center]} {
-          lassign [dict get $reach $center] old_low old_high
+        lassign [$box getViaXY] x y
+        set low [expr {$y + $cut_y0 - $enclosure}]
+        set high [expr {$y + $cut_y1 + $enclosure}]
+        if {$low >= [$core yMin] && $high <= [$core yMax]} {
+          continue
+        }
+        set low [expr {min($low, [$core yMin])}]
+        set high [expr {max($high, [$core yMax])}]
+        if {[dict exists $reach $x]} {
+          lassign [dict get $reach $x] old_low old_high
           set low [expr {min($low, $old_low)}]
           set high [expr {max($high, $old_high)}]
         }
-        dict set reach $center [list $low $high]
+        dict set reach $x [list $low $high]
       }
     }
   }
