@@ -314,7 +314,7 @@ below were then made, and the rows say how.
      - The locked limits stay as they are. The project's own size check
        holds the derivative's synthesized netlists to 1.5 times the
        requirements' estimates, 33,000 cells for the tile and 16,500 for the
-       top, which the 30,865 and 4,847 cells meet (1.40 and 0.44 times), and
+       top, which the 30,865 and 4,836 cells meet (1.40 and 0.44 times), and
        the 16-pattern tile fails.
      - ``make sdfec8-size``, seen to fail on the 16-pattern tile in ``make
        sdfec8-size-fail``, beside sign-off's size check

@@ -156,7 +156,9 @@ The supplies are ``VDD`` and ``VSS``, fed over M9 straps of 1.6 um at a
 under them. On M7, the three tracks between two reserved tracks carry
 straps of the least width (32 nm), one net to a group of four tracks,
 which run from edge to edge of the core and drop onto the tiles' M6
-straps.
+straps. In the eight-pattern derivative the last M8 strap overhangs the
+core's north edge, and the VDD straps run on to 11 nm past its vias
+(336.347 um, 73 nm inside the die).
 
 Power is given in parts, from the instance report of the power check
 (``power/instances.tsv``) of the release 1.1 sign-off runs: the release
@@ -626,3 +628,101 @@ at SS (the tile's, which is larger than the top's own 820.4 ps), 574.4 ps
 at TT and 445.8 ps at FF; the model check found every arc of both levels
 within its tolerance of flat timing, clock-to-output within -0.3 to
 +1.1 ps at SS.
+
+The eight-pattern derivative
+----------------------------
+
+The eight-pattern derivative (release 3.0) is handed over as the cells
+``sdfec8_tile`` and ``sdfec8``, which a chip library can hold beside the
+released ``sdfec_tile`` and ``sdfec``. Its ports, pin order, pin layers,
+clock and reset scheme, register ring, power grid and routing rules are
+those of the sections above; its outline is its own (the specification,
+section The eight-pattern derivative): a tile die of 96.444 x 154.170 um
+and a top die of 414.072 x 336.420 um. Figures are from the derivative's
+sign-off runs on the layouts of ``make sdfec8`` (the eight-pattern
+derivative's run record) and from ``make sdfec8-checks``, ``make spares``
+and ``make sdfec8-handoff-check`` on the same layouts.
+
+``clk`` runs at 1.0 ns in ``func``, and ``shift`` and ``ring_clk`` at
+10 ns, with the port budgets of release 1.1. The func constraints also
+cut the setup of the scan inputs' paths, because ``scan_en`` is held low
+there and no register captures a scan input; their hold stays timed. A
+chip that times the block in ``func`` from the stand-alone SDC gets the
+same cut; the timing views keep the scan inputs' setup arcs for shift
+mode (Timing views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - insertion from ``clk`` to any register or memory
+     - 600 ps
+     - 506 ps
+     - 338 ps
+   * - skew across the block
+     - 100 ps
+     - 39 ps
+     - 30 ps
+   * - skew within a tile
+     - 80 ps
+     - 34 ps
+     - 26 ps
+   * - registers of the stream ports (171)
+     - 500 ps at SS and 280 ps at FF, each within 60 ps
+     - 471 to 495 ps
+     - 313 to 328 ps
+
+Every column of tiles is clocked alike. The minimum period of ``clk`` in
+the top's views is 897.3 ps at SS (the top's own, above the tile's
+882.9 ps), 612.5 ps at TT and 469.1 ps at FF (the tile's); that of
+``ring_clk`` is 843.5 ps at SS.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold spare cells for fixes in the metal layers alone, named
+``spare_REGION_INDEX_KIND_N`` (regions ``west``, ``east``, ``band`` and
+``ring`` in the tile; ``spine``, ``west`` and ``ring`` at the top) and
+placed in clusters of 13 with a tie cell (``spare_REGION_INDEX_tie``): two
+inverters, two buffers, two NAND2, two NOR2, one AOI21, one OAI21, one AO22
+and two scan flip-flops. The gates' inputs are tied low by a tie cell of
+their cluster, and the gates and ties are ``dont_touch``; the flip-flops have D tied low, take their clock from the
+tree (``ring_clk`` in the cluster beside each ring node, ``clk`` in the
+others) and stand on the level's scan chains, so a fix that takes one
+must restitch its chain. ``make spares`` counts them on the routed
+layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, region
+     - clusters
+     - spare cells
+     - of which flip-flops
+   * - tile, west street
+     - 9
+     - 117
+     - 18
+   * - tile, east street
+     - 8
+     - 104
+     - 16
+   * - tile, decoder band, with the ring node's cluster
+     - 11
+     - 143
+     - 22
+   * - tile, all
+     - 28
+     - 364 (1.01% of 36,006 logic cells)
+     - 56 (2 on ``ring_clk``)
+   * - top, spine (5), its west end (1) and the ring node (1)
+     - 7
+     - 91 (1.22% of 7,465 logic cells)
+     - 14 (2 on ``ring_clk``)
+
+No logic cell of the tile lies more than 14.3 um from a spare flip-flop,
+and none of the top more than 39.7 um. A spare gate's output drives
+nothing, so the spares add only their leakage to the power below.

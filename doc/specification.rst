@@ -425,7 +425,8 @@ Tiles route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power
 only. The tile grid has M1/M2 rails with M5 and M6 straps, and M5 straps
 over the memories. Its supply pins are the M6 straps. The top has M8 and M9
 straps, and M7 straps of the least width on the three tracks between two
-reserved ones, from edge to edge of the core, that drop onto the tiles' M6.
+reserved ones, from edge to edge of the core (past it by 11 nm where an M8
+strap's vias reach past the core's edge), that drop onto the tiles' M6.
 A wider M7 strap would stand too near the reserved tracks for a chip wire.
 Static IR drop is shared as 1.0% to the tile and 2.0% to the top.
 
@@ -578,21 +579,23 @@ eight-pattern netlist with scan flip-flops, and the routed growth of 1.10
 that the first routed tile showed. The eight-pattern tile synthesizes to
 30,881 cells (6,632 registers), against 22,104 at four patterns, with
 4,054 um2 of cells and 483 um2 for the swap to scan flip-flops. With the
-spare cells (below) the core is 1.10 x (4,054 + 483 + spares) / 0.53 +
-5,056 um2, about 14,560 um2. It keeps the released tile's shape, so the
+spare cells (below, 51 um2) the core is 1.10 x (4,054 + 483 + 51) / 0.53 +
+5,056 um2, 14,577 um2. It keeps the released tile's shape, so the
 width sets the streets and the height sets the band, and the memory
 columns stand as in the released tile. Rounded to whole sites and rows, with
 each street widened until the column east of it stands on an M5 track, the
-tile's streets grow from about 18.2 to about 22.1 um and its decoder band
-from 18.4 to about 31 um, which takes the eight pattern decoders of the row
-and column units and the larger selector. The tile die is about 95.6 x
-154.7 um (about 14,790 um2, under the locked ceiling of 15,300 um2).
+tile's streets grow from about 18.2 to 22.6 um (west) and 22.5 um (east)
+and its decoder band from 18.4 to 30.5 um, which takes the eight pattern
+decoders of the row and column units and the larger selector. The tile die
+is 96.444 x 154.170 um (14,869 um2, under the locked ceiling of
+15,300 um2).
 
 The top keeps the released floorplan's rules: tiles in two rows of four,
-channels of about 6.3 um (at most 12), a west strip of about 8 um and a
-spine of 27 um for the spine's wires and the top's cells. With the larger
-tile the die is about 410 x 337 um (about 138,000 um2, 1.22:1, under the
-locked ceiling of 143,000 um2).
+channels of 6.37 um (at most 12), a west strip of about 8 um and a spine of
+27 um for the spine's wires and the top's cells. With the larger tile the
+die is 414.072 x 336.420 um (139,302 um2, 1.23:1, under the locked ceiling
+of 143,000 um2). The floorplan script's report of the signed layouts gives
+these figures (the eight-pattern derivative's run record).
 
 Spare cells
 ~~~~~~~~~~~
@@ -604,8 +607,9 @@ the top's spine. A cluster holds inverters, buffers, NAND2 and NOR2 gates,
 AOI21, OAI21 and AO22 gates (the kit has no multiplexer cell) and scan
 flip-flops. The spare gates are placed after the first global placement,
 with their inputs tied, and are kept through repair. The spare flip-flops
-are scan flip-flops with D tied low, clocked by ``clk`` and stitched into
-their level's core chains like every other register, and they are not
+are scan flip-flops with D tied low, clocked from the tree of ``clk``
+(one cluster beside each ring node from that of ``ring_clk``) and stitched
+into their level's chains like every other register, and they are not
 protected from the tree builder, which must reach them. Spare cells are
 named ``spare_*`` and counted by kind and region on the routed layouts. They
 are counted in the outline above.

@@ -13,7 +13,11 @@ global router's last pass; earlier rows give 0 where no gcell
 edge was short of tracks, which holds for the 83b9fbf rows too.
 Area is the standard-cell area without the memories or tiles. After
 synthesis only the worst slack of the synthesis estimate is known, with
-ideal clocks, so the other columns are empty. The tools that run
+ideal clocks, so the other columns are empty. The rows of eight patterns
+are the eight-pattern derivative (``sdfec8_tile`` and ``sdfec8``, with its
+spare cells); their synthesis slack is the estimate's worst, at an output
+port against its budget, and their placed and routed area is the layout's
+design area less the memories or the tiles. The tools that run
 each stage are listed in ``tools/README.rst``.
 
 .. list-table::
@@ -361,6 +365,69 @@ each stage are listed in ``tools/README.rst``.
      -
      - 0
      - 1,185.8
+   * - tile 8 patterns
+     - synthesis
+     - 7c50ac4
+     - -12.1
+     -
+     -
+     -
+     -
+     - 4,054.0
+   * - tile 8 patterns
+     - placement
+     - 56a2638
+     - +96.8
+     - 0
+     - +1.3
+     -
+     -
+     - 4,880
+   * - tile 8 patterns
+     - routing
+     - 56a2638
+     - +98.2
+     - 0
+     - +14.0
+     -
+     - 0
+     - 5,154
+   * - tile 8 patterns
+     - sign-off
+     - db24c0a
+     - +119.5
+     - 0
+     - +9.9
+     -
+     - 0
+     - 5,075.9
+   * - top 8 patterns
+     - synthesis
+     - 7c50ac4
+     - -40.7
+     -
+     -
+     -
+     -
+     - 773.2
+   * - top 8 patterns
+     - placement
+     - 56a2638
+     - +133.6
+     - 0
+     - +17.7
+     -
+     -
+     - 1,121
+   * - top 8 patterns
+     - routing
+     - 56a2638
+     - +88.9
+     - 0
+     - +18.1
+     -
+     - 0
+     - 1,256
 
 Records of single runs:
 
@@ -376,6 +443,11 @@ Records of single runs:
   scan order, the hold correlation, the ECO stage, the sign-off by class,
   and the layout changes of release 1.1.
 * ``eco1.rst``: the functional ECO of release 1.2 on the released tile.
+* ``sdfec8.rst``: the eight-pattern derivative (release 3.0): synthesis at
+  eight patterns against four, the outline, its runs with their paths and
+  fixes, and its sign-off; the pictures of its routed tile and top are
+  ``sdfec8_tile.png`` and ``sdfec8_top.png``, written by ``make sdfec8``
+  (``flow/picture.tcl``).
 * ``grade_1100.rst``: the 1.1 GHz grade (release 2.0): the retime of the
   1.0 GHz layouts at 0.909 ns, its runs and its sign-off; the pictures of
   its routed tile and top are ``grade_1100_tile.png`` and

@@ -133,6 +133,37 @@ Run d: signed layout
    floorplan check passes on both routed layouts with 24 enables a buffer
    at most.
 
+Run e: the top's north edge
+   The first whole sign-off run of the top (on run d's layouts) failed
+   two checks. Its crossing search took the scan inputs as asynchronous in
+   ``func``, since their setup is cut there, and found them entering the
+   tiles' scan inputs::
+
+      fail unlisted/func: 9 crossings with no [[crossing]] entry:
+      scan_in[7] (asynchronous) to u_tile7.scan_in[0] (clk), ...
+
+   The top's configuration now lists them as a static crossing in
+   ``func``, with the reason and the equivalence proofs that show that no
+   register captures a scan input there. Its DRC found V7 cuts without
+   M7 enclosure along the die's north edge::
+
+      fail rule/V7.M7.EN.1: 250 of 'Min. enclosure of V7 by M7 on at least
+      two opposite sides : 11nm' at (291.02, 336.32) in sdfec8, ...
+
+   The derivative's core ends at 335.88 um, inside the last M8 strap
+   (334.74 to 336.34 um), whose V7 arrays reach 336.336 um. The power grid
+   script draws each M7 strap from edge to edge of the core, and the via
+   has no M7 of its own beyond its cuts, so the upper cuts of the 806
+   arrays under that strap had none. The script now draws a strap under
+   such an array 11 nm past its outer cut (to 336.347 um). Its first form
+   took every via on M7 that reached past the core, and so also moved ten
+   straps of the released tops, whose rail vias at the core's edges stand
+   27 nm past it; the byte comparison of the released tops showed it. A
+   via whose own M7 encloses its cuts by 11 nm on two opposite sides, as
+   those rail vias do, is now left out, and the released tops rebuild
+   byte for byte. Placement, routing and slack of the top are run d's;
+   only the M7 straps of the north edge changed.
+
 .. list-table::
    :header-rows: 1
 
