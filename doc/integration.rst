@@ -680,6 +680,39 @@ the top's views is 897.3 ps at SS (the top's own, above the tile's
 882.9 ps), 612.5 ps at TT and 469.1 ps at FF (the tile's); that of
 ``ring_clk`` is 843.5 ps at SS.
 
+Power, in the parts of the Power section, from the derivative's sign-off
+runs (the tile's release run and the top's recorded run) on the same
+workload at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - tile
+     - block
+   * - logic (standard cells), spares included
+     - 9.91 mW (spares 0.07 mW)
+     - 83.54 mW (8 x 9.91 in the tiles, 4.25 in the top)
+   * - memories, the kit's typical model: 4 x 256 x 64 at 2.82 mW, 8 x
+       128 x 64 at 5.51 mW a tile
+     - 55.41 mW
+     - 443.28 mW
+   * - memories, the specification's estimate: 3.0 mW a 256 x 64, 2.0 mW a
+       128 x 64
+     - 28.00 mW
+     - 224.00 mW
+   * - sign-off total, logic and both memory figures
+     - 93.32 mW
+     - 750.82 mW
+
+On the specification's estimate the block draws about 308 mW (0.44 A on
+``VDD``, estimate), and sixteen blocks about 4.92 W (7.0 A, estimate); on
+the kit's memory model about 527 mW. Eight patterns add 1.41 mW of logic
+a tile to release 1.2's 8.50 mW. The static drop, computed from the
+sign-off total in which the memories count twice, is 0.61% inside a tile
+(limit 1.0%) and 1.26% at the top (limit 2.0%), bounds from above as in
+release 1.1.
+
 Spare cells
 ~~~~~~~~~~~
 

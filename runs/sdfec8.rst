@@ -172,29 +172,35 @@ Run e: the top's north edge
      - run b
      - run c
      - run d
+     - run e
    * - tile, placement
      - +123.9 / +13.0
      - +79.6 / +1.1
      - +96.8 / +1.3
+     - run c's
      - run c's
    * - tile, global route
      - +112.5 / +10.3
      - +102.5 / +9.7
      - +86.2 / +10.2
      - run c's
+     - run c's
    * - tile, routed
      - +119.7 / +8.3
      - +118.3 / +8.0
      - +98.2 / +14.0
+     - run c's
      - run c's
    * - tile, hold at FF, sign-off's extraction
      - +4.7
      - +2.7
      - +9.9
      - run c's
+     - run c's
    * - top, placement
      - +50.1 / +17.1
      - +84.4 / +17.4
+     - +133.6 / +17.7
      - +133.6 / +17.7
      - +133.6 / +17.7
    * - top, global route
@@ -202,14 +208,17 @@ Run e: the top's north edge
      - -34.1 / -4.9
      - +84.7 / -1.6
      - +76.1 / -2.3
+     - +76.1 / -2.3
    * - top, routed
      - +68.5 / +20.1
      - +26.8 / +18.4
      - +140.4 / +18.1
      - +88.9 / +18.1
+     - +88.9 / +18.1
    * - spares, tile and top
      - none
      - 312 and 52
+     - 364 and 91
      - 364 and 91
      - 364 and 91
 
@@ -226,3 +235,139 @@ view, kept +84.7 ps there. The cause of run b's loss was not isolated.
 .. image:: sdfec8_top.png
    :width: 420
    :alt: routed top of the eight-pattern derivative
+
+Sign-off
+--------
+
+The tile's sign-off run with ``--record`` (commit db24c0a) was made on run
+c's tile, which ``make sdfec8`` rebuilds byte for byte. The top's first
+whole run on run d's layouts failed ``crossings`` and ``drc`` (run e) and
+``levels``, since that build folder held no run of the tile's own. The
+top's recorded run (commit 39e4a21) was made on run e's layouts in a
+clean clone of 6a7ffc6, after the tile's release run there; the release
+checkout below rebuilt the same layouts byte for byte. Excerpts::
+
+   SIGNOFF PASS sdfec8_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.11945 hold_slack_ns=0.009869 ...
+   PASS  mutants      2 of 2 items passed
+           note: survivor 0 (all): gf_mul.sv:16: 'a[i] & b[j]' inverted ... u_decoder[4].u_mul3.wide
+           note: survivor 18 (all): tile_ctrl.sv:192: u_ctrl.writing stuck at 0 ...
+
+   SIGNOFF PASS sdfec8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  crossings    8 of 8 items passed
+           note: listed with a reason, and not verified: other/rst_n, static/scan_in
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 286 of the die's 1428 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+           note: survivor 108 (control): pattern_decoder.sv:228: u_tile4.u_decoder[3].tracking stuck at 1
+
+The three survivors change no output from a reachable state
+(``tb/README.rst``, Mutants that no run can catch). The tile's mutant
+score is 93.3% (control 100%) and the top's 100% (control 95.0%).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (four patterns)
+     - eight-pattern derivative
+   * - tile cells, synthesized
+     - 22,166
+     - 30,869
+   * - tile die
+     - 87.804 x 142.020 um (12,470 um2)
+     - 96.444 x 154.170 um (14,869 um2)
+   * - top die
+     - 379.512 x 312.120 um (118,453 um2)
+     - 414.072 x 336.420 um (139,302 um2)
+   * - setup slack at SS, tile and top
+     - +76.9 ps and +44.5 ps
+     - +119.5 ps and +102.7 ps
+   * - hold slack at FF, tile and top
+     - +4.5 ps and +18.8 ps
+     - +9.9 ps and +18.0 ps
+   * - insertion, skew across the block and in a tile (SS)
+     - 493 ps, 42 ps, 39 ps
+     - 506 ps, 39 ps, 34 ps
+   * - logic power a tile, TT, workload
+     - 8.50 mW
+     - 9.91 mW
+   * - static IR drop, tile and top
+     - 0.51% and 1.35%
+     - 0.61% and 1.26%
+   * - spare cells, tile and top
+     - none
+     - 364 and 91
+   * - third-position frame
+     - 9 words wrong, 18 codeword failures
+     - corrected
+
+Release 3.0
+-----------
+
+A clean clone of 39e4a21 (the layouts' sources are those of 6a7ffc6; the
+later commits hold records and notes) with an empty ``build/``, run on
+2026-12-25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make sdfec8 PNR_THREADS=8``
+     - 5 min 26 s
+     - DEF and GDS of both levels equal those of the recorded runs'
+       layouts (SHA-256 below, the same as in the clone of 6a7ffc6 that
+       made the top's record)
+   * - ``signoff run signoff/sdfec8_tile.toml -j 8 --release``
+     - 16 min 27 s
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run signoff/sdfec8.toml -j 8 --release``
+     - 45 min 26 s
+     - SIGNOFF PASS, 30 passed: the recorded run's 29 and ``record``,
+       which compared the figures with those of commit 39e4a21
+   * - ``make sdfec8-checks``, ``make spares spares-fail sdfec8-size
+       sdfec8-size-fail``, ``make sdfec8-equivalence-tile
+       sdfec8-equivalence-top sdfec8-equivalence-fail``, ``make
+       sdfec8-handoff-check``, ``make scan-func-sdfec8
+       scan-func-sdfec8-fail``
+     - 52 min 9 s in all, one after another (28 min 38 s
+       ``sdfec8-checks``, 17 min 59 s ``sdfec8-handoff-check``)
+     - every check passed, and every must-fail run failed as it should:
+       the floorplan check on a turned memory, the spare check on ten
+       cases (kinds, regions, ties, and spare flops off the clock, the
+       chain or the scan-enable tree), the size check on the
+       16-pattern tile (47,996 cells, 2.18 times the estimate), the
+       equivalence check and the bench on a scan enable put on
+       ``scan_in[0]``
+   * - ``make signoff-layouts PNR_THREADS=4``, ``make eco1
+       PNR_THREADS=4``, ``make grade PNR_THREADS=8``
+     - 7 min 13 s, 3 min 53 s and 5 min 54 s
+     - the tile's and the top's DEF and GDS of releases 1.1, 1.2 and 2.0
+       equal those of builds of the tags ``v1.1``, ``v1.2`` and ``v2.0``
+       in clones of their own (``make signoff-layouts PNR_THREADS=4``,
+       ``make eco1 PNR_THREADS=4`` and ``make grade PNR_THREADS=8``: 5 min
+       50 s, 10 min 18 s and 8 min 48 s, each from an empty ``build/``)
+
+SHA-256 of the layouts of that clone (first 16 digits)::
+
+   92ef26eed2355359  pnr/sdfec_tile/6_final.def
+   4464faa9af6d36c4  pnr/sdfec_tile/6_final.gds
+   7c903a07e235e654  pnr/sdfec/6_final.def
+   3377cdc1b20e0d30  pnr/sdfec/6_final.gds
+   cc2613f06c793741  eco/pnr/sdfec_tile/6_final.def
+   d4618f20be5966f4  eco/pnr/sdfec_tile/6_final.gds
+   7c903a07e235e654  eco/pnr/sdfec/6_final.def
+   40df720cd8279093  eco/pnr/sdfec/6_final.gds
+   ae851ad11132155a  g1100/pnr/sdfec_tile/6_final.def
+   a0a213f32ba71bfa  g1100/pnr/sdfec_tile/6_final.gds
+   a71709c178a2b1d6  g1100/pnr/sdfec/6_final.def
+   4d910ab6ce301dd3  g1100/pnr/sdfec/6_final.gds
+   9585cca39d873cf8  sdfec8/pnr/sdfec8_tile/6_final.def
+   8b6f97d51492a4ad  sdfec8/pnr/sdfec8_tile/6_final.gds
+   2dffc509be6a0cd1  sdfec8/pnr/sdfec8/6_final.def
+   006ae70454cb054d  sdfec8/pnr/sdfec8/6_final.gds
