@@ -352,6 +352,11 @@ later commits hold records and notes) with an empty ``build/``, run on
        in clones of their own (``make signoff-layouts PNR_THREADS=4``,
        ``make eco1 PNR_THREADS=4`` and ``make grade PNR_THREADS=8``: 5 min
        50 s, 10 min 18 s and 8 min 48 s, each from an empty ``build/``)
+   * - ``signoff run signoff/sdfec8.toml --only drc --seed 2 -j 8``
+     - 26 min 2 s
+     - ``drc`` passed, 3 of 3 items, on a second draw of 286 of the die's
+       1,428 windows (the release run's draw is the default seed's; the
+       draws may overlap, so the two runs read at most 572 windows)
 
 SHA-256 of the layouts of that clone (first 16 digits)::
 
