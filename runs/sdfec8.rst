@@ -357,6 +357,10 @@ later commits hold records and notes) with an empty ``build/``, run on
      - ``drc`` passed, 3 of 3 items, on a second draw of 286 of the die's
        1,428 windows (the release run's draw is the default seed's; the
        draws may overlap, so the two runs read at most 572 windows)
+   * - ``signoff run signoff/sdfec8_tile.toml --only drc --seed 2 -j 4``
+     - 8 min 42 s
+     - ``drc`` passed, 3 of 3 items, on a second draw of 36 of the tile
+       die's 160 windows (at most 72 of 160 read by the two runs)
 
 SHA-256 of the layouts of that clone (first 16 digits)::
 
