@@ -447,10 +447,53 @@ register.
      - 0x5DF80000
    * - tile ``ID``
      - 0x5DFC0001 (revision 0), 0x5DFC0101 (revision 1)
-     - 0x5DF80101 (revision 1)
+     - 0x5DF80101 (revision 1); 0x5DF80201 (revision 2, release 3.1)
 
 Bits 15 to 0 keep their meaning: the register revision in bits 15 to 8 and
 the node kind in bits 7 to 0 (0 for the top, 1 for a tile).
+
+Tile register revision 2
+------------------------
+
+Revision 2 of the tile registers is the derivative's tile of release 3.1,
+a change in the metal layers of the release 3.0 tile. The release 3.0
+tile stays at revision 1. A host that handles failed frames can compare
+``FRAME_FAILS`` with ``FRAMES`` between two polls, but that cannot tell
+which frame failed; revision 2 gives the failure flag of the tile's last
+unloaded frame, to be read after each frame. Only the rows below change;
+every other register, address, access, reset value and request outcome is
+that of revision 1, and the top's registers, its ``ID`` (0x5DF80000)
+included, are the same with either tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision 1 (release 3.0)
+     - revision 2 (release 3.1)
+   * - ``ID`` reset value
+     - 0x5DF80101
+     - 0x5DF80201 (revision 2 in bits 15 to 8)
+   * - ``STATUS`` bit 1
+     - reads 0
+     - the failure flag of the last unloaded frame: set when the tile
+       finishes unloading a frame with at least one word whose failure flag
+       is set (the event that counts ``FRAME_FAILS``), cleared when it
+       finishes unloading a frame with none (the event that counts
+       ``FRAMES`` and not ``FRAME_FAILS``); 0 after reset
+   * - ``STATUS`` bits 31 to 2
+     - read 0
+     - read 0
+
+A core reset (``rst_n``) clears bit 1, in mid-frame too; a ring reset
+(``ring_rst_n``) alone leaves it. Bit 1 changes in the cycle after the
+one in which the tile finishes unloading the frame, like ``FRAMES`` and
+``FRAME_FAILS``: a ring read of ``STATUS`` in the cycle of that event
+returns bit 1 as it was before the frame, and a read in any later cycle
+returns the new flag. A write to ``STATUS`` returns status 3 and changes
+nothing, as in revision 1. The flag does not depend on the counters: a
+write to ``FRAMES`` or ``FRAME_FAILS`` leaves it, and it follows the last
+frame when ``FRAME_FAILS`` holds at all ones.
 
 Resets
 ------
@@ -499,6 +542,10 @@ Requests that meet
        revisions
    * - ring read of a counter in the cycle it counts
      - returns the value before the count
+   * - ring read of ``STATUS`` in the cycle in which a tile of register
+       revision 2 finishes unloading a frame
+     - returns bit 1 as it was before that frame; the next read returns
+       the frame's flag
    * - core reset while a packet is being executed at a node
      - status 1 if the access completed before the node saw the reset, else
        status 2; in both cases the registers take their reset values
