@@ -724,9 +724,12 @@ inverters, two buffers, two NAND2, two NOR2, one AOI21, one OAI21, one AO22
 and two scan flip-flops. The gates' inputs are tied low by a tie cell of
 their cluster, and the gates and ties are ``dont_touch``; the flip-flops have D tied low, take their clock from the
 tree (``ring_clk`` in the cluster beside each ring node, ``clk`` in the
-others) and stand on the level's scan chains, so a fix that takes one
-must restitch its chain. ``make spares`` counts them on the routed
-layouts:
+others) and stand on the level's scan chains. A fix that takes one moves
+only its D: the flip-flop keeps its clock, scan input, scan enable and
+place on the chain, and its QN may drive logic besides the next scan
+input, so no chain is stitched again (tile register revision 2, in the
+section below, takes one so). ``make spares`` counts them on the routed
+layouts of release 3.0:
 
 .. list-table::
    :header-rows: 1

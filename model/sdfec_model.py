@@ -550,27 +550,45 @@ def stats_words(result, info_words=None):
 # wrapping and reads revision 1 in bits 15 to 8 of its ID. FRAMES and the
 # top's counters count modulo 2^32 in both. The released testbench and the
 # cases keep revision 0.
+# The eight-pattern derivative reads 0x5DF8 in the top bits of both IDs and
+# starts at revision 1 (release 3.0). Its revision 2 (release 3.1) adds the
+# failure flag of the last unloaded frame in STATUS bit 1. DERIVATIVE stays
+# off, so that the registers are those of the four-pattern block unless the
+# derivative is asked for.
 TILE_REVISION = 0
 TILE_REVISIONS = (0, 1)
+DERIVATIVE = False
+DERIVATIVE_REVISIONS = (1, 2)
 TOP_ID = 0x5DFC0000
+DERIVATIVE_TOP_ID = 0x5DF80000
 COUNTER_MAX = 0xFFFFFFFF
 TILE_COUNTERS = ("FRAMES", "CW_FAILS", "FRAME_FAILS", "CORRECTIONS")
 TOP_COUNTERS = ("FRAMES_IN", "FRAMES_OUT", "FRAMING_ERRORS")
 HOLDING_COUNTERS = ("CW_FAILS", "FRAME_FAILS", "CORRECTIONS")
 
 
-def tile_revision(revision=None):
+def derivative_of(derivative=None):
+    return DERIVATIVE if derivative is None else derivative
+
+
+def tile_revision(revision=None, derivative=None):
     revision = TILE_REVISION if revision is None else revision
-    if revision not in TILE_REVISIONS:
-        raise ValueError("tile revision %r is not one of %s" % (revision, TILE_REVISIONS))
+    revisions = DERIVATIVE_REVISIONS if derivative_of(derivative) else TILE_REVISIONS
+    if revision not in revisions:
+        raise ValueError("tile revision %r is not one of %s" % (revision, revisions))
     return revision
 
 
-def tile_id(revision=None):
-    return 0x5DFC0001 | tile_revision(revision) << 8
+def tile_id(revision=None, derivative=None):
+    base = 0x5DF80001 if derivative_of(derivative) else 0x5DFC0001
+    return base | tile_revision(revision, derivative) << 8
 
 
-def counter_next(name, value, step, revision=None, write=None):
+def top_id(derivative=None):
+    return DERIVATIVE_TOP_ID if derivative_of(derivative) else TOP_ID
+
+
+def counter_next(name, value, step, revision=None, write=None, derivative=None):
     # one cycle of a counter: a write sets it and wins over the count; from
     # revision 1 a tile counter other than FRAMES holds at all ones, also
     # when a step of several counts would pass them
@@ -581,24 +599,42 @@ def counter_next(name, value, step, revision=None, write=None):
     if step < 0:
         raise ValueError("a counter does not count down")
     total = value + step
-    if tile_revision(revision) >= 1 and name in HOLDING_COUNTERS:
+    if tile_revision(revision, derivative) >= 1 and name in HOLDING_COUNTERS:
         return min(total, COUNTER_MAX)
     return total & COUNTER_MAX
 
 
 class TileRegisters:
-    # the ID and the counters of one tile node; settings and STATUS are not modelled
+    # the ID, the counters and STATUS of one tile node; settings are not modelled, and busy
+    # (STATUS bit 0) is given to status()
 
-    def __init__(self, revision=None):
-        self.revision = tile_revision(revision)
-        self.counters = dict.fromkeys(TILE_COUNTERS, 0)
+    def __init__(self, revision=None, derivative=None):
+        self.derivative = derivative_of(derivative)
+        self.revision = tile_revision(revision, self.derivative)
+        self.reset()
 
     @property
     def id(self):
-        return tile_id(self.revision)
+        return tile_id(self.revision, self.derivative)
+
+    def reset(self, kind="core"):
+        # a core reset clears the counters and the frame flag, and a ring reset alone leaves both
+        if kind not in ("core", "ring"):
+            raise ValueError("%s is not a reset" % kind)
+        if kind == "core":
+            self.counters = dict.fromkeys(TILE_COUNTERS, 0)
+            self.frame_failed = 0
+
+    def status(self, busy=0):
+        flag = self.frame_failed if self.revision >= 2 else 0
+        return flag << 1 | (1 if busy else 0)
 
     def read(self, name):
-        return self.id if name == "ID" else self.counters[name]
+        if name == "ID":
+            return self.id
+        if name == "STATUS":
+            return self.status()
+        return self.counters[name]
 
     def step(self, frames=0, cw_fails=0, frame_fails=0, corrections=0, write=None):
         # one cycle's counts, and a ring write (name, value) that wins over
@@ -609,7 +645,10 @@ class TileRegisters:
         for name in TILE_COUNTERS:
             value = write[1] if write is not None and write[0] == name else None
             self.counters[name] = counter_next(name, self.counters[name], steps[name],
-                                               self.revision, value)
+                                               self.revision, value, self.derivative)
+        # the end of a frame sets the flag to that frame's failure, whatever the counters do
+        if frames:
+            self.frame_failed = 1 if frame_fails else 0
 
     def count_frame(self, result):
         # a decoded frame's counts as one step; with no write in between this

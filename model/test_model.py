@@ -359,7 +359,8 @@ def check_read_order():
     assert rows == list(range(60))
 
 
-# tile registers, revision 0 (released) and revision 1 (counters hold at all ones)
+# tile registers, revision 0 (released), revision 1 (counters hold at all ones) and the
+# derivative's revision 2 (the frame flag in STATUS bit 1)
 
 ALL_ONES = 0xFFFFFFFF
 
@@ -460,6 +461,75 @@ def check_registers_frames():
                                          CORRECTIONS=corrections - 2)
 
 
+def check_registers_revision2():
+    # the derivative's tile of release 3.1; the model's default stays the four-pattern block
+    assert model.DERIVATIVE is False and model.TileRegisters().derivative is False
+    assert model.tile_id(2, derivative=True) == 0x5DF80201 and model.tile_id(1, derivative=True) == 0x5DF80101
+    assert model.top_id(derivative=True) == 0x5DF80000 and model.top_id() == model.TOP_ID == 0x5DFC0000
+    for revision, derivative in ((2, False), (0, True)):
+        try:
+            model.TileRegisters(revision, derivative)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError("revision %d taken with derivative %s" % (revision, derivative))
+
+    # a failed and a corrected frame of the committed cases
+    stats = model.read_hex(os.path.join(CASES8, "frames_stats.hex"))
+    results = []
+    for f in (14, 0):
+        result = model.FrameResult()
+        result.cw_fails, result.frame_fail, result.corrections = stats[4 * f:4 * f + 3]
+        results.append(result)
+    failed, corrected = results
+    assert failed.frame_fail == 1 and corrected.frame_fail == 0
+
+    regs = model.TileRegisters(2, derivative=True)
+    assert regs.id == regs.read("ID") == 0x5DF80201
+    assert regs.read("STATUS") == 0 and regs.status(busy=1) == 1
+    for result, flag in ((failed, 1), (failed, 1), (corrected, 0), (corrected, 0), (failed, 1)):
+        regs.count_frame(result)
+        assert regs.read("STATUS") == 2 * flag and regs.status(busy=1) == 2 * flag + 1, flag
+    # a cycle without a frame end leaves the flag, whatever it counts or writes
+    regs.step(cw_fails=1, frame_fails=1, corrections=3)
+    regs.step(write=("FRAMES", 0))
+    regs.step(write=("FRAME_FAILS", 0))
+    assert regs.read("STATUS") == 2 and regs.counters["FRAME_FAILS"] == 0
+    # a write in the cycle of a frame end wins for its counter, and the flag is the frame's
+    regs.step(1, 0, 0, 0, write=("FRAME_FAILS", 5))
+    assert regs.read("STATUS") == 0 and regs.counters["FRAME_FAILS"] == 5
+    regs.step(1, 1, 1, 0, write=("FRAMES", 7))
+    assert regs.read("STATUS") == 2 and regs.counters["FRAMES"] == 7
+    # the flag follows the frames while FRAME_FAILS holds at all ones
+    regs.counters["FRAME_FAILS"] = ALL_ONES
+    regs.count_frame(corrected)
+    assert regs.read("STATUS") == 0 and regs.counters["FRAME_FAILS"] == ALL_ONES
+    regs.count_frame(failed)
+    assert regs.read("STATUS") == 2 and regs.counters["FRAME_FAILS"] == ALL_ONES
+    try:
+        regs.step(write=("STATUS", 0))
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a write to STATUS was taken")
+
+    # a ring reset alone leaves the flag and the counters, and a core reset clears them
+    counters = dict(regs.counters)
+    regs.reset("ring")
+    assert regs.read("STATUS") == 2 and regs.counters == counters
+    regs.reset("core")
+    assert regs.read("STATUS") == 0 and regs.counters == dict.fromkeys(model.TILE_COUNTERS, 0)
+    regs.count_frame(failed)
+    assert regs.read("STATUS") == 2
+
+    # bit 1 reads 0 in the other revisions
+    for revision, derivative in ((1, True), (0, False), (1, False)):
+        other = model.TileRegisters(revision, derivative)
+        other.count_frame(failed)
+        assert other.read("STATUS") == 0 and other.status(busy=1) == 1, (revision, derivative)
+    assert model.TileRegisters(1, True).id == 0x5DF80101 and model.TileRegisters(1, False).id == 0x5DFC0101
+
+
 CHECKS = [
     ("field", check_field, True),
     ("generator", check_generator, True),
@@ -483,6 +553,7 @@ CHECKS = [
     ("tile registers, revision 1", check_registers_revision1, False),
     ("tile registers, write wins", check_registers_write, False),
     ("tile registers, frame counts", check_registers_frames, False),
+    ("tile registers, derivative revision 2", check_registers_revision2, False),
 ]
 
 DECODING = ("hard decoding up to two errors", "hard decoding of three errors",

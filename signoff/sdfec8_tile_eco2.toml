@@ -35,9 +35,9 @@ layers = ["V4", "M5", "V5", "M6"]
 except = ["_09668_"]
 reason = "_09668_ (ev_frame_fail) gains a pin and is routed again below M5, so its old wires on M5 and M6 and their vias go"
 
-# Bounds from the synthesized difference (runs/sdfec8_eco2.rst): 8 spare
-# cells taken and 3 existing cells rewired, 26 pins moved, 18 nets whose pins
-# change. Nothing is added, removed, resized or moved; the router may
+# Bounds from the difference and the ECO file's check before the layout run
+# (runs/sdfec8_eco2.rst): 10 spare cells taken and 3 existing cells
+# rewired, 33 pins moved, 20 nets whose pins change. Nothing is added, removed, resized or moved; the router may
 # release a few held neighbours of the changed nets, so the rerouted nets
 # have 10% in hand.
 [[goal]]
@@ -58,4 +58,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 22
