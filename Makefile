@@ -44,18 +44,24 @@ CI_GRADE_STEPS := grade-function grade-early-top grade-early-tile
 # on the derivative tile's views
 CI_D8_STEPS := sdfec8-function sdfec8-early-tile sdfec8-early-top
 
-# the patched and derived sources are written once, before the three groups
+# tile register revision 2 of the derivative (release 3.1): its benches on
+# the patched RTL in short runs, and on release 3.0's RTL, where they must fail
+CI_ECO2_STEPS := eco2-bench-ci eco2-unit-bench eco2-unit-bench-released
+
+# the patched and derived sources are written once, before the four groups
 # of steps start side by side
 ci test:
-	$(MAKE) --no-print-directory eco1-sources sdfec8-sources
+	$(MAKE) --no-print-directory eco1-sources sdfec8-sources eco2-sources
 	scripts/run_steps.sh $(CI_STEPS) & released=$$!; \
 	LOG_DIR=build/logs/grade scripts/run_steps.sh $(CI_GRADE_STEPS) & grade=$$!; \
+	LOG_DIR=build/logs/eco2 scripts/run_steps.sh $(CI_ECO2_STEPS) & revision2=$$!; \
 	LOG_DIR=build/logs/sdfec8 scripts/run_steps.sh $(CI_D8_STEPS); derivative=$$?; \
 	wait $$grade; grade=$$?; \
+	wait $$revision2; revision2=$$?; \
 	wait $$released; released=$$?; \
 	echo "steps of the 1.0 GHz grade and release 1.2: exit $$released; steps of the 1.1 GHz grade: exit $$grade;" \
-		"steps of the eight-pattern derivative: exit $$derivative"; \
-	test $$released -eq 0 -a $$grade -eq 0 -a $$derivative -eq 0
+		"steps of the eight-pattern derivative: exit $$derivative; steps of its tile register revision 2: exit $$revision2"; \
+	test $$released -eq 0 -a $$grade -eq 0 -a $$derivative -eq 0 -a $$revision2 -eq 0
 
 model-test:
 	python3 model/test_model.py

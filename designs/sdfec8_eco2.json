@@ -77,8 +77,7 @@
       "+test=ring_reset",
       "+test=core_reset",
       "+test=reset_min",
-      "+test=saturate",
-      "+test=frame_flag"
+      "+test=saturate +and_frame_flag"
     ],
     "timescale": "1ns/1ps"
   },
