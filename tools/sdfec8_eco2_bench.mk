@@ -9,6 +9,10 @@ ECO2_BENCH_SEED ?= 1
 ECO2_BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -j $(ECO2_BENCH_JOBS) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
+# The project's own builds carry the probes inside the tile that aim frame_flag's read at the
+# end of an unload. Sign-off builds the bench without them, as the ports builds below do.
+ECO2_BENCH_PROBES := +define+FLAG_PROBES
+
 ECO2_BENCH_MODELS = $(addprefix $(ECO2_SRC)/tb/models/,fakeram_256x64.sv fakeregfile_128x64.sv ICGx1_ASAP7_75t_R.sv)
 ECO2_BENCH_TB = $(ECO2_SRC)/tb/sdfec_tb.sv
 
@@ -19,7 +23,9 @@ eco2_bench_rtl_released = $(D8_RTL_FILES)
 ECO2_BENCH_RUNS := frame_flag saturate random
 
 # the messages each run must fail with on release 3.0, one grep pattern a line of the list
+ECO2_BENCH_FLAG_PORTS_SAYS := node 1 ID reads 5df80101, 5df80201 expected|tile 2 STATUS bit 1 after frame 14 reads 0, 1 expected|tile 5 STATUS bit 1 after a ring reset reads 0, 1 expected|frame_flag: aimed reads left out, built without FLAG_PROBES|BENCH FAIL frame_flag (.*): [0-9]* mismatches
 ECO2_BENCH_FLAG_SAYS := node 1 ID reads 5df80101, 5df80201 expected|tile 2 STATUS bit 1 after frame 14 reads 0, 1 expected|tile 2 STATUS bit 1 in the cycle frame 2 ends reads 0, 1 expected|tile 5 STATUS bit 1 after a ring reset reads 0, 1 expected|BENCH FAIL frame_flag (.*): [0-9]* mismatches
+ECO2_BENCH_PAIR_SAYS := BENCH FAIL saturate (identities, .*): node 1 address 00 reads 5df80101, 5df80201 expected
 ECO2_BENCH_RANDOM_SAYS := BENCH FAIL random (.*): node [1-8] address 03 reads 00000000, 00000002 expected
 
 # a run passes when it printed BENCH PASS last, before the simulator's own closing lines
@@ -38,15 +44,25 @@ done
 endef
 
 .PHONY: eco2-bench eco2-bench-released eco2-bench-ci eco2-bench-clean \
-  $(ECO2_BENCH_RUNS:%=eco2-bench-run-%) eco2-bench-released-frame_flag eco2-bench-released-random
+  $(ECO2_BENCH_RUNS:%=eco2-bench-run-%) eco2-bench-run-saturate_frame_flag eco2-bench-released-frame_flag \
+  eco2-bench-released-random eco2-bench-released-ports-frame_flag eco2-bench-released-saturate_frame_flag
 
 $(ECO2_BENCH_OUT)/revised/top $(ECO2_BENCH_OUT)/released/top: $(ECO2_BENCH_OUT)/%/top: $(ECO2_SRC)/.applied
 	rm -rf $(@D)/obj && mkdir -p $(@D)
+	$(ECO2_BENCH_VERILATOR) $(ECO2_BENCH_PROBES) --top-module sdfec_tb --Mdir $(abspath $(@D))/obj -o $(abspath $@) \
+	  $(eco2_bench_rtl_$*) $(ECO2_BENCH_MODELS) $(ECO2_BENCH_TB) > $(@D)/build.log 2>&1 \
+	  || { grep -A3 '%Error' $(@D)/build.log; exit 1; }
+
+# without the probes no name inside the design may survive the preprocessor
+$(ECO2_BENCH_OUT)/ports/revised/top $(ECO2_BENCH_OUT)/ports/released/top: $(ECO2_BENCH_OUT)/ports/%/top: $(ECO2_SRC)/.applied
+	rm -rf $(@D)/obj && mkdir -p $(@D)
+	verilator -E $(ECO2_BENCH_TB) > $(@D)/bench.E 2>&1
+	! grep -n 'dut\.' $(@D)/bench.E || { echo "$(ECO2_BENCH_TB) reaches inside the design without FLAG_PROBES"; exit 1; }
 	$(ECO2_BENCH_VERILATOR) --top-module sdfec_tb --Mdir $(abspath $(@D))/obj -o $(abspath $@) \
 	  $(eco2_bench_rtl_$*) $(ECO2_BENCH_MODELS) $(ECO2_BENCH_TB) > $(@D)/build.log 2>&1 \
 	  || { grep -A3 '%Error' $(@D)/build.log; exit 1; }
 
-eco2-bench: $(ECO2_BENCH_RUNS:%=eco2-bench-run-%)
+eco2-bench: $(ECO2_BENCH_RUNS:%=eco2-bench-run-%) eco2-bench-run-saturate_frame_flag
 
 # runs start from the project's root, where the bench reads the case files
 $(ECO2_BENCH_RUNS:%=eco2-bench-run-%): eco2-bench-run-%: $(ECO2_BENCH_OUT)/revised/top
@@ -54,7 +70,17 @@ $(ECO2_BENCH_RUNS:%=eco2-bench-run-%): eco2-bench-run-%: $(ECO2_BENCH_OUT)/revis
 	@$(call eco2_bench_verdict,$(ECO2_BENCH_OUT)/revised/$*.log)
 	@echo "verilator $* on the revision-2 RTL: BENCH PASS"
 
-eco2-bench-released: eco2-bench-released-frame_flag eco2-bench-released-random
+# saturate and then frame_flag in one run, built as sign-off builds it
+eco2-bench-run-saturate_frame_flag: $(ECO2_BENCH_OUT)/ports/revised/top
+	$< +test=saturate +and_frame_flag +seed=$(ECO2_BENCH_SEED) +period_ns=1.0 \
+	  > $(ECO2_BENCH_OUT)/ports/revised/saturate_frame_flag.log 2>&1 || true
+	@$(call eco2_bench_verdict,$(ECO2_BENCH_OUT)/ports/revised/saturate_frame_flag.log)
+	@grep -q '^frame_flag: aimed reads left out, built without FLAG_PROBES' $(ECO2_BENCH_OUT)/ports/revised/saturate_frame_flag.log \
+	  || { echo "$(ECO2_BENCH_OUT)/ports/revised/saturate_frame_flag.log: frame_flag did not run"; exit 1; }
+	@echo "verilator saturate and frame_flag without probes on the revision-2 RTL: BENCH PASS"
+
+eco2-bench-released: eco2-bench-released-frame_flag eco2-bench-released-random \
+  eco2-bench-released-ports-frame_flag eco2-bench-released-saturate_frame_flag
 
 eco2-bench-released-frame_flag: $(ECO2_BENCH_OUT)/released/top
 	$< +test=frame_flag +seed=$(ECO2_BENCH_SEED) +period_ns=1.0 > $(ECO2_BENCH_OUT)/released/frame_flag.log 2>&1 || true
@@ -64,10 +90,21 @@ eco2-bench-released-random: $(ECO2_BENCH_OUT)/released/top
 	$< +test=random +seed=$(ECO2_BENCH_SEED) +period_ns=1.0 > $(ECO2_BENCH_OUT)/released/random.log 2>&1 || true
 	@$(call eco2_bench_must_fail,$(ECO2_BENCH_OUT)/released/random.log,random on the release 3.0 RTL,$(ECO2_BENCH_RANDOM_SAYS))
 
-# both builds side by side, then the runs
+eco2-bench-released-ports-frame_flag: $(ECO2_BENCH_OUT)/ports/released/top
+	$< +test=frame_flag +seed=$(ECO2_BENCH_SEED) +period_ns=1.0 > $(ECO2_BENCH_OUT)/ports/released/frame_flag.log 2>&1 || true
+	@$(call eco2_bench_must_fail,$(ECO2_BENCH_OUT)/ports/released/frame_flag.log,frame_flag without probes on the release 3.0 RTL,$(ECO2_BENCH_FLAG_PORTS_SAYS))
+
+# saturate already fails on the tile ID, so frame_flag does not start
+eco2-bench-released-saturate_frame_flag: $(ECO2_BENCH_OUT)/ports/released/top
+	$< +test=saturate +and_frame_flag +seed=$(ECO2_BENCH_SEED) +period_ns=1.0 \
+	  > $(ECO2_BENCH_OUT)/ports/released/saturate_frame_flag.log 2>&1 || true
+	@$(call eco2_bench_must_fail,$(ECO2_BENCH_OUT)/ports/released/saturate_frame_flag.log,saturate and frame_flag without probes on the release 3.0 RTL,$(ECO2_BENCH_PAIR_SAYS))
+
+# the four builds side by side, then the runs
 eco2-bench-ci:
-	$(MAKE) --no-print-directory -j 2 $(ECO2_BENCH_OUT)/revised/top $(ECO2_BENCH_OUT)/released/top
-	$(MAKE) --no-print-directory eco2-bench eco2-bench-released
+	$(MAKE) --no-print-directory -j 4 $(ECO2_BENCH_OUT)/revised/top $(ECO2_BENCH_OUT)/released/top \
+	  $(ECO2_BENCH_OUT)/ports/revised/top $(ECO2_BENCH_OUT)/ports/released/top
+	$(MAKE) --no-print-directory -j 8 eco2-bench eco2-bench-released
 
 eco2-bench-clean:
 	rm -rf $(ECO2_BENCH_OUT)
@@ -84,7 +121,7 @@ eco2_bench_gate_tile_revised = $(ECO2_BENCH_TILE_NETLIST)
 eco2_bench_gate_tile_released = $(ECO2_BENCH_RELEASED_TILE_NETLIST)
 
 eco2_bench_gate_sim = poppy sim --timescale 1ns/1ps --seed $(ECO2_BENCH_SEED) --threads $(ECO2_BENCH_THREADS) \
-  --cache $(abspath $(ECO2_BENCH_OUT))/gate/cache -nospecify +define+SCAN_IN_RANDOM +define+TILE_NETLIST \
+  --cache $(abspath $(ECO2_BENCH_OUT))/gate/cache -nospecify +define+SCAN_IN_RANDOM +define+TILE_NETLIST $(ECO2_BENCH_PROBES) \
   $(CHECKS_CELL_MODELS) $(abspath $(ECO2_BENCH_TOP_NETLIST) $(1) $(ECO2_SRC)/rtl/sdfec_pkg.sv \
   $(ECO2_SRC)/tb/models/fakeram_256x64.sv $(ECO2_SRC)/tb/models/fakeregfile_128x64.sv $(ECO2_BENCH_TB)) \
   --top sdfec_tb +test=$(2) +seed=$(ECO2_BENCH_SEED) +period_ns=1.0
@@ -172,7 +209,7 @@ $(ECO2_BENCH_FAULTS:%=$(ECO2_BENCH_OUT)/faults/%/top): $(ECO2_BENCH_OUT)/faults/
 	sed -e "$(eco2_fault_$*_SED)" $(ECO2_SRC)/$(eco2_fault_$*_FILE) > $(@D)/$(eco2_fault_$*_FILE)
 	! cmp -s $(ECO2_SRC)/$(eco2_fault_$*_FILE) $(@D)/$(eco2_fault_$*_FILE) \
 	  || { echo "fault $*: the expression changed nothing in $(eco2_fault_$*_FILE)"; exit 1; }
-	$(ECO2_BENCH_VERILATOR) --top-module sdfec_tb --Mdir $(abspath $(@D))/obj -o $(abspath $@) \
+	$(ECO2_BENCH_VERILATOR) $(ECO2_BENCH_PROBES) --top-module sdfec_tb --Mdir $(abspath $(@D))/obj -o $(abspath $@) \
 	  $(subst $(ECO2_SRC)/,$(@D)/,$(ECO2_RTL_FILES) $(ECO2_BENCH_MODELS) $(ECO2_BENCH_TB)) > $(@D)/build.log 2>&1 \
 	  || { grep -A3 '%Error' $(@D)/build.log; exit 1; }
 
