@@ -44,6 +44,21 @@ sdfec8_tile,setup_slack_ns,0.119451
 sdfec8_tile,synth_cells,30869
 sdfec8_tile,timed_endpoints,30340
 sdfec8_tile,wire_length_um,234330
+sdfec8_tile_eco2,bench_coded_symbols_per_kcycle,3914
+sdfec8_tile_eco2,bench_frame_cycles,7524
+sdfec8_tile_eco2,cell_area_um2,5075.9
+sdfec8_tile_eco2,core_area_um2,14599.3
+sdfec8_tile_eco2,die_area_um2,14868.8
+sdfec8_tile_eco2,excepted_endpoints,912
+sdfec8_tile_eco2,exceptions,12
+sdfec8_tile_eco2,hold_slack_ns,0.009869
+sdfec8_tile_eco2,max_delays_ns,1
+sdfec8_tile_eco2,period_ns,1
+sdfec8_tile_eco2,power_mw,93.3217
+sdfec8_tile_eco2,setup_slack_ns,0.115881
+sdfec8_tile_eco2,synth_cells,30827
+sdfec8_tile_eco2,timed_endpoints,30342
+sdfec8_tile_eco2,wire_length_um,234616
 sdfec_1100,bench_coded_symbols_per_kcycle,3914
 sdfec_1100,bench_frame_cycles,7524
 sdfec_1100,cell_area_um2,1185.84
