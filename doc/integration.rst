@@ -762,3 +762,49 @@ layouts of release 3.0:
 No logic cell of the tile lies more than 14.3 um from a spare flip-flop,
 and none of the top more than 39.7 um. A spare gate's output drives
 nothing, so the spares add only their leakage to the power below.
+
+Tile register revision 2 (release 3.1)
+--------------------------------------
+
+Release 3.1 replaces the derivative's tile with tile register revision 2
+(``STATUS`` bit 1, ``ID`` 0x5DF80201; the interface specification, section
+Tile register revision 2), a change in the metal layers of the release 3.0
+tile. The tile's outline, pins, LEF (the same pins and obstructions, in
+another order), clock tree and base layers are release 3.0's, and the top
+is release 3.0's database assembled with the revised tile, so the top's
+DEF, netlist, SPEF and SDC files are unchanged. The tile's timing views
+differ from release 3.0's by a few picoseconds at the ports, and the SS
+view's minimum period of ``clk`` is 893.3 ps against 882.9 ps, because
+``ev_frame_fail``, routed again below M5, lengthens the paths into
+``FRAME_FAILS``. The change takes ten
+spare cells of two clusters, ``west_7`` and ``ring_0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - taken
+     - left in the tile
+   * - INV, NOR2
+     - 3 each
+     - 53 each
+   * - AO22
+     - 2
+     - 26
+   * - AOI21
+     - 1
+     - 27
+   * - scan flip-flop
+     - 1 (``spare_west_7_dff_0``, on ``clk``)
+     - 55
+   * - BUF, NAND2, OAI21
+     - 0
+     - 56, 56, 28
+   * - all
+     - 10
+     - 354 (0.98% of the logic cells)
+
+The GDS of the revised tile differs from release 3.0's on M2 to M6 and V1
+to V5 and on no other layer, so the fix needs those ten masks. The top's
+spares are all left. The run record of ECO 2 lists the cells, nets and
+masks in full.

@@ -236,6 +236,35 @@ view, kept +84.7 ps there. The cause of run b's loss was not isolated.
    :width: 420
    :alt: routed top of the eight-pattern derivative
 
+Clock trunk rule
+----------------
+
+The ECO stage of either level routes again, for up to three rounds, the
+nets that the router's report names, and then takes the trunk rule
+(``clock_trunk``) off every net still named and routes it at the least
+width and the normal spacing, for up to two more rounds (``route_until_clean``
+in ``flow/lib.tcl``, added after run b, whose M6 spacing fault between
+``clknet_2_2__f__07401_`` and ``clknet_leaf_17_clk`` it was written for). A
+trunk with more than 0.9 um of wire off its layers loses the rule in the
+same way (``reroute_trunk_detours``). Neither acted on the signed release
+3.0 layouts. The last detailed route of each level's ECO stage left no
+violation, so the first round found a clean report, no trunk had a detour,
+and the stage logs hold no line of either. Every trunk that was ruled at
+global route still carries the rule in the final DEF: 216 nets in the
+tile, with 2,002.7 um of M5 at 120 nm and 1,756.1 um of M6 at 160 nm, and
+55 at the top, with 1,873.0 um of M6 and 1,065.4 um of M7 at 32 nm. Pieces
+of 1.7 um at each level are the router's own taper near pins, on nets that
+keep the rule. Run b's fault cannot be traced further, since its report
+and layout were not kept and the signed tile has no net of that name.
+
+Of the earlier releases, only release 1.1's tile lost the rule on a trunk,
+through the detour reroute: ``clknet_4_2__f_clk``, with 1.632 um of M3 and
+0.96 um of M4 off its layers, carries 63.8 um of M5 and 59.1 um of M6 at the
+least width, which release 1.2 inherits. The least-width fallback did not
+exist before release 3.0. Tile register revision 2 (run record of ECO 2)
+routes its changed nets below M5 with every other net held, so its trunks
+are release 3.0's.
+
 Sign-off
 --------
 

@@ -22,7 +22,7 @@ reason = "scan_en is held low in func, so no register captures a scan input; the
 
 [files]
 synth = "build/eco2/synth/sdfec8/synth.v"
-def = "build/eco2/pnr/sdfec8/6_final.def"
+odb = "build/eco2/pnr/sdfec8/6_final.assembled.odb"
 gds = "build/eco2/pnr/sdfec8/6_final.gds"
 
 [[macro]]
