@@ -146,7 +146,15 @@ $(ECO2_TOP_NETLIST): $(ECO2_RTL_INPUTS) tools/synth.tcl flow/synth/settings.mk c
 		constraints/sdfec.common.sdc constraints/sdfec.drivers.sdc $(ECO2_TILE_PNR)/$(D8_TILE)_ss.lib | $(ECO2_SRC)/.applied
 	$(call synth_run,$(D8),$(ECO2_RTL_FILES),$(D8_TILE),$(ECO2_TILE_PNR)/$(D8_TILE)_ss.lib,constraints/$(D8).func.sdc)
 
-eco2-top: eco2-tile $(addprefix $(ECO2_TOP_PNR)/,$(ECO2_TOP_COPIES)) $(ECO2_TOP_PNR)/6_final.gds $(ECO2_TOP_NETLIST)
+# the database that sign-off reads, in OpenROAD's format, which the router's
+# isn't; sign-off refuses a final layout that is its frozen start itself
+$(ECO2_TOP_PNR)/6_final.assembled.odb: $(ECO2_RELEASED_TOP)/6_final.def $(ECO2_TILE_PNR)/$(D8_TILE).lef flow/eco2/assemble_top.tcl
+	mkdir -p $(@D)/logs
+	TILE_LEF=$(ECO2_TILE_PNR)/$(D8_TILE).lef RELEASED_DEF=$< ASSEMBLED_ODB=$@ openroad -exit -no_splash flow/eco2/assemble_top.tcl \
+		>$(@D)/logs/6_final.assembled.log 2>&1 || { tail -5 $(@D)/logs/6_final.assembled.log; exit 1; }
+
+eco2-top: eco2-tile $(addprefix $(ECO2_TOP_PNR)/,$(ECO2_TOP_COPIES)) $(ECO2_TOP_PNR)/6_final.gds $(ECO2_TOP_NETLIST) \
+	$(ECO2_TOP_PNR)/6_final.assembled.odb
 
 # release 3.0 first where it is missing, then the revised tile and the top on it
 eco2: sdfec8
