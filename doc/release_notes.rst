@@ -1,10 +1,125 @@
 Release notes
 =============
 
-Pitanga-SDFEC has five tagged releases. Releases 1.0 and 1.1 are the
+Pitanga-SDFEC has six tagged releases. Releases 1.0 and 1.1 are the
 1.0 GHz block of eight tiles and a top, release 1.2 carries the revised tile
-of register revision 1, release 2.0 is the 1.1 GHz grade in the same slot
-and release 3.0 is the eight-pattern derivative.
+of register revision 1, release 2.0 is the 1.1 GHz grade in the same slot,
+release 3.0 is the eight-pattern derivative and release 3.1 carries its
+tile at register revision 2.
+
+Tile register revision 2 of the derivative (release 3.1)
+--------------------------------------------------------
+
+Release 3.1 is the eight-pattern derivative with its tile at register
+revision 2: ``STATUS`` bit 1 holds the failure flag of the tile's last
+unloaded frame and the tile's ``ID`` reads 0x5DF80201 (the interface
+specification, section Tile register revision 2). The change is made in the
+metal layers of release 3.0's routed tile: ten spare cells and three
+existing cells change nets, and no cell is added, removed, resized or
+moved. The top is release 3.0's database assembled with the revised tile.
+``make eco2`` builds it under ``build/eco2`` from the patches in ``eco2/``
+and the ECO file ``eco2/eco2_tile.eco``, after release 3.0 where that is
+missing. The run record of ECO 2 holds the difference, the spares taken,
+the routing, the masks and the checks, and the integration notes its
+figures for integration. Releases 1.1, 1.2, 2.0 and 3.0 stay as released
+and rebuild byte for byte.
+
+**Tile register revision 2 is signed off** at both levels. It is tag
+``v3.1``. From a clean checkout of 7fb1e41 with an empty ``build/``, ``make
+eco2`` built release 3.0 with the same DEF and GDS files as recorded and
+then the revised tile and the assembled top, the same byte for byte as in
+the recorded runs, and ``make signoff-layouts``, ``make eco1`` and ``make
+grade`` then rebuilt releases 1.1, 1.2 and 2.0 with the same DEF and GDS
+files as recorded (run record of ECO 2, section Release 3.1). The release
+runs of both levels on that checkout gave::
+
+   SIGNOFF PASS sdfec8_tile_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdfec8_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make eco2-checks`` (every project check with the flat clock check, the
+floorplan check on both routed layouts and the spare check of both
+levels), the equivalence of both levels with the scan inputs free, ``make
+eco2-handoff-check``, ``make eco2-scan-func``, the revision-2 benches and
+release 3.0's own bench passed on the same checkout, and the must-fail runs
+(a wrong ECO file line, spares misconnected, a scan enable on
+``scan_in[0]``, release 3.0's tile against the patched RTL, the hand-off
+check's own faults on the derivative's layouts, the benches on release
+3.0's RTL and routed tile) failed as they should. Sign-off's rule deck read
+286 of the top's 1,428 windows and 36 of the tile's 160. The frozen checks
+found no cell added, removed, resized or moved, and 20 nets rerouted in the
+tile, whose GDS differs from release 3.0's on M2 to M6 and V1 to V5 alone.
+
+Targets and results of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures are from the sign-off runs of revision 2 with ``--record`` on the
+layouts of ``make eco2`` (``runs/signoff.csv``), the rest from ``make
+eco2-checks``, ``make eco2-spares`` and ``make eco2-handoff-check`` on the
+same layouts, which are those of the release runs byte for byte.
+
+.. csv-table::
+   :header: "target", "specified", "measured", "source"
+   :widths: 22, 24, 36, 18
+
+   "core clock at SS, 0.63 V, 100 C, 5% OCV", "1.0 GHz", "setup slack +115.9 ps
+   tile, +102.7 ps top on the tile's views, +91.1 ps flat", "sign-off slack;
+   flat timing"
+   "hold at FF", "met", "+9.9 ps tile, +18.0 ps top, +9.9 ps flat", "sign-off
+   slack; flat timing"
+   "crossings and asynchronous resets", "bounded by 1.0 ns", "bounded by 1.0 ns
+   and met; the scan inputs' setup is cut in ``func`` with its reason, their
+   hold timed", "sign-off sdc, exceptions, crossings, slack"
+   "shift and ``ring_clk``", "100 MHz", "setup +182.7 ps and hold +9.9 ps flat
+   in shift", "flat timing"
+   "insertion delay, skew, boundary latency", "600 ps; 100 ps block, 80 ps
+   tile; 500 ps SS and 280 ps FF, each within 60 ps", "506 ps SS, 338 ps FF;
+   skew 39 ps block, 34 ps tile (SS), every column of tiles clocked alike; 471
+   to 495 ps SS, 313 to 328 ps FF", "flat clock check"
+   "sustained input, frame time", "3,600 a kcycle (29 Gb/s coded at 1.0 GHz),
+   at most 8,000 cycles", "3,914 a kcycle (31.3 Gb/s), 7,524 cycles", "bench
+   ``workload`` on revision 2"
+   "last read to last extrinsic write; Berlekamp-Massey", "at most 50 cycles;
+   two cycles an iteration", "45 cycles, fixed by the RTL's latency constants
+   and asserted in the tile; two cycles (pattern decoder
+   unchanged)", "specification, Frame schedule"
+   "eighth pattern's gain", "a frame that four patterns leave wrong and eight
+   correct", "the frame of ``tests/cases/frames_third_*.hex`` is corrected by
+   the derivative and left with 9 words wrong by release 1.2's tile, both
+   against the model", "bench ``third_position``"
+   "cells, tile and top", "about 22,000 and 11,000", "30,827 and 4,838
+   synthesized (30,823 and 4,836 without buffers and ties, 1.40 and 0.44 times
+   the estimates)", "sign-off size"
+   "outline", "about 1.2:1; tile at most 15,300 um2, top at most 143,000
+   um2", "tile 14,869 um2, top 139,302 um2 (1.23:1), channels 6.37
+   um", "sign-off goals; utilization check"
+   "tile utilization, routed", "53%", "54.0%", "utilization check"
+   "spare cells", "about 1% of each level's cells", "354 left in the tile
+   after ECO 2 took 10 (0.98% of its logic cells) and 91 at the top (1.22%),
+   every kind in every region, flops on the chains and the tree", "``make
+   eco2-spares``"
+   "SLVT share", "at most 35% of cells", "2.4% tile, 3.2% top, 2.4% all
+   levels", "SLVT check"
+   "static IR drop", "1.0% tile, 2.0% top", "0.61% tile, 1.26% top", "sign-off
+   ir"
+   "power, TT, workload", "none", "sign-off's total 93.32 mW a tile
+   and 750.82 mW the block, in which the memories count twice, as in release
+   3.0", "sign-off power"
+   "manufacturing rules, floorplan", "trunks on their layers, padding, free M7
+   tracks", "0 breaches at both levels; the floorplan check passes on both
+   routed layouts, scan enable at most 24 loads a buffer", "rules and floorplan
+   checks"
+   "scan", "every register on a chain that shifts", "tile and top chains shift
+   in simulation of the routed netlists; the functional workload passes with
+   random scan inputs", "scan shift; ``make eco2-scan-func``"
+   "DRC, LVS, router violations", "none", "none at either level", "sign-off
+   drc, lvs, routing"
+   "change in metal alone", "no cell added, removed, resized or moved",
+   "none; 20 nets rerouted below M5, masks M2 to M6 and V1 to V5; the top's
+   layout is release 3.0's", "sign-off frozen and goals; ``make eco2-masks``"
+   "hand-off views against the layout", "within the tolerance of the
+   integration notes", "pass at both levels, SDC of both modes at SS, TT and FF
+   included; clock-to-output within -0.3 to +1.1 ps of flat timing at
+   SS", "``make eco2-handoff-check``"
 
 The eight-pattern derivative (release 3.0)
 ------------------------------------------

@@ -428,6 +428,33 @@ each stage are listed in ``tools/README.rst``.
      -
      - 0
      - 1,256
+   * - tile 8 patterns, revision 2
+     - ECO routing (router's extraction)
+     - 7fb1e41
+     - +78.2
+     - 0
+     - +14.0
+     -
+     - 0
+     - 5,075.9
+   * - tile 8 patterns, revision 2
+     - sign-off
+     - 7fb1e41
+     - +115.9
+     - 0
+     - +9.9
+     -
+     - 0
+     - 5,075.9
+   * - top 8 patterns, revision 2
+     - sign-off, release 3.0's database
+     - 7fb1e41
+     - +102.7
+     - 0
+     - +18.0
+     -
+     - 0
+     - 1,159.7
 
 Records of single runs:
 
@@ -448,6 +475,11 @@ Records of single runs:
   fixes, and its sign-off; the pictures of its routed tile and top are
   ``sdfec8_tile.png`` and ``sdfec8_top.png``, written by ``make sdfec8``
   (``flow/picture.tcl``).
+* ``sdfec8_eco2.rst``: tile register revision 2 of the derivative (release
+  3.1), a change in metal alone on release 3.0's tile: the difference, the
+  spare cells taken, routing, masks, checks and sign-off; the picture of the
+  change is ``sdfec8_eco2_change.png``, written by ``make
+  build/eco2/pnr/sdfec8_tile/eco2_change.png`` (``flow/picture.tcl``).
 * ``grade_1100.rst``: the 1.1 GHz grade (release 2.0): the retime of the
   1.0 GHz layouts at 0.909 ns, its runs and its sign-off; the pictures of
   its routed tile and top are ``grade_1100_tile.png`` and
