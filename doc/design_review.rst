@@ -337,3 +337,47 @@ below were then made, and the rows say how.
        bench``.
      - bench run ``third_position`` at 4 and 8 patterns, which fails if four
        patterns correct the frame or eight leave a word wrong
+
+Release 3.0 and tile register revision 2
+----------------------------------------
+
+Release 3.0's records and layouts were read again before tile register
+revision 2 was made, with the ECO's plan of a change in metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 24
+     - The README had grown to 686 lines with three pictures and four
+       targets tables, against a short README with one picture and one
+       table of targets.
+     - minor
+     - The README keeps the design, one picture, the releases table, the
+       newest release's targets, what is open and how to build; each
+       release's own table and notes moved unchanged into the release notes.
+     - release notes; a number-by-number comparison of the old README with
+       the two documents
+   * - 25
+     - The ECO stage's fallback routes a clock trunk at the least width,
+       without its spacing rule, after three rounds with a fault; whether it
+       acted on the signed layouts was not stated.
+     - moderate
+     - It did not act on release 3.0's layouts: every trunk keeps its rule
+       (216 in the tile, 55 at the top), and the stage logs hold no line of
+       it. Revision 2 holds the trunks as released.
+     - run record of the eight-pattern derivative, section Clock trunk rule;
+       ``[frozen]`` of revision 2's tile on M5 and M6
+   * - 26
+     - The integration notes said that a fix taking a spare flip-flop must
+       restitch its chain, which it need not when only D moves.
+     - minor
+     - Corrected. Revision 2 takes one for its new register, and the flop
+       keeps its clock, scan input, enable and place on the chain.
+     - ``make eco2-spares`` (``flops``: CLK, SI, SE and QN kept, D moved),
+       seen to fail with the flop's SI cut in ``make eco2-spares-fail``
