@@ -45,7 +45,9 @@ release 3.0's own bench passed on the same checkout, and the must-fail runs
 ``scan_in[0]``, release 3.0's tile against the patched RTL, the hand-off
 check's own faults on the derivative's layouts, the benches on release
 3.0's RTL and routed tile) failed as they should. Sign-off's rule deck read
-286 of the top's 1,428 windows and 36 of the tile's 160. The frozen checks
+286 of the top's 1,428 windows and 36 of the tile's 160, and as many again
+in runs of their own with ``--seed 2``, which passed as well; the windows
+that neither draw took were not checked. The frozen checks
 found no cell added, removed, resized or moved, and 20 nets rerouted in the
 tile, whose GDS differs from release 3.0's on M2 to M6 and V1 to V5 alone.
 

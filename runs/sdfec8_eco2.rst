@@ -360,7 +360,9 @@ From the release runs' logs::
    SIGNOFF PASS sdfec8_eco2: 31 passed; not applicable: antenna, rebuilt, faults
 
 Sign-off's rule deck read 286 of the top's 1,428 windows and 36 of the
-tile's 160; the others were not checked in this release.
+tile's 160 in the release runs, and as many again in runs of their own with
+``--seed 2`` (``--only drc``) on the same layouts, which passed as well;
+the windows that neither draw took were not checked.
 
 SHA-256 of the layouts of that clone (first 16 digits)::
 
