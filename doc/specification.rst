@@ -626,3 +626,89 @@ already cut in ``func``. A testbench run on the routed netlists drives
 random values on every scan input throughout a functional workload and must
 still match the model. With the cut, no column of tiles is clocked later
 than the others.
+
+The low-power derivative
+------------------------
+
+The low-power derivative (release 3.2) implements tile register revision 2
+of the eight-pattern derivative anew, as the cells ``sdfec8lp_tile`` and
+``sdfec8lp``, in release 3.0's slot: the tile's outline (96.444 x 154.170
+um), pins and macro places, and the top's outline (414.072 x 336.420 um),
+pins and held M7 tracks. Every port and register read is that of revision
+2, cycle for cycle, so the interface specification holds unchanged, and
+the ``ID`` registers read 0x5DF80201 (tile) and 0x5DF80000 (top). Clocks,
+modes, port budgets, the manufacturing rules and the IR-drop shares are
+those of the eight-pattern derivative. The sources are written from
+revision 2's by a script that renames the two cells and then applies the
+low-power changes, and the bench is revision 2's with the two cell names.
+
+Clock gates
+~~~~~~~~~~~
+
+The kit's memory model charges the same energy at every edge of a memory
+clock pin, whether or not the memory is enabled, so each memory clock pin
+gets a clock gate of its own in the wrapper. The enable of each gate is the
+signal that the memory samples on that pin, so a dropped edge is always one
+on which the memory would not have acted. Each wrapper's output register
+loads only in the cycle after a read, because the bank map takes read data
+in exactly that cycle (the lane registers two cycles after the read
+command) and masks every bank that it does not read. Every gate is the
+``clock_gate`` wrapper around the library's integrated clock gate, and every
+gate opens on ``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enable
+     - cycles in which the clock must run
+   * - ``u_chan[b].u_macro_gate``
+     - channel memory b (``clk``)
+     - ``chan_enable[b]``
+     - the memory's reads and writes, each with ``ce_in`` set
+   * - ``u_ext[m].u_read_gate``
+     - extrinsic memory m, read port (``rclk``)
+     - ``ext_read_enable[m]``
+     - the memory's reads, each with ``ren_in`` set
+   * - ``u_ext[m].u_write_gate``
+     - extrinsic memory m, write port (``wclk``)
+     - ``ext_write_enable[m]``
+     - the memory's writes, each with ``wen_in`` set
+   * - ``u_chan[b].u_data_gate``
+     - the 64 output registers of channel memory b
+     - ``read_done``: a read (enable set, write clear) in the cycle before
+     - the cycle after a read, the one cycle whose data the bank map uses
+   * - ``u_ext[m].u_data_gate``
+     - the 64 output registers of extrinsic memory m
+     - ``read_done``: a read in the cycle before
+     - the cycle after a read
+   * - ``u_core_gate`` (as in revision 2)
+     - the decoder core
+     - ``core_enable`` or the core reset
+     - the half-iterations, and every cycle of a reset
+
+A memory that is not clocked keeps its last output, where the kit's model
+of an enabled-free edge leaves it undefined. The bank map reads no bank in
+a cycle that follows no read of it, so no port or register tells the two
+apart. ``read_done`` resets with the core reset, so every enable is known
+from the first clock edge after the core reset is asserted. Each low-power
+gate carries a simulation assertion of that, and the four-state run fails
+on its message.
+
+Clock tree for gated memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 3.0 the tree builder left the memory clock pins out and each
+memory hung on a buffer of its own from the first level above the leaf
+buffers, so that the memories were clocked with the registers that talk to
+them. In this derivative each memory clock gate leaves the tree instead,
+and after the tree is built it is hung one level higher than that buffer,
+for the gate's own delay, on the tap nearest its memory pins. A clock
+buffer (``BUFx6f_ASAP7_75t_SL``) sits between the gate and its memory pins,
+because the gate's x1 output alone would drive a 25 fF memory pin with
+about 357 ps of slew at SS, over the library's 320 ps. The gate and its
+buffer are placed in the street beside the pins. The net into each gate
+counts as a clock trunk, and skew, insertion delay and hold are read at
+register and memory clock pins alike. The gate's enable meets its setup at
+the gate's own clock pin.

@@ -9,18 +9,41 @@ set block [ord::get_db_block]
 # builder gives them a macro tree of their own, clocked apart from the
 # registers that talk to them.
 set memory_clock_pins {}
+set memory_gates {}
+set memory_clock_gates [env_or MEMORY_CLOCK_GATES 0]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend memory_clock_pins $iterm
-      $iterm disconnect
+      if {!$memory_clock_gates} {
+        lappend memory_clock_pins $iterm
+        $iterm disconnect
+        continue
+      }
+      # with gated memory clocks the gate leaves the tree, and its memory pins stay on it
+      set gate ""
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver getIoType] eq "OUTPUT"} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName] [[$iterm getMTerm] getName] is not driven by a clock gate"
+      }
+      if {[lsearch -exact $memory_gates $gate] < 0} {
+        lappend memory_gates $gate
+        [$gate findITerm CLK] disconnect
+      }
     }
   }
 }
-puts "cts: [llength $memory_clock_pins] memory clock pins held out of the tree"
+if {$memory_clock_gates} {
+  puts "cts: [llength $memory_gates] memory clock gates held out of the tree"
+} else {
+  puts "cts: [llength $memory_clock_pins] memory clock pins held out of the tree"
+}
 
 set clock_buffers [env_or CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL}]
@@ -46,6 +69,10 @@ proc is_tree_buffer {inst} {
 }
 
 set memory_level [env_or MEMORY_CLOCK_LEVEL 1]
+# a gate hangs one level higher, for its own delay ahead of the memory pins
+if {$memory_clock_gates} {
+  incr memory_level
+}
 set level_nets [dict create]
 set queue [list [[$block findBTerm clk] getNet]]
 set seen [dict create]
@@ -132,6 +159,62 @@ dict for {name pins} $memory_pins {
   $buffer setLocation [expr {$pin_x + $outward * round(4.0 * [$block getDbUnitsPerMicron])}] $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s, %.1f um from its nearest load" $name [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Each memory gate drives its pins through a clock buffer, since the gate
+# alone gives about 357 ps of slew at SS on a memory clock pin. The gate and
+# the buffer sit in the street beside the pins.
+foreach gate $memory_gates {
+  set output [$gate findITerm GCLK]
+  set pin_net [$output getNet]
+  set pins {}
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      lappend pins $iterm
+    }
+  }
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] ok x y
+    incr pin_x $x
+    incr pin_y $y
+  }
+  set pin_x [expr {$pin_x / [llength $pins]}]
+  set pin_y [expr {$pin_y / [llength $pins]}]
+  set best ""
+  set best_distance 1e18
+  dict for {tap_name net} $level_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  [$gate findITerm CLK] connect $best
+  regsub -all {[^A-Za-z0-9]+} [$gate getName] _ base
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$base]
+  set net [odb::dbNet_create $block clknet_memory_$base]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pin_net
+  set orient [[[lindex $pins 0] getInst] getOrient]
+  set outward [expr {$orient in {MY R180} ? 1 : -1}]
+  set micron [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {$pin_x + $outward * round(4.0 * $micron)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {$pin_x + $outward * round(6.0 * $micron)}] $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s on %s, %.1f um from its nearest load" [$gate getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
 }
 
 # legal places for the tree before it is timed
