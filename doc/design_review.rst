@@ -381,3 +381,79 @@ revision 2 was made, with the ECO's plan of a change in metal alone.
        keeps its clock, scan input, enable and place on the chain.
      - ``make eco2-spares`` (``flops``: CLK, SI, SE and QN kept, D moved),
        seen to fail with the flop's SI cut in ``make eco2-spares-fail``
+
+Low-power derivative
+--------------------
+
+The plan of the low-power derivative (Pitanga-SDFEC specification, The
+low-power derivative) was read against the requirements, the released
+project, the kit's memory models and Liberty, and the locked limits, before
+any design work. Each finding was checked against the project's scripts and
+the kit's files, and the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 27
+     - The wrapper's x1 clock gate alone on a 25 fF memory clock pin gives
+       about 357 ps of slew at SS, over the library's 320 ps, on 20 pins a
+       tile, and about 184 ps of delay; the layout's ``set_dont_use ICG*``
+       keeps any repair from sizing it.
+     - serious
+     - The clock step puts a ``BUFx6f_ASAP7_75t_SL`` between each memory
+       gate and its pins; the RTL keeps the x1 gate.
+     - sign-off ``electrical`` (slew) at SS; the flat clock check with the
+       memory clock pins among the sinks (``make sdfec8lp-checks``)
+   * - 28
+     - The released clock step disconnects every memory clock pin and hangs
+       it on a buffer from the ungated tree. Reused, it leaves the 20 gates
+       driving nothing (the tile back at about 93 mW, the netlist no longer
+       the RTL's); switched off, a lone gated pin is clocked about 190 ps
+       after the registers.
+     - serious
+     - With ``MEMORY_CLOCK_GATES`` set, the step takes each memory gate out
+       of the tree and hangs it, with its buffer, one level above the
+       released buffer's tap. The released levels build as before.
+     - equivalence of the routed netlists (``make sdfec8lp-equivalence-tile
+       sdfec8lp-equivalence-top``); sign-off ``power``; the flat clock
+       check; release 3.0's DEF and GDS rebuilt byte for byte
+   * - 29
+     - Sign-off averages power over the whole workload run, in which tile 0
+       decodes 6 of 41 frames and idles for about 39% of the time, so a
+       channel bank is accessed in 29% of the cycles and an extrinsic port
+       in about 14%, not 48% and 22%; a 65 mW goal passed with eight gates
+       held open.
+     - moderate
+     - The budget is restated on the run that sign-off measures, and the
+       goals are 55 mW a tile with 9.0 mW of logic and 450 mW for the block;
+       the power window stays the whole run.
+     - sign-off ``power`` and ``goals`` at both levels
+   * - 30
+     - A gated clock runs only when its enable is set by construction, so an
+       assertion inside the gate cannot fail; an extrinsic read enable
+       widened to both halves of a bank changes no output and adds only
+       about 2.9 mW.
+     - moderate
+     - The bank map asserts every memory enable and address against the
+       address map each cycle, no extrinsic read in half-iteration 1, and
+       each memory's enabled cycles a frame against the specification's
+       count.
+     - the bench on the low-power RTL in both simulators
+       (``make sdfec8lp-verify-ci``), seen to fail on a widened read enable
+       and on a read in half-iteration 1
+   * - 31
+     - The four-state testbench watches only the stream and ring ports,
+       sends no frame and passes on its own count, so a gate enabled from a
+       flop with no reset stays unknown while the run passes.
+     - moderate
+     - Each gate asserts that its enable is known at every edge once its
+       reset has been seen, and the four-state run fails on any assertion or
+       error message as well as on a missing PASS.
+     - ``make sdfec8lp-four-state``, seen to fail with ``read_done``'s reset
+       removed (``make sdfec8lp-four-state-fail``)

@@ -683,6 +683,11 @@ gate opens on ``test_mode``.
      - the 64 output registers of extrinsic memory m
      - ``read_done``: a read in the cycle before
      - the cycle after a read
+   * - ``u_counters_gate``
+     - the counters and settings (``u_counters``, 154 registers)
+     - the core reset, a register write, or a counted event (a frame,
+       a failed frame or codeword, or corrections)
+     - the cycles in which a counter, setting or ``STATUS`` flag can change
    * - ``u_core_gate`` (as in revision 2)
      - the decoder core
      - ``core_enable`` or the core reset
@@ -712,3 +717,176 @@ buffer are placed in the street beside the pins. The net into each gate
 counts as a clock trunk, and skew, insertion delay and hold are read at
 register and memory clock pins alike. The gate's enable meets its setup at
 the gate's own clock pin.
+
+Memory accesses of a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory is enabled in exactly the cycles in which the frame schedule
+accesses a word that the address map places in it, so its clock gates pass
+no other edge. A load beat and a row-order read or write take one word. A
+column-order read or write takes the words of rows 4q to 4q+3, one in each
+bank. The extrinsic memories are read from half-iteration 2 on and in the
+unload, and written in all six half-iterations.
+
+The number of enabled cycles of each memory in a frame follows from the
+address map. The 15 words of a row fall four times into three banks and
+three times into the fourth, and the rows are spread evenly over the four
+residues modulo 4, so a row-order pass over the frame takes 225 words from
+every bank. Rows 0 to 31 lie at addresses below 128, in ``u_ext[2b]``, and
+rows 32 to 59 above, in ``u_ext[2b+1]``. A row-order pass therefore reads or
+writes 120 words of ``u_ext[2b]`` and 105 of ``u_ext[2b+1]``. A column-order
+pass accesses every bank in each of its 900 cycles, in ``u_ext[2b]`` while q
+runs from 0 to 7 and in ``u_ext[2b+1]`` from 8 to 14, which gives 480 and
+420 cycles. The unload reads rows 0 to 55 in columns 0 to 55, 112 words of
+``u_ext[2b]`` and 84 of ``u_ext[2b+1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory and port (b from 0 to 3)
+     - load
+     - half-iterations 1, 3 and 5 (rows)
+     - half-iterations 2, 4 and 6 (columns)
+     - unload
+     - frame
+   * - ``u_chan[b]``, read or write
+     - 225
+     - 3 x 225
+     - 3 x 900
+     - 0
+     - 3,600
+   * - ``u_ext[2b]``, read
+     - 0
+     - 2 x 120
+     - 3 x 480
+     - 112
+     - 1,792
+   * - ``u_ext[2b+1]``, read
+     - 0
+     - 2 x 105
+     - 3 x 420
+     - 84
+     - 1,554
+   * - ``u_ext[2b]``, write
+     - 0
+     - 3 x 120
+     - 3 x 480
+     - 0
+     - 1,800
+   * - ``u_ext[2b+1]``, write
+     - 0
+     - 3 x 105
+     - 3 x 420
+     - 0
+     - 1,575
+
+A frame is counted from its first load beat to the cycle in which the tile
+finishes unloading it. A load that a misplaced ``in_last`` ends is not part
+of the frame, and the count starts again with the next first beat. A frame
+that a core reset cuts short has no count, while a ring reset leaves the
+schedule and the count alone. When the output stage cannot take a word,
+the unload reads it again together with the reads issued behind it, and
+these repeated reads are not counted. The bank map's simulation assertions
+check every memory enable and address against the address map in every
+cycle, and these counts at the end of every frame.
+
+Power budget of the low-power tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power tile must draw at most 55.0 mW, and its logic at most 9.0 mW,
+at TT over the whole ``workload`` run of the top bench, with each memory on
+the kit's model plus the fixed estimate, as sign-off counts it. Release 3.1's
+tile draws 93.32 mW there, of which 9.91 mW is logic. The budget below is
+derived from that tile's power split by part and unit and from the
+workload's memory duties and register idle shares (the low-power
+derivative's run record, section Power of release 3.1's tile).
+
+The kit's model charges 1.345 pJ for each rise and each fall of a memory
+clock pin, so a pin clocked only in its accesses costs 2.69 mW times its
+duty. On the workload a channel bank is accessed in 29.2% of the cycles, an
+extrinsic read port in 13.6% and a write port in 13.7% on average:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory clock pins
+     - release 3.1
+     - gated to the accesses
+   * - ``u_chan`` ``clk``, 4 pins
+     - 10.76 mW
+     - 3.15 mW
+   * - ``u_ext`` ``rclk``, 8 pins
+     - 21.52 mW
+     - 2.92 mW
+   * - ``u_ext`` ``wclk``, 8 pins
+     - 21.52 mW
+     - 2.95 mW
+   * - all
+     - 53.80 mW
+     - 9.02 mW
+
+The memories' data pins and leakage (1.61 mW) and the fixed estimate
+(28.00 mW) do not change. The levers on the logic are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - basis in release 3.1
+     - saving
+   * - memory clock buffers drive the memory gates instead of the pins
+     - 0.29 mW, 0.25 mW of it switching into the memory clock pins, which
+       the gates then drive only at the access duty; 20 gates add 0.02 mW
+     - 0.18 mW
+   * - output registers load only in the cycle after a read
+     - 736 registers whose clock pins draw 0.89 mW at every edge, loaded
+       then at 27.4% (channel, reads alone) and 12.6% to 14.6% (extrinsic)
+       of the edges, 0.73 mW; they leave the ungated clock tree, 0.86 mW for
+       about 1,390 sinks, 0.2 to 0.35 mW; 12 gates and 12 registers add
+       0.03 mW
+     - 0.9 to 1.05 mW
+   * - ``u_counters`` behind a clock gate
+     - 154 registers on the ungated clock, clock pins 0.19 mW, holding at
+       97.3% of the edges
+     - 0.18 mW, and about 0.09 mW of tree
+   * - the smaller ungated groups
+     - ``u_bank_map`` (213 registers, 42.3% idle), the ring node's core
+       side (38, 100%), the tile's own (68, 56.1%), ``u_ctrl`` (63, 40.2%)
+     - up to 0.24 mW
+
+An idle share bounds from above what a gate can take, because its enable
+must be known in the cycle before the edge. The registers on the core gate
+alone change at 92% to 99% of the core clock's edges, so a further gate there
+takes nothing. The skid buffers' data registers hold more often than their
+gates close (``u_out_skid`` holds at 93.6% of the edges, and its gates are
+open at nearly all of them), but the skid buffer keeps both handshakes out of
+its data enables, so they are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 3.1
+     - low-power tile
+   * - memories, the kit's model
+     - 55.41 mW
+     - 10.63 mW
+   * - memories, the fixed estimate
+     - 28.00 mW
+     - 28.00 mW
+   * - logic
+     - 9.91 mW
+     - 8.8 mW with the memory levers, 8.6 mW with ``u_counters`` gated
+       (limit 9.0 mW)
+   * - total
+     - 93.32 mW
+     - 47.4 mW (limit 55.0 mW)
+
+The total has 7.6 mW in hand. The logic has about 0.2 mW in hand with the
+memory wrappers' levers alone, less than the spread of the clock tree's
+estimate, so ``u_counters`` is put behind a gate as well. The smaller
+ungated groups are left on the clock, because each would need an enable
+built from several control terms for at most a few tens of microwatts.
+
+The duties are those of the ``workload`` run, which sign-off measures. A run
+that keeps the tile busier raises the memory figures in proportion.

@@ -1,0 +1,580 @@
+Low-power derivative (release 3.2)
+==================================
+
+The low-power derivative is tile register revision 2 of the eight-pattern
+derivative, as the cells ``sdfec8lp_tile`` and ``sdfec8lp``, with each
+memory clock pin gated to its accesses, the memory wrappers' output
+registers loaded only in the cycle after a read, and further register groups
+behind clock gates where they hold still.
+
+Power of release 3.1's tile
+---------------------------
+
+Release 3.1's tile draws 93.32 mW in its sign-off run (``sdfec8_tile_eco2``)
+at TT, averaged over the whole ``workload`` run of the top bench, 73,888 ns,
+with the activity of ``dut.u_tile0``. From its report:
+
+.. code-block:: text
+
+   "text": "93.32 mW on the run test=workload, mode func, corner TT"
+   "power_mw": 93.32165635871061,
+   "clock_power_mw": 2.7224502970923936,
+   "sequential_power_mw": 5.177001235297352,
+   "combinational_power_mw": 2.011954270596878,
+   "macro_power_mw": 83.41025055572392,
+
+``make sdfec8lp-power-split`` splits the report's instance power
+(``build/signoff/sdfec8_tile_eco2/power/instances.tsv``) by part and by unit
+with ``scripts/power_split.py``, against the routed netlist
+(``build/eco2/pnr/sdfec8_tile/6_final.v``). It writes the tables and a
+summary to ``build/sdfec8lp/power/split_before.*``. Each register is traced
+through the clock buffers to the port or gate that clocks it. Registers,
+memories and instantiated gates take their unit from their names. An inferred
+gate takes the unit of the registers it clocks, which is one unit for each of
+the 390. A combinational cell belongs to the unit whose registers, gates or
+memories it feeds, and where it feeds several, to the unit that drives it.
+The 1,202 cells that neither rule settles (the scan enable and reset trees,
+0.24 mW) count as the tile's own.
+
+The kit's memory model charges 1.345 pJ for every rise and every fall of each
+memory clock pin, whatever the enables, and 0.13 mW of leakage a macro. The
+split takes each clock pin's share from the macro Liberty's energy times the
+pin's transitions in sign-off's activity annotation, which toggles every pin
+at the full clock (2.69 mW a pin). The rest of each macro's power (its data
+pins and leakage) stands apart. Sign-off then adds the specification's fixed
+estimate to every macro, 3.0 mW a ``fakeram_256x64`` and 2.0 mW a
+``fakeregfile_128x64``. The split adds up to the report's 93.322 mW and its
+memories to the report's 83.410 mW. Sign-off's own groups agree with it:
+clock 2.722 mW is the clock buffers, memory clock buffers and gates,
+combinational 2.012 mW is the combinational cells, and sequential 5.177 mW is
+the registers with the spare flip-flops.
+
+.. list-table:: Power by part
+   :header-rows: 1
+
+   * - part
+     - cells
+     - mW
+     - share
+   * - memory clock pins, ``u_chan`` ``clk``
+     - 4
+     - 10.760
+     - 11.5%
+   * - memory clock pins, ``u_ext`` ``rclk``
+     - 8
+     - 21.520
+     - 23.1%
+   * - memory clock pins, ``u_ext`` ``wclk``
+     - 8
+     - 21.520
+     - 23.1%
+   * - memory data pins and leakage
+     - 12
+     - 1.611
+     - 1.7%
+   * - memory estimate (fixed, added by sign-off)
+     - 12
+     - 28.000
+     - 30.0%
+   * - clock tree buffers: ``clk`` tree, to the gates and ungated registers
+     - 84
+     - 0.860
+     - 0.9%
+   * - clock tree buffers: core clock, below ``u_core_gate``
+     - 215
+     - 1.037
+     - 1.1%
+   * - clock tree buffers: below inferred gates, ``ring_clk`` tree
+     - 138, 7
+     - 0.266, 0.010
+     - 0.3%
+   * - memory clock buffers (``clkbuf_memory_*``)
+     - 12
+     - 0.292
+     - 0.3%
+   * - clock gates: ``u_core_gate``, inferred
+     - 1, 390
+     - 0.001, 0.255
+     - 0.3%
+   * - registers on the ungated clock
+     - 1,280
+     - 1.799
+     - 1.9%
+   * - registers behind ``u_core_gate`` alone
+     - 3,081
+     - 2.617
+     - 2.8%
+   * - registers behind inferred gates on ``clk``, and under the core gate
+     - 260, 1,931
+     - 0.289, 0.398
+     - 0.7%
+   * - registers on ``ring_clk``
+     - 80
+     - 0.010
+     - 0.0%
+   * - combinational cells
+     - 28,527
+     - 2.012
+     - 2.2%
+   * - spare cells (10 of them taken by revision 2)
+     - 392
+     - 0.066
+     - 0.1%
+   * - fill, decap and taps
+     - 48,937
+     - 0
+     - 0
+   * - total
+     -
+     - 93.322
+     - 100%
+   * - logic, the total less the memories
+     -
+     - 9.911
+     - 10.6%
+
+.. list-table:: Logic power by unit (mW); the clock column holds a unit's gates, the buffers below them and its memory clock buffers
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - registers
+     - combinational
+     - logic
+     - memories, kit and estimate
+   * - ``u_ctrl``
+     - 0.006
+     - 0.088
+     - 0.048
+     - 0.143
+     -
+   * - ``u_bank_map``
+     -
+     - 0.315
+     - 0.180
+     - 0.495
+     -
+   * - ``u_chan[0]`` to ``[3]``
+     - 0.065
+     - 0.427
+     - 0.094
+     - 0.586
+     - 11.294 + 12.000
+   * - ``u_ext[0]`` to ``[7]``
+     - 0.228
+     - 0.642
+     - 0.045
+     - 0.915
+     - 44.116 + 16.000
+   * - ``u_front``
+     - 0.220
+     - 0.739
+     - 0.307
+     - 1.267
+     -
+   * - ``u_delay``
+     -
+     - 1.589
+     - 0.109
+     - 1.698
+     -
+   * - ``u_decoder[0]`` to ``[7]``
+     - 0.129
+     - 0.487
+     - 0.660
+     - 1.277
+     -
+   * - ``u_select``
+     - 0.029
+     - 0.199
+     - 0.046
+     - 0.275
+     -
+   * - ``u_counters``
+     -
+     - 0.185
+     - 0.001
+     - 0.185
+     -
+   * - ``u_ring_node``
+     -
+     - 0.054
+     - 0.001
+     - 0.055
+     -
+   * - ``u_in_skid``
+     - 0.092
+     - 0.206
+     - 0.274
+     - 0.572
+     -
+   * - ``u_out_skid``
+     - 0.044
+     - 0.082
+     - 0.010
+     - 0.135
+     -
+   * - reset synchronizers
+     -
+     - 0.003
+     -
+     - 0.003
+     -
+   * - the tile's own (``write_lanes``, ``corrections``, ``core_fresh``, shared trees)
+     - 0.001
+     - 0.095
+     - 0.235
+     - 0.332
+     -
+   * - clock trees of ``clk``, the core clock and ``ring_clk``
+     - 1.908
+     -
+     -
+     - 1.908
+     -
+   * - spare cells
+     -
+     -
+     -
+     - 0.066
+     -
+   * - total
+     - 2.722
+     - 5.112
+     - 2.012
+     - 9.911
+     - 83.410
+
+The kit's model charges 53.80 mW, 58% of the tile, to the memory clock pins,
+though a channel bank is accessed in 29% of the cycles and an extrinsic port
+in 14% (below). The fixed estimate, 28.00 mW, does not depend on activity, so
+no lever reaches it. Of the 9.91 mW of logic, the registers draw 5.11 mW,
+3.75 mW of it in their clock pins (0.604 fJ a clock transition of an
+``SDFHx1``, the median of the registers whose outputs never toggle, 1.21 uW on
+the ungated clock). The clock trees and gates draw 2.72 mW and the
+combinational cells 2.01 mW. The largest units are ``u_delay`` (1,716
+registers shifting on every core clock edge), ``u_front`` and the eight
+pattern decoders, all behind the core gate already.
+
+Memory ports and the core clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sdfec8lp-duty-released`` runs the top bench unchanged on revision 2's
+RTL (``build/eco2/src``) in the simulator with ``+test=workload +seed=1
++period_ns=1.0``, from the project's root. A probe of its own
+(``scripts/power_probe.sv``), compiled beside the bench and bound into it,
+reads ``dut.u_tile0`` by hierarchical reference and counts at every falling
+edge of ``clk``, when the registers and enables that the rising edge set have
+settled. The run ends after 73,889 cycles (73,888.3 ns, as sign-off's), the
+bench passes, and tile 0 unloads 6 frames. The log and tables are in
+``build/sdfec8lp/power/duty_released``. A second simulator, with the bench
+built as sign-off builds it, gave the same counts but for the run's last
+falling edge.
+
+.. list-table:: Enables of the memory ports and of the core gate, revision 2's RTL
+   :header-rows: 1
+
+   * - signal
+     - cycles
+     - share of the run
+     - cycles a frame
+   * - ``chan_enable[b]``, each of the four banks
+     - 21,600
+     - 29.2%
+     - 3,600
+   * - of which writes (``chan_write[b]``)
+     - 1,350
+     - 1.8%
+     - 225
+   * - ``ext_read_enable[m]``, m even (addresses 0 to 127)
+     - 10,752
+     - 14.6%
+     - 1,792
+   * - ``ext_read_enable[m]``, m odd (addresses 128 to 239)
+     - 9,324
+     - 12.6%
+     - 1,554
+   * - ``ext_write_enable[m]``, m even
+     - 10,800
+     - 14.6%
+     - 1,800
+   * - ``ext_write_enable[m]``, m odd
+     - 9,450
+     - 12.8%
+     - 1,575
+   * - ``u_core_gate`` enable
+     - 34,121
+     - 46.2%
+     - 5,687
+
+A channel bank takes one beat of the load in four and, in a frame's six
+half-iterations, a quarter of the row reads and a word in every column read
+cycle: 225 + 3 x 225 + 3 x 900 = 3,600 accesses a frame. An extrinsic
+memory is read from the second half-iteration on and in the unload, and is
+written in all six. The memories of the upper addresses hold 112 of their
+128 words, hence their lower duty.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+``scripts/power_probe.py`` writes the probe's register groups from the
+routed netlist: each register is named by its RTL variable and bit, and
+grouped by unit, by its clock and by the inferred gate that clocks it. A
+group holds at an edge when none of its registers changed. Its idle share is
+the share of ``clk`` edges (``ring_clk`` edges for the ring side) at which it
+holds, and for the groups behind the core gate also the share of the core
+clock's own edges. Note that an idle share bounds what a gate can save from
+above, because a gate needs its enable in the cycle before the edge. The
+register ``u_counters.frame_failed`` is a spare flip-flop in release 3.1 and
+is left out of its group. The power columns are the split's.
+
+.. list-table:: Register groups of revision 2's RTL on the workload
+   :header-rows: 1
+
+   * - group
+     - registers
+     - clock
+     - mW
+     - clock pins mW
+     - idle, of ``clk`` edges
+     - idle, of core edges
+   * - ``u_chan[b].read_data``, each
+     - 64
+     - ungated
+     - 0.107
+     - 0.077
+     - 67.1%
+     -
+   * - ``u_ext[m].read_data``, each, m even and odd
+     - 60
+     - ungated
+     - 0.080
+     - 0.073
+     - 81.2%, 83.6%
+     -
+   * - ``u_counters``
+     - 154
+     - ungated
+     - 0.185
+     - 0.186
+     - 97.3%
+     -
+   * - ``u_ring_node``, core side and ring side
+     - 38, 78
+     - ungated, ``ring_clk``
+     - 0.045, 0.010
+     - 0.046, 0.009
+     - 100%, 92.1%
+     -
+   * - ``u_bank_map``
+     - 213
+     - ungated
+     - 0.315
+     - 0.257
+     - 42.3%
+     -
+   * - ``u_ctrl``
+     - 63
+     - ungated
+     - 0.080
+     - 0.076
+     - 40.2%
+     -
+   * - ``u_ctrl``
+     - 64
+     - inferred gates
+     - 0.008
+     - 0.003
+     - 93.6%
+     -
+   * - the tile's own
+     - 68
+     - ungated
+     - 0.095
+     - 0.082
+     - 56.1%
+     -
+   * - ``u_in_skid``
+     - 130
+     - inferred gates
+     - 0.202
+     - 0.155
+     - 50.1%
+     -
+   * - ``u_out_skid``
+     - 66
+     - inferred gates
+     - 0.078
+     - 0.080
+     - 93.6%
+     -
+   * - ``u_front``
+     - 636
+     - core gate
+     - 0.538
+     - 0.355
+     - 55.2%
+     - 3.1%
+   * - ``u_front``
+     - 911
+     - inferred gates under the core gate
+     - 0.202
+     - 0.118
+     - 56.1%
+     - 4.9%
+   * - ``u_delay``
+     - 1,716
+     - core gate
+     - 1.589
+     - 0.958
+     - 54.2%
+     - 0.9%
+   * - ``u_decoder[k]``, each
+     - 53
+     - core gate
+     - 0.036 to 0.040
+     - 0.030
+     - 56.2% to 57.6%
+     - 5.1% to 8.1%
+   * - ``u_decoder[k]``, each
+     - 88
+     - inferred gates under the core gate
+     - 0.018 to 0.024
+     - 0.013
+     - 70.8% to 79.7%
+     - 36.8% to 56.0%
+   * - ``u_select``
+     - 305
+     - core gate
+     - 0.181
+     - 0.171
+     - 54.6%
+     - 1.7%
+   * - ``u_select``
+     - 316
+     - inferred gates under the core gate
+     - 0.018
+     - 0.011
+     - 89.4%
+     - 77.1%
+
+.. list-table:: Registers behind inferred gates, each gate's group, by unit
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - registers
+     - idle, weighted by registers
+     - idle, least and most
+   * - ``u_ctrl``
+     - 12
+     - 64
+     - 96.7%
+     - 93.7% to 100%
+   * - ``u_front``
+     - 154
+     - 911
+     - 94.9%
+     - 56.8% to 100%
+   * - ``u_decoder[k]``, each
+     - 17
+     - 88
+     - 92.5% to 96.0%
+     - 72.6% to 99.6%
+   * - ``u_select``
+     - 54
+     - 316
+     - 98.0%
+     - 97.2% to 99.5%
+   * - ``u_in_skid``
+     - 22
+     - 130
+     - 54.0%
+     - 50.7% to 71.4%
+   * - ``u_out_skid``
+     - 12
+     - 66
+     - 93.8%
+     - 93.7% to 94.0%
+
+The memory output registers load on every edge and draw 1.07 mW, 0.89 mW of
+it in their clock pins, though their data is used only after a read: 27.4% of
+the cycles in a channel bank (reads, not writes) and 12.6% to 14.6% in an
+extrinsic memory. ``u_counters`` holds 97.3% of the time on the ungated
+clock. ``u_bank_map``, ``u_ctrl`` and the tile's own registers hold at 40% to
+56% of the edges, about as often as the core is stopped (53.8%). Behind the core gate the
+registers change at nearly every edge that the gate lets through, so gating
+there has nothing left to take. The gates of ``u_out_skid`` are open at
+nearly every edge (clock pins 0.080 mW, the full rate for 66 registers) while
+the data holds 93.6% of the time, and those of ``u_in_skid`` load the spine's
+data at every edge in which the skid entry is empty. The skid buffer keeps
+both handshakes out of its data enables by design.
+
+The low-power RTL
+~~~~~~~~~~~~~~~~~
+
+``make sdfec8lp-duty-lowpower`` runs the same measurement on the low-power
+RTL (``build/sdfec8lp/src``), with the groups from the low-power tile's
+routed netlist where it exists and from its synthesis before that. The bench
+passes with the same 73,889 cycles and 6 frames, the same port duties, and
+each memory gate's enable high exactly as often as its port's:
+
+.. list-table:: Enables of the memory wrappers' gates, low-power RTL
+   :header-rows: 1
+
+   * - gate
+     - cycles
+     - share of the run
+     - cycles a frame
+   * - ``u_chan[b].u_macro_gate``
+     - 21,600
+     - 29.2%
+     - 3,600
+   * - ``u_chan[b].u_data_gate``
+     - 20,250
+     - 27.4%
+     - 3,375
+   * - ``u_ext[m].u_read_gate`` and ``u_data_gate``, m even and odd
+     - 10,752, 9,324
+     - 14.6%, 12.6%
+     - 1,792, 1,554
+   * - ``u_ext[m].u_write_gate``, m even and odd
+     - 10,800, 9,450
+     - 14.6%, 12.8%
+     - 1,800, 1,575
+
+The output registers then hold at 72.6% of the edges in a channel wrapper and
+85.4% and 87.4% in an extrinsic one, against 67.1%, 81.2% and 83.6% in
+release 3.1: they change only in the cycle after a read, and each load is one
+that the data gate lets through. Every other group holds as in release 3.1.
+
+Checks of the scripts
+~~~~~~~~~~~~~~~~~~~~~
+
+``make sdfec8lp-power-fail`` runs the split on five bad inputs, each of which
+must fail with its message, and the probe's summary on a log whose run did
+not end:
+
+.. code-block:: text
+
+   power: truncated: power_split: build/sdfec8lp/power/fail/truncated.tsv:61502: internal, switching and leakage do not add up to the total
+   power: unparsed: power_split: build/sdfec8lp/power/fail/unparsed.tsv:20000: 1 fields, 6 expected: FILLER_384_1194 DECAPx6_ASAP7_75t_R 0.0 0.0 0.0 0.0
+   power: stranger: power_split: build/sdfec8lp/power/fail/stranger.tsv: u_front.stray_cell (NAND2xp33_ASAP7_75t_R) is not in build/eco2/pnr/sdfec8_tile/6_final.v
+   power: missing: power_split: instance power report build/sdfec8lp/power/fail/absent.tsv: no such file
+   power: total: power_split: the instances and the memory estimates add up to 94.322 mW, the report's power_mw is 93.322 mW
+   power: probe: power_probe: build/sdfec8lp/power/fail/workload.log: no complete probe report (run, duties and register groups); did the run end?
+
+The truncated report is the first 4,000,000 bytes of the real one, the
+unparsed one has a line without tabs, the stranger adds an instance that the
+netlist lacks, and the total adds 1 mW to one register. Each exits 1.
+
+Not checked: sign-off's activity comes from a run without cell delays, so
+glitch power is in none of these figures. The clock pin figures of the
+registers are estimates from the quiet registers of each cell, not from the
+Liberty tables. The spare cells that revision 2 took stay with the spares.
+The duties and idle shares are those of the ``workload`` run alone.
+
+``make sdfec8lp-power-split-after`` and ``make sdfec8lp-power-compare`` split
+the low-power tile's sign-off run in the same way (``LP_POWER_AFTER_RUN``,
+by default ``build/signoff/sdfec8lp_tile``) and tabulate it against release
+3.1 by part and by unit.
