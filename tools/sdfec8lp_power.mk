@@ -1,6 +1,6 @@
 # Power of the low-power derivative against release 3.1: sign-off's per-instance power of a tile
-# split by part and by unit (scripts/power_split.py), and the memory duties and register idle
-# shares of the workload run on the RTL in Poppy with the probe bound into the top bench
+# split by part and by unit (scripts/power_split.py), and the memory duties, operand toggles and
+# register idle shares of the workload run on the RTL in Poppy with the probe bound into the top bench
 # (scripts/power_probe.sv, its register groups written from a netlist by scripts/power_probe.py).
 LP_POWER := $(LP_DIR)/power
 LP_POWER_SEED ?= 1
@@ -104,7 +104,7 @@ sdfec8lp-power-fail:
 	$(call lp_power_must_fail,missing,$(LP_POWER_FAIL)/absent.tsv,no such file)
 	$(call lp_power_must_fail,total,$(LP_POWER_FAIL)/total.tsv,add up to)
 
-# the probe's report of a run cut short must not make tables
+# the probe's report of a run cut short, or without its operand counts, must not make tables
 sdfec8lp-power-fail: sdfec8lp-power-fail-probe
 
 sdfec8lp-power-fail-probe:
@@ -116,6 +116,13 @@ sdfec8lp-power-fail-probe:
 	grep -q 'no complete probe report' $(LP_POWER_FAIL)/probe.log \
 	  || { echo "power: the probe's summary failed for another reason"; cat $(LP_POWER_FAIL)/probe.log; exit 1; }
 	echo "power: probe: $$(tail -n 1 $(LP_POWER_FAIL)/probe.log)"
+	grep -v '^POWER OPERAND' $(LP_POWER)/duty_released/workload.log > $(LP_POWER_FAIL)/operands.log
+	if python3 scripts/power_probe.py summary --log $(LP_POWER_FAIL)/operands.log \
+	  > $(LP_POWER_FAIL)/operands_probe.log 2>&1; then \
+	  echo "power: the probe's summary passed without operand counts"; exit 1; fi
+	grep -q 'no operand counts' $(LP_POWER_FAIL)/operands_probe.log \
+	  || { echo "power: the probe's summary failed for another reason"; cat $(LP_POWER_FAIL)/operands_probe.log; exit 1; }
+	echo "power: operands: $$(tail -n 1 $(LP_POWER_FAIL)/operands_probe.log)"
 
 sdfec8lp-power-clean:
 	rm -rf $(LP_POWER)
