@@ -578,3 +578,342 @@ The duties and idle shares are those of the ``workload`` run alone.
 the low-power tile's sign-off run in the same way (``LP_POWER_AFTER_RUN``,
 by default ``build/signoff/sdfec8lp_tile``) and tabulate it against release
 3.1 by part and by unit.
+
+Power of the low-power tile
+---------------------------
+
+The routed low-power tile (``build/sdfec8lp/pnr/sdfec8lp_tile/6_final.v``)
+draws 47.02 mW at TT over the ``workload`` run, of which 8.38 mW is logic,
+against the limits of 55.0 and 9.0 mW. The figures are from its sign-off run
+of the power check and the goals alone (``build/signoff/lp_tile_power``),
+with the activity of ``dut.u_tile0`` over the same 73,888 ns as release
+3.1's run. From its report:
+
+.. code-block:: text
+
+   "text": "47.02 mW on the run test=workload, mode func, corner TT"
+   "power_mw": 47.02271165346903,
+   "clock_power_mw": 2.215316008886248,
+   "sequential_power_mw": 4.212976697851451,
+   "combinational_power_mw": 1.9541855408655266,
+   "macro_power_mw": 38.64023340586574,
+   "text": "8.3825 (at most 9)"
+
+``make sdfec8lp-power-split-after LP_POWER_AFTER_RUN=build/signoff/lp_tile_power``
+splits it into ``build/sdfec8lp/power/split_after.*``, and ``make
+sdfec8lp-power-compare`` writes the tables below to
+``build/sdfec8lp/power/compare.*``, against ``split_before.*`` of release
+3.1's run. The split first stopped at ``u_counters``, whose registers are
+clocked by an instantiated gate of no known kind. Registers behind such a
+gate now form a clock group of their own, and the gate and the buffers below
+it take the unit of the registers it clocks. Release 3.1's split is
+unchanged by this. The low-power split adds up to the report's 47.023 mW and
+its memories to the report's 38.640 mW, and sign-off's groups agree with it
+(clock 2.215, sequential 4.213 with the spares, combinational 1.954 mW).
+
+.. list-table:: Power by part, release 3.1's tile and the low-power tile (mW)
+   :header-rows: 1
+
+   * - part
+     - release 3.1
+     - low-power
+     - change
+   * - memory clock pins (4 ``clk``, 8 ``rclk``, 8 ``wclk``)
+     - 53.800
+     - 9.018
+     - -44.782
+   * - memory data pins and leakage
+     - 1.611
+     - 1.622
+     - +0.012
+   * - memory estimate (fixed)
+     - 28.000
+     - 28.000
+     - 0
+   * - clock tree buffers on the ungated ``clk``
+     - 0.860
+     - 0.482
+     - -0.378
+   * - clock tree buffers below ``u_core_gate``
+     - 1.037
+     - 1.023
+     - -0.014
+   * - clock tree buffers below the other gates, and the ``ring_clk`` tree
+     - 0.276
+     - 0.372
+     - +0.096
+   * - memory clock buffers (12, then 20 behind the memory gates)
+     - 0.292
+     - 0.054
+     - -0.238
+   * - clock gates (the 32 memory gates and ``u_counters_gate`` new)
+     - 0.256
+     - 0.284
+     - +0.028
+   * - registers on the ungated clock (1,280, then 402)
+     - 1.799
+     - 0.563
+     - -1.236
+   * - registers behind the memory data gates (736)
+     - 0
+     - 0.274
+     - +0.274
+   * - registers behind ``u_counters_gate`` (155)
+     - 0
+     - 0.006
+     - +0.006
+   * - registers behind the core gate and inferred gates, and on ``ring_clk``
+     - 3.314
+     - 3.306
+     - -0.008
+   * - combinational cells (28,527, then 28,348)
+     - 2.012
+     - 1.954
+     - -0.058
+   * - spare cells
+     - 0.066
+     - 0.065
+     - 0
+   * - total
+     - 93.322
+     - 47.023
+     - -46.299
+   * - logic, the total less the memories
+     - 9.911
+     - 8.382
+     - -1.529
+
+.. list-table:: Power by unit (mW), memories included in ``u_chan`` and ``u_ext``
+   :header-rows: 1
+
+   * - unit
+     - release 3.1
+     - low-power
+     - change
+   * - ``u_chan[0]`` to ``[3]``
+     - 23.880
+     - 15.969
+     - -7.911
+   * - ``u_ext[0]`` to ``[7]``
+     - 61.031
+     - 23.192
+     - -37.839
+   * - ``u_counters``
+     - 0.185
+     - 0.009
+     - -0.176
+   * - clock trees of ``clk``, the core clock and ``ring_clk``
+     - 1.908
+     - 1.511
+     - -0.396
+   * - ``u_front``, ``u_delay``, ``u_decoder[k]``, ``u_select``
+     - 4.517
+     - 4.563
+     - +0.046
+   * - ``u_ctrl``, ``u_bank_map``, the skids, the ring node, the reset
+       synchronizers and the tile's own
+     - 1.735
+     - 1.713
+     - -0.022
+   * - spare cells
+     - 0.066
+     - 0.065
+     - 0
+
+Each lever's gain is read from the changes by unit and part in
+``compare.txt``. The ungated ``clk`` tree fell from 1,393 sinks to 536, and
+its 0.378 mW is shared among the levers in proportion to the sinks that each
+took off it: 712 for the output registers (736 registers, less 12
+``read_done`` flip-flops and 12 data gates), 153 for the counters (154
+registers, less one gate), and 8 added by the memory gates (20 gates for 12
+buffers). This share is an estimate, because the tree was built again.
+
+.. list-table:: Gains of the levers (mW)
+   :header-rows: 1
+
+   * - lever
+     - by unit and part
+     - gain
+     - budget
+   * - memory clock gating
+     - memory clock pins of ``u_chan`` -7.614, of ``u_ext`` -37.167
+       (``rclk`` -18.596, ``wclk`` -18.571)
+     - -44.782 of memory
+     - -44.78
+   * - output registers loaded only after a read, with their gates
+     - ``u_chan`` registers -0.267, data gates and the buffers below them
+       +0.049; ``u_ext`` registers -0.513, gates and buffers +0.052;
+       ``clk`` tree -0.314
+     - -0.993
+     - -0.9 to -1.05
+   * - memory clock buffers behind the gates
+     - ``u_chan`` buffers -0.046 and gates +0.004; ``u_ext`` buffers -0.192
+       and gates +0.011; ``clk`` tree +0.004
+     - -0.220
+     - -0.18
+   * - ``u_counters_gate``
+     - ``u_counters`` registers -0.179, gate and buffers +0.003; ``clk``
+       tree -0.068
+     - -0.244
+     - about -0.27
+   * - the rest, the layout's own
+     - combinational -0.058 (-0.077 in the memory wrappers' repeaters, which
+       the layout built anew), core clock tree -0.014, ``ring_clk`` tree
+       -0.004, inferred gates and the buffers below them +0.009, the other
+       registers -0.005
+     - -0.073
+     -
+
+The memory clock pins draw 2.69 mW each at full rate, so 9.018 mW is that
+times the access duty of each pin, as the budget has it. The three levers on
+the logic take 1.456 mW together, against 1.35 to 1.50 mW in the budget, and
+the logic ends 0.62 mW under its limit.
+
+``make sdfec8lp-duty-lowpower`` ran the probe again on the low-power RTL with
+its register groups from the routed netlist
+(``build/sdfec8lp/power/duty_lowpower/summary.txt``). The bench passes with
+73,889 cycles and 6 frames of tile 0, and each gate is enabled in the cycles
+below, which equal the counts a frame in the specification, section Memory
+accesses of a frame:
+
+.. list-table:: Enables of the clock gates on the workload, low-power RTL
+   :header-rows: 1
+
+   * - gate
+     - cycles
+     - share of the run
+     - cycles a frame
+   * - ``u_chan[b].u_macro_gate``
+     - 21,600
+     - 29.2%
+     - 3,600
+   * - ``u_chan[b].u_data_gate``
+     - 20,250
+     - 27.4%
+     - 3,375
+   * - ``u_ext[m].u_read_gate`` and ``u_data_gate``, m even and odd
+     - 10,752, 9,324
+     - 14.6%, 12.6%
+     - 1,792, 1,554
+   * - ``u_ext[m].u_write_gate``, m even and odd
+     - 10,800, 9,450
+     - 14.6%, 12.8%
+     - 1,800, 1,575
+   * - ``u_counters_gate``
+     - 2,118
+     - 2.9%
+     - 353
+   * - ``u_core_gate`` (as in release 3.1)
+     - 34,121
+     - 46.2%
+     - 5,687
+
+``u_counters`` holds at 97.3% of the edges, and its gate is open at 2.9%, so
+its 155 registers draw 6 uW where release 3.1's 154 drew 0.185 mW.
+
+The split also sorts the logic by what sets its activity, for figures at
+other rates (the last table of ``split_after.txt``). 1.467 mW is drawn in
+every cycle (the clock pins on ``clk`` and ``ring_clk``, leakage and the
+spares), 6.578 mW only while the tile has a frame, and 0.337 mW with the
+beats on the input spine (the input skid and the channel write data),
+against 3.191, 6.370 and 0.351 mW in release 3.1.
+
+Operands held outside their accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third lever would hold the memories' addresses, write data and masks
+outside their accesses, and the pattern decoders' inputs between codewords.
+It is sized from the same run. The split now names the cells that carry each
+operand: for the memory pins, the buffers and inverters back from the pins
+and the cell that drives them, and for the decoders, the buffers after the
+``tp_syndrome`` registers and every cell that computes ``lane_rel`` from
+``sym_rel`` and the cycle flags alone. Their internal and switching power is
+taken from the report, less the clock pins of any register among them. The
+probe counts, for each operand as the tile wires it to the memories and
+decoders, its bit toggles, those in the cycles that use it, and the toggles
+that a copy loaded only in those cycles would make. Its toggle rates equal those of the same nets in
+sign-off's activity (0.2144 a bit a cycle for the channel write data, for
+example). A channel address is used in the cycles of its bank's accesses and
+extrinsic reads, because the extrinsic read address is the same signal.
+
+.. list-table:: Operands on the workload, low-power tile (``duty_lowpower/summary.txt``)
+   :header-rows: 1
+
+   * - operand
+     - share of cycles used
+     - toggles a bit a cycle
+     - toggles outside those cycles
+     - saved if held
+     - cells, repeaters and drivers, mW
+     - saved, mW
+   * - ``chan_write_data``, 64 bits to 256 pins
+     - 7.3%
+     - 0.214
+     - 85.2%
+     - 85.1%
+     - 148 and 64, 0.180 and 0.028
+     - 0.177
+   * - ``ext_write_data``, 4 x 64 bits to 512 pins
+     - 27.4%
+     - 0.115
+     - 37.6%
+     - 37.4%
+     - 121 and 256, 0.096 and 0.075
+     - 0.064
+   * - ``lane_rel``, 90 bits to the 8 decoders
+     - 11.7%
+     - 0.054
+     - 26.3%
+     - 36.0%
+     - 600, 0.035
+     - 0.013
+   * - ``chan_address`` and ``ext_write_address``
+     - 30.8%, 27.4%
+     - 0.079, 0.075
+     - 23.1%, 16.9%
+     - 2.5%, 1.4%
+     - 36 and 23, 0.032 and 0.002
+     - 0.001
+   * - ``ext_write_mask``
+     - 43.9%
+     - 0.0007
+     - 50.0%
+     - 1.4%
+     - 55 and 4, 0.001
+     - 0
+   * - ``tp_syndrome``, 8 x 32 bits
+     - 2.9%
+     - 0.014
+     - 0
+     - 0
+     - 46 and 256, 0.017
+     - 0
+
+Holding every operand would save at most 0.26 mW, 3% of the logic. Taking
+the toggles as spread evenly over the cycles, the cells' power times the
+share of cycles that do not use them gives 0.39 mW, which overstates it,
+because the extrinsic write data and the addresses change mostly in the
+cycles that use them. Two thirds of the figure is the channel write data,
+which carries the input skid's copy of the spine, and so every tile's
+beats, to the 256 data pins of the four channel memories, though the tile
+writes in 7.3% of the cycles. The addresses count up from access to access,
+so a held address would make nearly the same toggles. The syndromes are
+already loaded only as a codeword enters, and ``lane_rel`` is already forced
+to zero outside cycles 10 to 13, so the decoders' inputs leave 13 uW.
+
+The lever is not worth an RTL change in this release. Its 0.26 mW is 0.5% of
+the tile, the logic is 0.62 mW under its limit and the tile 8.0 mW under its
+own, and the one large term would need the channel write data held at the
+root of its fan-out, or the skid's data enables tied to its handshake,
+which the skid keeps out of them by design. If a later release needs the
+margin, that term comes first.
+
+``make sdfec8lp-power-fail`` gained one case, a probe log without its
+operand counts, which fails with ``the probe report has no operand counts``,
+and all seven cases fail as they must.
+
+Not checked: the share of the ``clk`` tree among the levers is apportioned
+by sinks and not measured. The operands' figures count the whole dynamic
+power of their driving cells, including loads other than the memory pins and
+decoders, so they bound the saving from above. Glitch power is in none of
+these figures, as before.

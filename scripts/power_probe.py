@@ -158,6 +158,8 @@ def write_groups(args):
 
 RUN = re.compile(r"^POWER RUN cycles (\d+) ring_cycles (\d+) frames (\d+) ns ([\d.]+)$")
 DUTY = re.compile(r"^POWER DUTY (\S+) (\S+) cycles (\d+) of (\d+)$")
+OPERAND = re.compile(r"^POWER OPERAND (\S+) bits (\d+) cycles (\d+) used (\d+) toggles (\d+) used_toggles (\d+) "
+                     r"held (\d+)$")
 HOLD = re.compile(r"^POWER HOLD (\S+) (\S+) (.+) \"([^\"]+)\" registers (\d+) edges (\d+) held (\d+) "
                   r"running (\d+) running_held (\d+)$")
 
@@ -168,6 +170,7 @@ def read_log(path):
     run = None
     duties = []
     holds = []
+    operands = []
     with open(path) as handle:
         for line in handle:
             line = line.strip()
@@ -184,13 +187,19 @@ def read_log(path):
                               "clock": match.group(4), "registers": int(match.group(5)),
                               "edges": int(match.group(6)), "held": int(match.group(7)),
                               "running": int(match.group(8)), "running_held": int(match.group(9))})
+            elif match := OPERAND.match(line):
+                operands.append({"name": match.group(1), "bits": int(match.group(2)), "cycles": int(match.group(3)),
+                                 "used": int(match.group(4)), "toggles": int(match.group(5)),
+                                 "used_toggles": int(match.group(6)), "held": int(match.group(7))})
             else:
                 raise SplitError(f"{path}: cannot read '{line[:80]}'")
     if run is None or not duties or not holds:
         raise SplitError(f"{path}: no complete probe report (run, duties and register groups); did the run end?")
+    if not operands:
+        raise SplitError(f"{path}: the probe report has no operand counts")
     if run["frames"] == 0:
         raise SplitError(f"{path}: the tile decoded no frame")
-    return {"run": run, "duties": duties, "holds": holds}
+    return {"run": run, "duties": duties, "holds": holds, "operands": operands}
 
 
 def natural(name):
@@ -213,6 +222,33 @@ def summary_tables(probe, split, rst):
                      f"{duty['cycles'] / run['frames']:.0f}"])
     out.append(render("enables: cycles in which each is high", ["signal", "kind", "cycles", "% of cycles",
                                                                  "cycles a frame"], rows, rst))
+
+    operands = collections.defaultdict(collections.Counter)
+    for operand in probe["operands"]:
+        base = re.sub(r"\[\d+\]$", "", operand["name"])
+        operands[base].update({key: value for key, value in operand.items() if key != "name"})
+        operands[base]["instances"] += 1
+    cones = split.get("operands", {}) if split else {}
+    rows = []
+    for name, counts in operands.items():
+        toggles = counts["toggles"]
+        saved = (toggles - counts["held"]) / toggles if toggles else 0.0
+        row = [name, counts["bits"], share(counts["used"], counts["cycles"]),
+               f"{toggles / counts['bits'] / (counts['cycles'] / counts['instances']):.4f}",
+               share(toggles - counts["used_toggles"], toggles), f"{100 * saved:.1f}"]
+        if split:
+            if name not in cones:
+                raise SplitError(f"the split has no cells for the operand {name}")
+            cone = cones[name]
+            total = cone["repeater_mw"] + cone["driver_mw"]
+            row += [f"{cone['repeaters']} + {cone['drivers']}", f"{cone['repeater_mw']:.3f}",
+                    f"{cone['driver_mw']:.3f}", f"{total * saved:.3f}"]
+        rows.append(row)
+    header = ["operand", "bits", "% of cycles used", "toggles a bit a cycle", "% of toggles unused", "% saved if held"]
+    if split:
+        header += ["cells, repeaters + drivers", "repeaters mW", "drivers mW", "saved if held mW"]
+    out.append(render("operands: toggles outside the cycles that use them, and those that holding would save",
+                      header, rows, rst))
 
     registers = split["registers"] if split else {}
     clock_mw = split.get("register_clock_mw", {}) if split else {}

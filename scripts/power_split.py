@@ -21,7 +21,8 @@ UNIT_ORDER = ("u_ctrl", "u_bank_map", "u_chan", "u_ext", "u_front", "u_delay", "
               "clock tree", "spares", "physical")
 
 # register clocks, in table order
-CLOCKS = ("ungated", "core gate", "inferred gate", "inferred gate under core", "memory data gate", "ring clock")
+CLOCKS = ("ungated", "core gate", "inferred gate", "inferred gate under core", "memory data gate", "instantiated gate",
+          "ring clock")
 
 PART_ORDER = ("memory clock pins", "memory data pins and leakage", "memory estimate", "clock tree buffers",
               "memory clock buffers", "clock gates", "registers", "combinational", "spares", "physical")
@@ -370,6 +371,8 @@ class Design:
             return "core gate"
         if kind == "data":
             return "memory data gate"
+        if kind == "instantiated":
+            return "instantiated gate"
         raise SplitError(f"register {name} is clocked by {source[1]}, a gate of no known kind")
 
     def _gate_units(self):
@@ -389,6 +392,8 @@ class Design:
                 if len(units) > 1:
                     self.mixed_gates.append(name)
                 self.gate_units[name] = units[0][0]
+            elif gate_kind(name) == "instantiated" and clocked[name]:
+                self.gate_units[name] = clocked[name].most_common()[0][0]
             else:
                 unit = unit_of_name(name)
                 self.gate_units[name] = "tile" if unit == "u_core_gate" else unit
@@ -449,7 +454,7 @@ class Design:
                 if name.startswith("clkbuf_memory_"):
                     loads = [load for net in self.outputs(name) for load, pin in self.netlist.loads.get(net, [])]
                     self.unit[name] = unit_of_name(loads[0]) if loads else "clock tree"
-                elif below and gate_kind(below) in ("inferred", "data", "memory"):
+                elif below and gate_kind(below) in ("inferred", "data", "memory", "instantiated"):
                     self.unit[name] = self.gate_units[below]
                 else:
                     self.unit[name] = "clock tree"
@@ -576,6 +581,120 @@ def edge_energy(clocked):
             for master, value in least.items()}
 
 
+# operands of the memories and the decoders
+
+# memory data pins by the RTL operand that drives them; a read address is the channel address of its bank
+OPERAND_PINS = {("fakeram_256x64", "addr_in"): "chan_address", ("fakeram_256x64", "wd_in"): "chan_write_data",
+                ("fakeregfile_128x64", "raddr_in"): "chan_address",
+                ("fakeregfile_128x64", "waddr_in"): "ext_write_address",
+                ("fakeregfile_128x64", "wdata_in"): "ext_write_data",
+                ("fakeregfile_128x64", "wmask_in"): "ext_write_mask"}
+SYNDROME = re.compile(r"^u_front\.tp_syndrome\[")
+LANE_SOURCES = re.compile(r"^(u_front\.sym_rel\[|u_select\.started\[1[0-3]\]\$)")
+
+
+def operand_cones(design, power, register_data):
+    """cells that carry each operand, split into repeaters and the cells that drive them"""
+    netlist = design.netlist
+
+    def repeater(name):
+        return design.kind[name] == "logic" and name not in design.clock_cells and len(design.inputs(name)) == 1
+
+    cones = collections.defaultdict(lambda: {"pins": 0, "sources": 0, "repeaters": set(), "roots": set()})
+
+    # back from the memory pins through buffers and inverters
+    for name, (master, pins) in netlist.instances.items():
+        for pin, nets in pins.items():
+            operand = OPERAND_PINS.get((master, pin))
+            if operand is None:
+                continue
+            cone = cones[operand]
+            cone["pins"] += len(nets)
+            for net in nets:
+                while net in netlist.drivers:
+                    driver = netlist.drivers[net][0]
+                    if not repeater(driver):
+                        cone["roots"].add(driver)
+                        break
+                    cone["repeaters"].add(driver)
+                    net = design.inputs(driver)[0][1]
+
+    # forward from the syndrome registers through buffers and inverters
+    cone = cones["tp_syndrome"]
+    cone["roots"] = {name for name in netlist.instances if SYNDROME.match(name)}
+    frontier = list(cone["roots"])
+    while frontier:
+        for net in design.outputs(frontier.pop()):
+            for load, pin in netlist.loads.get(net, []):
+                if repeater(load) and load not in cone["repeaters"]:
+                    cone["repeaters"].add(load)
+                    frontier.append(load)
+    cone["sources"] = len(cone["roots"])
+
+    # the lane window: every cell computed from the windowed reliabilities and the cycle flags alone
+    sources = {name for name in netlist.instances if LANE_SOURCES.match(name)}
+    cone = cones["lane_rel"]
+    pure = set()
+    changed = True
+    while changed:
+        changed = False
+        candidates = {load for name in sources | pure for net in design.outputs(name)
+                      for load, pin in netlist.loads.get(net, [])}
+        for name in candidates - pure:
+            if design.kind[name] != "logic" or name in design.clock_cells:
+                continue
+            drivers = [netlist.drivers.get(net, (None,))[0] for pin, net in design.inputs(name)]
+            if all(driver in sources or driver in pure for driver in drivers):
+                pure.add(name)
+                changed = True
+    cone["repeaters"] = pure
+    cone["sources"] = len(sources)
+
+    def dynamic(names):
+        return sum(register_data.get(name, 0.0) if design.kind[name] == "register" else power[name][0] + power[name][1]
+                   for name in names) * 1e3
+
+    result = {}
+    for operand, cone in cones.items():
+        result[operand] = {"pins": cone["pins"], "sources": cone["sources"], "repeaters": len(cone["repeaters"]),
+                           "repeater_mw": dynamic(cone["repeaters"]), "drivers": len(cone["roots"]),
+                           "driver_mw": dynamic(cone["roots"])}
+    return result, cones
+
+
+def activity_classes(design, rows, activity, edge_pj, beat_cells):
+    """logic power by what sets its pace: every clock cycle, the tile's frames, or the beats on the input spine"""
+    # clock pins on clk and ring_clk and leakage run in every cycle; the input skid and the channel write data
+    # follow the spine, which carries every tile's beats; the rest runs only while the tile has a frame
+    classes = collections.Counter()
+    for name, master, internal, switching, leakage, total in rows:
+        if name not in design.netlist.instances or design.kind[name] == "macro":
+            continue
+        if SPARE.match(name):
+            classes["cycles"] += total
+            continue
+        classes["cycles"] += leakage
+        dynamic = internal + switching
+        kind = design.kind[name]
+        source = design.clock.get(name)
+        on_clk = source is not None and (source[0] == "port" or (gate_kind(source[1]) == "inferred"
+                                                                 and design.clock[source[1]][0] == "port"))
+        if kind == "gate" or name in design.clock_cells:
+            classes["cycles" if on_clk else "frames"] += dynamic
+            continue
+        if kind == "register":
+            if design.register_clock(name) in ("ungated", "ring clock", "inferred gate"):
+                pin = design.clock_pins(name)[0][0]
+                clock_w = activity.get(f"{name}.{pin}", 0.0) * edge_pj.get(master, 0.0) * 1e-12
+                classes["cycles"] += clock_w
+                classes["beats" if design.unit[name] == "u_in_skid" else "frames"] += dynamic - clock_w
+            else:
+                classes["frames"] += dynamic
+            continue
+        classes["beats" if name in beat_cells or design.unit[name] == "u_in_skid" else "frames"] += dynamic
+    return {key: value * 1e3 for key, value in classes.items()}
+
+
 def split(args):
     rows = read_instances(args.instances)
     run = os.path.dirname(os.path.dirname(os.path.abspath(args.instances)))
@@ -589,13 +708,15 @@ def split(args):
     def table(kind):
         return collections.defaultdict(lambda: collections.defaultdict(kind))
 
-    parts, counts, units = table(float), table(int), table(float)
+    parts, counts, units, unit_parts = table(float), table(int), table(float), table(float)
     registers, register_counts = table(float), table(int)
     pins, pin_edges, clocked = {}, {}, []
     seen = set()
+    dynamic_w = {}
     total_w = 0.0
     for name, master, internal, switching, leakage, total in rows:
         total_w += total
+        dynamic_w[name] = (internal, switching)
         if name in seen:
             raise SplitError(f"{args.instances}: {name} is listed twice")
         seen.add(name)
@@ -622,17 +743,21 @@ def split(args):
                 pin_edges[f"{name}.{pin}"] = edges
                 parts["memory clock pins"][f"{master} {pin}"] += power
                 counts["memory clock pins"][f"{master} {pin}"] += 1
+                unit_parts[unit][f"memory clock pins: {master} {pin}"] += power
                 clock_w += power
             parts["memory data pins and leakage"][master] += total - clock_w
             counts["memory data pins and leakage"][master] += 1
             parts["memory estimate"][master] += estimates[master] * 1e-3
             counts["memory estimate"][master] += 1
+            unit_parts[unit][f"memory data pins and leakage: {master}"] += total - clock_w
+            unit_parts[unit][f"memory estimate: {master}"] += estimates[master] * 1e-3
             units[unit]["memory"] += total
             units[unit]["memory estimate"] += estimates[master] * 1e-3
             continue
 
         parts[part][detail] += total
         counts[part][detail] += 1
+        unit_parts[unit if part != "spares" else "spares"][part if detail == part else f"{part}: {detail}"] += total
         if part == "registers":
             registers[unit][detail] += total
             register_counts[unit][detail] += 1
@@ -657,8 +782,12 @@ def split(args):
 
     edge_pj = edge_energy(clocked)
     register_clock = table(float)
+    register_data = {}
     for name, master, unit, clock, internal, edges, still in clocked:
-        register_clock[unit][clock] += edges * edge_pj[master] * 1e-12 if edges > 0 else 0.0
+        clock_w = edges * edge_pj[master] * 1e-12 if edges > 0 else 0.0
+        register_clock[unit][clock] += clock_w
+        register_data[name] = max(0.0, internal - clock_w) + dynamic_w[name][1]
+    operands, cones = operand_cones(design, dynamic_w, register_data)
 
     # the sign-off total counts each memory twice: the kit's model and the fixed estimate
     estimate_w = sum(parts["memory estimate"].values())
@@ -687,6 +816,7 @@ def split(args):
         "parts": milli(parts),
         "counts": {key: dict(values) for key, values in counts.items()},
         "units": milli(units),
+        "unit_parts": milli(unit_parts),
         "registers": milli(registers),
         "register_counts": {key: dict(values) for key, values in register_counts.items()},
         "register_clock_mw": milli(register_clock),
@@ -695,6 +825,8 @@ def split(args):
         "memory_pin_edges_per_ns": pin_edges,
         "mixed_gates": design.mixed_gates,
         "shared_logic_cells": design.shared_logic,
+        "operands": operands,
+        "activity_mw": activity_classes(design, rows, activity, edge_pj, cones["chan_write_data"]["repeaters"]),
         "clock_cells_not_clkbuf": sorted(name for name in design.clock_cells if not name.startswith("clkbuf_")),
     }
 
@@ -789,6 +921,13 @@ def split_tables(summary, rst, fold_units):
                 + [mw(sum(totals))])
     out.append(render(f"{summary['cell']}: registers by unit and clock, mW (registers)",
                       ["unit"] + used + ["total"], rows, rst))
+
+    paces = summary.get("activity_mw", {})
+    rows = [[label, mw(paces.get(key, 0.0))] for key, label in
+            (("cycles", "every cycle (clock pins on clk and ring_clk, leakage, spares)"),
+             ("frames", "the tile's frames"), ("beats", "the input spine's beats (input skid, channel write data)"))]
+    rows.append(["logic", mw(sum(paces.values()))])
+    out.append(render(f"{summary['cell']}: logic by what sets its activity (mW)", ["activity", "mW"], rows, rst))
     return "\n".join(out)
 
 
@@ -827,6 +966,17 @@ def compare_tables(before, after, rst, fold_units):
         new = sum(new_registers.get(unit, {}).values())
         rows.append([unit, mw(old), mw(new), mw(new - old)])
     out.append(render("registers by unit, before and after (mW)", ["unit"] + header[1:], rows, rst))
+
+    old_parts = folded(before.get("unit_parts", {}), fold_units)
+    new_parts = folded(after.get("unit_parts", {}), fold_units)
+    rows = []
+    for unit in sorted(set(old_parts) | set(new_parts), key=unit_key):
+        for key in sorted(set(old_parts.get(unit, {})) | set(new_parts.get(unit, {}))):
+            old = old_parts.get(unit, {}).get(key, 0.0)
+            new = new_parts.get(unit, {}).get(key, 0.0)
+            if abs(new - old) >= 0.0005:
+                rows.append([unit, key, mw(old), mw(new), mw(new - old)])
+    out.append(render("changes by unit and part, 0.5 uW and more (mW)", ["unit", "part"] + header[1:], rows, rst))
     return "\n".join(out)
 
 
