@@ -1,0 +1,37 @@
+# The top of the low-power derivative (release 3.2) with its eight tiles,
+# laid out anew at 1.0 GHz in release 3.0's slot with spare cells.
+include = ["signoff/sdfec8lp.limits.toml", "signoff/sdfec.common.toml"]
+design = "designs/sdfec8lp.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdfec8lp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdfec8lp.shift.sdc"]
+
+# The func constraints cut the setup of the scan inputs' paths (scan_en is
+# held low, so no register captures a scan input), so the crossing search
+# takes the scan inputs as asynchronous in func. At the top they reach only
+# the tiles' scan inputs, inside which they reach SI pins alone. The routed
+# tile and top are proved equal to their RTL with scan_en and test_mode at 0
+# and the scan inputs left free (make sdfec8lp-equivalence-tile,
+# make sdfec8lp-equivalence-top).
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in func, so no register captures a scan input; the tiles' scan inputs reach SI pins alone, proved by the equivalence of the routed tile and top with the scan inputs free"
+
+[files]
+synth = "build/sdfec8lp/synth/sdfec8lp/synth.v"
+def = "build/sdfec8lp/pnr/sdfec8lp/6_final.def"
+gds = "build/sdfec8lp/pnr/sdfec8lp/6_final.gds"
+
+[[macro]]
+name = "sdfec8lp_tile"
+lef = "build/sdfec8lp/pnr/sdfec8lp_tile/sdfec8lp_tile.lef"
+gds = "build/sdfec8lp/pnr/sdfec8lp_tile/6_final.gds"
+lib = { slow = "build/sdfec8lp/pnr/sdfec8lp_tile/sdfec8lp_tile_ss.lib", typical = "build/sdfec8lp/pnr/sdfec8lp_tile/sdfec8lp_tile_tt.lib", fast = "build/sdfec8lp/pnr/sdfec8lp_tile/sdfec8lp_tile_ff.lib" }
