@@ -74,6 +74,22 @@ sdfec8_tile_eco2,setup_slack_ns,0.115881
 sdfec8_tile_eco2,synth_cells,30827
 sdfec8_tile_eco2,timed_endpoints,30342
 sdfec8_tile_eco2,wire_length_um,234616
+sdfec8lp_tile,bench_coded_symbols_per_kcycle,3914
+sdfec8lp_tile,bench_frame_cycles,7524
+sdfec8lp_tile,cell_area_um2,5134.52
+sdfec8lp_tile,core_area_um2,14625
+sdfec8lp_tile,die_area_um2,14894.8
+sdfec8lp_tile,excepted_endpoints,916
+sdfec8lp_tile,exceptions,12
+sdfec8lp_tile,hold_slack_ns,0.009066
+sdfec8lp_tile,logic_power_mw,8.38248
+sdfec8lp_tile,max_delays_ns,1
+sdfec8lp_tile,period_ns,1
+sdfec8lp_tile,power_mw,47.0227
+sdfec8lp_tile,setup_slack_ns,0.113903
+sdfec8lp_tile,synth_cells,31003
+sdfec8lp_tile,timed_endpoints,30458
+sdfec8lp_tile,wire_length_um,241616
 sdfec_1100,bench_coded_symbols_per_kcycle,3914
 sdfec_1100,bench_frame_cycles,7524
 sdfec_1100,cell_area_um2,1185.84
