@@ -167,14 +167,17 @@ handoff_slacks = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
 	$(call handoff_slacks_name,$(1),$(mode),$(corner))))
 
 HANDOFF_TILE_LEF = $(HANDOFF_TILE_VIEW_DIR)/$(HANDOFF_TILE_CELL).lef
+# flat timing at SS and FF, and at TT too where a level's typical view is
+# judged against it rather than by its span between the other two
+HANDOFF_FLAT_CORNERS ?= ss ff
 handoff_check = $(HANDOFF_PYTHON) scripts/check_handoff.py --level $(1) --views $(HANDOFF_DIR)/$(1) \
 	--layout $(2) --lefs $(HANDOFF_KIT_LEFS) $(3) \
-	--flat $(foreach corner,ss ff,$(corner)=$(HANDOFF_CHECK_DIR)/$(1)_$(corner).flat) \
+	--flat $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(corner)=$(HANDOFF_CHECK_DIR)/$(1)_$(corner).flat) \
 	--slacks $(if $(4),$(4),$(call handoff_slacks,$(1)))
 handoff_check_tile = $(call handoff_check,$(HANDOFF_TILE_CELL),$(HANDOFF_TILE_LAYOUT),,$(1))
 handoff_check_top = $(call handoff_check,$(HANDOFF_TOP_CELL),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TILE_LEF),$(1))
 
-handoff_figures = $(foreach corner,ss ff,$(HANDOFF_CHECK_DIR)/$(1)_$(corner).flat) $(call handoff_slacks,$(1))
+handoff_figures = $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(HANDOFF_CHECK_DIR)/$(1)_$(corner).flat) $(call handoff_slacks,$(1))
 
 handoff-figures: $(call handoff_figures,$(HANDOFF_TILE_CELL)) $(call handoff_figures,$(HANDOFF_TOP_CELL))
 handoff-figures-tile: $(call handoff_figures,$(HANDOFF_TILE_CELL))
