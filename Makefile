@@ -48,20 +48,32 @@ CI_D8_STEPS := sdfec8-function sdfec8-early-tile sdfec8-early-top
 # the patched RTL in short runs, and on release 3.0's RTL, where they must fail
 CI_ECO2_STEPS := eco2-bench-ci eco2-unit-bench eco2-unit-bench-released
 
-# the patched and derived sources are written once, before the four groups
+# the low-power derivative (release 3.2): its configurations' lock, design
+# and bench, and early sign-off of its placed tile and of its top's
+# synthesized netlist on the low-power tile's views
+CI_LP_STEPS := sdfec8lp-function sdfec8lp-early-tile sdfec8lp-early-top
+
+# its RTL's bench runs in both simulators with the schedule checks, the
+# four-state run and their must-fail runs, after revision 2's short benches
+CI_LP_BENCH_STEPS := sdfec8lp-verify-ci
+
+# the patched and derived sources are written once, before the five groups
 # of steps start side by side
 ci test:
-	$(MAKE) --no-print-directory eco1-sources sdfec8-sources eco2-sources
+	$(MAKE) --no-print-directory eco1-sources sdfec8-sources eco2-sources sdfec8lp-sources
 	scripts/run_steps.sh $(CI_STEPS) & released=$$!; \
 	LOG_DIR=build/logs/grade scripts/run_steps.sh $(CI_GRADE_STEPS) & grade=$$!; \
-	LOG_DIR=build/logs/eco2 scripts/run_steps.sh $(CI_ECO2_STEPS) & revision2=$$!; \
+	LOG_DIR=build/logs/eco2 scripts/run_steps.sh $(CI_ECO2_STEPS) $(CI_LP_BENCH_STEPS) & revision2=$$!; \
+	LOG_DIR=build/logs/sdfec8lp scripts/run_steps.sh $(CI_LP_STEPS) & lowpower=$$!; \
 	LOG_DIR=build/logs/sdfec8 scripts/run_steps.sh $(CI_D8_STEPS); derivative=$$?; \
 	wait $$grade; grade=$$?; \
 	wait $$revision2; revision2=$$?; \
+	wait $$lowpower; lowpower=$$?; \
 	wait $$released; released=$$?; \
 	echo "steps of the 1.0 GHz grade and release 1.2: exit $$released; steps of the 1.1 GHz grade: exit $$grade;" \
-		"steps of the eight-pattern derivative: exit $$derivative; steps of its tile register revision 2: exit $$revision2"; \
-	test $$released -eq 0 -a $$grade -eq 0 -a $$derivative -eq 0 -a $$revision2 -eq 0
+		"steps of the eight-pattern derivative: exit $$derivative; steps of its tile register revision 2: exit $$revision2;" \
+		"steps of the low-power derivative: exit $$lowpower"; \
+	test $$released -eq 0 -a $$grade -eq 0 -a $$derivative -eq 0 -a $$revision2 -eq 0 -a $$lowpower -eq 0
 
 model-test:
 	python3 model/test_model.py

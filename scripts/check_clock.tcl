@@ -18,6 +18,39 @@ set sinks [all_registers -clock clk -clock_pins -edge_triggered]
 if {[llength $sinks] == 0} {
   error "check: no register clock pin on clk"
 }
+
+# With gated memory clocks (CHECK_MEMORY_CLOCK_PINS=1) each memory clock pin
+# hangs on a gate and buffer of its own. The timer finds no register behind a
+# write clock pin, so every memory clock pin is taken by name, and one that no
+# clock reaches fails.
+if {[check_env CHECK_MEMORY_CLOCK_PINS 0]} {
+  set registered [dict create]
+  foreach pin $sinks {
+    dict set registered [get_full_name $pin] 1
+  }
+  set added 0
+  set unreached {}
+  foreach master $memory_masters {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {![string match *clk [get_property $pin lib_pin_name]] || [dict exists $registered [get_full_name $pin]]} {
+          continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+          lappend sinks $pin
+          incr added
+        } else {
+          lappend unreached [get_full_name $pin]
+        }
+      }
+    }
+  }
+  puts "$added memory clock pins added to the sinks"
+  if {[llength $unreached]} {
+    fail "[llength $unreached] memory clock pins have no clock arrival, such as [lrange $unreached 0 4]"
+  }
+}
 set arrivals {}
 set groups {}
 set unclocked 0

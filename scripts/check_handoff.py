@@ -976,8 +976,14 @@ def check_liberty(args, report, paths, layout):
             if value < low - TOLERANCE[key[0]] or value > high + TOLERANCE[key[0]]:
                 outside += 1
                 label = ' '.join(part for part in (key[1], key[0], key[3], key[4]) if part)
-                report.diff('corner', f'tt {label}: {value:.1f} ps outside '
-                                      f'ff {views["ff"][key]:.1f} to ss {views["ss"][key]:.1f} ps')
+                span = f'{value:.1f} ps outside ff {views["ff"][key]:.1f} to ss {views["ss"][key]:.1f} ps'
+                # An arc that sums a port's path and a block's own arc need not
+                # scale between the corners. Where flat timing at tt was given,
+                # it judges the arc, above.
+                if 'tt' in flats and key in flats['tt'][0]:
+                    report.note(f'tt {label}: {span}, and flat timing at tt finds {flats["tt"][0][key]:.1f} ps')
+                else:
+                    report.diff('corner', f'tt {label}: {span}')
         report.line(f'liberty tt: {compared} arcs, {outside} outside the span from ff to ss')
 
 

@@ -23,8 +23,8 @@ set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set memory_masters {fakeram_256x64 fakeregfile_128x64}
 
 # libraries of one corner
-if {[lsearch {ss ff} $check_corner] < 0} {
-  error "check: corner $check_corner is neither ss nor ff"
+if {[lsearch {ss tt ff} $check_corner] < 0} {
+  error "check: corner $check_corner is not ss, tt or ff"
 }
 set tag [string toupper $check_corner]
 foreach vt {R L SL} {
