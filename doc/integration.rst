@@ -808,3 +808,156 @@ The GDS of the revised tile differs from release 3.0's on M2 to M6 and V1
 to V5 and on no other layer, so the fix needs those ten masks. The top's
 spares are all left. The run record of ECO 2 lists the cells, nets and
 masks in full.
+
+Low-power derivative (release 3.2)
+----------------------------------
+
+Release 3.2 is tile register revision 2 of the eight-pattern derivative
+built anew as ``sdfec8lp_tile`` and ``sdfec8lp``, with every memory clock
+pin gated to its accesses (Pitanga-SDFEC specification, The low-power
+derivative). It drops into release 3.0's slot: the top's outline (414.072 x
+336.420 um), pins, held M7 tracks and supply straps, and the tile's outline
+(96.444 x 154.170 um), pins and macro places are release 3.0's, and its
+ports and registers are revision 2's, cycle for cycle. The hand-off views
+(``make sdfec8lp-handoff``: GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF, and SDC of both modes at each corner) take the cells' new names, and
+the chip's netlist changes in the two cell names alone.
+
+The clock gates lie inside the tile, so the block still has one clock pin
+and one tree. Each memory clock pin hangs on a gate and a clock buffer of
+its own, one level above the released memory buffer, and lands within the
+registers' spread, so insertion delay, skew and the stream ports' boundary
+latency are read at register and memory clock pins alike and meet the
+same targets as release 3.0 (the README's targets). Every gate opens on
+``test_mode``, so scan shift clocks every memory as before.
+
+Power
+~~~~~
+
+A low-power tile (``sdfec8lp_tile``) draws 8.38 mW of logic and 10.64 mW of
+memory on the kit's model over the bench's workload, against 9.91 and
+55.41 mW in release 3.1, because each memory clock pin runs only in its
+accesses. The specification's fixed memory estimate (28.00 mW a tile) does
+not depend on activity, so on that estimate, which the chip's budget takes,
+the derivative saves its logic alone.
+
+Figures are from the sign-off power runs at TT, 0.7 V, on the bench's
+workload (``test=workload``, 73.9 us): the routed tile's run for the tile
+(the low-power derivative's run record, section Power of the low-power
+tile), and the top's run for the top's own cells. Logic power is computed
+from the kit's TT Liberty with the parasitics extracted from the layout.
+Activity comes from the workload run of the final netlist without cell
+delays, so glitch power is left out. Tile 0's activity stands for every
+tile, although tile 0 decodes 6 of the workload's 41 frames and the others
+5. The memories have typical views only, so every memory figure is an
+estimate: the kit's typical model (1.345 pJ for each rise and fall of a
+memory clock pin, 0.129 mW of leakage a macro) and the specification's
+fixed estimate (3.0 mW a ``fakeram_256x64``, 2.0 mW a
+``fakeregfile_128x64``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, on the workload
+     - tile
+     - block
+   * - logic (standard cells), spares included
+     - 8.38 mW
+     - 71.29 mW (8 x 8.38 in the tiles, 4.23 in the top)
+   * - memories, the kit's typical model: clock pins 9.02 mW, data pins
+       and leakage 1.62 mW a tile
+     - 10.64 mW
+     - 85.12 mW
+   * - memories, the specification's estimate: 3.0 mW a 256 x 64, 2.0 mW a
+       128 x 64
+     - 28.00 mW
+     - 224.00 mW
+   * - sign-off total, logic and both memory figures
+     - 47.02 mW
+     - 380.42 mW
+
+As in release 1.1, the sign-off total counts the memories twice, and the
+block draws its logic and one of the two memory figures. On the
+specification's estimate that is 295 mW (0.42 A on ``VDD``, estimate)
+against 308 mW for release 3.1, and sixteen blocks draw 4.72 W (6.7 A,
+estimate). On the kit's memory model the block draws 156 mW. The tile's
+limits (55.0 mW, of which 9.0 mW logic) apply to the workload, which keeps
+tile 0 busy 60% of the time.
+
+Power at the sustained rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the block's sustained input of 3,600 coded symbols a kcycle, with frames
+handed to the tiles in turn, each tile receives a frame of 3,600 symbols
+every 8,000 cycles and is busy 7,360 of them (92%). Each memory's duty is
+its count of enabled cycles a frame (the specification, section Memory
+accesses of a frame) over those 8,000 cycles, and each clock pin draws
+2.69 mW at full rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory clock pins of a tile
+     - enabled a frame
+     - duty
+     - mW
+   * - ``u_chan[b]`` ``clk``, 4 pins
+     - 3,600
+     - 45.0%
+     - 4.84
+   * - ``u_ext[m]`` ``rclk``, 4 pins each, m even and odd
+     - 1,792, 1,554
+     - 22.4%, 19.4%
+     - 4.50
+   * - ``u_ext[m]`` ``wclk``, 4 pins each, m even and odd
+     - 1,800, 1,575
+     - 22.5%, 19.7%
+     - 4.54
+   * - all
+     -
+     -
+     - 13.88
+
+The memories' leakage (1.55 mW) stays, and their data pins (0.08 mW on the
+workload) scale with the frames, which gives 15.54 mW a tile on the kit's
+model.
+
+The tile's logic is scaled from the workload by what sets the pace of each
+cell in the power split. Of its 8.38 mW, 1.47 mW is drawn in every cycle
+(the clock pins of the trees, gates and registers on the ungated ``clk`` and
+on ``ring_clk``, the leakage and the spare cells), in idle and busy time
+alike. 6.58 mW is drawn only while the tile has a frame (the core behind
+``u_core_gate``, the memory wrappers' gated registers and the data toggles of
+the other units). It is scaled by the frame rate, one frame in 8,000 cycles
+against 6 in 73,888, which is a factor of 1.539 and the ratio of the busy
+times (92% against 59.8%). The last 0.34 mW follows the beats on the input
+spine, which every tile sees (the input skid and the channel write data). It
+is scaled by the spine's beats, 0.9 a cycle against the workload's 41 frames
+of 900 beats in 73,888 cycles, a factor of 1.802. The logic then draws
+1.47 + 6.58 x 1.539 + 0.34 x 1.802 = 12.20 mW a tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, every tile busy at the sustained rate
+     - tile
+     - block
+   * - logic (standard cells), spares included
+     - 12.20 mW
+     - 101.84 mW (8 x 12.20 in the tiles, 4.23 in the top)
+   * - memories, the kit's typical model
+     - 15.54 mW
+     - 124.36 mW
+   * - memories, the specification's estimate
+     - 28.00 mW
+     - 224.00 mW
+   * - sign-off total, logic and both memory figures
+     - 55.75 mW
+     - 450.20 mW
+
+At this rate the block draws about 326 mW on the specification's estimate
+(0.47 A on ``VDD``, estimate), and sixteen blocks 5.21 W (7.4 A, estimate).
+On the kit's memory model it draws 226 mW. The top's own cells are taken at
+their workload figure. The spine carries 1.8 times the workload's beats at
+this rate, so the top's registers and combinational cells (2.69 mW on the
+workload) can add at most about 2.2 mW.

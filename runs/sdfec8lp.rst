@@ -917,3 +917,139 @@ by sinks and not measured. The operands' figures count the whole dynamic
 power of their driving cells, including loads other than the memory pins and
 decoders, so they bound the saving from above. Glitch power is in none of
 these figures, as before.
+
+Layout
+------
+
+Both levels are built by the released layout scripts with the low-power
+cells, folders, constraints and settings (``make sdfec8lp``): release 3.0's
+settings, and ``MEMORY_CLOCK_GATES=1`` for the tile's clock step. The
+tile's outline, pins and macro places, and the top's outline, pins and held
+M7 tracks, come from the same scripts as release 3.0's and are checked by
+the floorplan check on both routed layouts. No macro moved: no path report
+called for it.
+
+Synthesis gives 31,015 cells in the tile (6,645 registers), against 30,881
+in release 3.0, for the 33 clock gates, the 12 ``read_done`` registers and
+their enables. The top has 4,853 cells against 4,846.
+
+The clock step takes the 20 memory gates out of the tree and hangs each on
+the tap two levels above the leaf clusters nearest its memory pins, with a
+``BUFx6f_ASAP7_75t_SL`` between the gate and its pins. The log of the final
+tile:
+
+.. code-block:: text
+
+   cts: 20 memory clock gates held out of the tree
+   cts: u_chan[0].u_macro_gate.u_icg on clknet_leaf_1_clk, 4.4 um from its nearest load
+   cts: u_ext[7].u_write_gate.u_icg on clknet_leaf_0_clk, 33.1 um from its nearest load
+   [INFO CTS-0901]  Latency 232.2 - 266.1 ps, skew 33.9 ps, largest slew at a register 61.5 ps, wire 10418 um
+
+The taps lie 4.4 to 33.1 um from the gates. The nets into the gates count
+as clock trunks and are routed on M5 and M6, 275 trunk nets against 216 in
+release 3.0. The gates' enables meet their setup at the gates' clock pins
+with at least 126 ps in the routed tile's report
+(``u_ext[4].u_read_gate.u_icg/ENA``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tile setup, hold (ps)
+     - top setup, hold (ps)
+   * - placement
+     - +54.0, +0.9
+     - +36.8, +17.3
+   * - global route
+     - +95.9, +10.9
+     - +98.4, -4.7 (repaired in routing)
+   * - routed
+     - +100.8, +14.0
+     - +134.0, +18.2
+
+The first routed tile, with the memory wrappers' gates alone (fa398b6),
+passed every sign-off check but the record, at 47.31 mW and 8.68 mW of logic.
+The counters' gate took the logic to 8.38 mW (06f27b9), and the layout of
+that RTL is the release's. ``make sdfec8`` with the changed clock step built
+release 3.0's tile with the recorded DEF and GDS (SHA-256 9585cca39d873cf8
+and 8b6f97d51492a4ad).
+
+Equivalence with revision 2
+---------------------------
+
+The equivalence checker proved the low-power RTL equal to revision 2's in
+two parts (``make sdfec8lp-equivalence-rtl-logic sdfec8lp-equivalence-rtl-top``),
+each seen to fail on a faulty copy (``make sdfec8lp-equivalence-rtl-fail``):
+
+* the tile outside the memory wrappers, with the wrappers as black boxes
+  compared at their pins, the counters' gate taken as an enable, and
+  ``scan_en`` and ``test_mode`` free. The pins that the low-power wrappers
+  add (``reset``, ``test_mode``) are left out, and the read-write check's
+  reset is compared under its old name. The fault, ``ev_cw_fail_counted``
+  left out of the counters' gate enable, differs at ``ring_out_data[0]``.
+* the top, with its tiles compared at their pins. The fault, tile 5's
+  ``ring_in_first`` taken from ``link_valid[6]``, differs there.
+
+The whole tile cannot be proved (``make sdfec8lp-equivalence-rtl``, a listed
+miss, which ends not equivalent). The checker compares black-box pins in
+every cycle, so it finds the 20 memory clock pins gated against the plain
+clock, and it has no means to take a gated clock on a macro pin as an
+enable. With those pins put back on ``clk`` in a copy, the output registers,
+which now load only after a read, still differ in value after cycles with
+no read, and those values reach macro data pins in cycles in which the
+memory ignores them; the checker found no relation between the two designs'
+registers, in any of its modes. That the gated memories and output
+registers keep every port cycle for cycle as revision 2's rests on the
+locked bench with the model, whose memory models leave the output undefined
+after an edge with no access, in both simulators, with the bank map's
+schedule checks.
+
+Checks of the schedule and the gates
+------------------------------------
+
+``make sdfec8lp-verify`` runs 13 runs of the locked bench (``workload``,
+``random``, ``frame_flag``, ``core_reset``, ``ring_reset``, ``reset_min``,
+``busy_tiles``, ``backpressure``, ``framing``, ``ring``, ``reset_short``,
+``saturate``, ``third_position``) on the low-power RTL in both simulators,
+each of which must end with BENCH PASS and no assertion or error message,
+and the four-state run, which fails on any assertion message as well as on
+a missing PASS. The bank map's checks count 41 frames in ``workload``, and
+leave out the frames that a core reset cuts short and a load that a
+misplaced ``in_last`` ends. The must-fail runs:
+
+.. code-block:: text
+
+   wide read enable (both memories of a bank read): u_ext[1] read enable 1, the address map gives 0 (half-iteration 2, row 0, word 0)
+                                                    u_ext[0] read in 3346 cycles of a frame, 1792 expected
+   read in half-iteration 1: extrinsic memories read in half-iteration 1 (read enables 00000001, row 0, word 0)
+   four-state, read_done without its reset: clock gate four_state_tb.dut.u_tile0.u_chan[3].u_data_gate.enable_known: enable unknown at a clock edge after reset
+
+The widened enable changes no output: each fault's bench run still ends
+with BENCH PASS, and fails on the assertions alone.
+
+What failed on the way
+----------------------
+
+* The first top sign-off run failed ``design`` (``rtl/tool_switches``): the
+  bank map's ``frame_end`` input stood under ``ifndef SYNTHESIS``, so the
+  simulators and synthesis read different ports. It is now a plain input
+  that only the checks read; the synthesized netlists stayed the same byte
+  for byte. The same run failed ``levels``, since the tile's report was
+  older than its sources.
+* The hand-off check of the top found the TT view's hold arc of
+  ``scan_in[0]`` (falling) at 154.8 ps, 5.2 ps below the span from FF
+  (160.0 ps) to SS (163.7 ps), with 5.0 ps allowed. The arc sums the clock
+  to ``u_tile0``, the tile's own hold arc (86.0 ps at SS, 80.1 ps at TT) and
+  the two port buffers (177.0 ps at SS, 132.1 ps at TT), which do not scale
+  alike, as the routed top's path report at each corner shows. The
+  low-power levels' check compares the TT views with flat timing at TT as
+  it does at SS and FF, and a TT arc outside the span then stands as a
+  note where flat timing confirms it; a faster TT arc still fails it
+  (``make sdfec8lp-handoff-typical-fail``). The top's report:
+
+  .. code-block:: text
+
+     liberty tt: 578 arcs compared with flat timing; view minus flat, safe side positive, in ps: hold -0.1 to +1.6, insertion +0.0 to +1.6, output -0.1 to +0.8, period -0.0 to +0.2, setup -1.3 to +0.3
+     note: tt scan_in[0] hold fall: 154.8 ps outside ff 160.0 to ss 163.7 ps, and flat timing at tt finds 153.4 ps
+     handoff check of sdfec8lp: PASS, 0 differences beyond tolerance
+* The whole-tile equivalence with revision 2, above.
