@@ -113,12 +113,7 @@ if {[dict size $level_nets] == 0} {
 }
 
 # the tap nearest to a memory is the one with a load nearest to its pins
-set memory_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set memory_pins [dict create]
-foreach iterm $memory_clock_pins {
-  dict lappend memory_pins [[$iterm getInst] getName] $iterm
-}
-dict for {name pins} $memory_pins {
+proc nearest_tap {pins level_nets} {
   set pin_x 0
   set pin_y 0
   foreach iterm $pins {
@@ -143,6 +138,16 @@ dict for {name pins} $memory_pins {
       }
     }
   }
+  return [list $best $best_distance $pin_x $pin_y]
+}
+
+set memory_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set memory_pins [dict create]
+foreach iterm $memory_clock_pins {
+  dict lappend memory_pins [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $memory_pins {
+  lassign [nearest_tap $pins $level_nets] best best_distance pin_x pin_y
   regsub -all {[^A-Za-z0-9]+} $name _ base
   set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$base]
   set net [odb::dbNet_create $block clknet_memory_$base]
@@ -173,30 +178,7 @@ foreach gate $memory_gates {
       lappend pins $iterm
     }
   }
-  set pin_x 0
-  set pin_y 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] ok x y
-    incr pin_x $x
-    incr pin_y $y
-  }
-  set pin_x [expr {$pin_x / [llength $pins]}]
-  set pin_y [expr {$pin_y / [llength $pins]}]
-  set best ""
-  set best_distance 1e18
-  dict for {tap_name net} $level_nets {
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        continue
-      }
-      lassign [$iterm getAvgXY] ok x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
+  lassign [nearest_tap $pins $level_nets] best best_distance pin_x pin_y
   [$gate findITerm CLK] connect $best
   regsub -all {[^A-Za-z0-9]+} [$gate getName] _ base
   set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$base]
