@@ -563,3 +563,40 @@ reason.
    * - the top's func SDC of FF with one more input delay, counted from a
        register inside ``u_tile0``
      - ``DIFF sdc`` for the reference pin and for the pin inside a macro
+
+Low-power derivative
+--------------------
+
+``make sdfec8lp-checks`` runs the checks, ``clock-flat`` and the floorplan
+checks on the routed layouts of the low-power derivative, the cells
+``sdfec8lp_tile`` and ``sdfec8lp``, under ``build/sdfec8lp/``. Each memory
+clock pin hangs on a clock gate of its own, so the clock check takes every
+memory clock pin on ``clk`` among its sinks by name, write clocks included,
+and fails on one that no clock reaches (``CHECK_MEMORY_CLOCK_PINS=1``). The
+nets into the memory gates are clock trunks for the rules check.
+
+The model check of the low-power views also runs flat timing at TT
+(``HANDOFF_FLAT_CORNERS``) and compares every TT arc with it, as at SS and
+FF. A TT arc outside the span from FF to SS is then a note where flat
+timing at TT agrees with it, and a difference where no flat figure exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - failure
+   * - clock (memory clock pins)
+     - the routed tile with the write clock pin of ``u_ext[0]`` off its net
+     - ``memory clock pins have no clock arrival``
+   * - handoff (TT)
+     - the tile's TT view with its first setup arc 50 ps smaller
+     - ``DIFF setup tt``
+   * - four-state (gates)
+     - a copy of the low-power RTL whose channel ``read_done`` has no reset
+     - ``enable unknown at a clock edge after reset``
+   * - bank map schedule
+     - copies of the low-power RTL that read both memories of an extrinsic
+       bank, and that read an extrinsic memory in half-iteration 1
+     - the address map, half-iteration 1 and per-frame count messages,
+       while the bench's outputs still pass

@@ -863,7 +863,7 @@ fixed estimate (3.0 mW a ``fakeram_256x64``, 2.0 mW a
      - block
    * - logic (standard cells), spares included
      - 8.38 mW
-     - 71.29 mW (8 x 8.38 in the tiles, 4.23 in the top)
+     - 71.43 mW (8 x 8.38 in the tiles, 4.37 in the top)
    * - memories, the kit's typical model: clock pins 9.02 mW, data pins
        and leakage 1.62 mW a tile
      - 10.64 mW
@@ -874,13 +874,13 @@ fixed estimate (3.0 mW a ``fakeram_256x64``, 2.0 mW a
      - 224.00 mW
    * - sign-off total, logic and both memory figures
      - 47.02 mW
-     - 380.42 mW
+     - 380.55 mW
 
 As in release 1.1, the sign-off total counts the memories twice, and the
 block draws its logic and one of the two memory figures. On the
 specification's estimate that is 295 mW (0.42 A on ``VDD``, estimate)
 against 308 mW for release 3.1, and sixteen blocks draw 4.72 W (6.7 A,
-estimate). On the kit's memory model the block draws 156 mW. The tile's
+estimate). On the kit's memory model the block draws 157 mW. The tile's
 limits (55.0 mW, of which 9.0 mW logic) apply to the workload, which keeps
 tile 0 busy 60% of the time.
 
@@ -944,7 +944,7 @@ of 900 beats in 73,888 cycles, a factor of 1.802. The logic then draws
      - block
    * - logic (standard cells), spares included
      - 12.20 mW
-     - 101.84 mW (8 x 12.20 in the tiles, 4.23 in the top)
+     - 101.97 mW (8 x 12.20 in the tiles, 4.37 in the top)
    * - memories, the kit's typical model
      - 15.54 mW
      - 124.36 mW
@@ -953,11 +953,11 @@ of 900 beats in 73,888 cycles, a factor of 1.802. The logic then draws
      - 224.00 mW
    * - sign-off total, logic and both memory figures
      - 55.75 mW
-     - 450.20 mW
+     - 450.33 mW
 
 At this rate the block draws about 326 mW on the specification's estimate
 (0.47 A on ``VDD``, estimate), and sixteen blocks 5.21 W (7.4 A, estimate).
 On the kit's memory model it draws 226 mW. The top's own cells are taken at
 their workload figure. The spine carries 1.8 times the workload's beats at
-this rate, so the top's registers and combinational cells (2.69 mW on the
-workload) can add at most about 2.2 mW.
+this rate, so the top's registers and combinational cells (2.84 mW on the
+workload) can add at most about 2.3 mW.

@@ -1,11 +1,42 @@
 Release notes
 =============
 
-Pitanga-SDFEC has six tagged releases. Releases 1.0 and 1.1 are the
+Pitanga-SDFEC has seven tagged releases. Releases 1.0 and 1.1 are the
 1.0 GHz block of eight tiles and a top, release 1.2 carries the revised tile
 of register revision 1, release 2.0 is the 1.1 GHz grade in the same slot,
-release 3.0 is the eight-pattern derivative and release 3.1 carries its
-tile at register revision 2.
+release 3.0 is the eight-pattern derivative, release 3.1 carries its tile
+at register revision 2, and release 3.2 is the low-power implementation of
+revision 2.
+
+The low-power derivative (release 3.2)
+--------------------------------------
+
+Release 3.2 is tile register revision 2 of the eight-pattern derivative
+built anew from synthesis to GDS as the cells ``sdfec8lp_tile`` and
+``sdfec8lp``, in release 3.0's slot. Each memory clock pin has a clock gate
+of its own on the enable that the memory samples, each memory wrapper's
+output registers load only in the cycle after a read, and the counters sit
+behind a gate of their own (Pitanga-SDFEC specification, The low-power
+derivative). Every port and register read is revision 2's, cycle for cycle,
+and revision 2's locked bench judges it. ``make sdfec8lp`` builds it under
+``build/sdfec8lp`` from the patches in ``lowpower/``. The run record of the
+low-power derivative holds the power split of release 3.1's tile that chose
+the levers, each lever's gain, the layout runs, the equivalence with
+revision 2 and the checks. Releases 1.1 to 3.1 stay as released and rebuild
+byte for byte.
+
+RELEASE_RUNS_PLACEHOLDER
+
+Targets and results of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's table of targets is release 3.2's. Against release 3.1, the
+tile draws 47.02 mW at TT over the workload (93.32 mW), of which 8.38 mW is
+logic (9.91 mW), and the block 380.55 mW (750.82 mW), the memories counted
+twice as sign-off counts them. Setup at SS is +113.9 ps in the tile and
++129.7 ps at the top, hold at FF +9.1 and +17.9 ps, and the flat clock
+check finds 534 ps of insertion and 72 ps of block skew at SS, with the
+memory clock pins among the sinks.
 
 Tile register revision 2 of the derivative (release 3.1)
 --------------------------------------------------------
@@ -642,6 +673,41 @@ rest from ``make checks`` and ``make clock-flat`` on its layouts.
 Open items
 ----------
 
+* Low-power derivative: the whole tile is not proved equal to revision
+  2's RTL. The equivalence checker compares black-box pins in every cycle,
+  so the 20 gated memory clock pins differ from the plain clock, and with
+  those set aside it found no relation between the output registers, which
+  now load only after a read, and revision 2's, which load every cycle.
+  ``make sdfec8lp-equivalence-rtl`` stays in and ends not equivalent. The
+  tile outside the memory wrappers (the counters' gate taken as an enable)
+  and the top are proved, each seen to fail on a faulty copy, and the
+  locked bench in both simulators with the bank map's schedule checks
+  stands in for the memory wrappers.
+* Low-power derivative: six mutants survive that only the locked bench
+  could catch. ``read_done`` stuck at 1 (at both levels' draws), its reset
+  value inverted, and the counters' gate enable stuck at 1 (twice) open a
+  gate more often and change power alone. ``u_counters.write`` stuck at 1
+  in the ``BETA`` decode acts only when a counted event meets a held
+  ``BETA`` address with other write data, which no run makes. Better tests
+  (the data gates' enables against the reads, and a ``BETA`` write followed
+  by events with other data on the bus) wait until the bench's lock lifts
+  after the release. Both levels pass the mutant bars (90% and 93%).
+* Low-power derivative: the unload reads the extrinsic memories again in
+  every cycle in which the output stage holds a word, as revision 2 does,
+  so a tile whose output is held draws its read clocks at full rate (the
+  ``frame_flag`` run made 188,700 such reads against 12,544 first reads).
+  Holding the fetch while the output register is full would change only
+  ``tile_ctrl``. The workload that sign-off measures holds no output.
+* Low-power derivative: holding operands outside their cycles was sized at
+  0.26 mW a tile at most and not made.
+* Low-power derivative: the spare cells are 1.01% of the tile's logic cells,
+  just above the 1% bound, and 1.21% at the top.
+* Low-power derivative: the top's TT view has one hold arc outside the span
+  from its FF to its SS value by 5.2 ps (``scan_in[0]``, falling; 0.2 ps
+  over the span check's tolerance), because the arc adds the port's buffers
+  to the tile's own arc, which scale differently. The low-power levels'
+  model check compares every TT arc with flat timing at TT, which finds
+  153.4 ps against the view's 154.8 ps, and keeps that arc as a note.
 * The revised tile's sign-off keeps M5 and M6 except for 17 rerouted nets:
   their pins changed, the router laid them anew below M5, and their old
   wires and vias on M5 and M6 are gone. Nothing was added on those layers,

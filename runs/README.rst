@@ -17,7 +17,9 @@ ideal clocks, so the other columns are empty. The rows of eight patterns
 are the eight-pattern derivative (``sdfec8_tile`` and ``sdfec8``, with its
 spare cells); their synthesis slack is the estimate's worst, at an output
 port against its budget, and their placed and routed area is the layout's
-design area less the memories or the tiles. The tools that run
+design area less the memories or the tiles. The low-power rows are
+``sdfec8lp_tile`` and ``sdfec8lp``; their synthesis row gives the synthesized
+cell area alone, and their area is given at synthesis and sign-off alone. The tools that run
 each stage are listed in ``tools/README.rst``.
 
 .. list-table::
@@ -455,6 +457,87 @@ each stage are listed in ``tools/README.rst``.
      -
      - 0
      - 1,159.7
+   * - tile low-power
+     - synthesis
+     - 06f27b9
+     -
+     -
+     -
+     -
+     -
+     - 9,023.8
+   * - tile low-power
+     - placement
+     - 06f27b9
+     - +54.0
+     - 0
+     - +0.9
+     -
+     -
+     -
+   * - tile low-power
+     - global route
+     - 06f27b9
+     - +95.9
+     - 0
+     - +10.9
+     -
+     -
+     -
+   * - tile low-power
+     - routing
+     - 06f27b9
+     - +100.8
+     - 0
+     - +14.0
+     -
+     - 0
+     -
+   * - tile low-power
+     - sign-off
+     - ae79890
+     - +113.9
+     - 0
+     - +9.1
+     -
+     - 0
+     - 5,134.5
+   * - top low-power
+     - placement
+     - 06f27b9
+     - +36.8
+     - 0
+     - +17.3
+     -
+     -
+     -
+   * - top low-power
+     - global route
+     - 06f27b9
+     - +98.4
+     - 0
+     - -4.7
+     -
+     -
+     -
+   * - top low-power
+     - routing
+     - 06f27b9
+     - +134.0
+     - 0
+     - +18.2
+     -
+     - 0
+     -
+   * - top low-power
+     - sign-off
+     - 1a87b54
+     - +129.7
+     - 0
+     - +17.9
+     -
+     - 0
+     - 1,204.5
 
 Records of single runs:
 
@@ -480,6 +563,12 @@ Records of single runs:
   spare cells taken, routing, masks, checks and sign-off; the picture of the
   change is ``sdfec8_eco2_change.png``, written by ``make
   build/eco2/pnr/sdfec8_tile/eco2_change.png`` (``flow/picture.tcl``).
+* ``sdfec8lp.rst``: the low-power derivative (release 3.2): the power
+  split of release 3.1's tile with the workload's memory duties and idle
+  shares, each lever's gain, the layout runs, the equivalence with revision
+  2 and the schedule checks; the pictures of its routed tile and top are
+  ``sdfec8lp_tile.png`` and ``sdfec8lp_top.png``, written by ``make
+  sdfec8lp`` (``flow/picture.tcl``).
 * ``grade_1100.rst``: the 1.1 GHz grade (release 2.0): the retime of the
   1.0 GHz layouts at 0.909 ns, its runs and its sign-off; the pictures of
   its routed tile and top are ``grade_1100_tile.png`` and
