@@ -30,6 +30,7 @@ sdfec8lp-checks: sdfec8lp-top
 	status=0; \
 	$(MAKE) --no-print-directory -k checks clock-flat $(LP_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory sdfec8lp-memory-clock-fail || status=1; \
+	$(MAKE) --no-print-directory sdfec8lp-gate-enables sdfec8lp-gate-enables-fail || status=1; \
 	$(MAKE) --no-print-directory sdfec8lp-floorplan || status=1; \
 	exit $$status
 
@@ -43,6 +44,31 @@ sdfec8lp-memory-clock-fail:
 	! cmp -s $(LP_TILE_PNR)/6_final.def $(LP_CLOCK_FAULT).def
 	$(call checks_must_fail,CHECK_CORNER=ss CHECK_DEF=$(LP_CLOCK_FAULT).def CHECK_MEMORY_CLOCK_PINS=1 \
 		CHECK_TILE_CELL=$(LP_TILE) CHECK_TOP_CELL=$(LP) $(CHECKS_OPENROAD) scripts/check_clock.tcl,$(LP_CLOCK_FAULT).log,clock,memory clock pins have no clock arrival,the routed tile with the write clock pin of u_ext[0] off its net)
+
+# Every instantiated clock gate's enable meets its setup at the gate's own
+# clock pin at SS: 20 memory gates, 12 output-register gates, the counters'
+# and the core's. The check must fail on the tile's func constraints at a
+# period of 800 ps.
+LP_GATES := 34
+lp_gate_check = CHECK_CORNER=ss CHECK_DEF=$(LP_TILE_PNR)/6_final.def CHECK_SPEF=$(LP_TILE_PNR)/6_final.spef \
+	CHECK_GATES=$(LP_GATES) CHECK_TILE_CELL=$(LP_TILE) CHECK_TOP_CELL=$(LP) $(1) $(CHECKS_OPENROAD) scripts/check_gate_enables.tcl
+
+.PHONY: sdfec8lp-gate-enables sdfec8lp-gate-enables-fail
+sdfec8lp-gate-enables:
+	$(call checks_need,$(LP_TILE_PNR)/6_final.def $(LP_TILE_PNR)/6_final.spef)
+	mkdir -p $(LP_CHECKS_OUT)/gates
+	$(call lp_gate_check,) > $(LP_CHECKS_OUT)/gates/enables.log 2>&1; status=$$?; \
+	grep '^gate enables' $(LP_CHECKS_OUT)/gates/enables.log; exit $$status
+
+sdfec8lp-gate-enables-fail:
+	$(call checks_need,$(LP_TILE_PNR)/6_final.def $(LP_TILE_PNR)/6_final.spef)
+	mkdir -p $(LP_CHECKS_OUT)/gates
+	sed -e 's/^set core_period 1000$$/set core_period 800/' \
+	  -e 's|\[file join \[file dirname \[info script\]\] sdfec_tile.common.sdc\]|constraints/sdfec_tile.common.sdc|' \
+	  constraints/$(LP_TILE).func.sdc > $(LP_CHECKS_OUT)/gates/fast.sdc
+	grep -q '^set core_period 800$$' $(LP_CHECKS_OUT)/gates/fast.sdc
+	$(call checks_must_fail,$(call lp_gate_check,CHECK_SDC=$(LP_CHECKS_OUT)/gates/fast.sdc),$(LP_CHECKS_OUT)/gates/fast.log,\
+	  gate enables,misses its setup at the gate,the tile's func constraints at a period of 800 ps)
 
 # both routed levels, then the routed tile with its first memory turned, which must fail
 sdfec8lp-floorplan: PNR_DIR = $(LP_PNR)
