@@ -575,6 +575,11 @@ memory clock pin on ``clk`` among its sinks by name, write clocks included,
 and fails on one that no clock reaches (``CHECK_MEMORY_CLOCK_PINS=1``). The
 nets into the memory gates are clock trunks for the rules check.
 
+``make sdfec8lp-gate-enables`` times the routed tile at SS and requires
+every one of the 34 instantiated clock gates (the 20 memory gates, the 12
+output-register gates, the counters' and the core's) to meet its enable's
+setup at the gate's own clock pin, with a timed path to each.
+
 The model check of the low-power views also runs flat timing at TT
 (``HANDOFF_FLAT_CORNERS``) and compares every TT arc with it, as at SS and
 FF. A TT arc outside the span from FF to SS is then a note where flat
@@ -589,6 +594,9 @@ timing at TT agrees with it, and a difference where no flat figure exists.
    * - clock (memory clock pins)
      - the routed tile with the write clock pin of ``u_ext[0]`` off its net
      - ``memory clock pins have no clock arrival``
+   * - gate enables
+     - the tile's func constraints at a period of 800 ps
+     - ``misses its setup at the gate``
    * - handoff (TT)
      - the tile's TT view with its first setup arc 50 ps smaller
      - ``DIFF setup tt``
