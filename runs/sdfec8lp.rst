@@ -947,9 +947,16 @@ tile:
 
 The taps lie 4.4 to 33.1 um from the gates. The nets into the gates count
 as clock trunks and are routed on M5 and M6, 275 trunk nets against 216 in
-release 3.0. The gates' enables meet their setup at the gates' clock pins
-with at least 126 ps in the routed tile's report
-(``u_ext[4].u_read_gate.u_icg/ENA``).
+release 3.0. ``make sdfec8lp-gate-enables`` times each of the 34
+instantiated gates' enables at the gate's own clock pin at SS:
+
+.. code-block:: text
+
+   gate enables: 34 gates, worst setup slack 167.8 ps at u_ext[5].u_read_gate.u_icg/ENA (ss, func)
+   gate enables: PASS (sdfec8lp_tile, ss, func)
+
+At a period of 800 ps the same check fails on five gates, the worst
+``u_chan[3].u_macro_gate`` by 18.9 ps (``make sdfec8lp-gate-enables-fail``).
 
 .. list-table::
    :header-rows: 1
