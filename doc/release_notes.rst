@@ -25,7 +25,31 @@ the levers, each lever's gain, the layout runs, the equivalence with
 revision 2 and the checks. Releases 1.1 to 3.1 stay as released and rebuild
 byte for byte.
 
-RELEASE_RUNS_PLACEHOLDER
+**The low-power derivative is signed off** at both levels, at its power
+goals. It is tag ``v3.2``. From a clean checkout of 1e8feae with an empty
+``build/``, ``make sdfec8lp`` built both levels with the same DEF and GDS
+files as the recorded sign-off runs, and ``make eco2``, ``make
+signoff-layouts``, ``make eco1`` and ``make grade`` then rebuilt releases
+3.0, 3.1, 1.1, 1.2 and 2.0 with the DEF and GDS files of their records
+(run record of the low-power derivative, section Release 3.2). The release
+runs of both levels on that checkout, at the records commit 092de85, gave::
+
+   SIGNOFF PASS sdfec8lp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdfec8lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make sdfec8lp-checks`` (every project check with the flat clock check,
+the memory clock pins among its sinks, and the floorplan check on both
+routed layouts), the spare and size checks, the equivalence of both levels
+with the scan inputs free and of the low-power RTL with revision 2's outside
+the memory wrappers and at the top, ``make sdfec8lp-handoff-check``, ``make
+scan-func-sdfec8lp`` and ``make sdfec8lp-verify`` passed on the same
+checkout, and every must-fail run failed as it should. ``make
+sdfec8lp-equivalence-rtl``, the whole tile against revision 2, ends not
+equivalent, as listed below. The gate enable check, added after the
+records commit, passed on the same layouts, and a clean clone of d4039a2,
+whose clock step was only restructured, built both levels with the same DEF
+and GDS files. Sign-off's rule deck read its default draw of windows at
+each level; the windows that the draw did not take were not checked.
 
 Targets and results of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1060,3 +1060,81 @@ What failed on the way
      note: tt scan_in[0] hold fall: 154.8 ps outside ff 160.0 to ss 163.7 ps, and flat timing at tt finds 153.4 ps
      handoff check of sdfec8lp: PASS, 0 differences beyond tolerance
 * The whole-tile equivalence with revision 2, above.
+
+Release 3.2
+-----------
+
+A clean clone of 1e8feae with an empty ``build/`` built both levels, then
+took the records commit 092de85 (``runs/signoff.csv`` and documents alone)
+for the release runs. The checks ran beside the sign-off runs, and the
+earlier releases after the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make sdfec8lp PNR_THREADS=8``
+     - 7 min 53 s
+     - DEF and GDS of both levels equal to those of the recorded sign-off
+       runs (SHA-256 below)
+   * - ``signoff run signoff/sdfec8lp_tile.toml -j 8 --release``
+     - 18 min 31 s
+     - SIGNOFF PASS, 29 passed, ``record`` included
+   * - ``signoff run signoff/sdfec8lp.toml -j 8 --release``
+     - 41 min 59 s
+     - SIGNOFF PASS, 30 passed, ``record`` included
+   * - ``make sdfec8lp-checks``, ``sdfec8lp-spares sdfec8lp-spares-fail``,
+       ``sdfec8lp-size sdfec8lp-size-fail``, ``sdfec8lp-equivalence-tile
+       sdfec8lp-equivalence-top sdfec8lp-equivalence-fail``,
+       ``sdfec8lp-equivalence-rtl-logic sdfec8lp-equivalence-rtl-top
+       sdfec8lp-equivalence-rtl-fail``, ``sdfec8lp-handoff-check``,
+       ``sdfec8lp-handoff-check-fail``, ``scan-func-sdfec8lp
+       scan-func-sdfec8lp-fail``, ``sdfec8lp-verify``, ``sdfec8lp-duty``
+     - 59 min 38 s in all, one after another (27 min 23 s
+       ``sdfec8lp-checks``, 16 min 20 s ``sdfec8lp-handoff-check``)
+     - every check passed, and every must-fail run failed as it should
+   * - ``make sdfec8lp-equivalence-rtl``
+     - 47 s
+     - not equivalent, as listed: the 20 gated memory clock pins
+   * - ``make eco2 PNR_THREADS=8``, ``make signoff-layouts PNR_THREADS=4``,
+       ``make eco1 PNR_THREADS=4``, ``make grade PNR_THREADS=8``
+     - 10 min 59 s, 5 min 51 s, 2 min 48 s and 4 min 52 s
+     - releases 3.0, 3.1, 1.1, 1.2 and 2.0 with the DEF and GDS of their
+       records
+   * - ``make sdfec8lp-gate-enables sdfec8lp-gate-enables-fail``, on the
+       same layouts after the records commit
+     - 1 min 35 s
+     - passed, 34 gates, worst +167.8 ps; failed as it should at 800 ps
+   * - ``make sdfec8lp PNR_THREADS=8`` in a clean clone of d4039a2, whose
+       clock step finds the memories' taps in one procedure
+     - 6 min 23 s
+     - the same DEF and GDS of both levels
+
+SHA-256 of the layouts of that clone (first 16 digits)::
+
+   2ef10ef2ea772363  sdfec8lp/pnr/sdfec8lp_tile/6_final.def
+   e67d443bfa9a6333  sdfec8lp/pnr/sdfec8lp_tile/6_final.gds
+   565b909aadde491b  sdfec8lp/pnr/sdfec8lp/6_final.def
+   64cbc4c0fc3afd57  sdfec8lp/pnr/sdfec8lp/6_final.gds
+   9585cca39d873cf8  sdfec8/pnr/sdfec8_tile/6_final.def
+   8b6f97d51492a4ad  sdfec8/pnr/sdfec8_tile/6_final.gds
+   2dffc509be6a0cd1  sdfec8/pnr/sdfec8/6_final.def
+   006ae70454cb054d  sdfec8/pnr/sdfec8/6_final.gds
+   9504e65dc06c3178  eco2/pnr/sdfec8_tile/6_final.def
+   3893e558598c3c2a  eco2/pnr/sdfec8_tile/6_final.gds
+   2dffc509be6a0cd1  eco2/pnr/sdfec8/6_final.def
+   7de28bd9bb52b930  eco2/pnr/sdfec8/6_final.gds
+   92ef26eed2355359  pnr/sdfec_tile/6_final.def
+   4464faa9af6d36c4  pnr/sdfec_tile/6_final.gds
+   7c903a07e235e654  pnr/sdfec/6_final.def
+   3377cdc1b20e0d30  pnr/sdfec/6_final.gds
+   cc2613f06c793741  eco/pnr/sdfec_tile/6_final.def
+   d4618f20be5966f4  eco/pnr/sdfec_tile/6_final.gds
+   7c903a07e235e654  eco/pnr/sdfec/6_final.def
+   40df720cd8279093  eco/pnr/sdfec/6_final.gds
+   ae851ad11132155a  g1100/pnr/sdfec_tile/6_final.def
+   a0a213f32ba71bfa  g1100/pnr/sdfec_tile/6_final.gds
+   a71709c178a2b1d6  g1100/pnr/sdfec/6_final.def
+   4d910ab6ce301dd3  g1100/pnr/sdfec/6_final.gds
