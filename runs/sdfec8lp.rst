@@ -1112,6 +1112,12 @@ earlier releases after the build:
      - 6 min 23 s
      - the same DEF and GDS of both levels
 
+The continuous integration run (``.ci/run`` with an empty ``HOME``) on a
+clean clone of f6de0d7 passed in 15 min 31 s, every step of its five groups
+included. The low-power group took 9 min 2 s (``sdfec8lp-function``,
+``sdfec8lp-early-tile``, ``sdfec8lp-early-top``) and its RTL's bench runs
+with their must-fail runs 3 min 55 s, beside revision 2's benches.
+
 SHA-256 of the layouts of that clone (first 16 digits)::
 
    2ef10ef2ea772363  sdfec8lp/pnr/sdfec8lp_tile/6_final.def
