@@ -693,10 +693,10 @@ gate opens on ``test_mode``.
      - ``core_enable`` or the core reset
      - the half-iterations, and every cycle of a reset
 
-A memory that is not clocked keeps its last output, where the kit's model
-of an enabled-free edge leaves it undefined. The bank map reads no bank in
-a cycle that follows no read of it, so no port or register tells the two
-apart. ``read_done`` resets with the core reset, so every enable is known
+A memory that is not clocked keeps its last output, where the simulation
+model of an edge with no access leaves it undefined. The bank map uses a
+bank's data only in the cycle after a read of it, so no port or register
+read tells the two apart. ``read_done`` resets with the core reset, so every enable is known
 from the first clock edge after the core reset is asserted. Each low-power
 gate carries a simulation assertion of that, and the four-state run fails
 on its message.
