@@ -48,8 +48,10 @@ sdfec8lp-equivalence-rtl``, the whole tile against revision 2, ends not
 equivalent, as listed below. The gate enable check, added after the
 records commit, passed on the same layouts, and a clean clone of d4039a2,
 whose clock step was only restructured, built both levels with the same DEF
-and GDS files. Sign-off's rule deck read its default draw of windows at
-each level; the windows that the draw did not take were not checked.
+and GDS files. Sign-off's rule deck read 286 of the top's 1,428 windows
+and 36 of the tile's 160, and as many again in runs of their own with
+``--seed 2``, which passed as well; the windows that neither draw took were
+not checked.
 
 Targets and results of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

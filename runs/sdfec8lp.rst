@@ -1112,6 +1112,13 @@ earlier releases after the build:
      - 6 min 23 s
      - the same DEF and GDS of both levels
 
+A second draw of the rule deck's windows passed at both levels on the
+same layouts: ``signoff run signoff/sdfec8lp.toml --only drc --seed 2 -j 6``
+read 286 of the top's 1,428 windows in 26 min 10 s, and the tile's run
+(``-j 4``) 36 of its 160 in 5 min 40 s, 3 of 3 items each. The draws may
+overlap the release runs' default draws, so the two read at most 572 and 72
+windows; the rest were not checked.
+
 The continuous integration run (``.ci/run`` with an empty ``HOME``) on a
 clean clone of f6de0d7 passed in 15 min 31 s, every step of its five groups
 included. The low-power group took 9 min 2 s (``sdfec8lp-function``,
