@@ -130,11 +130,13 @@ doing.
      - minimum length
      - ready again
    * - ``rst_n``
-     - 40 ns (40 cycles of ``clk``, 4 of ``ring_clk``)
-     - ``in_ready`` by the 9th rising edge of ``clk`` after release
+     - 40 ns, whether ``ring_clk`` runs or is stopped
+     - ``in_ready`` high at the 9th rising edge of ``clk`` after release at
+       the latest
    * - ``ring_rst_n``
      - 4 cycles of ``ring_clk``
-     - ``ring_in_ready`` by the 5th rising edge of ``ring_clk``
+     - ``ring_in_ready`` high at the 5th rising edge of ``ring_clk`` after
+       release at the latest
 
 Register ring
 -------------

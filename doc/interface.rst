@@ -163,7 +163,8 @@ The tile ``sdfec_tile`` has the same names, all on its spine-facing edge:
 ``ring_in_valid``, ``ring_in_first``, ``ring_in_data[7:0]``,
 ``ring_out_valid``, ``ring_out_first``, ``ring_out_data[7:0]`` (no ready),
 ``scan_en``, ``test_mode``, ``scan_in[1:0]`` and ``scan_out[1:0]`` (chain 0
-core, chain 1 ring). Until the chains are stitched the scan outputs are 0.
+core, chain 1 ring). Until the chains are stitched the scan outputs of the
+tile and of the top are 0.
 
 Port timing
 -----------
@@ -212,7 +213,8 @@ unsigned, 31 most reliable).
 whose ``in_last`` comes early (on beat 1 to 899) ends on that beat; a frame
 whose 900th beat lacks ``in_last`` ends on the next beat that has it. Such a
 frame is discarded: it is never decoded or output, it is counted in
-``FRAMING_ERRORS``, and the next frame goes to the same tile.
+``FRAMING_ERRORS`` when its early ``in_last``, or its 900th beat without
+``in_last``, transfers, and the next frame goes to the same tile.
 
 Decoded output stream
 ---------------------
@@ -234,8 +236,9 @@ Throughput and latency
 ----------------------
 
 With ``out_ready`` high and the input offered in every cycle, the block
-accepts at least 3,600 coded symbols in every 1,000 cycles, and a frame's
-last word leaves at most 8,000 cycles after its first beat was accepted.
+accepts at least 28,800 coded symbols in every 8,000 cycles, and
+``in_ready`` is low for at most 158 cycles at a time. A frame's last word
+leaves at most 8,000 cycles after its first beat was accepted.
 Frames go to the tiles in the order of their index, 0 to 7.
 
 Register ring
@@ -261,8 +264,8 @@ other five bytes with ``ring_in_first`` low. A byte transfers when
 ``ring_in_valid`` and ``ring_in_ready`` are both high. ``ring_in_ready`` is
 high from the end of reset until the sixth byte of a packet has transferred,
 and low from then until the top node has returned that packet's last byte.
-``ring_in_ready`` rises again at most 2 cycles after the last returned
-byte. A header received while a packet is incomplete starts a new packet,
+``ring_in_ready`` is high at the latest at the 2nd rising edge of
+``ring_clk`` after the one at which the last returned byte is valid. A header received while a packet is incomplete starts a new packet,
 and the incomplete one is dropped. A byte with ``ring_in_first`` low outside
 a packet is dropped. Bit 2 of the header is not used by the nodes and
 returns as sent.
@@ -288,13 +291,16 @@ header and low whenever ``ring_out_valid`` is low.
      - done; a read returns the register in bytes 2 to 5, a write returns the
        data as sent
    * - 2
-     - the node's core domain was in reset, or left it less than 3 cycles of
-       ``ring_clk`` before; nothing was done, and the data returns as sent
+     - the node's core domain was in reset when the node took the
+       packet's sixth byte, or had left it less than 1 cycle of ``ring_clk``
+       before; nothing was done, and the data returns as sent. A node that
+       left the reset more than 2 cycles before executes the packet, and in
+       between either can happen
    * - 3
      - unknown address, or a write to a read-only register; nothing was done,
        and the data returns as sent
 
-The registers live in the core domain and are 32 bits. A write takes effect
+Status 2 takes precedence over status 3. The registers live in the core domain and are 32 bits. A write takes effect
 whole.
 
 Tile registers (nodes 1 to 8)
@@ -329,8 +335,10 @@ Tile registers (nodes 1 to 8)
      - ``STATUS``
      - RO
      - 0
-     - bit 0 busy (a frame is loading, decoding or unloading); bits 31 to 1
-       read 0
+     - bit 0 busy, from the tile's first load beat to its last unloaded
+       word, and until a discarded frame's ``in_last``; the load of a frame
+       starts only after the tile's previous unload, so busy can read 0
+       between two frames. Bits 31 to 1 read 0
    * - 0x04
      - ``FRAMES``
      - RW
@@ -345,7 +353,8 @@ Tile registers (nodes 1 to 8)
      - ``FRAME_FAILS``
      - RW
      - 0
-     - unloaded frames with at least one word whose failure flag is set
+     - unloaded frames with at least one unloaded position (rows and
+       columns 0 to 55) whose failure flag is set
    * - 0x07
      - ``CORRECTIONS``
      - RW
@@ -477,8 +486,9 @@ included, are the same with either tile.
    * - ``STATUS`` bit 1
      - reads 0
      - the failure flag of the last unloaded frame: set when the tile
-       finishes unloading a frame with at least one word whose failure flag
-       is set (the event that counts ``FRAME_FAILS``), cleared when it
+       finishes unloading a frame with at least one unloaded position
+       (rows and columns 0 to 55) whose failure flag is set (the event that
+       counts ``FRAME_FAILS``), cleared when it
        finishes unloading a frame with none (the event that counts
        ``FRAMES`` and not ``FRAME_FAILS``); 0 after reset
    * - ``STATUS`` bits 31 to 2
@@ -506,7 +516,7 @@ Resets
      - clears
      - leaves running
    * - ``rst_n``
-     - 40 ns (40 cycles of ``clk`` and 4 of ``ring_clk`` in func)
+     - 40 ns, whether ``ring_clk`` runs or is stopped
      - frames in flight, the distributor and collector (both restart at tile
        0), settings and counters in every node
      - the ring; a packet that reaches a node in core reset returns status 2
@@ -516,10 +526,10 @@ Resets
      - decoding, settings and counters
 
 While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low, and
-``in_ready`` is high again by the 9th rising edge of ``clk`` after ``rst_n``
-rises. While ``ring_rst_n`` is low, ``ring_in_ready`` and
-``ring_out_valid`` are low, and ``ring_in_ready`` is high again by the 5th
-rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A beat or byte
+``in_ready`` is high at the 9th rising edge of ``clk`` after ``rst_n`` rises
+at the latest. While ``ring_rst_n`` is low, ``ring_in_ready`` and
+``ring_out_valid`` are low, and ``ring_in_ready`` is high at the 5th rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises at the latest. A beat or byte
 offered in the first cycle that ready is high transfers. The resets may be
 asserted at any time, together or alone, and need no order.
 
@@ -534,8 +544,10 @@ Requests that meet
    * - extrinsic read and write on one address in one cycle
      - never scheduled; the extrinsic wrapper asserts it
    * - ring write to ``ALPHA`` or ``BETA`` during a frame
-     - a tile latches both when it starts half-iteration 1, so the frame in
-       decode keeps its values and the next frame takes the new ones; a write
+     - a tile latches both when it starts half-iteration 1, in the cycle in
+       which it takes the frame's last load beat (the 4th rising edge of
+       ``clk`` after the one at which that beat transfers at ``in_*``), so
+       the frame in decode keeps its values and the next frame takes the new ones; a write
        in the latching cycle takes effect from the next frame
    * - ring write to a counter in the cycle the counter would count
      - the written value wins and that count is lost, in both tile register
@@ -548,7 +560,8 @@ Requests that meet
        the frame's flag
    * - core reset while a packet is being executed at a node
      - status 1 if the access completed before the node saw the reset, else
-       status 2; in both cases the registers take their reset values
+       status 2; no access completes after ``rst_n`` falls, and in both
+       cases the registers take their reset values
    * - core reset shorter than the minimum, down to 20 ns, while a packet
        is being executed at a node
      - the same outcomes: the core side leaves the reset without executing

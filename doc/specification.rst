@@ -217,7 +217,8 @@ Micro-architecture
      - two-entry skid buffer for every registered valid/ready stage
    * - ``tile_ctrl``
      - tile
-     - frame schedule, half-iteration turnaround, settings latch at frame start
+     - frame schedule, half-iteration turnaround, settings latch at the start
+       of half-iteration 1
    * - ``tile_bank_map``
      - tile
      - read and write addresses and the rotation between the four logical banks
