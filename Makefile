@@ -57,13 +57,17 @@ CI_LP_STEPS := sdfec8lp-function sdfec8lp-early-tile sdfec8lp-early-top
 # four-state run and their must-fail runs, after revision 2's short benches
 CI_LP_BENCH_STEPS := sdfec8lp-verify-ci
 
+# the reset-flag bench on the top RTL of every build in both simulators, and
+# the two ungated flags, which must fail it
+CI_FLAGS_STEPS := flags-bench-ci
+
 # the patched and derived sources are written once, before the five groups
 # of steps start side by side
 ci test:
 	$(MAKE) --no-print-directory eco1-sources sdfec8-sources eco2-sources sdfec8lp-sources
 	scripts/run_steps.sh $(CI_STEPS) & released=$$!; \
 	LOG_DIR=build/logs/grade scripts/run_steps.sh $(CI_GRADE_STEPS) & grade=$$!; \
-	LOG_DIR=build/logs/eco2 scripts/run_steps.sh $(CI_ECO2_STEPS) $(CI_LP_BENCH_STEPS) & revision2=$$!; \
+	LOG_DIR=build/logs/eco2 scripts/run_steps.sh $(CI_ECO2_STEPS) $(CI_LP_BENCH_STEPS) $(CI_FLAGS_STEPS) & revision2=$$!; \
 	LOG_DIR=build/logs/sdfec8lp scripts/run_steps.sh $(CI_LP_STEPS) & lowpower=$$!; \
 	LOG_DIR=build/logs/sdfec8 scripts/run_steps.sh $(CI_D8_STEPS); derivative=$$?; \
 	wait $$grade; grade=$$?; \

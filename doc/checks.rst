@@ -30,6 +30,16 @@ Checks
        ``ring_out_valid`` and ``ring_out_first`` of the top's RTL, run from
        X in four states
      - never X or Z once reset has acted
+   * - ``flags-bench``, ``flags-bench-fail``
+     - ``tb/sdfec_flags_tb.sv``
+     - ``out_last`` against ``out_valid`` while ``rst_n`` falls between two
+       edges of ``clk`` on a held last word, and ``ring_out_first`` against
+       ``ring_out_valid`` while ``ring_rst_n`` falls on a returned header,
+       on the top RTL of the four-pattern block (at 1.0 and 0.909 ns), the
+       eight-pattern derivative and the low-power derivative; each fault of
+       ``tests/faults/`` (a flag left ungated) on each of them
+     - each flag low at every instant at which its valid is low; each fault
+       fails with its own message
    * - ``slvt``
      - ``scripts/check_slvt.py``
      - SLVT standard cells over all standard cells, by count, in each level

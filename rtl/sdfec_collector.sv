@@ -81,8 +81,8 @@ module sdfec_collector (
   assign ready[1] = out_ready;
   assign out_valid = root_valid & ~reset;
   assign out_data = word[1][31:0];
-  // the skid data has no reset, so last is qualified to be known after reset
-  assign out_last = root_valid & word[1][32];
+  // last is qualified by the gated valid, so that the reset clears both at once
+  assign out_last = out_valid & word[1][32];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -18,6 +18,7 @@ module sdfec_ring_host (
 
   logic       ready;
   logic       out_valid;
+  logic       out_first;
   logic       accept;
   logic [2:0] sent;
   logic [2:0] returned;
@@ -29,6 +30,7 @@ module sdfec_ring_host (
   // the ports follow the reset at once, ahead of the next ring_clk edge
   assign ring_in_ready = ready & ~ring_reset;
   assign ring_out_valid = out_valid & ~ring_reset;
+  assign ring_out_first = out_first & ~ring_reset;
 
   // accepted bytes go on to the node
   assign accept = ring_in_valid & ring_in_ready;
@@ -57,10 +59,10 @@ module sdfec_ring_host (
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       out_valid <= 1'b0;
-      ring_out_first <= 1'b0;
+      out_first <= 1'b0;
     end else begin
       out_valid <= return_valid;
-      ring_out_first <= return_valid & return_first;
+      out_first <= return_valid & return_first;
     end
   end
 
@@ -68,13 +70,13 @@ module sdfec_ring_host (
     ring_out_data <= return_data;
   end
 
-  assign returned_last = out_valid & ~ring_out_first & (returned == 3'd5);
+  assign returned_last = out_valid & ~out_first & (returned == 3'd5);
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       returned <= '0;
     end else if (out_valid) begin
-      if (ring_out_first) begin
+      if (out_first) begin
         returned <= 3'd1;
       end else if (returned == 3'd5) begin
         returned <= '0;

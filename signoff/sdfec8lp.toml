@@ -25,6 +25,25 @@ to = ["u_tile*.scan_in"]
 modes = ["func"]
 reason = "scan_en is held low in func, so no register captures a scan input; the tiles' scan inputs reach SI pins alone, proved by the equivalence of the routed tile and top with the scan inputs free"
 
+# out_last and ring_out_first against their valid while a reset falls between two edges
+[[extra_bench]]
+top = "sdfec_flags_tb"
+files = ["build/sdfec8lp/src/tb/models/fakeram_256x64.sv", "build/sdfec8lp/src/tb/models/fakeregfile_128x64.sv", "build/sdfec8lp/src/tb/models/ICGx1_ASAP7_75t_R.sv", "build/sdfec8lp/src/tb/sdfec_flags_tb.sv"]
+plusargs = ["+test=out_last", "+test=ring_out_first"]
+timescale = "1ns/1ps"
+
+[[fault]]
+name = "out_last_ungated"
+patch = "tests/faults/out_last_ungated.patch"
+command = "make flags-bench-sdfec8lp-verilator-out_last"
+says = "out_last 1 while out_valid is 0"
+
+[[fault]]
+name = "ring_out_first_ungated"
+patch = "tests/faults/ring_out_first_ungated.patch"
+command = "make flags-bench-sdfec8lp-verilator-ring_out_first"
+says = "ring_out_first 1 while ring_out_valid is 0"
+
 [files]
 synth = "build/sdfec8lp/synth/sdfec8lp/synth.v"
 def = "build/sdfec8lp/pnr/sdfec8lp/6_final.def"
