@@ -22,3 +22,10 @@ GRADE_TOP_SETTINGS += KEEP_SCAN_ENABLE_TREE=1
 # runs/grade_1100.rst), where the paths out of those tiles had 45 ps or more:
 # the two east columns' tiles are clocked one buffer later.
 GRADE_TOP_SETTINGS += COLUMN_DELAY=0,0,1,2
+
+# With the collector's out_last qualified by the gated valid, the top's slew
+# repair at global route put BUFx2 and BUFx3 buffers on the path from
+# scan_in[3] into u_tile3 (-182.5 ps after it, -54.9 ps before), and the
+# repair on extracted routes left that end at -122.2 ps (runs/reset_flags.rst):
+# the top repairs setup once more after the slew repair.
+GRADE_TOP_SETTINGS += SETUP_AFTER_SLEW=1

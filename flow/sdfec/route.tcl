@@ -19,6 +19,12 @@ switch $step {
     repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10]
     # hold buffers on wide nets can leave slow edges
     repair_design -slew_margin 10
+    # The slew buffers can land on a port path that has little to spare (the
+    # 1.1 GHz grade's scan inputs into the east tiles), and the repair on
+    # extracted routes leaves an end that far behind as it is.
+    if {[env_or SETUP_AFTER_SLEW 0]} {
+      repair_timing -setup -setup_margin [env_or SETUP_MARGIN 10]
+    }
     detailed_placement
     check_placement -verbose
     global_route -congestion_report_file $out_dir/reports/5_1_grt.congestion.rpt
