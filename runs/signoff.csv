@@ -76,19 +76,19 @@ sdfec8_tile_eco2,timed_endpoints,30342
 sdfec8_tile_eco2,wire_length_um,234616
 sdfec8lp,bench_coded_symbols_per_kcycle,3914
 sdfec8lp,bench_frame_cycles,7524
-sdfec8lp,cell_area_um2,1204.48
+sdfec8lp,cell_area_um2,1158.99
 sdfec8lp,core_area_um2,138716
 sdfec8lp,die_area_um2,139526
 sdfec8lp,excepted_endpoints,758
 sdfec8lp,exceptions,12
-sdfec8lp,hold_slack_ns,0.017884
+sdfec8lp,hold_slack_ns,0.018296
 sdfec8lp,max_delays_ns,1
 sdfec8lp,period_ns,1
-sdfec8lp,power_mw,380.549
-sdfec8lp,setup_slack_ns,0.129649
-sdfec8lp,synth_cells,4845
+sdfec8lp,power_mw,380.484
+sdfec8lp,setup_slack_ns,0.133569
+sdfec8lp,synth_cells,4850
 sdfec8lp,timed_endpoints,8828
-sdfec8lp,wire_length_um,110727
+sdfec8lp,wire_length_um,108443
 sdfec8lp_tile,bench_coded_symbols_per_kcycle,3914
 sdfec8lp_tile,bench_frame_cycles,7524
 sdfec8lp_tile,cell_area_um2,5134.52
