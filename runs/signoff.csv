@@ -31,19 +31,19 @@ sdfec8,timed_endpoints,8828
 sdfec8,wire_length_um,106956
 sdfec8_eco2,bench_coded_symbols_per_kcycle,3914
 sdfec8_eco2,bench_frame_cycles,7524
-sdfec8_eco2,cell_area_um2,1159.71
+sdfec8_eco2,cell_area_um2,1171.81
 sdfec8_eco2,core_area_um2,138493
 sdfec8_eco2,die_area_um2,139302
 sdfec8_eco2,excepted_endpoints,758
 sdfec8_eco2,exceptions,12
-sdfec8_eco2,hold_slack_ns,0.018042
+sdfec8_eco2,hold_slack_ns,0.018183
 sdfec8_eco2,max_delays_ns,1
 sdfec8_eco2,period_ns,1
-sdfec8_eco2,power_mw,750.82
-sdfec8_eco2,setup_slack_ns,0.102739
-sdfec8_eco2,synth_cells,4838
+sdfec8_eco2,power_mw,750.844
+sdfec8_eco2,setup_slack_ns,0.087043
+sdfec8_eco2,synth_cells,4851
 sdfec8_eco2,timed_endpoints,8828
-sdfec8_eco2,wire_length_um,106956
+sdfec8_eco2,wire_length_um,107062
 sdfec8_tile,bench_coded_symbols_per_kcycle,3914
 sdfec8_tile,bench_frame_cycles,7524
 sdfec8_tile,cell_area_um2,5075.9
