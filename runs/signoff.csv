@@ -107,19 +107,19 @@ sdfec8lp_tile,timed_endpoints,30458
 sdfec8lp_tile,wire_length_um,241616
 sdfec_1100,bench_coded_symbols_per_kcycle,3914
 sdfec_1100,bench_frame_cycles,7524
-sdfec_1100,cell_area_um2,1185.84
+sdfec_1100,cell_area_um2,1185.09
 sdfec_1100,core_area_um2,117707
 sdfec_1100,die_area_um2,118453
 sdfec_1100,excepted_endpoints,749
 sdfec_1100,exceptions,11
-sdfec_1100,hold_slack_ns,0.018556
+sdfec_1100,hold_slack_ns,0.019101
 sdfec_1100,max_delays_ns,0.909
 sdfec_1100,period_ns,0.909
-sdfec_1100,power_mw,809.543
-sdfec_1100,setup_slack_ns,0.018489
-sdfec_1100,synth_cells,4864
+sdfec_1100,power_mw,809.571
+sdfec_1100,setup_slack_ns,0.030648
+sdfec_1100,synth_cells,4876
 sdfec_1100,timed_endpoints,8809
-sdfec_1100,wire_length_um,99356.9
+sdfec_1100,wire_length_um,98106.1
 sdfec_eco1,bench_coded_symbols_per_kcycle,3914
 sdfec_eco1,bench_frame_cycles,7524
 sdfec_eco1,cell_area_um2,1222.29
