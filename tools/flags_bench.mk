@@ -9,20 +9,16 @@ FLAGS_OUT := build/flags
 FLAGS_RUNS := out_last ring_out_first
 FLAGS_BUILDS := sdfec sdfec_1100 sdfec8 sdfec8lp
 
-# sources and clock period of each build: the four-pattern block at tile register revision 1
-# (releases 1.2 and 2.0), the eight-pattern derivative at revision 2 and the low-power derivative
-flags_sdfec_SRC := build/eco/src
-flags_sdfec_MARK := build/eco/src/.applied
-flags_sdfec_PERIOD := 1.0
-flags_sdfec_1100_SRC := build/eco/src
-flags_sdfec_1100_MARK := build/eco/src/.applied
-flags_sdfec_1100_PERIOD := 0.909
-flags_sdfec8_SRC := build/eco2/src
-flags_sdfec8_MARK := build/eco2/src/.applied
-flags_sdfec8_PERIOD := 1.0
-flags_sdfec8lp_SRC := build/sdfec8lp/src
-flags_sdfec8lp_MARK := build/sdfec8lp/src/.derived
-flags_sdfec8lp_PERIOD := 1.0
+# sources, their mark and the clock period of each build: the four-pattern block at tile
+# register revision 1 (releases 1.2 and 2.0), the eight-pattern derivative at revision 2 and
+# the low-power derivative
+FLAGS_BUILD_sdfec := build/eco/src .applied 1.0
+FLAGS_BUILD_sdfec_1100 := build/eco/src .applied 0.909
+FLAGS_BUILD_sdfec8 := build/eco2/src .applied 1.0
+FLAGS_BUILD_sdfec8lp := build/sdfec8lp/src .derived 1.0
+flags_src = $(word 1,$(FLAGS_BUILD_$(1)))
+flags_mark = $(word 1,$(FLAGS_BUILD_$(1)))/$(word 2,$(FLAGS_BUILD_$(1)))
+flags_period = $(word 3,$(FLAGS_BUILD_$(1)))
 
 FLAGS_MODELS := fakeram_256x64.sv fakeregfile_128x64.sv ICGx1_ASAP7_75t_R.sv
 flags_files = $(1)/$(RTL_PACKAGE) $(filter-out $(1)/$(RTL_PACKAGE),$(addprefix $(1)/,$(RTL_FILES))) \
@@ -52,19 +48,19 @@ define flags_build_rules
 
 flags-bench-$(1): $(FLAGS_RUNS:%=flags-bench-$(1)-verilator-%) $(FLAGS_RUNS:%=flags-bench-$(1)-poppy-%)
 
-$(FLAGS_OUT)/$(1)/verilator/top: $$(flags_$(1)_MARK) tb/sdfec_flags_tb.sv
+$(FLAGS_OUT)/$(1)/verilator/top: $(call flags_mark,$(1)) tb/sdfec_flags_tb.sv
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	$(FLAGS_VERILATOR) --Mdir $$(abspath $$(@D))/obj -o $$(abspath $$@) $$(call flags_files,$$(flags_$(1)_SRC)) \
+	$(FLAGS_VERILATOR) --Mdir $$(abspath $$(@D))/obj -o $$(abspath $$@) $$(call flags_files,$(call flags_src,$(1))) \
 	  > $$(@D)/build.log 2>&1 || { grep -A3 '%Error' $$(@D)/build.log; exit 1; }
 
 $(FLAGS_RUNS:%=flags-bench-$(1)-verilator-%): flags-bench-$(1)-verilator-%: $(FLAGS_OUT)/$(1)/verilator/top
-	{ $$< +test=$$* +period_ns=$$(flags_$(1)_PERIOD); echo "exit status $$$$?"; } > $(FLAGS_OUT)/$(1)/verilator/$$*.log 2>&1
+	{ $$< +test=$$* +period_ns=$(call flags_period,$(1)); echo "exit status $$$$?"; } > $(FLAGS_OUT)/$(1)/verilator/$$*.log 2>&1
 	@$$(call flags_verdict,$(FLAGS_OUT)/$(1)/verilator/$$*.log)
 	@echo "verilator $$* on $(1): BENCH PASS"
 
-$(FLAGS_RUNS:%=flags-bench-$(1)-poppy-%): flags-bench-$(1)-poppy-%: $$(flags_$(1)_MARK) tb/sdfec_flags_tb.sv
+$(FLAGS_RUNS:%=flags-bench-$(1)-poppy-%): flags-bench-$(1)-poppy-%: $(call flags_mark,$(1)) tb/sdfec_flags_tb.sv
 	mkdir -p $(FLAGS_OUT)/$(1)/poppy
-	{ $$(FLAGS_POPPY) $$(call flags_files,$$(flags_$(1)_SRC)) +test=$$* +period_ns=$$(flags_$(1)_PERIOD); \
+	{ $$(FLAGS_POPPY) $$(call flags_files,$(call flags_src,$(1))) +test=$$* +period_ns=$(call flags_period,$(1)); \
 	  echo "exit status $$$$?"; } > $(FLAGS_OUT)/$(1)/poppy/$$*.log 2>&1
 	@$$(call flags_verdict,$(FLAGS_OUT)/$(1)/poppy/$$*.log)
 	@echo "poppy $$* on $(1): BENCH PASS"
@@ -74,15 +70,15 @@ endef
 define flags_fault_rules
 .PHONY: flags-bench-fail-$(1)-$(2)
 
-$(FLAGS_OUT)/faults/$(2)/$(1)/top: $$(flags_$(1)_MARK) tb/sdfec_flags_tb.sv tests/faults/$(2).patch
+$(FLAGS_OUT)/faults/$(2)/$(1)/top: $(call flags_mark,$(1)) tb/sdfec_flags_tb.sv tests/faults/$(2).patch
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	cp -r $$(flags_$(1)_SRC)/rtl $$(flags_$(1)_SRC)/tb $$(@D)/
+	cp -r $(call flags_src,$(1))/rtl $(call flags_src,$(1))/tb $$(@D)/
 	patch -p1 -s --no-backup-if-mismatch -d $$(@D) < tests/faults/$(2).patch
 	$(FLAGS_VERILATOR) --Mdir $$(abspath $$(@D))/obj -o $$(abspath $$@) $$(call flags_files,$$(@D)) \
 	  > $$(@D)/build.log 2>&1 || { grep -A3 '%Error' $$(@D)/build.log; exit 1; }
 
 flags-bench-fail-$(1)-$(2): $(FLAGS_OUT)/faults/$(2)/$(1)/top
-	{ $$< +test=$$(flags_$(2)_RUN) +period_ns=$$(flags_$(1)_PERIOD); echo "exit status $$$$?"; } \
+	{ $$< +test=$$(flags_$(2)_RUN) +period_ns=$(call flags_period,$(1)); echo "exit status $$$$?"; } \
 	  > $$(<D)/run.log 2>&1
 	@if grep -qx 'exit status 0' $$(<D)/run.log; then echo "$(2) on $(1): the bench passed"; exit 1; fi
 	@line=$$$$(grep -m 1 -e '$$(flags_$(2)_SAYS)' $$(<D)/run.log) \
