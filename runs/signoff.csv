@@ -122,19 +122,19 @@ sdfec_1100,timed_endpoints,8809
 sdfec_1100,wire_length_um,98106.1
 sdfec_eco1,bench_coded_symbols_per_kcycle,3914
 sdfec_eco1,bench_frame_cycles,7524
-sdfec_eco1,cell_area_um2,1222.29
+sdfec_eco1,cell_area_um2,1225.9
 sdfec_eco1,core_area_um2,117707
 sdfec_eco1,die_area_um2,118453
 sdfec_eco1,excepted_endpoints,749
 sdfec_eco1,exceptions,11
-sdfec_eco1,hold_slack_ns,0.018802
+sdfec_eco1,hold_slack_ns,0.018578
 sdfec_eco1,max_delays_ns,1
 sdfec_eco1,period_ns,1
-sdfec_eco1,power_mw,739.65
-sdfec_eco1,setup_slack_ns,0.044512
-sdfec_eco1,synth_cells,4840
+sdfec_eco1,power_mw,4.18307
+sdfec_eco1,setup_slack_ns,0.046461
+sdfec_eco1,synth_cells,4851
 sdfec_eco1,timed_endpoints,8809
-sdfec_eco1,wire_length_um,98909
+sdfec_eco1,wire_length_um,98941.6
 sdfec_tile,bench_coded_symbols_per_kcycle,3914
 sdfec_tile,bench_frame_cycles,7524
 sdfec_tile,cell_area_um2,3766.23
