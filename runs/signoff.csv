@@ -130,7 +130,7 @@ sdfec_eco1,exceptions,11
 sdfec_eco1,hold_slack_ns,0.018578
 sdfec_eco1,max_delays_ns,1
 sdfec_eco1,period_ns,1
-sdfec_eco1,power_mw,4.18307
+sdfec_eco1,power_mw,739.604
 sdfec_eco1,setup_slack_ns,0.046461
 sdfec_eco1,synth_cells,4851
 sdfec_eco1,timed_endpoints,8809
