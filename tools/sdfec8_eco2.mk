@@ -248,8 +248,12 @@ eco2-spares-fail: eco2-tile
 
 # the hand-off views of both levels and their model check, and the check's
 # own faults, on the revised layouts
+# The typical views are judged against flat timing at TT as the low-power
+# levels' are: the top laid out for release 3.3 has the hold arc of
+# scan_in[1] 5.0 ps below the span from FF to SS.
 ECO2_HANDOFF = HANDOFF_TILE_CELL=$(D8_TILE) HANDOFF_TOP_CELL=$(D8) HANDOFF_TILE_PNR=$(ECO2_TILE_PNR) \
-	HANDOFF_TOP_PNR=$(ECO2_TOP_PNR) HANDOFF_DIR=$(ECO2_DIR)/handoff CHECK_TILE_CELL=$(D8_TILE) CHECK_TOP_CELL=$(D8)
+	HANDOFF_TOP_PNR=$(ECO2_TOP_PNR) HANDOFF_DIR=$(ECO2_DIR)/handoff CHECK_TILE_CELL=$(D8_TILE) CHECK_TOP_CELL=$(D8) \
+	HANDOFF_FLAT_CORNERS="ss tt ff"
 
 .PHONY: eco2-handoff eco2-handoff-check eco2-handoff-check-fail
 eco2-handoff: eco2-top

@@ -114,9 +114,10 @@ sdfec8lp-equivalence-fail: $(LP_TILE_PNR)/6_final.v $(LP_TOP_PNR)/6_final.v | $(
 	$(call d8_eq_must_fail,$(LP))
 
 # hand-off views of both levels, their model check and the check's own faults
-# The typical views are judged against flat timing at TT as well: the top's
-# hold arc of scan_in[0] sums the port's two buffers and the tile's own arc,
-# which do not scale alike, and lies 5.2 ps below the span from FF to SS.
+# The typical views are judged against flat timing at TT as well: a top's
+# hold arc of a scan input sums the port's buffers and the tile's own arc,
+# which do not scale alike, and can lie below the span from FF to SS (5.2 ps
+# for scan_in[0] on release 3.2's top).
 LP_HANDOFF = HANDOFF_TILE_CELL=$(LP_TILE) HANDOFF_TOP_CELL=$(LP) HANDOFF_TILE_PNR=$(LP_TILE_PNR) \
 	HANDOFF_TOP_PNR=$(LP_TOP_PNR) HANDOFF_DIR=$(LP_DIR)/handoff CHECK_TILE_CELL=$(LP_TILE) CHECK_TOP_CELL=$(LP) \
 	HANDOFF_FLAT_CORNERS="ss tt ff"
