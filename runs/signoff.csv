@@ -1,19 +1,19 @@
 name,figure,value
 sdfec,bench_coded_symbols_per_kcycle,3914
 sdfec,bench_frame_cycles,7524
-sdfec,cell_area_um2,1222.29
+sdfec,cell_area_um2,1225.9
 sdfec,core_area_um2,117707
 sdfec,die_area_um2,118453
 sdfec,excepted_endpoints,749
 sdfec,exceptions,11
-sdfec,hold_slack_ns,0.018802
+sdfec,hold_slack_ns,0.018578
 sdfec,max_delays_ns,1
 sdfec,period_ns,1
-sdfec,power_mw,739.635
-sdfec,setup_slack_ns,0.044542
-sdfec,synth_cells,4840
+sdfec,power_mw,739.589
+sdfec,setup_slack_ns,0.04649
+sdfec,synth_cells,4851
 sdfec,timed_endpoints,8809
-sdfec,wire_length_um,98909
+sdfec,wire_length_um,98941.6
 sdfec8,bench_coded_symbols_per_kcycle,3914
 sdfec8,bench_frame_cycles,7524
 sdfec8,cell_area_um2,1159.71
