@@ -16,19 +16,19 @@ sdfec,timed_endpoints,8809
 sdfec,wire_length_um,98941.6
 sdfec8,bench_coded_symbols_per_kcycle,3914
 sdfec8,bench_frame_cycles,7524
-sdfec8,cell_area_um2,1159.71
+sdfec8,cell_area_um2,1171.81
 sdfec8,core_area_um2,138493
 sdfec8,die_area_um2,139302
 sdfec8,excepted_endpoints,758
 sdfec8,exceptions,12
-sdfec8,hold_slack_ns,0.018042
+sdfec8,hold_slack_ns,0.018183
 sdfec8,max_delays_ns,1
 sdfec8,period_ns,1
-sdfec8,power_mw,750.817
-sdfec8,setup_slack_ns,0.102739
-sdfec8,synth_cells,4838
+sdfec8,power_mw,750.84
+sdfec8,setup_slack_ns,0.087043
+sdfec8,synth_cells,4851
 sdfec8,timed_endpoints,8828
-sdfec8,wire_length_um,106956
+sdfec8,wire_length_um,107062
 sdfec8_eco2,bench_coded_symbols_per_kcycle,3914
 sdfec8_eco2,bench_frame_cycles,7524
 sdfec8_eco2,cell_area_um2,1171.81
