@@ -963,3 +963,61 @@ On the kit's memory model it draws 226 mW. The top's own cells are taken at
 their workload figure. The spine carries 1.8 times the workload's beats at
 this rate, so the top's registers and combinational cells (2.84 mW on the
 workload) can add at most about 2.3 mW.
+
+Reset flags (release 3.3)
+-------------------------
+
+Release 3.3 takes ``out_last`` and ``ring_out_first`` low together with
+their valid when ``rst_n`` or ``ring_rst_n`` is asserted, also between two
+clock edges (interface specification, Decoded output stream and Register
+ring). A framer that takes ``out_last`` as a frame strobe may do so at
+any instant, and needs no qualifying of its own. The tiles are those of
+releases 1.2, 2.0, 3.1 and 3.2, views included. Each top was laid out anew
+in its release's outline with the same pins, tile places and held M7
+tracks, so the chip's floorplan and netlist do not change, but the tops'
+views must be taken anew: ``make eco1-handoff-check``, ``make
+grade-handoff-check``, ``make eco2-handoff`` and ``make sdfec8lp-handoff``
+write them, and the checks passed on them. The clock of each new top, from
+the flat clock check with the tiles' own parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - four-pattern, revision 1
+     - 1.1 GHz grade
+     - eight-pattern, revision 2
+     - low-power
+   * - insertion, SS and FF
+     - 600 ps
+     - 489 and 330 ps
+     - 517 and 345 ps
+     - 505 and 337 ps
+     - 527 and 350 ps
+   * - skew across the block, SS and FF
+     - 100 ps
+     - 42 and 35 ps
+     - 75 and 53 ps
+     - 35 and 27 ps
+     - 73 and 50 ps
+   * - skew within a tile, SS
+     - 80 ps
+     - 39 ps
+     - 47 ps
+     - 34 ps
+     - 53 ps
+   * - registers of the stream ports (171), SS
+     - 500 ps, within 60 ps
+     - 471 to 484 ps
+     - 464 to 481 ps
+     - 474 to 499 ps
+     - 462 to 478 ps
+   * - the same, FF
+     - 280 ps, within 60 ps
+     - 304 to 318 ps
+     - 309 to 320 ps
+     - 312 to 333 ps
+     - 306 to 316 ps
+
+The block's power and the stream ports' budgets are unchanged.

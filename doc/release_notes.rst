@@ -1,12 +1,64 @@
 Release notes
 =============
 
-Pitanga-SDFEC has seven tagged releases. Releases 1.0 and 1.1 are the
+Pitanga-SDFEC has eight tagged releases. Releases 1.0 and 1.1 are the
 1.0 GHz block of eight tiles and a top, release 1.2 carries the revised tile
 of register revision 1, release 2.0 is the 1.1 GHz grade in the same slot,
 release 3.0 is the eight-pattern derivative, release 3.1 carries its tile
-at register revision 2, and release 3.2 is the low-power implementation of
-revision 2.
+at register revision 2, release 3.2 is the low-power implementation of
+revision 2, and release 3.3 mends two output flags of the top in releases
+1.2, 2.0, 3.1 and 3.2.
+
+Reset flags in every build (release 3.3)
+----------------------------------------
+
+Release 3.3 is releases 1.2, 2.0, 3.1 and 3.2 with ``out_last`` and
+``ring_out_first`` low whenever their valid is low, as the interface
+specification states (Decoded output stream, Register ring). Before it, a
+core reset asserted between two edges of ``clk`` took ``out_valid`` low at
+once while ``out_last`` stayed high until the next edge, and a ring reset
+did the same to ``ring_out_first``. The collector's ``out_last`` now
+follows the gated ``out_valid``, and the ring host gates ``ring_out_first``
+with the ring reset. The change is in the top's RTL alone, which every
+build shares. The tiles, the revised tiles of releases 1.2 and 3.1
+included, are built again with the DEF and GDS files of their releases,
+and each top was laid out anew from synthesis by its released rules. The
+1.1 GHz grade's top repairs setup once more at global route, where its
+slew repair had left the scan input into ``u_tile3`` 122.2 ps short. The
+run record Reset flags holds the runs, the figures before and after and the
+checks.
+
+The README's table of targets is release 3.3's. From release 3.3 on,
+``make signoff-layouts``, ``make eco1``, ``make
+grade``, ``make sdfec8``, ``make eco2`` and ``make sdfec8lp`` build the
+mended tops. The tops of the earlier releases rebuild from their tags, and
+their tiles from either.
+
+**Release 3.3 is signed off** at the eight levels of releases 1.2, 2.0,
+3.1 and 3.2. It is tag ``v3.3``. Each top's figures were recorded first
+(``signoff run --record`` on the checks that give them), since the new
+layouts moved some by more than 2%. The release runs, one after another,
+gave::
+
+   SIGNOFF PASS sdfec_tile_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdfec_eco1: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS sdfec_tile_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdfec_1100: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS sdfec8_tile_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdfec8_eco2: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS sdfec8lp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdfec8lp: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Each top's run includes the two reset-flag faults, which the bench caught.
+A clean clone of d75f823 rebuilt all 24 DEF and GDS files of the eight
+levels and of releases 1.1 and 3.0 byte for byte. The levels of releases 1.1 and 3.0, which
+make now builds with the mended top on their own tiles, gave SIGNOFF PASS
+as well (``sdfec_tile`` 29 and ``sdfec`` 31 passed, ``sdfec8_tile`` 29 and
+``sdfec8`` 31 passed). The project
+checks of the four new tops passed with their must-fail runs, and CI
+passed on a clean clone of 21b89ed (run record Reset flags). Their hand-off
+checks' must-fail runs, the power split and second draws of the rule
+deck's windows were not run for release 3.3.
 
 The low-power derivative (release 3.2)
 --------------------------------------
@@ -56,13 +108,83 @@ not checked.
 Targets and results of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The README's table of targets is release 3.2's. Against release 3.1, the
-tile draws 47.02 mW at TT over the workload (93.32 mW), of which 8.38 mW is
-logic (9.91 mW), and the block 380.55 mW (750.82 mW), the memories counted
-twice as sign-off counts them. Setup at SS is +113.9 ps in the tile and
-+129.7 ps at the top, hold at FF +9.1 and +17.9 ps, and the flat clock
-check finds 534 ps of insertion and 72 ps of block skew at SS, with the
-memory clock pins among the sinks.
+Against release 3.1, the tile draws 47.02 mW at TT over the workload (93.32
+mW), of which 8.38 mW is logic (9.91 mW), and the block 380.55 mW (750.82
+mW), the memories counted twice as sign-off counts them. Figures are from
+the sign-off runs of the low-power levels with ``--record`` (at ae79890 and
+1a87b54), the rest from ``make sdfec8lp-checks``, ``make sdfec8lp-spares``,
+``make sdfec8lp-verify`` and ``make sdfec8lp-handoff-check`` on the same
+layouts, which are those of the release runs byte for byte. Release 3.3
+keeps the tile and lays out the top anew.
+
+.. csv-table::
+   :header: "target", "specified", "measured", "source"
+   :widths: 22, 24, 36, 18
+
+   "power at TT over the workload run", "at most 55 mW a tile, 9.0 mW of it
+   logic; at most 450 mW the block", "47.02 mW a tile, 8.38 mW logic; 380.55
+   mW the block (release 3.1: 93.32, 9.91 and 750.82 mW)", "sign-off power
+   and goals"
+   "memory clock gates", "each memory clock pin clocked in its accesses
+   alone, every memory enable as the address map gives it", "20 gates on
+   their ports' enables, 12 on the output registers, one on the counters;
+   every enable and address against the address map in each cycle and each
+   memory's enabled cycles a frame, on 13 bench runs in both
+   simulators", "``make sdfec8lp-verify``"
+   "core clock at SS, 0.63 V, 100 C, 5% OCV", "1.0 GHz", "setup slack +113.9
+   ps tile, +129.7 ps top on the tile's views, +111.2 ps flat", "sign-off
+   slack; flat timing"
+   "hold at FF", "met", "+9.1 ps tile, +17.9 ps top, +9.1 ps flat", "sign-off
+   slack; flat timing"
+   "crossings and asynchronous resets", "bounded by 1.0 ns", "bounded by 1.0 ns
+   and met; the scan inputs' setup is cut in ``func`` with its reason, their
+   hold timed", "sign-off sdc, exceptions, crossings, slack"
+   "shift and ``ring_clk``", "100 MHz", "setup +185.8 ps and hold +9.1 ps flat
+   in shift", "flat timing"
+   "insertion delay, skew, boundary latency", "600 ps; 100 ps block, 80 ps
+   tile; 500 ps SS and 280 ps FF, each within 60 ps", "534 ps SS, 355 ps FF;
+   skew 72 ps block, 53 ps tile (SS), memory clock pins included; 464 to 485
+   ps SS, 303 to 320 ps FF", "flat clock check"
+   "sustained input, frame time", "3,600 a kcycle (29 Gb/s coded at 1.0 GHz),
+   at most 8,000 cycles", "3,914 a kcycle (31.3 Gb/s), 7,524 cycles", "bench
+   ``workload``"
+   "last read to last extrinsic write; Berlekamp-Massey", "at most 50 cycles;
+   two cycles an iteration", "45 cycles, fixed by the RTL's latency
+   constants; two cycles (pattern decoder unchanged)", "specification, Frame
+   schedule"
+   "slot", "release 3.0's outlines, pins, macro places and M7 tracks", "tile
+   14,895 um2, top 139,526 um2, as release 3.0; the floorplan check passes on
+   both routed layouts; no macro moved", "sign-off goals; floorplan and
+   utilization checks"
+   "cells, tile and top", "about 22,000 and 11,000", "31,003 and 4,845
+   synthesized (30,999 and 4,843 without buffers and ties, 1.41 and 0.44
+   times the estimates)", "sign-off size; ``make sdfec8lp-size``"
+   "tile utilization, routed", "53%", "54.5%", "utilization check"
+   "spare cells", "about 1% of each level's cells", "364 in the tile (1.01% of
+   its logic cells) and 91 at the top (1.21%), every kind in every region,
+   flops on the chains and the tree", "``make sdfec8lp-spares``"
+   "SLVT share", "at most 35% of cells", "1.9% tile, 2.7% top, 1.9% all
+   levels", "SLVT check"
+   "static IR drop", "1.0% tile, 2.0% top", "0.84% tile, 0.63% top", "sign-off
+   ir"
+   "manufacturing rules, floorplan", "trunks on their layers, padding, free M7
+   tracks", "0 breaches at both levels, 275 trunk nets in the tile (the nets
+   into the memory gates included) and 62 at the top; scan enable at most 24
+   loads a buffer", "rules and floorplan checks"
+   "scan", "every register on a chain that shifts", "tile and top chains shift
+   in simulation of the routed netlists; the functional workload passes with
+   random scan inputs", "scan shift; ``make scan-func-sdfec8lp``"
+   "DRC, LVS, router violations", "none", "none at either level", "sign-off
+   drc, lvs, routing"
+   "equivalence", "the routed levels equal to their RTL", "both equivalent with
+   the scan inputs free; the low-power RTL equal to revision 2's outside the
+   memory wrappers and at the top (the whole tile is not provable, see
+   Open)", "``make sdfec8lp-equivalence-tile sdfec8lp-equivalence-top
+   sdfec8lp-equivalence-rtl-logic sdfec8lp-equivalence-rtl-top``"
+   "hand-off views against the layout", "within the tolerance of the
+   integration notes", "pass at both levels, SDC of both modes at SS, TT and FF
+   included, the TT views against flat timing at TT", "``make
+   sdfec8lp-handoff-check``"
 
 Tile register revision 2 of the derivative (release 3.1)
 --------------------------------------------------------
@@ -734,6 +856,14 @@ Open items
   to the tile's own arc, which scale differently. The low-power levels'
   model check compares every TT arc with flat timing at TT, which finds
   153.4 ps against the view's 154.8 ps, and keeps that arc as a note.
+  Release 3.3's low-power top has no such arc. Its eight-pattern top at
+  revision 2 has one (``scan_in[1]``, 5.0 ps below the span), which flat
+  timing at TT confirms (151.5 ps against 153.1 ps), and that level's
+  check now compares its TT arcs with flat timing at TT too.
+* Release 3.3: the reset-flag bench judges each flag 20 ps after every
+  change of the flag, its valid or its reset, and after every clock edge.
+  That is exact for the RTL and for netlists without delays; a glitch
+  shorter than 20 ps in a timed netlist would go unseen.
 * The revised tile's sign-off keeps M5 and M6 except for 17 rerouted nets:
   their pins changed, the router laid them anew below M5, and their old
   wires and vias on M5 and M6 are gone. Nothing was added on those layers,
@@ -747,7 +877,9 @@ Open items
   electrical check passes. The top's floorplan is checked on its placed
   layout. The repair that merged the nets is after the clock tree; the
   1.1 GHz grade keeps the tree's nets and passes the check routed (24 at
-  most), and releases 1.1 and 1.2 stay as released.
+  most), and releases 1.1 and 1.2 stay as released. Release
+  3.3's four-pattern top passes the check routed, with 31 loads at most on
+  a scan-enable buffer.
 * Releases 1.1, 1.2 and 2.0 were handed over with stand-alone SDC files
   written in OpenSTA with the tiles flat, at SS and FF only, whose tile
   shift file takes a memory's clock pin as its reference. The hand-off
@@ -797,7 +929,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit b04604e. Later RTL changes need a reason from a
-report, a review or a failing test. The outline is frozen as built in
+report, a review or a failing test. Release 3.3 changed the top's collector
+and ring host on the failing runs of the reset-flag bench. The outline is frozen as built in
 release 1.0 and kept in release 1.1: a tile die of 87.804 x 142.020 um and a top die of
 379.512 x 312.120 um, derived in the specification's floorplan section.
 The eight-pattern derivative's sources are written from the frozen RTL of

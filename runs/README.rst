@@ -19,8 +19,10 @@ spare cells); their synthesis slack is the estimate's worst, at an output
 port against its budget, and their placed and routed area is the layout's
 design area less the memories or the tiles. The low-power rows are
 ``sdfec8lp_tile`` and ``sdfec8lp``; their synthesis row gives the synthesized
-cell area alone, and their area is given at synthesis and sign-off alone. The tools that run
-each stage are listed in ``tools/README.rst``.
+cell area alone, and their area is given at synthesis and sign-off alone.
+The rows marked 3.3 are the tops laid out anew for release 3.3
+(``reset_flags.rst``), with their area at sign-off alone. The tools that
+run each stage are listed in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -538,6 +540,132 @@ each stage are listed in ``tools/README.rst``.
      -
      - 0
      - 1,204.5
+   * - top four-pattern, 3.3
+     - global route
+     - f3911da
+     - +20.9
+     - 0
+     - +0.2
+     - 
+     - 
+     - 
+   * - top four-pattern, 3.3
+     - routing
+     - f3911da
+     - +52.1
+     - 0
+     - +18.6
+     - 
+     - 0
+     - 
+   * - top four-pattern, 3.3
+     - sign-off
+     - 9fad3e9
+     - +46.5
+     - 0
+     - +18.6
+     - 
+     - 0
+     - 1,225.9
+   * - top 1.1 GHz, 3.3
+     - global route
+     - f3911da
+     - -182.5
+     - -426.4
+     - +3.3
+     - 
+     - 
+     - 
+   * - top 1.1 GHz, 3.3
+     - routing
+     - f3911da
+     - -122.2
+     - -122.2
+     - +18.3
+     - 
+     - 0
+     - 
+   * - top 1.1 GHz, 3.3
+     - global route
+     - 1c8adf3
+     - -37.3
+     - -73.7
+     - +2.1
+     - 
+     - 
+     - 
+   * - top 1.1 GHz, 3.3
+     - routing
+     - 1c8adf3
+     - +33.7
+     - 0
+     - +19.1
+     - 
+     - 0
+     - 
+   * - top 1.1 GHz, 3.3
+     - sign-off
+     - ef0e21d
+     - +30.6
+     - 0
+     - +19.1
+     - 
+     - 0
+     - 1,185.1
+   * - top eight patterns, 3.3
+     - global route
+     - f3911da
+     - +35.9
+     - 0
+     - +0.2
+     - 
+     - 
+     - 
+   * - top eight patterns, 3.3
+     - routing
+     - f3911da
+     - +82.4
+     - 0
+     - +18.2
+     - 
+     - 0
+     - 
+   * - top eight patterns, 3.3
+     - sign-off
+     - 863950a
+     - +87.0
+     - 0
+     - +18.2
+     - 
+     - 0
+     - 1,171.8
+   * - top low-power, 3.3
+     - global route
+     - f3911da
+     - +96.7
+     - 0
+     - -3.9
+     - 
+     - 
+     - 
+   * - top low-power, 3.3
+     - routing
+     - f3911da
+     - +121.3
+     - 0
+     - +18.3
+     - 
+     - 0
+     - 
+   * - top low-power, 3.3
+     - sign-off
+     - 0e34362
+     - +133.6
+     - 0
+     - +18.3
+     - 
+     - 0
+     - 1,159.0
 
 Records of single runs:
 
@@ -569,6 +697,11 @@ Records of single runs:
   2 and the schedule checks; the pictures of its routed tile and top are
   ``sdfec8lp_tile.png`` and ``sdfec8lp_top.png``, written by ``make
   sdfec8lp`` (``flow/picture.tcl``).
+* ``reset_flags.rst``: release 3.3, ``out_last`` and ``ring_out_first``
+  mended in the top of every build: the bench and its faults, the tops laid
+  out anew, the 1.1 GHz grade's scan input path, the sign-off runs and
+  checks; the picture of the low-power top is ``release_3_3_top.png``,
+  written by ``make sdfec8lp`` (``flow/picture.tcl``).
 * ``grade_1100.rst``: the 1.1 GHz grade (release 2.0): the retime of the
   1.0 GHz layouts at 0.909 ns, its runs and its sign-off; the pictures of
   its routed tile and top are ``grade_1100_tile.png`` and
