@@ -277,7 +277,8 @@ runs:
      - 16 runs passed, 8 faulted runs failed with their messages
 
 CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of 21b89ed
-in 19 min 4 s, with the machine shared with the sign-off runs.
+in 19 min 4 s, with the machine shared with the sign-off runs, and on a
+clean clone of the records commit a30066e in 13 min 26 s.
 
 SHA-256 of the layouts (first 16 digits), the same in the project's build
 and in the clean clone of d75f823::
